@@ -1,0 +1,179 @@
+=========================
+Quetzal-DTS design review
+=========================
+
+The plan was reviewed before design work by readers who had only the
+statement of work and the plan, and each finding below comes with the case
+that shows it. A second review of the changed frame boundaries and reset
+added four cases (C1 to C4). All fixes are part of *Quetzal-DTS
+specification*. The last column names the testbench run, or the first full
+pass of the flow, that covers the finding.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 38 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - O1
+     - Steps committed in two consecutive frames. Spectrum F comes back
+       from the FFT after frame F + 1 has loaded its own offset, so three
+       offsets are live while shadow and active registers hold two, and
+       spectrum F is added B - A channels away without any flag.
+     - serious
+     - A commit copies the shadow set at once into a committed set, and a
+       pending bit answers a further commit with SLVERR until that frame
+       starts. Each whole frame carries its bin offset in a frame queue
+       record that ``bin_first`` pops.
+     - commits
+   * - O2
+     - Frames counted at the ``smp_`` port switch the resampler 13 cycles
+       and the NCO about 19 cycles late, and frames counted as 16,384 NCO
+       inputs drift by up to 16 samples a frame.
+     - minor
+     - The resampler counts frames at its phase recurrence and predicts,
+       one frame ahead, the input sample of the next frame's first output,
+       where the NCO switches.
+     - commits
+   * - O3
+     - The 440 ps north output delay, counted from ``core_clk`` at the pin,
+       leaves 55 ps after a 350 ps clock tree.
+     - not a fault
+     - Not a fault. Port budgets count from the mean register arrival, which
+       leaves 422 ps, and the ``spec_`` registers must stay within the port
+       skew bound. The reference is now stated in the timing budgets.
+     - first full pass, sign-off's port budget and port skew items
+   * - B1
+     - AXI timed against the mean register arrival. With ``cfg_clk_out``
+       at 300 ps and the registers at 420 ps, a 700 ps output path passes
+       but misses the master's setup by 76 ps, and inputs need 128 ps of
+       hold delay that nothing asks for.
+     - serious
+     - AXI budgets count from ``cfg_clk_out`` at its pin, and the
+       ``cfg_clk`` registers are balanced to ``cfg_clk_out``.
+     - first full pass, sign-off's port budget items on the routed block
+   * - B2
+     - The design gives at least 3.9961 samples a cycle, but a goal of 3.99
+       passes a faulty slip logic that slips every 512 cycles.
+     - minor
+     - The goal is 3.995 over the workload's steady state, and
+       ``stall_cycles`` (cycles without samples other than the model's
+       slips) must be 0.
+     - workload
+   * - B3
+     - The cell limit of 100,000 read as the size of the block.
+     - not a fault
+     - No change. The limit is a ceiling on what synthesis may produce, at
+       twice the estimate. The size of about 50,000 cells is reached by
+       choosing ``BUFFER_DEPTH`` and is reported against 50,000, and no
+       logic is added to reach it.
+     - first synthesis, with the depth chosen
+   * - B4
+     - The insertion, skew, Gray bus and SLVT targets have no entry in the
+       sign-off limits.
+     - not a fault
+     - No change. The sign-off command has no keys for them at these
+       definitions, so the project's own scripts measure them on the routed
+       database, and each miss stands in the pending list with its figure.
+     - first full pass, the project's clock, Gray bus and SLVT scripts
+   * - L1
+     - Lane 3 still locks for 2 us after reset at D = 8. Lanes 0 to 2 hold
+       their markers and overflow about 25 ns later, and when lane 3's
+       marker arrives 560 words late the readers start on stale words. The
+       lane reset also ended tens of ns after ``laneN_up`` fell, and a lane
+       that lost a word was never realigned.
+     - serious
+     - A lane stays in reset while ``laneN_up`` is low and for a settle time
+       after it rises. The hunt runs only with all lanes out of reset. A
+       holding lane that fills past the tolerated skew drops its marker and
+       hunts for the next. A marker in some lanes but not all of one
+       rotation is an alignment error, which raises ``irq`` and restarts the
+       hunt.
+     - relink, resets
+   * - L2
+     - ``rst_n`` falls 1.0 ns after a ``cfg_clk`` edge while ``axi_awvalid``
+       and a registered ``axi_awready`` are high. The master counts the
+       write as accepted while the slave resets, and then waits for a
+       ``bvalid`` that never comes.
+     - serious
+     - AXI ready and response valid outputs are gated by the ``cfg_clk``
+       domain's synchronized reset, which asserts at once, with a written
+       timing exception. ``clock_div2`` is held by the core reset, so
+       ``cfg_clk`` and ``cfg_clk_out`` are low during reset.
+     - axi_reset
+   * - L3
+     - ``rst_n`` falls 2,000 cycles into frame k while frame k - 1 is in the
+       FFT. After release the first ``bin_first`` is spectrum k - 1 but is
+       counted as frame 0, so every later offset is one spectrum off and
+       spectra from before the reset enter the first integration.
+     - serious
+     - Each whole frame pushes its record into the frame queue and each
+       ``bin_first`` pops one. The FFT drops a partial frame at
+       ``smp_first``, returns whole frames in order within three frames, and
+       is reset with ``rst_n``.
+     - midframe
+   * - L4
+     - A commit 10 cycles before frame F and a second 20 cycles after it.
+       The same fault as O1.
+     - serious
+     - As O1 and L3.
+     - commits, midframe
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 38 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - A commit seen a few cycles before a frame boundary reaches the
+       resampler in time, but the NCO has already passed the switch sample,
+       so the frame runs with the new step and the old frequency.
+     - serious
+     - The closing point is producing step 4032. A commit seen after it
+       applies to the frame after next, in the NCO, the resampler and the
+       bin offset alike.
+     - commits
+   * - C2
+     - A relink while a commit is pending leaves a switch sample computed
+       for a stream that no longer exists, so the NCO has no valid point to
+       switch at.
+     - serious
+     - Each start is a frame boundary. It applies any pending set to the
+       NCO, the resampler and the bin offset at once, clears pending and
+       discards the old switch sample. A commit made while the lanes are
+       down applies at the next start.
+     - commits (relink while pending, commit while lanes down)
+   * - C3
+     - A ramp held over a frame carries the resampler step above 2^-10 or
+       below 0, out of the range in which the resampler never needs more
+       samples than arrive.
+     - serious
+     - Step and ramp carry fraction bits below 2^-32, with delta 46 bits in
+       units of 2^-56, so 0 <= delta < 2^-10 by construction. At each frame
+       start the ramp is zeroed for that frame if delta would leave its
+       range, and ``RAMP_LIMIT`` is set.
+     - commits
+   * - C4
+     - ``rst_n`` falls while ``cfg_clk`` is high, and a divider cleared at
+       once cuts the high phase short, which sends a runt pulse on
+       ``cfg_clk_out`` to the AXI master.
+     - serious
+     - ``clock_div2`` is held by a core reset synchronized on assertion as
+       well as release, so ``cfg_clk`` stops low after a whole high phase.
+       All logic on ``cfg_clk_out`` must be reset with
+       ``rst_n``.
+     - resets and axi_reset, which measure the pulse widths of
+       ``cfg_clk_out``

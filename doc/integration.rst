@@ -1,0 +1,155 @@
+=============================
+Quetzal-DTS integration notes
+=============================
+
+``quetzal_dts`` sits between the PHY on its west edge and the FFT on its
+east edge, with the packetizer to the north and the AXI4-Lite master to the
+south. The back-end chip carries eight of these slices, one per beam and
+polarization. The ports, their budgets and the registers are given in
+*Quetzal-DTS ports and registers*.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Clock
+     - Source
+     - Requirement
+   * - ``core_clk``
+     - chip PLL, east edge
+     - 1.125 GHz
+   * - ``lane_clk0`` to ``lane_clk3``
+     - PHY, west edge, one per lane
+     - 281.25 MHz, frequency-locked to the reference of ``core_clk`` at
+       one quarter of its rate, any phase, running while the lane is out of
+       lock
+   * - ``cfg_clk_out``
+     - the block, south edge
+     - ``core_clk`` divided by two inside the block, clock of the AXI
+       master
+
+The lane clocks must stay locked in frequency to ``core_clk``. The buffers
+absorb phase and skew but not a frequency error, which would show as
+overflows or alignment errors.
+
+Reset
+=====
+
+``rst_n`` is asynchronous and active low, and resets all domains of the
+block. Its minimum low time is given in the specification, Minimum lengths.
+The FFT, the AXI master and any other logic clocked by ``cfg_clk_out`` must
+be reset with ``rst_n``. For the FFT this keeps spectra from before a reset
+out of the banks after it. ``cfg_clk_out`` stops low during the reset and
+restarts after it, and logic on it that is not reset at the same time can be
+left in the middle of a transfer that the block has abandoned.
+
+Lane PHY
+========
+
+Each lane delivers 64-bit words with ``laneN_valid`` and ``laneN_marker``,
+launched on the rising edge of ``lane_clkN``. The PHY must meet these rules:
+
+* While ``laneN_up`` is high, a valid word is sent in each ``lane_clkN``
+  cycle. A missing word empties the buffer and is reported as an alignment
+  error.
+* Every 64th valid word carries the marker, and the marker words of the four
+  lanes carry four consecutive groups of the stream, lane 0 first.
+* The skew between the lanes' marker words, measured in words at the block's
+  pins, stays within the tolerated skew S of the specification, Tolerated
+  skew. With a larger skew the early lanes drop their markers before the
+  late one arrives, and the stream does not start.
+* ``laneN_up`` is low while the lane is out of lock, for at least the
+  minimum time given in the specification, Minimum lengths. The lane stays
+  in reset for the settle time after ``laneN_up`` rises.
+
+The order of samples across the lanes is given in *Quetzal-DTS ports and
+registers*, Bit packing.
+
+FFT
+===
+
+The FFT takes ``smp_`` and returns ``bin_`` on ``core_clk``. Neither stream
+can be stalled. The block relies on this contract:
+
+* The FFT is reset with ``rst_n``.
+* A frame is 16,384 samples starting at ``smp_first``. A frame that is cut
+  short by the next ``smp_first`` is dropped and gets no spectrum.
+* Each whole frame gets one spectrum, and spectra come back in the
+  order of their frames.
+* The spectrum of a frame begins (``bin_first``) no later than three frames
+  after the frame's last sample. The block's frame queue holds four records,
+  so this leaves one record of margin.
+* A spectrum is 4096 cycles of ``bin_valid``, with bins 4t to 4t + 3 in its
+  cycle t and ``bin_first`` in cycle 0. Gaps in ``bin_valid`` are allowed
+  within a spectrum.
+
+A spectrum that breaks the order or the timing is taken with the wrong
+record. A ``bin_first`` that finds no record, or a frame whose record finds
+the queue full, sets ``QUEUE_ERR``.
+
+Packetizer
+==========
+
+The north port sends four 39-bit sums per cycle with ``spec_valid``,
+``spec_first`` and ``spec_channel``. It has no ready signal, so the
+packetizer must take each valid cycle. Sums leave only in the first
+spectrum of each integration.
+
+AXI master
+==========
+
+The master is clocked by ``cfg_clk_out`` and reset by ``rst_n``. Because
+the AXI budgets count from ``cfg_clk_out`` at its pin, the chip must time
+the master's paths from that pin and not from ``core_clk``. ``cfg_clk_out``
+is low during reset. ``irq`` is a level on ``cfg_clk_out``, to be cleared by
+writing 1 to the ``STATUS`` bit that raised it.
+
+Scan
+====
+
+In functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode both
+are 1, and the tester drives ``core_clk`` at 200 MHz. The block then
+multiplexes ``core_clk`` onto the lane clocks and onto ``cfg_clk``, so the
+lane clocks need not run. ``scan_in[15:0]`` and ``scan_out[15:0]`` carry
+sixteen chains, one for each lane domain, one for ``cfg_clk`` and eleven for
+``core_clk``. The chains are stitched after placement, so their order and
+lengths come with the netlist.
+
+Views
+=====
+
+The block is handed over as these views, built by the Makefile from the
+routed database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - layout merged with the standard cells, in which the kit's SRAM
+       macros, which have no layout, stand as empty cells of their name
+   * - LEF
+     - abstract with the outline, pins and blockages
+   * - Liberty
+     - timing model of the block's ports
+   * - netlist
+     - routed netlist with the scan chains
+   * - SPEF
+     - parasitics extracted from the routed block
+   * - SDC
+     - constraints by mode, the functional and shift clocks and the port
+       budgets
+
+Supply
+======
+
+The supply pins are ``VDD`` and ``VSS``, as the M9 straps of the block's
+grid. The block keeps its own static IR drop from these pins within the
+specification's limit (the specification, Targets). That limit is the
+block's share, so the chip's grid must keep the drop to the pins within what
+remains of the chip's budget, because the two drops add.

@@ -1,0 +1,569 @@
+=================================
+Quetzal-DTS ports and registers
+=================================
+
+This is what the neighbours and software see of ``quetzal_dts``. The
+function behind the ports is given in *Quetzal-DTS specification*.
+
+Ports
+=====
+
+The budget is the outside delay that the neighbour may take, as an input or
+output delay. It counts from the mean clock arrival at the port registers,
+except where the table names a pin. Minimum delays are 0 unless given.
+Inputs are driven by a BUFx4 and outputs carry 4 fF. In shift mode
+all ports have 1.0 ns each way against ``core_clk`` at 200 MHz, and the
+functional budgets below do not apply. N runs from 0 to 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 6 6 12 17 42
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Meaning
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     -
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - reset of all domains, active low
+   * - ``lane_clkN``
+     - in
+     - 1
+     -
+     -
+     - clock of lane N, 281.25 MHz
+   * - ``laneN_data``
+     - in
+     - 64
+     - ``lane_clkN``
+     - 0.2 to 1.4 ns, from ``lane_clkN`` at its pin
+     - one lane word, four samples
+   * - ``laneN_valid``
+     - in
+     - 1
+     - ``lane_clkN``
+     - as ``laneN_data``
+     - the word is valid
+   * - ``laneN_marker``
+     - in
+     - 1
+     - ``lane_clkN``
+     - as ``laneN_data``
+     - set on every 64th valid word
+   * - ``laneN_up``
+     - in
+     - 1
+     - async
+     -
+     - PHY lock of lane N, synchronized inside
+   * - ``smp_data``
+     - out
+     - 80
+     - ``core_clk``
+     - 0.32 ns
+     - four samples to the FFT
+   * - ``smp_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - 0.32 ns
+     - the samples are valid (low in a slip cycle)
+   * - ``smp_first``
+     - out
+     - 1
+     - ``core_clk``
+     - 0.32 ns
+     - with ``smp_valid`` in the first output cycle of each frame
+   * - ``bin_data``
+     - in
+     - 64
+     - ``core_clk``
+     - 0.32 ns
+     - four bins from the FFT
+   * - ``bin_valid``
+     - in
+     - 1
+     - ``core_clk``
+     - 0.32 ns
+     - the bins are valid
+   * - ``bin_first``
+     - in
+     - 1
+     - ``core_clk``
+     - 0.32 ns
+     - with ``bin_valid`` in the first cycle (bins 0 to 3) of a spectrum
+   * - ``spec_data``
+     - out
+     - 156
+     - ``core_clk``
+     - 0.44 ns
+     - four sums to the packetizer
+   * - ``spec_valid``
+     - out
+     - 1
+     - ``core_clk``
+     - 0.44 ns
+     - the sums are valid
+   * - ``spec_first``
+     - out
+     - 1
+     - ``core_clk``
+     - 0.44 ns
+     - first cycle of a read-out spectrum
+   * - ``spec_channel``
+     - out
+     - 14
+     - ``core_clk``
+     - 0.44 ns
+     - channel of sum 0, sum j is channel (``spec_channel`` + j) mod 16384
+   * - ``axi_awaddr``
+     - in
+     - 12
+     - ``cfg_clk_out``
+     - 0.98 ns, from ``cfg_clk_out`` at its pin
+     - write byte address
+   * - ``axi_awprot``
+     - in
+     - 3
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - ignored
+   * - ``axi_awvalid``
+     - in
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - write address valid
+   * - ``axi_awready``
+     - out
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - write address accepted
+   * - ``axi_wdata``
+     - in
+     - 32
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - write data
+   * - ``axi_wstrb``
+     - in
+     - 4
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - byte enables, honoured on RW registers
+   * - ``axi_wvalid``
+     - in
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - write data valid
+   * - ``axi_wready``
+     - out
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - write data accepted
+   * - ``axi_bresp``
+     - out
+     - 2
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - write response, OKAY 00 or SLVERR 10
+   * - ``axi_bvalid``
+     - out
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - write response valid
+   * - ``axi_bready``
+     - in
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - write response accepted
+   * - ``axi_araddr``
+     - in
+     - 12
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - read byte address
+   * - ``axi_arprot``
+     - in
+     - 3
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - ignored
+   * - ``axi_arvalid``
+     - in
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - read address valid
+   * - ``axi_arready``
+     - out
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - read address accepted
+   * - ``axi_rdata``
+     - out
+     - 32
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - read data
+   * - ``axi_rresp``
+     - out
+     - 2
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - read response, OKAY 00 or SLVERR 10
+   * - ``axi_rvalid``
+     - out
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - read data valid
+   * - ``axi_rready``
+     - in
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - read data accepted
+   * - ``irq``
+     - out
+     - 1
+     - ``cfg_clk_out``
+     - as ``axi_awaddr``
+     - interrupt, a level
+   * - ``cfg_clk_out``
+     - out
+     - 1
+     -
+     -
+     - ``cfg_clk`` (``core_clk`` / 2) for the AXI master
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - shift only
+     - 0 in functional mode, 1 in shift
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - shift only
+     - 0 in functional mode, 1 in shift
+   * - ``scan_in``
+     - in
+     - 16
+     - ``core_clk`` in shift
+     - shift only
+     - chain inputs, unused in the RTL
+   * - ``scan_out``
+     - out
+     - 16
+     - ``core_clk`` in shift
+     - shift only
+     - chain outputs, tied low in the RTL
+
+No stream port has a ready signal. The FFT must take ``smp_`` in each
+cycle, and the block takes ``bin_`` in each cycle and gives ``spec_`` in
+each cycle that it has sums to send.
+
+Bit packing
+===========
+
+Lane words and bins are packed alike. Sample or bin j (0 to 3) occupies
+bits [16j+15:16j], with I in the low byte and Q in the high byte, both
+signed 8-bit. Samples and sums are packed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Bus
+     - Element j
+     - Fields
+     - Format
+   * - ``laneN_data``
+     - [16j+15:16j]
+     - I [16j+7:16j], Q [16j+15:16j+8]
+     - signed 8-bit
+   * - ``bin_data``
+     - [16j+15:16j]
+     - I [16j+7:16j], Q [16j+15:16j+8]
+     - signed 8-bit, bin 4t + j in cycle t of a spectrum
+   * - ``smp_data``
+     - [20j+19:20j]
+     - I [20j+9:20j], Q [20j+19:20j+10]
+     - signed 10-bit, output 4k + j of step k
+   * - ``spec_data``
+     - [39j+38:39j]
+     - sum j
+     - unsigned 39-bit, modulo 2^39
+
+Counting lane N's marker word as its word 0, word k carries samples
+16k + 4N to 16k + 4N + 3 of the stream, and sample j of the word is the j-th
+of those four in time.
+
+Registers
+=========
+
+The registers are 32 bits wide at 12-bit byte addresses, in the ``cfg_clk``
+domain. The Doppler registers are shadows, which take effect only through
+``COMMIT`` (see the specification, Doppler commits).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 12 14 46
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x51445401
+     -
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0
+     - [3:0] ``LANE_RESET``, lane N is held in reset while bit N is 1
+   * - 0x008
+     - ``STATUS``
+     - RO, W1C
+     - 0
+     - see the next table
+   * - 0x00C
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - [11:8] enables of the sticky status bits
+   * - 0x010
+     - ``NCO_FREQ``
+     - RW
+     - 0
+     - [31:0] NCO frequency, units of 2^-32 cycles per sample
+   * - 0x014
+     - ``NCO_RAMP``
+     - RW
+     - 0
+     - [31:0] signed NCO ramp, units of 2^-48 cycles per sample per group
+   * - 0x018
+     - ``RS_STEP``
+     - RW
+     - 0
+     - [31:0] resampler step fraction, units of 2^-42 samples
+   * - 0x01C
+     - ``RS_RAMP``
+     - RW
+     - 0
+     - [31:0] signed resampler ramp, units of 2^-56 samples per producing
+       step
+   * - 0x020
+     - ``BIN_OFFSET``
+     - RW
+     - 0
+     - [13:0] bin offset in channels
+   * - 0x024
+     - ``COMMIT``
+     - WO
+     -
+     - a write commits the shadow set, reads return 0
+   * - 0x028
+     - ``INT_LENGTH``
+     - RW
+     - 1
+     - [23:0] spectra per integration, 0 acts as 1
+   * - 0x02C
+     - ``FRAME_COUNT``
+     - RO
+     - 0
+     - [31:0] whole frames sent on ``smp_``, wraps
+   * - 0x030
+     - ``SPECTRUM_COUNT``
+     - RO
+     - 0
+     - [31:0] spectra accumulated, wraps
+
+.. list-table:: STATUS fields
+   :header-rows: 1
+   :widths: 10 22 12 56
+
+   * - Bit
+     - Name
+     - Access
+     - Set by
+   * - 0
+     - ``LOCKED``
+     - RO
+     - level, the deskew is running
+   * - 7:4
+     - ``LANE_UP``
+     - RO
+     - level, the synchronized ``laneN_up`` in bit 4 + N
+   * - 8
+     - ``ALIGN_ERR``
+     - W1C
+     - a rotation with the marker in some lanes but not all, or an empty
+       buffer at a read while running
+   * - 9
+     - ``OVERFLOW``
+     - W1C
+     - a lane word dropped at a full buffer
+   * - 10
+     - ``RAMP_LIMIT``
+     - W1C
+     - a frame start at which the resampler ramp was zeroed
+   * - 11
+     - ``QUEUE_ERR``
+     - W1C
+     - ``bin_first`` with the frame queue empty, or a push into a full
+       queue
+   * - 16
+     - ``COMMIT_PENDING``
+     - RO
+     - a commit not yet applied
+
+Bits 8 to 11 are sticky. ``irq`` is high while any of them is set with its
+enable in ``IRQ_ENABLE``. Status events from the core and lane domains reach
+the register as levels or toggles, so none is lost to the half-rate clock.
+
+AXI4-Lite behaviour
+===================
+
+The slave follows AXI4-Lite with these rules:
+
+* The write address and write data can arrive in either order or together.
+* One write and one read can be in progress at once.
+* Address bits [1:0] are ignored, and bits outside a register's fields read
+  as 0.
+* A write to a RW register changes the bytes whose ``axi_wstrb`` bit is set.
+* A write to a RO register is ignored and answered OKAY.
+* A write of 1 to a sticky ``STATUS`` bit clears it, provided
+  ``axi_wstrb[1]`` is set.
+* A write to ``COMMIT`` copies the five shadow registers into the committed
+  set, sets ``COMMIT_PENDING`` and is answered OKAY.
+* A read of ``COMMIT`` returns 0.
+* A read of an address outside the table returns 0 with SLVERR, and a write
+  to one changes nothing and is answered SLVERR.
+* ``axi_awprot`` and ``axi_arprot`` are ignored.
+
+Shadow registers can be written at any time, a commit pending or not. Only
+``COMMIT`` moves them into the committed set, which stays unchanged while
+pending.
+
+Conflicts
+=========
+
+These are the places where two requests can meet on one address or
+resource, with the outcome of each.
+
+Write and read of one register
+   When a read and a write of the same register are accepted in the same
+   cycle, the read returns the old value.
+
+Commit at a frame boundary
+   A commit seen by the core before the closing point of frame F (the
+   specification, Doppler commits) applies at frame F + 1, to the NCO, the
+   resampler and the bin offset together. A commit seen after it applies at
+   F + 2.
+
+Commit while pending
+   A write to ``COMMIT`` while ``COMMIT_PENDING`` is set is answered SLVERR
+   and changes nothing, and so is a write in the cycle in which the bit
+   clears. The earlier committed set stays as it was.
+
+Lane reset during a commit
+   A relink, a ``LANE_RESET`` or an alignment error while a commit is
+   pending stops the stream. The set stays pending and applies at the next
+   start, which is a frame boundary, and any switch sample already planned
+   for the NCO is discarded. A commit written while the lanes are down
+   applies in the same way at the next start.
+
+Two bins on one bank
+   When the bin offset changes between two spectra, a bank can be read in
+   two consecutive cycles. The write of the first read waits in the bank's
+   one-entry write buffer, which serves any read of its address by bypass.
+   The sums are those of sequential read, add and write, and the
+   bin stream is not stalled.
+
+``bin_first`` with the frame queue empty
+   ``QUEUE_ERR`` is set, and that spectrum is not accumulated. Its bins up
+   to the next ``bin_first`` are ignored, and ``SPECTRUM_COUNT`` does not
+   count it.
+
+Push into a full queue
+   ``QUEUE_ERR`` is set and the record of that frame is lost. The frame
+   still counts in ``FRAME_COUNT``.
+
+Push and pop in one cycle
+   A pop frees its slot for a push in the same cycle, so a push into a full
+   queue in the cycle of a ``bin_first`` is taken. A ``bin_first`` that finds
+   the queue empty is an error even if a record is pushed in that cycle.
+
+Status bit cleared as it is set again
+   A W1C of a sticky bit in the cycle in which its event sets it again
+   leaves the bit set. The set wins.
+
+Reset at the ports
+==================
+
+``rst_n`` asserts all domains, and a lane reset asserts only its lane. The
+cycles below count rising edges of ``core_clk`` after ``rst_n`` changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Ports
+     - During ``rst_n``
+     - After ``rst_n`` rises
+   * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
+       ``axi_rvalid``
+     - low at once, when ``rst_n`` falls, without waiting for a clock edge
+     - low until the ``cfg_clk`` domain is released on the second
+       ``cfg_clk_out`` rising edge. A transfer offered in the next cycle is
+       accepted normally.
+   * - ``cfg_clk_out``
+     - completes its high phase and is low from the third core edge on, or
+       earlier
+     - first rising edge on the third core edge, then runs with whole
+       phases
+   * - ``irq``
+     - low from the ``cfg_clk_out`` rising edge that falls inside the reset
+     - low until an enabled sticky bit is set
+   * - ``smp_valid``, ``smp_first``
+     - low at once
+     - low until frame 0 of the first start, which follows the lane settle
+       time
+   * - ``spec_valid``, ``spec_first``
+     - low at once
+     - low until the second integration after reset begins, since the first
+       has no earlier sums to send
+   * - registers
+     - reset values
+     - reset values, ``COMMIT_PENDING`` clear, active Doppler set all zero,
+       frame queue empty, bins ignored up to the first ``bin_first``
+
+A lane reset of lane N alone leaves the AXI port, ``cfg_clk_out``, ``irq``
+and the registers as they are. ``LOCKED`` falls and ``LANE_UP`` follows the
+synchronized ``laneN_up``. The stream stops, the cut frame gets no record,
+and ``smp_first`` marks frame 0 of the next start once all lanes are out of
+reset and the markers have been found. ``spec_`` carries on with the spectra
+of frames already in the queue.
