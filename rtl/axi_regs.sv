@@ -370,7 +370,10 @@ module axi_regs (
   assign axi_rvalid = rvalid & ~rst;
   assign axi_rresp = rresp;
   assign axi_rdata = rdata;
-  assign irq = irq_reg;
+
+  // the cfg clock is stopped during reset, so irq is gated like the handshakes
+  // to keep it low and known until the first cfg edges have cleared irq_reg
+  assign irq = irq_reg & ~rst;
 
   assign lane_reset = ctrl_lane_reset;
   assign commit_toggle = commit_flag;
