@@ -91,11 +91,12 @@ Plan review
      - serious
      - A lane stays in reset while ``laneN_up`` is low and for a settle time
        after it rises. The hunt runs only with all lanes out of reset. A
-       holding lane that fills past the tolerated skew drops its marker and
-       hunts for the next. A marker in some lanes but not all of one
-       rotation is an alignment error, which raises ``irq`` and restarts the
-       hunt.
-     - relink, resets
+       holding lane drops its marker when its fill reaches D - 2 and hunts
+       for the next, so no lane overflows. A word whose marker bit differs
+       from lane 0's word of the same rotation is an alignment error, which
+       raises ``irq`` and restarts the hunt.
+     - relink, resets, and the model's deskew self-tests for a skew beyond
+       the tolerated skew
    * - L2
      - ``rst_n`` falls 1.0 ns after a ``cfg_clk`` edge while ``axi_awvalid``
        and a registered ``axi_awready`` are high. The master counts the
@@ -117,7 +118,7 @@ Plan review
        ``bin_first`` pops one. The FFT drops a partial frame at
        ``smp_first``, returns whole frames in order within three frames, and
        is reset with ``rst_n``.
-     - midframe
+     - midframe, queue
    * - L4
      - A commit 10 cycles before frame F and a second 20 cycles after it.
        The same fault as O1.
@@ -142,9 +143,10 @@ Second review
        resampler in time, but the NCO has already passed the switch sample,
        so the frame runs with the new step and the old frequency.
      - serious
-     - The closing point is producing step 4032. A commit seen after it
-       applies to the frame after next, in the NCO, the resampler and the
-       bin offset alike.
+     - The closing point is producing step 4032. A commit seen no later
+       than the cycle of that step applies at the next frame, and one seen
+       later at the frame after next, in the NCO, the resampler and the bin
+       offset alike.
      - commits
    * - C2
      - A relink while a commit is pending leaves a switch sample computed
@@ -175,5 +177,5 @@ Second review
        well as release, so ``cfg_clk`` stops low after a whole high phase.
        All logic on ``cfg_clk_out`` must be reset with
        ``rst_n``.
-     - resets and axi_reset, which measure the pulse widths of
-       ``cfg_clk_out``
+     - resets and axi_reset, and the pulse widths of ``cfg_clk_out``
+       measured in every run

@@ -57,10 +57,11 @@ launched on the rising edge of ``lane_clkN``. The PHY must meet these rules:
   error.
 * Every 64th valid word carries the marker, and the marker words of the four
   lanes carry four consecutive groups of the stream, lane 0 first.
-* The skew between the lanes' marker words, measured in words at the block's
-  pins, stays within the tolerated skew S of the specification, Tolerated
-  skew. With a larger skew the early lanes drop their markers before the
-  late one arrives, and the stream does not start.
+* The skew between the lanes' marker words, the time between the earliest
+  and the latest marker capture edge at the block's lane registers, stays
+  within the tolerated skew of the specification, Tolerated skew. With a
+  larger skew the early lanes drop their markers and hunt again, and the
+  stream does not start until the skew is back within that limit.
 * ``laneN_up`` is low while the lane is out of lock, for at least the
   minimum time given in the specification, Minimum lengths. The lane stays
   in reset for the settle time after ``laneN_up`` rises.
@@ -82,13 +83,19 @@ can be stalled. The block relies on this contract:
 * The spectrum of a frame begins (``bin_first``) no later than three frames
   after the frame's last sample. The block's frame queue holds four records,
   so this leaves one record of margin.
+* A spectrum's ``bin_first`` is at the block's pins no earlier than the
+  cycle in which its frame's record is pushed, which is the cycle of the
+  frame's last output on ``smp_``. The FFT's own latency is far longer, so
+  this holds for any FFT that keeps the other rules.
 * A spectrum is 4096 cycles of ``bin_valid``, with bins 4t to 4t + 3 in its
-  cycle t and ``bin_first`` in cycle 0. Gaps in ``bin_valid`` are allowed
-  within a spectrum.
+  cycle t and ``bin_first`` with ``bin_valid`` in cycle 0. Gaps in
+  ``bin_valid`` are allowed within a spectrum, and the next ``bin_first``
+  comes only after the 4096th bin cycle.
 
 A spectrum that breaks the order or the timing is taken with the wrong
 record. A ``bin_first`` that finds no record, or a frame whose record finds
-the queue full, sets ``QUEUE_ERR``.
+the queue full, sets ``QUEUE_ERR``. The outcome of a ``bin_first`` inside a
+spectrum is given in the specification, Spectra and the frame queue.
 
 Packetizer
 ==========
@@ -96,7 +103,8 @@ Packetizer
 The north port sends four 39-bit sums per cycle with ``spec_valid``,
 ``spec_first`` and ``spec_channel``. It has no ready signal, so the
 packetizer must take each valid cycle. Sums leave only in the first
-spectrum of each integration.
+spectrum of each integration, one cycle for each bin cycle of that spectrum,
+so ``spec_valid`` has a gap wherever ``bin_valid`` had one.
 
 AXI master
 ==========

@@ -72,7 +72,7 @@ functional budgets below do not apply. N runs from 0 to 3.
      - 80
      - ``core_clk``
      - 0.32 ns
-     - four samples to the FFT
+     - four samples to the FFT, meaningful only with ``smp_valid``
    * - ``smp_valid``
      - out
      - 1
@@ -246,7 +246,7 @@ functional budgets below do not apply. N runs from 0 to 3.
      - 1
      - ``cfg_clk_out``
      - as ``axi_awaddr``
-     - interrupt, a level
+     - interrupt, a registered level
    * - ``cfg_clk_out``
      - out
      - 1
@@ -281,6 +281,11 @@ functional budgets below do not apply. N runs from 0 to 3.
 No stream port has a ready signal. The FFT must take ``smp_`` in each
 cycle, and the block takes ``bin_`` in each cycle and gives ``spec_`` in
 each cycle that it has sums to send.
+
+``smp_data`` has no reset and changes in slip cycles, and it is unknown
+until the first output after reset. ``spec_data``, ``spec_channel`` and
+``spec_first`` are zero while ``spec_valid`` is low, from the second core
+edge of a reset on.
 
 Bit packing
 ===========
@@ -399,7 +404,7 @@ domain. The Doppler registers are shadows, which take effect only through
      - ``SPECTRUM_COUNT``
      - RO
      - 0
-     - [31:0] spectra accumulated, wraps
+     - [31:0] ``bin_first`` cycles that popped a frame record, wraps
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -412,7 +417,7 @@ domain. The Doppler registers are shadows, which take effect only through
    * - 0
      - ``LOCKED``
      - RO
-     - level, the deskew is running
+     - level, the deskew is in RUN
    * - 7:4
      - ``LANE_UP``
      - RO
@@ -420,12 +425,13 @@ domain. The Doppler registers are shadows, which take effect only through
    * - 8
      - ``ALIGN_ERR``
      - W1C
-     - a rotation with the marker in some lanes but not all, or an empty
-       buffer at a read while running
+     - an empty read or a marker bit that differs from lane 0's, while the
+       stream runs
    * - 9
      - ``OVERFLOW``
      - W1C
-     - a lane word dropped at a full buffer
+     - a lane's overflow flag rising (a word dropped at a full buffer), one
+       event per lane between resets of that lane
    * - 10
      - ``RAMP_LIMIT``
      - W1C
@@ -433,16 +439,19 @@ domain. The Doppler registers are shadows, which take effect only through
    * - 11
      - ``QUEUE_ERR``
      - W1C
-     - ``bin_first`` with the frame queue empty, or a push into a full
-       queue
+     - a pop that finds the frame queue empty, or a record dropped at a
+       full queue
    * - 16
      - ``COMMIT_PENDING``
      - RO
      - a commit not yet applied
 
-Bits 8 to 11 are sticky. ``irq`` is high while any of them is set with its
-enable in ``IRQ_ENABLE``. Status events from the core and lane domains reach
-the register as levels or toggles, so none is lost to the half-rate clock.
+Bits 8 to 11 are sticky, and the events that set them are specified in
+*Quetzal-DTS specification* (Marker check and stops, Frames, Spectra and the
+frame queue). ``irq`` is a register, high one ``cfg_clk`` cycle after any
+sticky bit is set with its enable in ``IRQ_ENABLE``. Status events from the
+core and lane domains reach the register as levels or toggles, so none is
+lost to the half-rate clock.
 
 AXI4-Lite behaviour
 ===================
@@ -451,18 +460,27 @@ The slave follows AXI4-Lite with these rules:
 
 * The write address and write data can arrive in either order or together.
 * One write and one read can be in progress at once.
-* Address bits [1:0] are ignored, and bits outside a register's fields read
-  as 0.
+* Address bits [1:0] are ignored. The registers occupy 0x000 to 0x030, and
+  bits outside a register's fields read as 0.
+* A read of an address above 0x030 returns 0 with SLVERR, and a write to
+  one changes nothing and is answered SLVERR.
 * A write to a RW register changes the bytes whose ``axi_wstrb`` bit is set.
 * A write to a RO register is ignored and answered OKAY.
 * A write of 1 to a sticky ``STATUS`` bit clears it, provided
   ``axi_wstrb[1]`` is set.
-* A write to ``COMMIT`` copies the five shadow registers into the committed
-  set, sets ``COMMIT_PENDING`` and is answered OKAY.
+* A write to ``COMMIT`` while ``COMMIT_PENDING`` is clear copies the five
+  shadow registers into the committed set, sets ``COMMIT_PENDING`` and is
+  answered OKAY. ``COMMIT_PENDING`` clears when the register side sees that
+  the core has applied the set.
 * A read of ``COMMIT`` returns 0.
-* A read of an address outside the table returns 0 with SLVERR, and a write
-  to one changes nothing and is answered SLVERR.
 * ``axi_awprot`` and ``axi_arprot`` are ignored.
+
+The write response comes one ``cfg_clk`` cycle after both the address and
+the data have been accepted, and the read data one cycle after the read
+address. The ready outputs are registered. ``axi_awready`` and
+``axi_wready`` are low from the acceptance of their channel until the write
+response has been taken, and ``axi_arready`` is low from the acceptance of
+the read address until the read data has been taken.
 
 Shadow registers can be written at any time, a commit pending or not. Only
 ``COMMIT`` moves them into the committed set, which stays unchanged while
@@ -471,55 +489,29 @@ pending.
 Conflicts
 =========
 
-These are the places where two requests can meet on one address or
-resource, with the outcome of each.
+These are the places where two requests can meet on one register, with the
+outcome of each.
 
 Write and read of one register
    When a read and a write of the same register are accepted in the same
    cycle, the read returns the old value.
 
-Commit at a frame boundary
-   A commit seen by the core before the closing point of frame F (the
-   specification, Doppler commits) applies at frame F + 1, to the NCO, the
-   resampler and the bin offset together. A commit seen after it applies at
-   F + 2.
-
 Commit while pending
    A write to ``COMMIT`` while ``COMMIT_PENDING`` is set is answered SLVERR
-   and changes nothing, and so is a write in the cycle in which the bit
-   clears. The earlier committed set stays as it was.
-
-Lane reset during a commit
-   A relink, a ``LANE_RESET`` or an alignment error while a commit is
-   pending stops the stream. The set stays pending and applies at the next
-   start, which is a frame boundary, and any switch sample already planned
-   for the NCO is discarded. A commit written while the lanes are down
-   applies in the same way at the next start.
-
-Two bins on one bank
-   When the bin offset changes between two spectra, a bank can be read in
-   two consecutive cycles. The write of the first read waits in the bank's
-   one-entry write buffer, which serves any read of its address by bypass.
-   The sums are those of sequential read, add and write, and the
-   bin stream is not stalled.
-
-``bin_first`` with the frame queue empty
-   ``QUEUE_ERR`` is set, and that spectrum is not accumulated. Its bins up
-   to the next ``bin_first`` are ignored, and ``SPECTRUM_COUNT`` does not
-   count it.
-
-Push into a full queue
-   ``QUEUE_ERR`` is set and the record of that frame is lost. The frame
-   still counts in ``FRAME_COUNT``.
-
-Push and pop in one cycle
-   A pop frees its slot for a push in the same cycle, so a push into a full
-   queue in the cycle of a ``bin_first`` is taken. A ``bin_first`` that finds
-   the queue empty is an error even if a record is pushed in that cycle.
+   and changes nothing. This includes a write handled in the cycle in which
+   the register side sees the apply, because the bit clears only at the end
+   of that cycle. The earlier committed set stays as it was.
 
 Status bit cleared as it is set again
    A W1C of a sticky bit in the cycle in which its event sets it again
-   leaves the bit set. The set wins.
+   leaves the bit set.
+
+The conflicts inside the data path are specified in *Quetzal-DTS
+specification*: a commit near a frame boundary (Doppler commits), a stop
+while a commit is pending (Starts as frame boundaries), two reads of one
+bank in consecutive cycles (Write buffer and bypass), and a frame queue that
+is empty at a pop, full at a push, or pushed and popped in one cycle
+(Spectra and the frame queue).
 
 Reset at the ports
 ==================
@@ -537,25 +529,27 @@ cycles below count rising edges of ``core_clk`` after ``rst_n`` changes.
    * - ``axi_awready``, ``axi_wready``, ``axi_arready``, ``axi_bvalid``,
        ``axi_rvalid``
      - low at once, when ``rst_n`` falls, without waiting for a clock edge
-     - low until the ``cfg_clk`` domain is released on the second
-       ``cfg_clk_out`` rising edge. A transfer offered in the next cycle is
-       accepted normally.
+     - low until the ``cfg_clk`` domain is released on the seventh core
+       edge. The ready outputs rise on the next ``cfg_clk_out`` rising edge,
+       the ninth core edge.
    * - ``cfg_clk_out``
      - completes its high phase and is low from the third core edge on, or
-       earlier
-     - first rising edge on the third core edge, then runs with whole
+       earlier, with exactly one rising edge after ``rst_n`` falls
+     - first rising edge on the fifth core edge, then runs with whole
        phases
    * - ``irq``
      - low from the ``cfg_clk_out`` rising edge that falls inside the reset
      - low until an enabled sticky bit is set
    * - ``smp_valid``, ``smp_first``
      - low at once
-     - low until frame 0 of the first start, which follows the lane settle
-       time
+     - low until frame 0 of the first start, which follows the release of
+       the lanes, about 1029 core cycles after ``rst_n`` rises, and the
+       marker hunt
    * - ``spec_valid``, ``spec_first``
      - low at once
-     - low until the second integration after reset begins, since the first
-       has no earlier sums to send
+     - low until the first integration that begins after the banks hold
+       sums, since the first integration after reset has no earlier sums to
+       send
    * - registers
      - reset values
      - reset values, ``COMMIT_PENDING`` clear, active Doppler set all zero,
@@ -563,7 +557,8 @@ cycles below count rising edges of ``core_clk`` after ``rst_n`` changes.
 
 A lane reset of lane N alone leaves the AXI port, ``cfg_clk_out``, ``irq``
 and the registers as they are. ``LOCKED`` falls and ``LANE_UP`` follows the
-synchronized ``laneN_up``. The stream stops, the cut frame gets no record,
-and ``smp_first`` marks frame 0 of the next start once all lanes are out of
+synchronized ``laneN_up``. The stream stops, and only a frame whose last
+step was taken before the stop gets a record (the specification, Stops).
+``smp_first`` marks frame 0 of the next start once all lanes are out of
 reset and the markers have been found. ``spec_`` carries on with the spectra
 of frames already in the queue.

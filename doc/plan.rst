@@ -63,12 +63,13 @@ The estimates are in cells and are to be replaced by the first synthesis.
    * - ``lane_read`` (x4)
      - ``core_clk``
      - write-pointer synchronizer, read pointer, read multiplexer at the
-       storage with a core register after it, marker hunt
+       storage with a core register after it, marker hunt, ready and drop
+       limits
      - 600 each
    * - ``deskew``
      - ``core_clk``
-     - start of the four readers, gearing of four lanes into one group of
-       four samples a cycle, alignment check
+     - reader states, start of the four readers, gearing of four lanes
+       into one group of four samples a cycle, marker check and stops
      - 1,000
    * - ``nco_mixer``
      - ``core_clk``
@@ -168,7 +169,7 @@ lane is out of lock. The rising edges of ``cfg_clk`` coincide with rising
 edges of ``core_clk``. The two are timed together, so a signal between them
 is a plain timed path, but a one-cycle core pulse would be missed by
 ``cfg_clk``. Each event from the core to the ``cfg_clk`` domain is therefore
-a level, a toggle or a pulse stretched to two core cycles.
+a level or a toggle.
 
 There are two modes. In functional mode ``test_mode`` and ``scan_en`` are 0.
 In shift mode both are 1 and ``core_clk`` runs at 200 MHz (5 ns). A
@@ -183,75 +184,180 @@ Buffers
 -------
 
 ``lane_write`` registers ``laneN_data``, ``laneN_valid`` and
-``laneN_marker`` on ``lane_clkN``. A registered valid word is written into
-slot ``wptr`` of D words of 65 bits (64 data bits and the marker). Each word
-register has its own ``clock_gate``, enabled by a write to that word, with
-``scan_en`` as test enable. No word is written while the lane is in reset. A
-valid word that arrives while the buffer is full, as the write side sees it,
-is dropped and sets the lane's sticky overflow flag.
+``laneN_marker`` on ``lane_clkN``. Only the valid flop of this input
+register is reset. A registered valid word is written into the next slot of
+D words of 65 bits (64 data bits and the marker). Each word register has its
+own ``clock_gate``, enabled by a write to that word, with ``scan_en`` as
+test enable. The write enable is gated by the lane's reset, so no word is
+written while the lane is in reset.
 
-Both pointers count modulo 2D to tell a full buffer (the pointers D apart)
-from an empty one (equal pointers). They cross between the clocks in a
-cyclic Gray code of ceil(log2(2D)) bits, 4 bits at D = 8. The code is the
-reflected Gray code cut down symmetrically to its 2D central values, so one
-bit changes on each step, the wrap included, for odd D as well as even. The
-write side keeps binary and Gray write pointers and synchronizes the read
-pointer with a ``sync_cell`` on ``lane_clkN``. ``lane_read`` synchronizes
-the write pointer with a ``sync_cell`` on ``core_clk``. The read multiplexer
-sits at the storage and is followed by a core register.
+The write side counts the buffer as full when (write pointer - synchronized
+read pointer) mod 2D >= D. A valid word that arrives while the buffer is
+full is dropped and sets the lane's overflow flag, which stays set until the
+lane's next reset.
+
+The write side keeps binary and Gray write pointers and synchronizes the
+read pointer with a ``sync_cell`` on ``lane_clkN``. ``lane_read``
+synchronizes the write pointer with a ``sync_cell`` on ``core_clk``. The
+read multiplexer sits at the storage and is followed by a core register,
+which is loaded only while the buffer is not empty. The storage words cross
+to ``core_clk`` without a synchronizer, because a word is read only after
+its pointer has passed the write-pointer synchronizer.
+
+Pointer code
+------------
+
+Each pointer is a binary count b that runs from OFF to OFF + 2D - 1 and then
+wraps to OFF. It has n bits, with n = 4 for D <= 8 and n = 5 for D = 9 to
+12, and OFF = 2^(n-1) - D, so the 2D values lie in the middle of the n-bit
+range. A separate count modulo D selects the slot. The pointer crosses
+between the clocks in the code::
+
+   g = (b ^ (b >> 1)) ^ (OFF ^ (OFF >> 1))
+
+The reflected Gray code is symmetric about the middle of its range, so
+exactly one bit of g changes on each step, the wrap included, for odd D as
+well as even. The constant term makes g = 0 at b = OFF. The Gray registers
+and the synchronizers therefore reset to 0, while b resets to OFF. At
+D = 8, n = 4 and OFF = 0.
+
+Crossing times
+--------------
+
+The read side computes its fill, (write pointer - read pointer) mod 2D, from
+the second synchronizer flop. A word counts in that fill from the second
+core edge after its write. The write side sees a read from the third
+``lane_clkN`` edge after it, which is the first edge at which a word can
+take the freed slot.
+
+These counts hold while rho, the write-pointer crossing plus the
+read-pointer crossing of one lane, is below one core period T (888.9 ps).
+Each crossing runs from the launch edge to the setup of the first
+synchronizer flop, and rho includes the difference of clock arrival between
+the lane and the core trees. The start and drop rules below are derived
+from rho < T, and the timing budgets hold each Gray bus to a share of it.
+
+Reader states
+-------------
+
+The deskew runs all four readers in one of three states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - State
+     - Readers
+     - When
+   * - FLUSH
+     - each reader discards one word a cycle while its buffer is not empty
+     - while any lane is in reset, and for one cycle after the last lane
+       leaves reset
+   * - HUNT
+     - each reader discards words until a marker word is at its head, holds
+       that word, and drops it (reads it and hunts on) when its fill
+       reaches D - 2
+     - from the end of FLUSH, and from any stop other than a lane reset,
+       until a start
+   * - RUN
+     - one word a cycle, lane 0, 1, 2, 3, 0 and so on
+     - from the cycle after a start until a stop
+
+A holding reader of lane N is ready when::
+
+   2 <= f <= D - 3   and   (f <= D - 4  or  a <= 4 - N)
+
+where f is the fill that it sees and a is the age of that fill, the number
+of core cycles since the visible fill last rose (0 in the cycle in which it
+rises, saturating at 3).
+
+Start
+-----
+
+The start is decided in a cycle t in which the deskew is in HUNT, all four
+readers are ready, no lane is in reset and no synchronized overflow flag
+rises. The decision is combinational. Lane 0 is read in cycle t, lane j in
+cycle t + j, lane 0 again in t + 4, and so on, one word a cycle, and RUN
+holds from cycle t + 1. A word read in cycle u appears on the internal
+stream (``grp_valid``, ``grp_start``, ``grp_data``) in cycle u + 2 as one
+group of four samples. ``LOCKED`` is high while the deskew is in RUN.
+
+Lane 0's marker word is group 0 (samples 0 to 3) and carries ``grp_start``,
+lane 1's marker word is group 1 (samples 4 to 7), and so on. Counting a
+lane's marker word as its word 0, word k of lane N is group 4k + N. Groups
+then follow one every cycle until the stream stops.
+
+Start and drop limits
+---------------------
+
+A start must not let a lane overflow before its first read reaches the
+write side. Let the newest word that lane N's reader sees be written at the
+lane edge W, and let the reader see the fill f with age c in the decision
+cycle. The read of lane N, at the end of cycle t + N, comes at most
+(3 + N + c)T plus the write-pointer crossing after W, and reaches the first
+synchronizer flop of the write side after the read-pointer crossing. The
+lane writes one word every 4T, and the (D - f + 1)th word after W finds the
+buffer full unless that flop has taken the read by the lane edge
+4(D - 1 - f)T after W. The start is therefore safe if::
+
+   (3 + N + c) T + rho <= 4 (D - 1 - f) T
+
+With rho < T this holds whenever N + c <= 4 (D - f) - 8. A fill of D - 4 or
+less is therefore safe for every lane and age. At f = D - 3 the bound is
+N + c <= 4, which lanes 0 and 1 always meet, and which needs c <= 2 on
+lane 2 and c <= 1 on lane 3. That is the age condition of the ready rule.
+
+A marker drop is a read by the holding reader itself, with N = 0. A reader
+may hold its marker for one more cycle only if both states that can follow,
+the same fill one cycle older and one more word with age 0, still allow a
+safe drop. At f = D - 3 both do, and at f = D - 2 the second does not, so
+the marker is dropped in the cycle in which the fill reaches D - 2.
 
 Tolerated skew
 --------------
 
-The tolerated skew between the earliest and the latest lane is S = D - 5
-words, 3 words at D = 8. The buffer of the earliest lane must hold, at the
-moment the readers start:
+Lane skew is the time between the earliest and the latest marker capture
+edge at the lane input registers, so it includes the phases of the lane
+clocks. The tolerated skew is S = D - 5 lane periods, 3 lane periods
+(12 core cycles) at D = 8.
 
-* its marker word,
-* S words that arrive before the latest lane's marker,
-* one word that arrives while the latest marker's write pointer passes
-  through the synchronizer,
-* one word of start margin,
-* two words that its write side still counts as unread after the start,
-  because the read pointer reaches ``lane_clkN`` through two flops.
+A start needs the latest lane's marker word and the word after it. That
+word is captured one lane period after the marker, written one lane period
+later, and seen after two more core edges, so the latest lane becomes ready
+about 10 core cycles after its marker capture edge. By then a lane whose
+marker was captured S lane periods earlier holds its marker and at most
+S + 1 further words. That fill, S + 2, must not exceed D - 3, which gives
+D = S + 5.
 
-That is S + 5 words, so D = S + 5.
+With a larger skew the early lanes drop their markers at D - 2 = S + 3 and
+hunt for the next ones, and no lane overflows, given rho < T. The stream
+starts once the skew is back within S.
 
-Marker hunt and start
----------------------
+Marker check and stops
+----------------------
 
-Every 64th valid word of a lane carries ``laneN_marker`` (marker period
-M = 64). A reader that is hunting discards words until a marker word is at
-the head of its buffer, and then holds it. The hunt runs only while all four
-lanes are out of reset.
+While the stream runs, each word read from lanes 1 to 3 is compared with
+lane 0's word of the same rotation, and their marker bits must be equal. A
+word whose marker bit differs is found in the cycle after its read, and is
+not sent.
 
-The readers start when all four lanes hold a marker at the head with at least
-one more word behind it (the start margin). In the first cycle t0 the deskew
-reads lane 0, at t0 + 1 lane 1, at t0 + 2 lane 2, at t0 + 3 lane 3, at
-t0 + 4 lane 0 again, and so on, one word a cycle. Each word read is emitted
-as one group of four samples on the internal stream (``grp_valid``,
-``grp_start``, ``grp_data``). Lane 0's marker word is group 0 (samples 0 to
-3), lane 1's marker word is group 1 (samples 4 to 7), and so on. Counting a
-lane's marker word as its word 0, word k of lane N is group 4k + N. Groups
-are then continuous, one every cycle, until the stream stops. ``grp_start``
-marks group 0 of a start.
+A stop occurs in a cycle u of RUN when any of these holds:
 
-Alignment errors and the drop rule
-----------------------------------
+* a lane is in reset,
+* a lane's synchronized overflow flag rises,
+* a read finds its buffer empty,
+* a word's marker bit differs from lane 0's.
 
-A holding reader whose buffer fill, as it sees it, reaches S + 3 words drops
-its marker and hunts for the next one. The latest lane is then more than S
-words behind, and dropping the marker before the write side fills keeps an
-early lane from overflowing while a late lane (or one that is relinking)
-catches up. The readers all meet again on a later marker.
+A stop in cycle u also discards the group read in cycle u - 1, and no group
+is sent after it. A lane reset sends the deskew to FLUSH from any state,
+and every other stop sends it to HUNT. A stop does not discard a marker
+that a reader already holds.
 
-While the stream runs, each rotation of four reads must see the marker bit
-in all four lanes or in none. A rotation with the marker in some lanes but
-not in all is an alignment error, as is an empty buffer at a read. Either
-sets ``ALIGN_ERR``, stops the stream (no further groups) and sends all four
-readers back to the hunt. An overflow in any lane sets ``OVERFLOW`` and
-stops the stream and restarts the hunt in the same way. A lane reset stops
-the stream, and the hunt resumes once all four lanes are out of reset.
+``ALIGN_ERR`` is set by an empty read or a differing marker bit in RUN,
+except in a cycle in which a lane is in reset. ``OVERFLOW`` is set when a
+lane's synchronized overflow flag rises, which happens at most once per lane
+between two resets of that lane. A rising flag in HUNT blocks the start in
+that cycle.
 
 NCO and mixer
 =============
@@ -287,6 +393,10 @@ above, and for j >= js::
 There is no ramp step in the switch group, and r' applies from group g + 1
 on. With js = 0 this is a plain switch at the group boundary.
 
+The resampler passes s as ``nco_switch_sample``, which is s mod 2^16. The
+NCO compares bits [15:2] with its group count, which counts groups from 0 at
+the start modulo 2^14, and bits [1:0] give js.
+
 Table and mixer
 ---------------
 
@@ -305,7 +415,7 @@ The mixer multiplies each sample by exp(-j phase). With xI and xQ signed
 The largest magnitude is (2 x 128 x 127 + 64) / 128, about 254, so the
 results fit the 10-bit signed output without saturation. The mixer passes
 ``mix_valid``, ``mix_start`` and ``mix_data[79:0]`` to the resampler, packed
-as ``smp_data``. The NCO and mixer pipeline is about 6 cycles.
+as ``smp_data``. The NCO and mixer pipeline is 7 cycles.
 
 Resampler
 =========
@@ -375,16 +485,22 @@ Frames
 ------
 
 Producing steps are counted in frames of 4096, which is 16,384 output
-samples. The first producing step after a start begins frame 0 of that start
-and is marked by ``smp_first``. Each frame starts with one set of Doppler
-values, and the ramp acts within the frame. At each frame start, with the
-step delta_0 and the ramp rho of that moment, the resampler checks the last
-step of the frame. If delta_0 + 4095 rho < 0 or delta_0 + 4095 rho >= 2^46,
-ramp_eff is 0 for the whole frame and ``RAMP_LIMIT`` is set. Otherwise
-ramp_eff = rho. Without a new set, delta and rho carry on into the next
-frame. The step carried over, delta_0 + 4096 ramp_eff, takes one ramp step
-more than the frame checked and can leave the range. It is then held at the
-nearest end of the range, 0 or 2^46 - 1.
+samples, and numbered from 0 within each frame. The first producing step
+after a start begins frame 0 of that start and is marked by ``smp_first``.
+Each frame starts with one set of Doppler values, and the ramp acts within
+the frame.
+
+At each frame start, with the step delta_0 and the ramp rho of the active
+set, the resampler checks the last step of the frame. If
+delta_0 + 4095 rho < 0 or delta_0 + 4095 rho >= 2^46, ramp_eff is 0 for the
+whole frame and ``RAMP_LIMIT`` is set. Otherwise ramp_eff = rho.
+
+The step of frame F + 1 is either the new set's ``RS_STEP`` << 14, when a
+set applies at F + 1, or the carried step delta_0 + 4096 ramp_eff of frame
+F. The carried step takes one ramp step more than the frame checked and can
+leave the range, and it is then held at the nearest end, 0 or 2^46 - 1. The
+step is loaded after the last producing step of frame F, so the slip steps
+between the two frames and the first step of frame F + 1 all use it.
 
 Frame advance
 -------------
@@ -407,65 +523,96 @@ Doppler commits
 ---------------
 
 The Doppler set is the NCO frequency and ramp, the resampler step and ramp,
-and the bin offset. Software writes the shadow registers and then
-``COMMIT``, which copies the shadow set into a committed set at once and
-sets ``COMMIT_PENDING``. ``axi_regs`` holds the committed set stable while
-it is pending and signals each commit to the core by a toggle. The
-``resampler`` owns the core side.
+and the bin offset. Software commits a set through ``COMMIT``
+(*Quetzal-DTS ports and registers*, AXI4-Lite behaviour), and ``axi_regs``
+signals each commit to the core by toggling ``commit_toggle``. The committed
+values must stay stable from the toggle until the apply has come back to
+the register side. The ``resampler`` owns the core side.
 
-The closing point of frame F is its producing step 4032, 64 steps before the
-frame ends. A commit that the core has seen before the closing point of
-frame F applies at frame F + 1, in all three places together:
+The toggle passes three core flops, and a commit counts as seen by the core
+three cycles after the toggle. The closing point of frame F is its
+producing step 4032, 64 steps before the frame ends. A commit seen no later
+than the cycle of that step applies at frame F + 1, and a commit seen later
+applies at frame F + 2. It applies in all three places together:
 
 * the NCO switches at sample s = w_(F+1),
-* the resampler loads delta = ``RS_STEP`` << 14 and rho = ``RS_RAMP`` at the
-  start of F + 1,
+* the resampler loads delta = ``RS_STEP`` << 14 and rho = ``RS_RAMP`` for
+  the steps after the last step of frame F,
 * the record of frame F + 1 carries the new ``BIN_OFFSET``.
 
-A commit seen after the closing point waits for the next closing point and
-applies at frame F + 2. The 64 steps between the closing point and the end
-of the frame leave time for the NCO, which processes sample s well before
-the resampler's first output of F + 1 uses it. ``COMMIT_PENDING`` clears
-when the frame that the set applies to starts, and the core tells
-``axi_regs`` by toggling back.
+The 64 steps between the closing point and the end of the frame leave time
+for the NCO, which processes sample s well before the resampler's first
+output of F + 1 uses it.
+
+The active set, the offset of the frame, ``apply_toggle`` and
+``ramp_limit_toggle`` change two cycles after the cycle of the frame's first
+producing step. ``apply_toggle`` tells the register side that the set has
+applied, and ``COMMIT_PENDING`` clears when the register side sees it.
 
 Starts as frame boundaries
 --------------------------
 
-Each start of the stream is a frame boundary. At a start any pending set is
-applied at once to the NCO, the resampler and the bin offset, pending
-clears, and a switch sample planned for the NCO is discarded. A commit made
-while the lanes are down therefore stays pending until the next start.
-After ``rst_n`` the active set is all zero until the first commit applies.
+Each start of the stream is a frame boundary. At a start a set that has been
+seen and not yet applied is applied at once to the NCO, the resampler and the
+bin offset, and ``apply_toggle`` changes one cycle after ``grp_start``. A
+switch sample planned for the NCO is discarded. A commit made while the
+lanes are down therefore waits for the next start. After ``rst_n`` the
+active set is all zero until the first commit applies.
 
 Frame records
 -------------
 
-When the last output of a frame has been sent on the ``smp_`` port, the
-frame is whole and the resampler pushes a record {bin_offset[13:0],
-int_start} into the frame queue (``fq_push``, ``fq_offset``,
-``fq_int_start``). A frame cut short by a stop (a relink or an alignment
-error) pushes nothing. The integration start comes from a 24-bit down
-counter R, which ``rst_n`` sets to 0. At each push int_start = (R == 0), and
-then R is loaded with ``INT_LENGTH`` - 1 if int_start is set (an
-``INT_LENGTH`` of 0 counts as 1), else decremented. ``INT_LENGTH`` is read at
-the push of each int_start record, so a new length takes effect at the next
-integration. ``smp_data``, ``smp_valid`` and ``smp_first`` are registered at
-the port.
+A frame is whole when its last producing step has been taken. Its last
+output then reaches the ``smp_`` port, and ``fq_push`` is a one-cycle pulse
+in that cycle, with the record {bin_offset[13:0], int_start} on
+``fq_offset`` and ``fq_int_start``. ``FRAME_COUNT`` increments in the same
+cycle.
+
+The integration start comes from a 24-bit down counter R, which ``rst_n``
+sets to 0. At each push int_start = (R == 0), and then R is loaded with
+``INT_LENGTH`` - 1 if int_start is set (an ``INT_LENGTH`` of 0 counts as 1),
+else decremented. ``INT_LENGTH`` is sampled in the cycle before the push, so
+a new length takes effect at the next integration. R and ``FRAME_COUNT``
+advance on every whole frame, including one whose record a full queue drops.
+
+Stops
+-----
+
+When the stream stops, the outputs of the steps already taken still drain
+to the ``smp_`` port, for up to 15 cycles. A frame whose last step was taken
+before the stop is whole and gets its record, and a frame cut short gets
+none. ``grp_valid`` without a start is ignored, and a start while the
+resampler runs is a new start.
 
 Accumulation
 ============
 
-Frame queue
------------
+Spectra and the frame queue
+---------------------------
 
-The frame queue holds four records. The resampler pushes one per whole
-frame, and each ``bin_valid`` with ``bin_first`` pops the oldest. A
-``bin_first`` that finds the queue empty sets ``QUEUE_ERR``, and that
-spectrum is not accumulated (its bins up to the next ``bin_first`` are
-ignored). A push into a full queue sets ``QUEUE_ERR`` and the record is
-lost. Bins before the first ``bin_first`` after reset are ignored, and
-``rst_n`` empties the queue.
+``bin_data``, ``bin_valid`` and ``bin_first`` are registered at the port,
+and all cycle counts below start from the cycle in which a signal is at the
+port. ``bin_first`` with ``bin_valid`` low is ignored. The port register
+takes ``bin_first`` at the end of its cycle at the port, and the queue pops
+its oldest record at the end of the next cycle to begin the spectrum. A
+record pushed no later than the cycle in which ``bin_first`` is at the port
+therefore serves that spectrum. A spectrum is 4096 ``bin_valid``
+cycles, and later bins are ignored until the next ``bin_first``. Bins before
+the first ``bin_first`` after reset are ignored, and ``rst_n`` empties the
+queue. ``SPECTRUM_COUNT`` counts each ``bin_first`` that pops a record.
+
+The frame queue holds four records. A pop frees its slot for a push in the
+same cycle. A ``bin_first`` whose pop finds the queue empty sets
+``QUEUE_ERR``, and that spectrum is not accumulated (its bins up to the next
+``bin_first`` are ignored). This holds even if a record is pushed in the
+cycle of the pop, and that record stays in the queue. A push into a full
+queue without a pop sets ``QUEUE_ERR`` and the record is lost. Each error
+sends one event to ``QUEUE_ERR``.
+
+A ``bin_first`` inside a spectrum breaks the FFT's contract (*Quetzal-DTS
+integration notes*, FFT). It pops a record and starts a new spectrum, and
+the bins already taken stay in the sums. A write held in a bank's write
+buffer can then be lost.
 
 Channel mapping
 ---------------
@@ -484,12 +631,25 @@ Four consecutive channels fall in four different banks, and the next cycle's
 four fall in the other four. Within a spectrum each bank is therefore hit at
 most every other cycle.
 
-Bank timing
------------
+Bin pipeline
+------------
 
-A bank reads a channel in cycle T and adds and writes it in cycle T + 1. The
+A bin cycle passes these eight registers, so its read-out leaves on
+``spec_`` 8 cycles after the bin cycle is at the port, and ``spec_first``
+comes 8 cycles after ``bin_first``:
+
+#. port register,
+#. squares,
+#. power and channel,
+#. crossbar transport register,
+#. bank command register at the macro pins,
+#. macro read,
+#. add and write, and the old sum,
+#. ``spec_`` output register.
+
+A bank reads a channel in one cycle and adds and writes it in the next. The
 SRAM output is registered inside the macro and feeds the adder directly,
-with the write buffer bypass in between. The macro has no write mask, and a
+with the write buffer select in between. The macro has no write mask, and a
 cycle with ``ce_in`` and ``we_in`` writes ``wd_in``. The project uses its
 own model of the macro with the same pins, because the kit's behavioural
 model ORs writes into the old word.
@@ -500,16 +660,20 @@ Write buffer and bypass
 When the offset changes at a spectrum boundary, a bank can be read in two
 consecutive cycles, the last cycle of one spectrum and the first of the
 next. The write that belongs to the first read would then fall on the second
-read's cycle. That write goes into the bank's one-entry write buffer
-instead. The buffer is written to the SRAM in the first cycle with neither a
-read nor a write of that bank. Until then it serves any read of its address
-by bypass, and a write of a newer sum to its address replaces the entry,
-which is then dropped. The same bypass covers a read of the address whose
-sum is being added in that cycle, so each read sees all earlier writes and
-the sums do not depend on the offsets' timing. Each channel is read and
-written once in each spectrum, so the entry is dropped within the next
-spectrum at the latest, and one entry is enough even when the bins arrive
-without gaps.
+read's cycle, and it goes into the bank's one-entry write buffer instead.
+The entry is written to the SRAM in the first cycle with neither a read nor
+a write of that bank (a drain). A write of the buffered address, direct or
+by a drain, drops the entry. A read of the buffered address is served from
+the entry by bypass, and that includes the same channel read in two
+consecutive cycles (the offset decreasing by 1 to 7), which is served from
+the entry written in that cycle. Each read therefore sees all earlier
+writes, and the sums do not depend on the offsets' timing.
+
+One entry is enough while spectra are whole. A deferred entry's channel is
+read again within the next spectrum at some t <= 4094. The bank is read at
+t = 0 of that spectrum and so only at even t, which makes t = 4095
+impossible. The write-back of that read drops the entry before the next
+boundary.
 
 Integrations and readout
 ------------------------
@@ -519,9 +683,10 @@ channel is then written with its power alone. If the banks hold sums, the
 old sum of each channel is read out on the ``spec_`` port in the same pass,
 one cycle per bin cycle and four sums a cycle. Sum j of readout cycle t is
 channel (4t + j + off) mod 16384, ``spec_channel`` is (4t + off) mod 16384,
-and ``spec_first`` marks t = 0. The banks hold sums from the end of the first
-int_start spectrum after reset, so the first integration after reset sends
-nothing out. Any other spectrum adds its power to the sum.
+and ``spec_first`` marks t = 0. An idle bin cycle inside the spectrum gives
+an idle ``spec_`` cycle. The banks hold sums from the cycle in which the
+4096th bin cycle of an int_start spectrum is taken, so the first integration
+after reset sends nothing out. Any other spectrum adds its power to the sum.
 
 Sums are 39 bits, modulo 2^39. An integration of the longest length (2^24 -
 1 spectra) of the largest power (2^15) stays below 2^39. The modulo
@@ -534,15 +699,18 @@ Throughput
 ----------
 
 Four samples arrive per core cycle. Each producing step consumes
-4 (1 + delta) of them on average, so a fraction 1 / (1 + delta) of the cycles
-produce and the remainder slip. At the largest step, delta just below
-2^-10::
+4 (1 + delta) of them on average, so a fraction 1 / (1 + delta) of the
+cycles produce and the remainder slip. The largest step, ``RS_STEP`` =
+0xFFFFFFFF, gives delta = 2^-10 - 2^-42 and a bound of::
 
-   samples per cycle = 4 / (1 + 2^-10) = 4096 / 1025 = 3.9961
+   samples per cycle = 4 / (1 + delta) = 3.996098
 
-At 1.125 GHz this is just under 4.5 GS/s complex. The bin side takes four
-bins per cycle and has no stall. Apart from the slips there is no stall, and
-a frame takes 4096 cycles plus its slips, at most about 4 of them.
+At this step the recurrence slips first at step 768 and then every 1025
+cycles. The reference model gives 3.996094 samples a cycle over 2^18 steps,
+and the testbench's workload run measured 3.9961 with no stall cycle. At
+1.125 GHz this is just under 4.5 GS/s complex. The bin side takes four bins
+per cycle and has no stall. Apart from the slips there is no stall, and a
+frame takes 4096 cycles plus its slips, at most about 4 of them.
 
 Latency
 -------
@@ -556,29 +724,35 @@ Latency runs from the capture edge of the slowest lane's marker word to the
 
    * - Step
      - Cycles
-   * - lane write
+   * - capture of the word after the marker (the start margin)
+     - 4
+   * - write of that word
      - 4
    * - write-pointer synchronizer
-     - 3
-   * - hunt and start
      - 2
-   * - read
-     - 2
-   * - gearing
+   * - start and read
      - 1
-   * - NCO and mixer
-     - 6
-   * - resampler
+   * - group register
+     - 1
+   * - lane part, to ``grp_start``
      - 12
+   * - NCO and mixer
+     - 7
+   * - resampler
+     - 8
    * - output register
      - 1
+   * - ``grp_start`` to ``smp_first``
+     - 16
    * - total
-     - 31
+     - 28
 
-The limit is 40 cycles, which leaves 9 cycles of margin. Because each start
+Over the phases of the lane clocks against ``core_clk`` the total lies
+between 27 and 28 cycles, against the limit of 40. Because each start
 restarts the NCO and resampler phases at the marker, the latency is the same
-after each reset and relink, within the one cycle that the lane clock's
-phase against ``core_clk`` can move the write-pointer synchronizer.
+after each reset and relink within that one cycle. Every testbench run that
+starts the stream measured 28 cycles with a spread of 0 (*Quetzal-DTS
+verification plan*, Results).
 
 Reset
 =====
@@ -586,25 +760,54 @@ Reset
 Sources and domains
 -------------------
 
-``rst_n`` is the only reset input. It asserts all domains at once, the
-core, ``cfg_clk`` and all four lane domains. Each domain's ``reset_sync``
-releases it on two edges of its own clock. All other flops take a
-synchronous reset from their domain's synchronized reset, so that all of
-them can be scan flops.
+``rst_n`` is the only reset input. It asserts the synchronized resets of the
+core, the ``cfg_clk`` domain and all four lane domains at once. Each
+domain's ``reset_sync`` releases it on two edges of its own clock. Flops that
+need a reset take a synchronous reset from their domain's synchronized
+reset, so that all of them can be scan flops. The data path flops (lane
+input data, buffer words, groups, the NCO and resampler pipelines, bins and
+sums) have no reset.
 
-The divider ``clock_div2`` is held by a core reset that is synchronized on
-assertion as well as on release, by two core flops. The divider therefore
-stops on a core edge, after a whole high phase, and ``cfg_clk`` and
-``cfg_clk_out`` stay low during reset with no runt pulse. The two-flop
-delay leaves one ``cfg_clk`` rising edge inside the reset, which clears the
-``cfg_clk`` domain before its clock stops. After release the divider
-restarts on the third core edge.
+The divider ``clock_div2`` is held by two core flops fed from the core
+reset, so the hold is synchronized on assertion as well as on release. The
+divider therefore stops on a core edge after a whole high phase, and
+``cfg_clk`` and ``cfg_clk_out`` stay low during reset with no runt pulse.
+The two-flop delay leaves exactly one full-width ``cfg_clk`` rising edge
+while the ``cfg_clk`` reset is asserted, and that edge clears the
+``cfg_clk`` domain before its clock stops.
+
+Counting core edges from the change of ``rst_n``, the domains respond as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - After ``rst_n`` falls
+     - After ``rst_n`` rises
+   * - core synchronized reset
+     - asserted at once, flops cleared at edge 1
+     - released at edge 2
+   * - divider hold
+     - ``cfg_clk`` low from edge 3
+     - released at edge 4, first ``cfg_clk`` rising edge at edge 5
+   * - ``cfg_clk`` synchronized reset
+     - asserted at once, flops cleared at the one ``cfg_clk`` edge
+     - released at edge 7
+   * - ``lane_read`` resets
+     - asserted at once
+     - released at about edge 1029, after the settle time
+   * - ``lane_write`` resets
+     - asserted at once
+     - released two ``lane_clkN`` edges after ``lane_read``
 
 Handshake outputs are ANDed with their domain's synchronized reset, which
 asserts at once. The AXI ready and response valid outputs follow the
 ``cfg_clk`` domain, and ``smp_valid``, ``smp_first``, ``spec_valid`` and
 ``spec_first`` follow the core domain. No port accepts or offers a transfer
-while the logic behind it is in reset.
+while the logic behind it is in reset. ``irq`` is a register and is not
+gated.
 
 Lane reset
 ----------
@@ -615,16 +818,17 @@ Lane N is in reset while any of these holds:
 * ``laneN_up``, after its synchronizer, is low,
 * ``CTRL.LANE_RESET[N]`` is 1,
 * the settle counter runs, for 1024 core cycles after the synchronized
-  ``laneN_up`` rises.
+  ``laneN_up`` rises. The counter also restarts after ``rst_n``.
 
-A request flop in the core domain collects the sources. It asserts the reset
-of ``lane_read`` at once and asserts the ``lane_clkN`` domain's
-``reset_sync`` asynchronously. That domain's synchronized reset returns to
-the core through a ``sync_cell`` as the acknowledge. The request falls only
-when the source has gone and the acknowledge has been seen. ``lane_read`` is
-released at that point and ``lane_write`` two ``lane_clkN`` edges later. Both
-halves of the buffer are thus in reset together for each source, and no
-pointer of one half survives a reset of the other.
+A request flop in the core domain collects the sources. The reset of
+``lane_read`` is the request or the core reset. The request asserts the
+``lane_clkN`` domain's ``reset_sync`` asynchronously, and that domain's
+synchronized reset returns to the core through a ``sync_cell`` as the
+acknowledge. The request falls only when the sources have gone and the
+acknowledge has been seen. ``lane_read`` is released at that point and
+``lane_write`` two ``lane_clkN`` edges later. Both halves of the buffer are
+thus in reset together for each source, and no pointer of one half survives
+a reset of the other.
 
 Reset of one domain alone
 -------------------------
@@ -633,34 +837,28 @@ The core and ``cfg_clk`` domains are only ever reset together, by ``rst_n``.
 A lane domain can be reset alone, by its own ``laneN_up``, its
 ``LANE_RESET`` bit or its settle counter. Such a reset clears both halves of
 that lane's buffer and the lane's own overflow flag (the ``OVERFLOW``
-status bit stays set until software clears it). It stops the stream, so
-``LOCKED`` falls, and the frame in progress is cut and pushes no record. The
-registers, the shadow, committed and active sets, a pending commit, the
-integration counter, the frame queue and the banks keep their state, and
-spectra of frames already queued are still accumulated. While any lane is in
-reset the readers of the others do not hunt. They discard their words, so
-their buffers do not fill. When all four lanes are out of reset the hunt
+status bit stays set until software clears it). It stops the stream (see
+Marker check and stops), so ``LOCKED`` falls, and the resampler ends as
+described in Stops. The registers, the shadow, committed and active sets, a
+pending commit, the integration counter, the frame queue and the banks keep
+their state, and spectra of frames already queued are still accumulated.
+While any lane is in reset the deskew stays in FLUSH, so the buffers of the
+other lanes do not fill. When all four lanes are out of reset the hunt
 resumes, and the next start is a frame boundary with the usual latency.
 
 Minimum lengths
 ---------------
 
-``rst_n`` must be low for at least 4 core periods (3.6 ns). That is one
-``lane_clk`` period, so each clock of the block has a rising edge while
-``rst_n`` is low. The lane write halves are cleared by ``rst_n`` itself
-before the lane reset handshake takes over, and the divider hold samples the
-reset on at least three core edges. The ``cfg_clk`` edge that clears the
-``cfg_clk`` domain therefore falls inside the reset. The pipelines take the
-synchronous reset that their ``reset_sync`` holds for two edges after
-release, and so need no more.
+``rst_n`` must be low for at least 4 core periods (3.6 ns). The logic needs
+two core edges inside the reset, and the rest is margin.
 
-``laneN_up`` must be low for at least 4 core periods. Its synchronizer then
-samples it low on at least three edges, so the synchronized level falls for
-at least two cycles even if the first and last samples resolve high. That
-restarts the settle counter and sets the request flop.
+``laneN_up`` must be low for at least 4 core periods. The synchronized level
+then falls, which restarts the lane reset and the 1024-cycle settle time.
 
 A ``LANE_RESET`` bit needs no minimum. Any write of 1 gives a whole lane
-reset, because the request flop holds until the acknowledge has come back.
+reset, because the request stays until the acknowledge has returned. That
+takes at least 3 core cycles, and ``lane_write`` is held in reset for at
+least two ``lane_clkN`` edges.
 
 Scan
 ====
@@ -803,9 +1001,16 @@ interfaces.
        the 200 ps that the data stays valid after the next edge
    * - scan ports in shift
      - 5000 - 1000 - 150 = 3850 ps
-   * - Gray pointer, launch flop to first synchronizer flop
-     - 400 ps by ``set_max_delay -ignore_clock_latency``, all bits within
-       150 ps of each other
+   * - Gray pointers of one lane, launch flop to first synchronizer flop
+     - the write-pointer and read-pointer crossings together, with the
+       difference of clock arrival between the lane and core trees, below
+       888.9 ps (rho < T, see Crossing times). Each bus is therefore held
+       tighter than the 400 ps of the targets by
+       ``set_max_delay -ignore_clock_latency``, with all its bits within
+       150 ps of each other.
+   * - buffer words and other lane crossings
+     - 888.9 ps by ``set_max_delay -ignore_clock_latency``, because a word
+       is read only after its pointer has crossed
 
 Targets
 =======
