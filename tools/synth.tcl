@@ -1,0 +1,65 @@
+lassign $argv top out_dir sdc threads depth
+set sources [lrange $argv 5 end]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+
+set_thread_count $threads
+
+# slow corner, three thresholds
+# DFFHQx4 has no scan twin. Scan flops come from the layout flow, and the only
+# clock gates are those that the RTL instantiates.
+set barred {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+foreach vt {RVT LVT SLVT} {
+  read_liberty -dont_use $barred [list \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+read_liberty $lib_dir/fakeram7_2048x39.lib
+
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+read_lef -library [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $platform/lef/fakeram7_2048x39.lef]
+source $platform/setRC.tcl
+
+# registers as written
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_rtl -top $top -parameter BUFFER_DEPTH=$depth $sources
+read_sdc -read_dir /opt/signoff $sdc
+
+# The constraints put cfg_clk on the clock mux behind the divider. Before mapping
+# that mux is a generic cell whose pin does not survive, and paths from cfg_clk
+# were then built for area, so synthesis takes the clock from the divider register.
+set mux [get_cells -of_objects [get_pins -of_objects [get_nets cfg_clk_out] -filter "direction == output"]]
+foreach pin [get_pins -of_objects $mux -filter "direction == input"] {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] && [get_property [get_cells -of_objects $driver] ref_name] eq "register"} {
+    set divider $driver
+  }
+}
+create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $divider
+create_generated_clock -name cfg_clk_out -source [get_ports core_clk] -divide_by 2 [get_ports cfg_clk_out]
+
+# Synthesis aims 5% beyond the layout's late derate, which leaves room for the scan
+# flops, the wires and the repair buffers that come after it.
+set_timing_derate -late 1.10 -cell_delay
+
+# The scan flops that replace the plain ones after synthesis need about 20 ps more
+# setup time, which is added to the core clock's 26.7 ps.
+set_clock_uncertainty -setup 46.7 [get_clocks core_clk]
+
+synthesize -effort high -stages $out_dir/stages
+write_netlist $out_dir/synth.v
+write_register_record $out_dir/registers.tsv
+report_results > $out_dir/results.rpt
+report_cell_usage > $out_dir/cells.rpt
+report_estimate > $out_dir/estimate.rpt
+report_checks -path_count 20 > $out_dir/paths.rpt

@@ -1,0 +1,24 @@
+SYNTH_TOOL := gatesyn
+PNR_TOOL := laypnr
+EQUIV_TOOL := eqcheck
+
+# synthesis: $(call synthesize,OUT_DIR,SDC)
+synthesize = $(SYNTH_TOOL) --run-record $(1)/record.json tools/synth.tcl $(DESIGN) $(1) $(2) $(THREADS) $(BUFFER_DEPTH) $(RTL) \
+  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
+# layout stage: $(call layout,SCRIPT,LOG)
+layout = $(PNR_TOOL) -exit -no_splash -threads $(THREADS) -log $(2) $(1) > /dev/null 2>&1 || { tail -20 $(2); exit 1; }
+
+# equivalence reference from the RTL, without the scan outputs: $(call reference,OUT)
+reference = $(SYNTH_TOOL) ref --top $(DESIGN) -G BUFFER_DEPTH=$(BUFFER_DEPTH) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+  --remove-port scan_out --findings $(1).findings -o $(1) $(RTL) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+
+# The checker refuses inputs in its working folder and paths through links, so it
+# runs in the real build folder with its inputs one level below.
+# $(call equivalence,REAL_DIR)
+EQUIV_LOG := eqcheck.log
+equivalence = cd $(1) && $(EQUIV_TOOL) --config job.yaml > $(EQUIV_LOG) 2>&1
+EQUIV_JOB := tools/eqcheck.yaml
+
+.PHONY: eqcheck
+eqcheck: equivalence
