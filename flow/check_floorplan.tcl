@@ -1,0 +1,262 @@
+set ::env(BUILD_DIR) [file dirname $::env(DEF)]
+source [file dirname [info script]]/quetzal_dts/setup.tcl
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $macro_lef
+read_timing_libraries
+read_def $::env(DEF)
+read_sdc $sdc_func
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set failures {}
+proc fail {text} {
+  lappend ::failures $text
+}
+proc um {value} {
+  expr {$value / double($::dbu)}
+}
+
+# outline and utilization
+set core_width [um [$core dx]]
+set core_height [um [$core dy]]
+if {abs($core_height / $core_width - $aspect) > 0.05} {
+  fail "outline: core is $core_width x $core_height um, not $aspect:1"
+}
+set area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  }
+  if {[$master getType] eq "CORE_SPACER"} continue
+  set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+set utilization [expr {$area / ($core_width * $core_height)}]
+if {$utilization < $target_utilization - 0.02 || $utilization > $target_utilization + 0.12} {
+  fail [format "utilization: %.3f against a start of %.2f" $utilization $target_utilization]
+}
+
+# macros: count, rows, columns, edges
+if {[llength $macros] != $macro_rows * $macro_columns} {
+  fail "macros: [llength $macros] placed, [expr {$macro_rows * $macro_columns}] planned"
+}
+set xs {}
+set ys {}
+foreach inst $macros {
+  lappend xs [um [[$inst getBBox] xMin]]
+  lappend ys [um [[$inst getBBox] yMin]]
+}
+set columns [lsort -real -unique $xs]
+set rows [lsort -real -unique $ys]
+if {[llength $columns] != $macro_columns || [llength $rows] != $macro_rows} {
+  fail "macros: [llength $rows] rows and [llength $columns] columns"
+}
+set row_gap [expr {[lindex $rows 1] - [lindex $rows 0] - [um [[[lindex $macros 0] getMaster] getHeight]]}]
+if {abs($row_gap - $macro_channel) > 2.5} {
+  fail "macros: the rows are $row_gap um apart, planned $macro_channel"
+}
+set east_gap [expr {[um [$core xMax]] - [tcl::mathfunc::max {*}[lmap inst $macros { um [[$inst getBBox] xMax] }]]}]
+if {$east_gap > 0.5} {
+  fail "macros: $east_gap um from the east edge"
+}
+set north_gap [expr {[um [$core yMax]] - [tcl::mathfunc::max {*}[lmap inst $macros { um [[$inst getBBox] yMax] }]]}]
+if {abs($north_gap - $macro_north_gap) > 2.5} {
+  fail "macros: $north_gap um below the north edge"
+}
+
+# Each macro's pins face a channel of about the planned width, and its back abuts
+# the neighbouring pair or the east edge.
+foreach inst $macros {
+  set box [$inst getBBox]
+  set pin_x {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin_box [$iterm getBBox]
+    lappend pin_x [um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  }
+  set mean [expr {[tcl::mathop::+ {*}$pin_x] / [llength $pin_x]}]
+  set side [expr {$mean < [um [$box xMin]] + [um [$box getDX]] / 2 ? "west" : "east"}]
+  set facing ""
+  foreach other $macros {
+    if {$other eq $inst || [[$other getBBox] yMin] != [$box yMin]} continue
+    set other_box [$other getBBox]
+    if {$side eq "west" && [$other_box xMax] <= [$box xMin]} {
+      set gap [um [expr {[$box xMin] - [$other_box xMax]}]]
+    } elseif {$side eq "east" && [$other_box xMin] >= [$box xMax]} {
+      set gap [um [expr {[$other_box xMin] - [$box xMax]}]]
+    } else continue
+    if {$facing eq "" || $gap < $facing} {
+      set facing $gap
+    }
+  }
+  if {$facing eq "" || abs($facing - $macro_channel) > 2.0} {
+    fail "orientation: [$inst getName] ([$inst getOrient]) has its pins $side, facing [expr {$facing eq "" ? "no macro" : "a gap of $facing um"}]"
+  }
+}
+
+# keep-outs: no cell within the halo of a macro
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set keep [$macro getBBox]
+    set halo [expr {round($macro_halo * $dbu) - 1}]
+    if {[$box xMin] < [$keep xMax] + $halo && [$keep xMin] - $halo < [$box xMax] &&
+        [$box yMin] < [$keep yMax] + $halo && [$keep yMin] - $halo < [$box yMax]} {
+      fail "keep-out: [$inst getName] lies within the halo of [$macro getName]"
+    }
+  }
+}
+
+# pin sides and layers
+proc pin_side {bterm} {
+  set die [[ord::get_db_block] getDieArea]
+  set box [$bterm getBBox]
+  set distances [dict create \
+    west [expr {[$box xMin] - [$die xMin]}] east [expr {[$die xMax] - [$box xMax]}] \
+    south [expr {[$box yMin] - [$die yMin]}] north [expr {[$die yMax] - [$box yMax]}]]
+  return [lindex [lsort -stride 2 -index 1 -integer $distances] 0]
+}
+set lane_y {0 {} 1 {} 2 {} 3 {}}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    foreach pin [$bterm getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          fail "pins: supply $name has a shape on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+    continue
+  }
+  switch -glob $name {
+    lane_clk* - lane?_* { set wanted west }
+    smp_* - bin_* - core_clk { set wanted east }
+    spec_* { set wanted north }
+    default { set wanted south }
+  }
+  set side [pin_side $bterm]
+  if {$side ne $wanted} {
+    fail "pins: $name is on the $side edge, planned $wanted"
+  }
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getRoutingLevel] > 7} {
+        fail "pins: $name is on $layer, above M7"
+      }
+    }
+  }
+  if {[regexp {^lane_clk(\d)$|^lane(\d)_} $name -> first second]} {
+    set lane [expr {$first ne "" ? $first : $second}]
+    dict lappend lane_y $lane [um [[$bterm getBBox] yMin]]
+  }
+}
+for {set lane 1} {$lane < 4} {incr lane} {
+  set below [tcl::mathfunc::max {*}[dict get $lane_y [expr {$lane - 1}]]]
+  set above [tcl::mathfunc::min {*}[dict get $lane_y $lane]]
+  if {$above <= $below} {
+    fail "pins: lane $lane does not lie above lane [expr {$lane - 1}]"
+  }
+}
+set channel_top [lindex $rows 1]
+set channel_bottom [expr {[lindex $rows 0] + [um [[[lindex $macros 0] getMaster] getHeight]]}]
+foreach name [concat core_clk [lmap port [get_ports bin_*] { get_name $port }]] {
+  set y [um [[[$block findBTerm $name] getBBox] yMin]]
+  if {$y < $channel_bottom || $y > $channel_top} {
+    fail "pins: $name at y $y is outside the channel between the macro rows"
+  }
+}
+
+# routing layers of the flow
+foreach {name setting} [list signal $signal_layers clock $clock_layers] {
+  set top [lindex [split $setting -] end]
+  if {[[[ord::get_db_tech] findLayer $top] getRoutingLevel] > 7} {
+    fail "layers: $name nets may use $top, above M7"
+  }
+}
+
+# scan chains: follow each from its scan input, through repair buffers
+proc scan_successor {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        return $inst
+      }
+      set inputs [lmap term [$inst getITerms] { if {[$term isInputSignal]} { set term } else continue }]
+      if {[llength $inputs] == 1 && ![[$inst getMaster] isSequential]} {
+        foreach term [$inst getITerms] {
+          if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+            lappend nets [$term getNet]
+          }
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set chain_count 0
+set chained 0
+for {set port 0} {$port < 16} {incr port} {
+  set bterm [$block findBTerm "scan_in\[$port\]"]
+  set net [$bterm getNet]
+  set clocks {}
+  set last ""
+  while {$net ne "NULL"} {
+    set found [scan_successor $net]
+    if {$found eq ""} break
+    lappend clocks [flop_clock $found]
+    set last $found
+    incr chained
+    set net [iterm_net $found QN]
+  }
+  if {$last eq ""} {
+    fail "scan: scan_in\[$port\] starts no chain"
+    continue
+  }
+  incr chain_count
+  set domains [lsort -unique $clocks]
+  if {[llength $domains] != 1} {
+    fail "scan: chain $port mixes $domains"
+  }
+  if {[first_stage $last [lindex $domains 0]]} {
+    fail "scan: chain $port ends on the synchronizer stage [$last getName]"
+  }
+  dict incr chain_domains [lindex $domains 0]
+}
+set planned [dict create {*}$scan_chains]
+foreach clock [dict keys $planned] {
+  set count [expr {[dict exists $chain_domains $clock] ? [dict get $chain_domains $clock] : 0}]
+  if {$count != [dict get $planned $clock]} {
+    fail "scan: $count chains on $clock, planned [dict get $planned $clock]"
+  }
+}
+set scan_flops [llength [lmap inst [$block getInsts] { if {[string match SDFH* [[$inst getMaster] getName]]} { set inst } else continue }]]
+if {$chained != $scan_flops} {
+  fail "scan: $chained of $scan_flops scan flops are on a chain"
+}
+
+puts [format "check utilization %.3f, core %.2f x %.2f um, %d macros, %d chains, %d scan flops" \
+  $utilization $core_width $core_height [llength $macros] $chain_count $chained]
+foreach failure $failures {
+  puts "check failed: $failure"
+}
+if {[llength $failures]} {
+  puts "check floorplan: [llength $failures] failures"
+  exit 1
+}
+puts "check floorplan: passed"

@@ -1,0 +1,19 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram7_2048x39.lef
+read_def $::env(DEF)
+
+# cells, macros and pins, without the grid
+set options {}
+foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
+  lappend options [list "Layers/$layer" false]
+}
+lappend options {Nets/Power false} {Nets/Ground false}
+set words {}
+foreach option $options {
+  lappend words -display_option $option
+}
+save_image -resolution 0.25 {*}$words $::env(IMAGE)

@@ -1,0 +1,28 @@
+run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+001,6,synth,,,,,,33070.2,40037 cells
+001,8,synth,,,,,,33330.2,41421 cells
+001,10,synth,,,,,,33532.2,42534 cells
+001,12,synth,,,,,,33862.3,44983 cells
+001,6,synth,,,,,,33066.2,39991 cells at d9c211c
+001,8,synth,,,,,,33376.3,42039 cells at d9c211c
+001,10,synth,,,,,,33534.2,42540 cells at d9c211c
+001,12,synth,,,,,,33788.0,44099 cells at d9c211c
+002,8,place,-82.4,-4888.5,-5.8,,,34859,first settings
+002,8,place,-77.8,-1999.8,-8.8,,,34904,synthesis late derate 1.10
+002,8,place,-67.1,-1623.1,-6.3,,,34930,and 20 ps scan setup allowance
+002,8,place,-570.7,-12488.6,-6.3,,,35616,adder cells barred (rejected)
+002,8,place,-44.8,-940.4,-6.2,,,34930,cfg_clk on the divider in synthesis
+003,8,place,2.6,0.0,-6.3,,,34901,scan ports held in function
+003,8,place,2.0,0.0,-6.1,,,34848,synthesis effort high
+003,12,place,-54.1,-1004.7,-7.8,,,35538,synthesis effort high
+005,8,place,10.6,0.0,-6.5,,,34846,macro rows snapped to nearest grid line; signals from M2
+005,8,place,-0.4,-0.4,8.2,,,34910,port buffers
+005,12,place,-52.5,-985.0,6.7,,,35576,port buffers at depth 12
+006,8,cts trial,-237.1,-26071.3,-864.6,,,,plain clock mux; cfg_clk early latency through the test input
+006,8,cts trial,,,-449.1,,,,test-clock arcs of the muxes disabled (same database timed again)
+006,8,place,-20.1,-20.1,8.2,,,34912,test-clock arcs disabled
+006,12,place,-43.7,-708.5,6.4,,,35585,test-clock arcs disabled
+007,8,place,-58.2,-893.9,8.2,,,,latest RTL before setup repair
+007,12,place,-67.8,-377.4,9.3,,,,latest RTL before setup repair
+007,8,place,11.1,0.0,19.2,,,34969,setup repair before detailed placement
+007,12,place,12.9,0.0,18.7,,,35514,setup repair before detailed placement
