@@ -27,16 +27,42 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "lane_clk0", "period_ns": 3.5556, "target_ns": 3.5556},
-    {"port": "lane_clk1", "period_ns": 3.5556, "target_ns": 3.5556},
-    {"port": "lane_clk2", "period_ns": 3.5556, "target_ns": 3.5556},
-    {"port": "lane_clk3", "period_ns": 3.5556, "target_ns": 3.5556}
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "lane_clk0",
+      "period_ns": 3.5556,
+      "target_ns": 3.5556
+    },
+    {
+      "port": "lane_clk1",
+      "period_ns": 3.5556,
+      "target_ns": 3.5556
+    },
+    {
+      "port": "lane_clk2",
+      "period_ns": 3.5556,
+      "target_ns": 3.5556
+    },
+    {
+      "port": "lane_clk3",
+      "period_ns": 3.5556,
+      "target_ns": 3.5556
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "quetzal_dts_tb",
     "files": [
+      "tb/models/INVx1_ASAP7_75t_R.sv",
+      "tb/models/AO22x1_ASAP7_75t_R.sv",
       "tb/models/ICGx1_ASAP7_75t_R.sv",
       "tb/models/fakeram7_2048x39.sv",
       "tb/dts_ref_pkg.sv",
@@ -47,7 +73,11 @@
       "tb/quetzal_dts_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases/model_config.hex",
+      "tests/cases/model_groups.hex",
+      "tests/cases/model_smp.hex"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -58,14 +88,29 @@
       "+test=commits",
       "+test=collisions",
       "+test=queue",
-      "+test=midframe"
+      "+test=midframe",
+      "+test=model",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/quetzal_model.py",
-  "macros": ["fakeram7_2048x39"],
+  "macros": [
+    "fakeram7_2048x39"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/quetzal_dts/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/quetzal_dts/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

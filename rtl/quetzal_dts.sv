@@ -1,5 +1,5 @@
 module quetzal_dts #(
-  parameter int BUFFER_DEPTH = 8
+  parameter int BUFFER_DEPTH = 12
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
