@@ -105,8 +105,8 @@ check-floorplan: $(BUILD)/placed.odb
 	@grep "^check" $(BUILD)/logs/check_floorplan.log
 
 # everything that runs on a landing
-ci: ci-place equivalence early check-floorplan
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+ci:
+	bash .ci/run
 
 pictures: $(BUILD)/placed.odb
 	for stage in floorplan placed; do \
