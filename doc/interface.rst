@@ -538,7 +538,7 @@ cycles below count rising edges of ``core_clk`` after ``rst_n`` changes.
      - first rising edge on the fifth core edge, then runs with whole
        phases
    * - ``irq``
-     - low from the ``cfg_clk_out`` rising edge that falls inside the reset
+     - low at once
      - low until an enabled sticky bit is set
    * - ``smp_valid``, ``smp_first``
      - low at once

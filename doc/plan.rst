@@ -806,8 +806,9 @@ Handshake outputs are ANDed with their domain's synchronized reset, which
 asserts at once. The AXI ready and response valid outputs follow the
 ``cfg_clk`` domain, and ``smp_valid``, ``smp_first``, ``spec_valid`` and
 ``spec_first`` follow the core domain. No port accepts or offers a transfer
-while the logic behind it is in reset. ``irq`` is a register and is not
-gated.
+while the logic behind it is in reset. ``irq`` is ANDed with the ``cfg_clk``
+domain's synchronized reset too, because ``cfg_clk`` stops during reset and
+the ``irq`` register is cleared only by the first ``cfg_clk`` edges.
 
 Lane reset
 ----------

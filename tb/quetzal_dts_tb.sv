@@ -58,6 +58,13 @@ module quetzal_dts_tb;
   logic [3:0] lane_drop = '0;
   longint stream_seed = 11;
 
+  // lane pins, after the shift-mode and vector feeds
+  logic test_mode = 0;
+  logic [3:0] pin_clk = '0;
+  logic [63:0] pin_data[4];
+  logic [3:0] pin_valid;
+  logic [3:0] pin_marker;
+
   // fft side
   logic [63:0] bin_data;
   logic bin_valid;
@@ -118,22 +125,22 @@ module quetzal_dts_tb;
   quetzal_dts dut (
     .core_clk     (core_clk),
     .rst_n        (rst_n),
-    .lane_clk0    (lane_clk[0]),
-    .lane_clk1    (lane_clk[1]),
-    .lane_clk2    (lane_clk[2]),
-    .lane_clk3    (lane_clk[3]),
-    .lane0_data   (lane_data[0]),
-    .lane1_data   (lane_data[1]),
-    .lane2_data   (lane_data[2]),
-    .lane3_data   (lane_data[3]),
-    .lane0_valid  (lane_valid[0]),
-    .lane1_valid  (lane_valid[1]),
-    .lane2_valid  (lane_valid[2]),
-    .lane3_valid  (lane_valid[3]),
-    .lane0_marker (lane_marker[0]),
-    .lane1_marker (lane_marker[1]),
-    .lane2_marker (lane_marker[2]),
-    .lane3_marker (lane_marker[3]),
+    .lane_clk0    (pin_clk[0]),
+    .lane_clk1    (pin_clk[1]),
+    .lane_clk2    (pin_clk[2]),
+    .lane_clk3    (pin_clk[3]),
+    .lane0_data   (pin_data[0]),
+    .lane1_data   (pin_data[1]),
+    .lane2_data   (pin_data[2]),
+    .lane3_data   (pin_data[3]),
+    .lane0_valid  (pin_valid[0]),
+    .lane1_valid  (pin_valid[1]),
+    .lane2_valid  (pin_valid[2]),
+    .lane3_valid  (pin_valid[3]),
+    .lane0_marker (pin_marker[0]),
+    .lane1_marker (pin_marker[1]),
+    .lane2_marker (pin_marker[2]),
+    .lane3_marker (pin_marker[3]),
     .lane0_up     (lane_up[0]),
     .lane1_up     (lane_up[1]),
     .lane2_up     (lane_up[2]),
@@ -169,7 +176,7 @@ module quetzal_dts_tb;
     .axi_rready   (axi_rready),
     .irq          (irq),
     .cfg_clk_out  (cfg_clk_out),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_en      (1'b0),
     .scan_in      (16'h0000),
     .scan_out     (scan_out)
@@ -190,6 +197,58 @@ module quetzal_dts_tb;
       .genuine    (lane_genuine[n]),
       .word_index (lane_word[n])
     );
+  end
+
+  // vector feed and shift-mode strobe
+
+  localparam int VECTOR_GROUPS = 16384;
+  localparam int VECTOR_STEPS = 16384;
+
+  logic [31:0] vector_config[12];
+  logic [64:0] vector_groups[VECTOR_GROUPS];
+  logic [81:0] vector_smp[VECTOR_STEPS];
+  int vector_group_count = 0;
+  int vector_step_count = 0;
+  bit vector_run = 0;
+  bit vector_feed = 0;
+  longint vector_base_edge = 0;
+  longint lane_edges[4] = '{0, 0, 0, 0};
+  logic [63:0] feed_data[4];
+  logic feed_valid[4] = '{0, 0, 0, 0};
+  logic feed_marker[4] = '{0, 0, 0, 0};
+  logic lane_toggle[4] = '{0, 0, 0, 0};
+  logic lane_toggle_seen[4] = '{0, 0, 0, 0};
+
+  for (genvar n = 0; n < 4; n++) begin : g_feed
+    always @(posedge lane_clk[n]) begin
+      longint word;
+      lane_edges[n] <= lane_edges[n] + 1;
+      lane_toggle[n] <= ~lane_toggle[n];
+      word = lane_edges[n] - vector_base_edge;
+      if (vector_feed && word >= 0) begin
+        feed_data[n] <= vector_groups[(4 * word + n) % vector_group_count][63:0];
+        feed_valid[n] <= 1;
+        feed_marker[n] <= (word % MARKER_PERIOD) == 0;
+      end else begin
+        feed_data[n] <= '0;
+        feed_valid[n] <= 0;
+        feed_marker[n] <= 0;
+      end
+    end
+
+    // in shift mode the lane registers run on core_clk, so each word is offered for one core edge
+    // the strobe clears a quarter period after the edge, away from the edge that takes the word
+    always @(posedge core_clk) begin
+      logic toggle;
+      toggle = lane_toggle[n];
+      #(0.25 * period_ns);
+      lane_toggle_seen[n] = toggle;
+    end
+
+    assign pin_data[n] = vector_run ? feed_data[n] : lane_data[n];
+    assign pin_valid[n] = vector_run ? feed_valid[n] :
+                          lane_valid[n] & (!test_mode || lane_toggle[n] != lane_toggle_seen[n]);
+    assign pin_marker[n] = vector_run ? feed_marker[n] : lane_marker[n];
   end
 
   fft_standin fft (
@@ -490,8 +549,17 @@ module quetzal_dts_tb;
     end
   end
 
+  int release_edges = 0;
+  bit release_clear = 0;
+  realtime core_edge_time = 0;
+
+  always @(posedge core_clk) core_edge_time = $realtime;
+
+  // a release in the step of a core edge leaves that edge to the scheduler, so it is not counted
   always @(posedge rst_n) begin
     release_cycle = core_cycle;
+    release_edges = 0;
+    release_clear = ($realtime != core_edge_time);
   end
 
   // lane_up changes
@@ -832,12 +900,60 @@ module quetzal_dts_tb;
     readouts_checked++;
   endfunction
 
+  // model vectors at the smp_ port
+
+  bit vector_started = 0;
+  int vector_index = 0;
+  int vector_frames = 0;
+  longint vector_checked = 0;
+
+  function automatic void check_vectors(longint now);
+    logic [81:0] expected;
+    if (!vector_started) begin
+      if (smp_valid === 1'b1 && smp_first === 1'b1) begin
+        vector_started = 1;
+        starts++;
+        start_cycle = now;
+        candidates[0].apply_pending(now);
+        pending_log.change(now - DECISION_WINDOW, now + 16, 0);
+        locked_log.change(now - LATENCY_LIMIT - 8, now, 1);
+        $display("start at cycle %0d on the vector stream", now);
+      end else begin
+        if (smp_valid !== 1'b0) fail("smp_valid before the start of the vector stream");
+        return;
+      end
+    end
+    if (vector_index >= vector_step_count) return;
+    expected = vector_smp[vector_index];
+    if (smp_valid !== expected[80] || smp_first !== expected[81] ||
+        (expected[80] && smp_data !== expected[79:0])) begin
+      fail($sformatf("vector step %0d: expected valid %0d first %0d%s, got valid %0d first %0d%s",
+                     vector_index, expected[80], expected[81], expected[80] ? show_data(expected[79:0]) : "",
+                     smp_valid, smp_first, smp_valid ? show_data(smp_data) : ""));
+    end
+    if (expected[81] && vector_index > 0) begin
+      vector_frames++;
+      frame_log.add(now - 48, now + 16);
+      if (vector_frames == 1) begin
+        candidates[0].apply_pending(now);
+        pending_log.change(now - DECISION_WINDOW, now + 16, 0);
+      end
+    end
+    vector_index++;
+    vector_checked++;
+  endfunction
+
   // output checks every core cycle
 
-  bit x_checks = 0;
+  realtime cfg_reset_edge = 0;
+  bit cfg_edge_in_reset = 0;
+  bit irq_known = 0;
+  realtime irq_known_time = 0;
+  bit quiet_known = 0;
 
   always @(posedge core_clk) begin
     longint now;
+    bit quiet;
     now = core_cycle;
     if (!rst_n && !reset_seen) begin
       reset_seen = 1;
@@ -848,12 +964,17 @@ module quetzal_dts_tb;
       reset_edges++;
       if (smp_valid !== 1'b0 || smp_first !== 1'b0 || spec_valid !== 1'b0 || spec_first !== 1'b0)
         fail("smp_ or spec_ valid high in reset");
-      if (reset_edges >= 4 && cfg_clk_out !== 1'b0) fail("cfg_clk_out not low in reset");
+      if (!test_mode && reset_edges >= 4 && cfg_clk_out !== 1'b0) fail("cfg_clk_out not low in reset");
+      if (cfg_edge_in_reset && $realtime > cfg_reset_edge && irq !== 1'b0)
+        fail("irq not low in reset after the cfg_clk_out edge");
+      if (reset_edges >= 3) quiet_known = 1;
     end else if (reset_seen) begin
-      // the cfg_clk domain is reset at its first edges after the release, since its clock
-      // is stopped in reset
-      x_checks = (now - release_cycle > 8);
-      check_stream(now);
+      // the cfg_clk domain leaves reset at the seventh core edge and the readies rise at the ninth
+      release_edges++;
+      if (release_clear && !test_mode && release_edges <= 9 && (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0))
+        fail($sformatf("axi ready high before the ninth core edge after reset (edge %0d)", release_edges));
+      if (vector_run) check_vectors(now);
+      else check_stream(now);
       check_bins(now);
       check_spectrum(now);
       while (read_checks.size() > 0 && read_checks[0].cycle + 80 < now) begin
@@ -863,14 +984,32 @@ module quetzal_dts_tb;
         check_irq(irq_checks.pop_front());
       end
     end
-    if (reset_seen && x_checks) begin
-      if ($isunknown({smp_valid, smp_first, spec_valid, spec_first, irq, cfg_clk_out}))
-        fail($sformatf("control output unknown after reset: smp %b%b spec %b%b irq %b cfg_clk_out %b",
-                       smp_valid, smp_first, spec_valid, spec_first, irq, cfg_clk_out));
+
+    // outputs known from the reset on, irq from the cfg_clk_out edge inside it
+    if (reset_seen) begin
+      if ($isunknown({smp_valid, smp_first, spec_valid, spec_first}))
+        fail($sformatf("stream valid unknown: smp %b%b spec %b%b", smp_valid, smp_first, spec_valid, spec_first));
       if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
-        fail("axi handshake output unknown after reset");
+        fail("axi handshake output unknown");
+      if ((rst_n || test_mode || reset_edges >= 4) && $isunknown(cfg_clk_out)) fail("cfg_clk_out unknown");
+      if (irq_known && $realtime > irq_known_time && $isunknown(irq)) fail("irq unknown");
       if (smp_valid === 1'b1 && $isunknown(smp_data)) fail("smp_data unknown while valid");
       if (spec_valid === 1'b1 && $isunknown({spec_data, spec_channel})) fail("spec_data unknown while valid");
+      quiet = (spec_data === '0 && spec_channel === '0 && spec_first === 1'b0);
+      if (quiet_known && (rst_n || reset_edges >= 3) && spec_valid !== 1'b1 && !quiet)
+        fail($sformatf("spec_ not zero while spec_valid is low: first %b channel %h data %h", spec_first,
+                       spec_channel, spec_data));
+    end
+  end
+
+  always @(negedge rst_n) cfg_edge_in_reset = 0;
+
+  always @(posedge cfg_clk_out) begin
+    if (!rst_n) begin
+      cfg_edge_in_reset = 1;
+      cfg_reset_edge = $realtime;
+      if (!irq_known) irq_known_time = $realtime;
+      irq_known = 1;
     end
   end
 
@@ -882,17 +1021,29 @@ module quetzal_dts_tb;
   bit cfg_seen_fall = 0;
   realtime narrowest_high = 1.0e9;
   realtime narrowest_low = 1.0e9;
+  longint test_periods = 0;
+
+  // in shift mode cfg_clk_out is core_clk itself, so each phase is half a core period
+  function automatic real shortest_phase();
+    return test_mode ? 0.49 * period_ns : 0.99 * period_ns;
+  endfunction
 
   always @(posedge cfg_clk_out) begin
-    if (reset_seen && cfg_seen_fall && ($realtime - cfg_fall) < 0.99 * period_ns)
+    if (reset_seen && cfg_seen_fall && ($realtime - cfg_fall) < shortest_phase())
       fail($sformatf("cfg_clk_out low pulse of %0.4f ns", $realtime - cfg_fall));
     if (reset_seen && cfg_seen_fall && ($realtime - cfg_fall) < narrowest_low) narrowest_low = $realtime - cfg_fall;
+    if (test_mode && reset_seen && cfg_seen_rise) begin
+      if ($realtime - cfg_rise < 0.99 * period_ns || $realtime - cfg_rise > 1.01 * period_ns)
+        fail($sformatf("cfg_clk_out period %0.4f ns in shift mode, core period %0.4f ns", $realtime - cfg_rise,
+                       period_ns));
+      test_periods++;
+    end
     cfg_rise = $realtime;
     cfg_seen_rise = reset_seen;
   end
 
   always @(negedge cfg_clk_out) begin
-    if (reset_seen && cfg_seen_rise && ($realtime - cfg_rise) < 0.99 * period_ns)
+    if (reset_seen && cfg_seen_rise && ($realtime - cfg_rise) < shortest_phase())
       fail($sformatf("cfg_clk_out high pulse of %0.4f ns", $realtime - cfg_rise));
     if (reset_seen && cfg_seen_rise && ($realtime - cfg_rise) < narrowest_high) narrowest_high = $realtime - cfg_rise;
     cfg_fall = $realtime;
@@ -1373,6 +1524,9 @@ module quetzal_dts_tb;
     $display("FIGURE latency_cycles %0d", highest);
     $display("FIGURE latency_spread_cycles %0d", highest - lowest);
     if (highest > LATENCY_LIMIT) fail($sformatf("latency %0d cycles over %0d", highest, LATENCY_LIMIT));
+    // the lane part and the pipeline give 27 to 28 cycles over the lane clock phases
+    if (!test_mode && (lowest < 27 || highest > 28))
+      fail($sformatf("latency %0d to %0d cycles, outside 27 to 28", lowest, highest));
     if (highest - lowest > 1) fail($sformatf("latency spread %0d cycles", highest - lowest));
   endtask
 
@@ -1738,6 +1892,11 @@ module quetzal_dts_tb;
     int swap;
     int pick;
     logic [31:0] data;
+    logic [1:0] resp;
+    longint target;
+    int lead;
+    int applied;
+    int waited;
 
     choose_skews(1);
     for (int n = 0; n < 4; n++) order[n] = n;
@@ -1781,6 +1940,39 @@ module quetzal_dts_tb;
       peek(ADDR_STATUS);
     end
 
+    // commits swept across the start that follows a relink of lane 3
+    // each relink starts on the marker one period after the last start's marker. A set is seen
+    // three cycles after its toggle, and a start inside those cycles must keep the whole old set.
+    applied = 0;
+    waited = 0;
+    for (lead = 34; lead >= 8 && waited < 2; lead -= 2) begin
+      target = start_cycle + 256 * ((core_cycle + 205 - start_cycle + 255) / 256);
+      while (core_cycle < target - 200) @(posedge core_clk);
+      expect_stop = 1;
+      stop_event_cycle = core_cycle;
+      poke(ADDR_CTRL, 32'h0000_0008);
+      poke(ADDR_CTRL, 32'h0);
+      load_shadows(random_set(1));
+      while (core_cycle < target - lead) @(posedge core_clk);
+      reg_write(ADDR_COMMIT, 32'h1, resp);
+      wait_start(600);
+      cycles(40);
+      if (resp == OKAY && candidates.size() == 1) begin
+        if (candidates[0].pending) waited++;
+        else applied++;
+      end
+      $display("commit written %0d cycles before the start expected at %0d: start at %0d, %s", lead, target,
+               start_cycle, resp != OKAY ? "refused" : candidates[0].pending ? "waits" : "applied");
+    end
+    if (applied == 0 || waited == 0) fail("bench: the commits did not sweep across a start");
+    expect_stop = 1;
+    stop_event_cycle = core_cycle;
+    poke(ADDR_CTRL, 32'h0000_0008);
+    poke(ADDR_CTRL, 32'h0);
+    wait_start(600);
+    cycles(200);
+    peek(ADDR_STATUS);
+
     // a dropped word: alignment error, irq and a new lock
     for (int n = 1; n < 3; n++) begin
       wait_step(100);
@@ -1820,7 +2012,10 @@ module quetzal_dts_tb;
     poke(ADDR_IRQ_ENABLE, 32'h0000_0F00);
 
     // commit while the lanes are down, applied at the start
-    values = '{32'h0100_0000, 32'h0000_0400, 32'h8000_0000, 32'h0000_0010, 14'd100};
+    // with the next set's step and ramp, this step and ramp put the first output of frame 2
+    // 2^-43 of a sample below a whole sample, so the switch sample there depends on the
+    // lowest bits of the ramp product
+    values = '{32'h0100_0000, 32'h0000_0400, 32'h80FF_FE00, 32'h0000_1001, 14'd100};
     commit_set(values, resp);
     cycles(20);
     peek(ADDR_STATUS);
@@ -1841,6 +2036,9 @@ module quetzal_dts_tb;
     load_shadows(random_set(1));
     wait_frames(1, 5000);
     cycles(100);
+    $display("frame 2 predicted at sample %0d + %h", candidates[0].predicted_w, candidates[0].predicted_p);
+    if (candidates[0].frame != 1 || FRACTION_MASK - candidates[0].predicted_p >= 16383)
+      fail("bench: frame 2 does not begin just below a whole sample");
 
     // back-to-back frames; the ramp leaves the step's range
     values = '{32'h3333_3333, 32'h0001_0000, 32'hFFFF_0000, 32'h0010_0000, 14'd16383};
@@ -1908,14 +2106,22 @@ module quetzal_dts_tb;
     if (applied_frames.size() == 0 || applied_frames[0] != commit_frame + 2)
       fail("commit three cycles before a frame boundary not applied at the frame after next");
 
-    // a relink while a commit is pending applies it at the start
+    // a relink while a commit is pending applies it at the start, with its ramp zeroed there
     values = random_set(0);
+    values.rs_step = 32'h0000_1000;
+    values.rs_ramp = 32'hFFF0_0000;
     commit_set(values, resp);
+    expect_sticky_clear();
     cycles(100);
     lane_down(2, 300.0);
     wait_start(3000);
     cycles(300);
     peek(ADDR_STATUS);
+
+    // an integration longer than 32 spectra: no read-out in its first three
+    poke(ADDR_INT_LENGTH, 32'd34);
+    wait_frames(3, 13000);
+    wait_spectra(frames_whole, 6000);
     final_checks();
   endtask
 
@@ -1929,7 +2135,8 @@ module quetzal_dts_tb;
     choose_skews(0);
     bring_up();
     poke(ADDR_INT_LENGTH, 32'd2);
-    values = '{32'h0300_0000, 32'h0, 32'h0, 32'h0, 14'(rng.next())};
+    // the largest step puts the first output of frame 1 2^-28 of a sample below a whole sample
+    values = '{32'h0300_0000, 32'h0, 32'hFFFF_FFFF, 32'h0, 14'(rng.next())};
     commit_set(values, resp);
     wait_start(3000);
 
@@ -2017,6 +2224,99 @@ module quetzal_dts_tb;
     final_checks();
   endtask
 
+  // the RTL against the Python model's vectors
+  task automatic run_model();
+    doppler_set_t first_set;
+    doppler_set_t second_set;
+    logic [1:0] resp;
+    longint base;
+    longint deadline;
+    int commit_step;
+
+    // unread lines keep a flag that no file line has
+    foreach (vector_groups[i]) vector_groups[i] = {1'b1, 64'h0};
+    foreach (vector_smp[i]) vector_smp[i] = {2'b10, 80'h0};
+    $readmemh("tests/cases/model_config.hex", vector_config);
+    $readmemh("tests/cases/model_groups.hex", vector_groups);
+    $readmemh("tests/cases/model_smp.hex", vector_smp);
+    while (vector_group_count < VECTOR_GROUPS && !vector_groups[vector_group_count][64]) vector_group_count++;
+    while (vector_step_count < VECTOR_STEPS && vector_smp[vector_step_count][81:80] != 2'b10) vector_step_count++;
+    $display("model vectors: %0d groups, %0d steps", vector_group_count, vector_step_count);
+    if (vector_group_count == 0 || vector_group_count % (4 * MARKER_PERIOD) != 0 || vector_step_count == 0) begin
+      fail("model vectors missing or not whole marker periods");
+      finish_run();
+    end
+    first_set = '{vector_config[0], vector_config[1], vector_config[2], vector_config[3], 14'(vector_config[4])};
+    second_set = '{vector_config[6], vector_config[7], vector_config[8], vector_config[9], 14'(vector_config[10])};
+    commit_step = int'(vector_config[11]);
+
+    // first set committed with the lanes down, bins idle
+    vector_run = 1;
+    scramble = 1;
+    rst_n = 0;
+    lane_up = 4'h0;
+    cycles(6);
+    rst_n = 1;
+    cycles(4);
+    poke(ADDR_INT_LENGTH, vector_config[5]);
+    commit_set(first_set, resp);
+    if (resp != OKAY) fail("first vector set not committed");
+    lane_up = 4'hF;
+    cycles(SETTLE_CYCLES + 150);
+
+    // word 0 of every lane at one common lane edge, so the skew is under one word
+    base = 0;
+    for (int n = 0; n < 4; n++) if (lane_edges[n] > base) base = lane_edges[n];
+    vector_base_edge = base + 2;
+    vector_feed = 1;
+    deadline = core_cycle + 1000;
+    while (!vector_started && core_cycle < deadline) @(posedge core_clk);
+    if (!vector_started) begin
+      fail("no start on the vector stream");
+      finish_run();
+    end
+
+    // second set, committed at the model's step
+    load_shadows(second_set);
+    while (vector_index < commit_step - 40) @(posedge core_clk);
+    reg_write(ADDR_COMMIT, 32'h1, resp);
+    if (resp != OKAY) fail("second vector set not committed");
+    peek(ADDR_STATUS);
+    deadline = core_cycle + 2 * vector_step_count;
+    while (vector_index < vector_step_count && core_cycle < deadline) @(posedge core_clk);
+    if (vector_index < vector_step_count) fail($sformatf("vector stream stopped at step %0d", vector_index));
+    $display("compared %0d smp_ cycles with the model vectors, %0d frame boundaries", vector_checked, vector_frames);
+    if (vector_frames < 2) fail("vector stream did not reach frame 2");
+    final_checks();
+  endtask
+
+  // shift mode with scan_en low: every domain on core_clk, the lane clock pins stopped
+  task automatic run_test_mode();
+    doppler_set_t values;
+    logic [1:0] resp;
+
+    test_mode = 1;
+    fft_latency = 40;
+    choose_skews(0);
+    bring_up();
+    poke(ADDR_INT_LENGTH, 32'd1);
+    poke(ADDR_IRQ_ENABLE, 32'h0000_0F00);
+    peek(ADDR_ID);
+    for (int i = 0; i < 4; i++) begin
+      poke(ADDR_NCO_RAMP, rng.next());
+      peek(ADDR_NCO_RAMP);
+    end
+    values = '{32'h0456_789A, 32'h0000_0800, 32'hC000_0000, 32'h0000_0000, 14'd4321};
+    commit_set(values, resp);
+    peek(ADDR_STATUS);
+    wait_start(3000);
+    wait_frames(1, 5000);
+    peek(ADDR_STATUS);
+    $display("cfg_clk_out periods measured in shift mode: %0d", test_periods);
+    if (test_periods < 1000) fail($sformatf("only %0d cfg_clk_out periods measured", test_periods));
+    final_checks();
+  endtask
+
   // clocks and run selection
 
   initial begin
@@ -2052,10 +2352,13 @@ module quetzal_dts_tb;
         fork
           begin
             #(fs_to_ns(lane_phase_fs[lane]));
+            // the pin follows in the same step, so lane data and the pin clock keep their order
             forever begin
               lane_clk[lane] = 1;
+              pin_clk[lane] = !test_mode;
               #(fs_to_ns(4 * half_fs));
               lane_clk[lane] = 0;
+              pin_clk[lane] = 0;
               #(fs_to_ns(4 * half_fs));
             end
           end
@@ -2085,7 +2388,7 @@ module quetzal_dts_tb;
         run_relink();
       end
       "commits": begin
-        watchdog_cycles = 90000;
+        watchdog_cycles = 100000;
         run_commits();
       end
       "collisions": begin
@@ -2099,6 +2402,14 @@ module quetzal_dts_tb;
       "midframe": begin
         watchdog_cycles = 60000;
         run_midframe();
+      end
+      "model": begin
+        watchdog_cycles = 20000;
+        run_model();
+      end
+      "test_mode": begin
+        watchdog_cycles = 12000;
+        run_test_mode();
       end
       default: fail({"unknown test ", test_name});
     endcase
