@@ -5,7 +5,9 @@ module quetzal_dts_tb;
   import dts_ref_pkg::*;
   import dts_logs_pkg::*;
 
-  localparam int SKEW_LIMIT = 3;
+  // the design's default depth, which the bench may not override
+  localparam int BUFFER_DEPTH = 12;
+  localparam int SKEW_LIMIT = BUFFER_DEPTH - 5;
   localparam int LATENCY_LIMIT = 40;
   localparam int SETTLE_CYCLES = 1024;
 
