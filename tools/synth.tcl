@@ -35,19 +35,6 @@ set_design_rules -same_polarity
 read_rtl -top $top -parameter BUFFER_DEPTH=$depth $sources
 read_sdc -read_dir /opt/signoff $sdc
 
-# The constraints put cfg_clk on the clock mux behind the divider. Before mapping
-# that mux is a generic cell whose pin does not survive, and paths from cfg_clk
-# were then built for area, so synthesis takes the clock from the divider register.
-set mux [get_cells -of_objects [get_pins -of_objects [get_nets cfg_clk_out] -filter "direction == output"]]
-foreach pin [get_pins -of_objects $mux -filter "direction == input"] {
-  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  if {[llength $driver] && [get_property [get_cells -of_objects $driver] ref_name] eq "register"} {
-    set divider $driver
-  }
-}
-create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $divider
-create_generated_clock -name cfg_clk_out -source [get_ports core_clk] -divide_by 2 [get_ports cfg_clk_out]
-
 # Synthesis aims 5% beyond the layout's late derate, which leaves room for the scan
 # flops, the wires and the repair buffers that come after it.
 set_timing_derate -late 1.10 -cell_delay
