@@ -6,6 +6,7 @@ RTL ?= $(sort $(wildcard rtl/*.sv))
 SDC := constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 FLOW := flow/$(DESIGN)
+PYTHON_EXE ?= python3
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach kind,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM)/lib/NLDM/asap7sc7p5t_$(kind))) \
@@ -17,7 +18,7 @@ include tools/tools.mk
 export BUILD_DIR := $(BUILD)
 
 .PHONY: all synth floorplan global-place place ci-place equivalence early check-floorplan \
-  ci pictures cts route gds signoff clean FORCE
+  ci pictures cts route gds final signoff clean FORCE
 .DELETE_ON_ERROR:
 
 all: synth place
@@ -114,8 +115,107 @@ pictures: $(BUILD)/placed.odb
 	    openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/logs/picture_$$stage.log 2>&1 || exit 1; \
 	done
 
-cts route gds signoff:
-	@echo "$@: this stage is not written yet"; exit 1
+# the routed layout, about 600 pixels wide, without the upper grid
+doc/layout.png: $(BUILD)/final.def flow/lib/picture.tcl
+	DEF=$< IMAGE=$@ WIDTH=600 HIDDEN="M8 M9 V7 V8" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/lib/picture.tcl > $(BUILD)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(BUILD)/logs/picture_final.log; exit 1; }
+
+# clock trees, repair at both corners, detailed placement
+$(BUILD)/stamps/cts: $(BUILD)/placed.odb FORCE
+	$(call content_stamp,$(BUILD)/placed.def $(SDC) $(FLOW_LIB) $(FLOW)/setup.tcl $(FLOW)/clock.tcl)
+
+$(BUILD)/cts.odb: $(BUILD)/stamps/cts
+	$(call layout,$(FLOW)/clock.tcl,$(BUILD)/logs/cts.log)
+	@grep -E "^(tree|slack) cts" $(BUILD)/logs/cts.log
+
+cts: $(BUILD)/cts.odb
+
+# global route, repair, detailed route and fill
+$(BUILD)/stamps/route: $(BUILD)/cts.odb FORCE
+	$(call content_stamp,$(BUILD)/cts.def $(SDC) $(FLOW_LIB) $(FLOW)/setup.tcl $(FLOW)/route.tcl)
+
+$(BUILD)/routed.odb: $(BUILD)/stamps/route
+	$(call layout,$(FLOW)/route.tcl,$(BUILD)/logs/route.log)
+	@grep -E "^(tree|slack) routed" $(BUILD)/logs/route.log
+
+route: $(BUILD)/routed.odb
+
+# the final layout and its GDS
+# The kit has no layout of the SRAM, so its cell is drawn from its LEF.
+KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_2048x39.lef
+
+$(BUILD)/final.def: $(BUILD)/routed.odb
+	cp $(BUILD)/routed.odb $(BUILD)/final.odb
+	cp $(BUILD)/routed.v $(BUILD)/final.v
+	cp $(BUILD)/routed.def $@
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
+	$(PYTHON_EXE) flow/merge_gds.py --def $< --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  $(foreach lef,$(KIT_LEF),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
+	  --abstract 'fakeram7_2048x39' --out $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	@tail -1 $(BUILD)/logs/gds.log
+
+gds: $(BUILD)/final.gds
+
+final: synth $(BUILD)/final.gds
+
+# The whole sign-off, one run at a time: about 20 minutes and 36 GB.
+signoff: final
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
+
+# checks beside sign-off, each of which ends in one PASS or FAIL line
+CHECKS ?= $(BUILD)/checks
+CHECK_DB ?= $(BUILD)/final.odb
+CHECK_SPEF ?= $(BUILD)/final.spef
+CHECK_SYNTH ?= $(BUILD)/synth.v
+CHECK_NETLIST ?= $(BUILD)/final.v
+CHECK_CORNERS := slow typical fast
+
+.PHONY: checks check-clocks check-gray check-cells check-xprop check-scan
+checks: check-clocks check-gray check-cells check-xprop check-scan
+
+check-clocks check-gray: check-%:
+	@rm -f $(CHECKS)/$*.* && mkdir -p $(CHECKS)
+	@for corner in $(CHECK_CORNERS); do \
+	  ( CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS)/$*.$$corner.rpt \
+	    $(call layout,scripts/check_$*.tcl,$(CHECKS)/$*.$$corner.log) ) \
+	    || { echo "check-$*: FAIL (could not run at $$corner, see $(CHECKS)/$*.$$corner.log)"; exit 1; }; \
+	done
+	@python3 scripts/corner_summary.py check-$* $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/$*.$(corner).rpt) \
+	  > $(CHECKS)/$*.txt; status=$$?; tail -1 $(CHECKS)/$*.txt; exit $$status
+
+check-cells:
+	@mkdir -p $(CHECKS)
+	@( CHECK_DB=$(CHECK_DB) CHECK_OUT=$(CHECKS)/cells.txt $(call layout,scripts/check_cells.tcl,$(CHECKS)/cells.log) > /dev/null ) \
+	  || { grep "^check-cells" $(CHECKS)/cells.log || echo "check-cells: FAIL (could not run, see $(CHECKS)/cells.log)"; exit 1; }
+	@grep "^check-cells" $(CHECKS)/cells.log
+
+check-xprop:
+	@rm -rf $(CHECKS)/xprop && mkdir -p $(CHECKS)/xprop
+	@test -f $(CHECK_SYNTH) || { echo "check-xprop: FAIL, $(CHECK_SYNTH) is missing"; exit 1; }
+	@printf '%s\n' $(abspath $(RTL) $(wildcard tb/models/*.sv) tests/xprop/xprop_tb.sv) > $(CHECKS)/xprop/rtl.f
+	@{ python3 scripts/cell_models.py $(CHECKS)/xprop/cells && \
+	  printf '%s\n' $(abspath $(CHECK_SYNTH) tb/models/fakeram7_2048x39.sv tests/xprop/xprop_tb.sv); } > $(CHECKS)/xprop/netlist.f
+	@for view in rtl netlist; do \
+	  ( $(call simulate,$(CHECKS)/xprop/$$view.f,xprop_tb,$(CHECKS)/xprop/$$view.log) ) && \
+	  grep -q "^xprop: PASS" $(CHECKS)/xprop/$$view.log || { echo "check-xprop: FAIL ($$view, see $(CHECKS)/xprop/$$view.log)"; exit 1; }; \
+	done
+	@echo "check-xprop: PASS (RTL and $(notdir $(CHECK_SYNTH)): $$(sed -n 's/^xprop: PASS, //p' $(CHECKS)/xprop/netlist.log))"
+
+check-scan:
+	@rm -rf $(CHECKS)/scan && mkdir -p $(CHECKS)/scan
+	@test -f $(CHECK_NETLIST) || { echo "check-scan: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
+	@python3 scripts/scan_chains.py prepare $(CHECK_NETLIST) $(CHECKS)/scan
+	@{ python3 scripts/cell_models.py $(CHECKS)/scan/cells && \
+	  printf '%s\n' $(abspath $(CHECK_NETLIST) tb/models/fakeram7_2048x39.sv tests/scan/scan_tb.sv); } > $(CHECKS)/scan/files.f
+	@( $(call simulate,$(CHECKS)/scan/files.f,scan_tb,$(CHECKS)/scan/sim.log,+stimulus=$(abspath $(CHECKS))/scan/stimulus.txt \
+	  +observed=$(abspath $(CHECKS))/scan/observed.txt +cycles=$$(cat $(CHECKS)/scan/cycles.txt)) ) \
+	  || { echo "check-scan: FAIL (the simulation failed, see $(CHECKS)/scan/sim.log)"; exit 1; }
+	@python3 scripts/scan_chains.py compare $(CHECKS)/scan > $(CHECKS)/scan/compare.txt; status=$$?; \
+	  tail -1 $(CHECKS)/scan/compare.txt; exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -1,24 +1,6 @@
 set core_period 888.9
 set lane_period 3555.6
 
-# the output pin of the first gate that a net reaches through buffers and inverters
-proc gate_after {net} {
-  while 1 {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    set cells [get_cells -of_objects $loads]
-    set names [lsort -unique [lmap item $cells { get_full_name $item }]]
-    if {[llength $names] != 1} {
-      error "gate_after: [get_full_name $net] reaches [llength $names] cells"
-    }
-    set cell [lindex $cells 0]
-    set pin [get_pins -of_objects $cell -filter "direction == output"]
-    if {[llength [get_pins -of_objects $cell -filter "direction == input"]] > 1} {
-      return $pin
-    }
-    set net [get_nets -of_objects $pin]
-  }
-}
-
 # the output pin of the first gate that drives a net through buffers and inverters
 proc gate_before {net} {
   while 1 {
@@ -32,16 +14,19 @@ proc gate_before {net} {
   }
 }
 
-# data inputs of the first synchronizer stages clocked by one clock
-proc synchronizer_inputs {clock} {
+# data inputs of the first synchronizer stages of one clock, by name
+proc synchronizer_inputs {clock pattern} {
   set found {}
-  foreach cell [get_cells -quiet *.meta*] {
+  foreach cell [get_cells -quiet $pattern] {
     set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
     if {![llength $clock_pin]} continue
     set clocks [lmap item [get_property $clock_pin clocks] { get_property $item full_name }]
     if {$clock in $clocks} {
       lappend found [get_pins -of_objects $cell -filter "name == D"]
     }
+  }
+  if {![llength $found]} {
+    error "synchronizer_inputs: no $pattern on $clock"
   }
   return $found
 }
@@ -76,24 +61,6 @@ foreach lane {0 1 2 3} {
   create_clock -name lane_clk$lane -period $lane_period [get_ports lane_clk$lane]
   set_clock_uncertainty -setup 106.7 [get_clocks lane_clk$lane]
   set_clock_uncertainty -hold 8 [get_clocks lane_clk$lane]
-}
-
-# The synthesized clock muxes keep their test clock on a redundant input, which
-# test_mode at 0 does not block. Those arcs are disabled in function, so that
-# core_clk neither clocks the lane registers nor sets the early latency of cfg_clk.
-set clock_muxes [list [gate_before [get_nets cfg_clk_out]]]
-foreach lane {0 1 2 3} {
-  lappend clock_muxes [gate_after [get_nets lane_clk$lane]]
-}
-foreach output $clock_muxes {
-  set mux [get_cells -of_objects $output]
-  foreach input [get_pins -of_objects $mux -filter "direction == input"] {
-    set clocks [lmap item [get_property $input clocks] { get_property $item full_name }]
-    if {"core_clk" in $clocks} {
-      set_disable_timing -from [get_property $input lib_pin_name] \
-        -to [get_property $output lib_pin_name] $mux
-    }
-  }
 }
 
 # derates
@@ -140,12 +107,19 @@ set_output_delay -clock cfg_clk_out -min 0 $axi_outputs
 
 # lane crossings
 foreach lane {0 1 2 3} {
-  # Gray pointers and single-bit flags go through two-flop synchronizers, so each
-  # crossing is held to 400 ps from its launch flop, the bound of the pointer bus.
+  # The deskew start rule needs a lane's write-pointer and read-pointer crossings
+  # plus the clock skew inside each domain to stay under one core period
+  # (2 x 350 + 2 x 80 < 888.9), so each Gray pointer bus is held to 350 ps from
+  # its launch flop, inside the pointer bus bound of 400 ps.
+  set_max_delay 350 -ignore_clock_latency -from [get_clocks lane_clk$lane] \
+    -to [synchronizer_inputs core_clk "lanes?$lane?.reader.write_sync.meta*"]
+  set_max_delay 350 -ignore_clock_latency -from [get_clocks core_clk] \
+    -to [synchronizer_inputs lane_clk$lane "lanes?$lane?.writer.read_sync.meta*"]
+
+  # The overflow flag and the reset acknowledge go through two-flop synchronizers
+  # and keep the 400 ps bound from their launch flop.
   set_max_delay 400 -ignore_clock_latency -from [get_clocks lane_clk$lane] \
-    -to [synchronizer_inputs core_clk]
-  set_max_delay 400 -ignore_clock_latency -from [get_clocks core_clk] \
-    -to [synchronizer_inputs lane_clk$lane]
+    -to [synchronizer_inputs core_clk "lanes?$lane?.reader.overflow_sync.meta* resets.acknowledge_sync.meta?$lane?*"]
 
   # Buffer words are read only after their pointer has passed the synchronizer, so
   # every other crossing must settle within one core period.

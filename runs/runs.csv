@@ -26,3 +26,11 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 007,12,place,-67.8,-377.4,9.3,,,,latest RTL before setup repair
 007,8,place,11.1,0.0,19.2,,,34969,setup repair before detailed placement
 007,12,place,12.9,0.0,18.7,,,35514,setup repair before detailed placement
+008,12,synth,,,,,,33789.2,kit-cell clock mux; 43911 cells
+008,12,place,8.3,0.0,10.4,,,35475,kit-cell clock mux; disabled mux arcs removed; Gray buses 350 ps
+009,12,cts,13.2,0.0,10.1,,,35623,SLVT trees; divider on an early tap; function repair at both corners
+009,12,route,40.3,0.0,8.9,0,0,35725,first routed layout; flow's extraction
+009,12,signoff,42.6,0.0,-20.8,0,130,35725,first full sign-off: structure drc slack(shift hold) electrical record fail
+010,12,route,33.0,0.0,2.3,0,0,35904,both modes repaired together; test_mode buffered; slower forwarded-clock buffer
+010,12,signoff,32.4,0.0,9.2,0,132,35904,second full sign-off: drc (macro abstract) and record fail
+011,12,route,39.1,0.0,4.6,0,0,35911,root set by the pin; both cfg_clk_out buffers small

@@ -6,9 +6,13 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram7_2048x39.lef
 read_def $::env(DEF)
 
-# cells, macros and pins, without the grid
+# cells, macros, pins and the layers given, without the grid
+set hidden {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8}
+if {[info exists ::env(HIDDEN)]} {
+  set hidden $::env(HIDDEN)
+}
 set options {}
-foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
+foreach layer $hidden {
   lappend options [list "Layers/$layer" false]
 }
 lappend options {Nets/Power false} {Nets/Ground false}
@@ -16,4 +20,8 @@ set words {}
 foreach option $options {
   lappend words -display_option $option
 }
-save_image -resolution 0.25 {*}$words $::env(IMAGE)
+if {[info exists ::env(WIDTH)]} {
+  save_image -width $::env(WIDTH) {*}$words $::env(IMAGE)
+} else {
+  save_image -resolution 0.25 {*}$words $::env(IMAGE)
+}

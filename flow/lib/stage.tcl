@@ -1,8 +1,16 @@
-proc read_timing_libraries {} {
-  foreach lib $::slow_libs {
-    read_liberty $lib
+# The slow corner alone up to placement, and the slow and fast corners together
+# from the clock tree on.
+proc read_timing_libraries {{corners slow}} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  read_liberty $::macro_lib
+  foreach corner $corners {
+    set options [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach lib [set ::${corner}_libs] {
+      read_liberty {*}$options $lib
+    }
+    read_liberty {*}$options $::macro_lib
+  }
 }
 
 proc set_wire_values {} {
@@ -27,10 +35,70 @@ proc read_flow_constraints {{stitched 1}} {
   unset_case_analysis [get_ports scan_in*]
 }
 
-proc load_stage {name {stitched 1}} {
+# From the clock tree on, function and scan shift are timed together at both
+# corners, so that repairs keep both modes. The function scenes take the
+# corners' names, and those of shift have the prefix shift_.
+proc read_mode_constraints {corners} {
+  read_sdc -mode func $::sdc_func
+  read_sdc -mode func $::sdc_scan
+  set_mode func
+  unset_case_analysis [get_ports scan_en]
+  unset_case_analysis [get_ports scan_in*]
+  read_sdc -mode shift $::sdc_shift
+  set scenes [lmap scene [sta::scenes] { $scene name }]
+  foreach corner $corners {
+    if {"shift_$corner" ni $scenes} {
+      define_scene shift_$corner -mode shift -liberty [concat [set ::${corner}_libs] [list $::macro_lib]]
+    }
+  }
+  set_mode func
+}
+
+proc mode_scenes {mode} {
+  set names [lmap scene [sta::scenes] { $scene name }]
+  if {$mode eq ""} {
+    return {}
+  }
+  if {$mode eq "shift"} {
+    return [lsearch -all -inline $names shift_*]
+  }
+  return [lsearch -all -inline -not $names shift_*]
+}
+
+proc propagate_clocks {} {
+  foreach mode $::modes {
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    set_propagated_clock [all_clocks]
+  }
+  if {[lindex $::modes 0] ne ""} {
+    set_mode [lindex $::modes 0]
+  }
+}
+
+# The SRAM view is typical only, so its inputs are repaired to a hold margin beyond
+# the rest, as clock uncertainty on its clock pins (on top of the constraints' 8 ps)
+# in the flow alone.
+proc add_macro_hold_margin {} {
+  set pins [get_pins -of_objects [get_cells -filter "ref_name == $::macro_master" *] -filter "is_clock"]
+  foreach mode $::modes {
+    set_mode $mode
+    set_clock_uncertainty -hold [expr {8 + $::sram_hold_margin}] $pins
+  }
+  set_mode [lindex $::modes 0]
+}
+
+proc load_stage {name {stitched 1} {corners slow}} {
   read_db $::build_dir/$name.odb
-  read_timing_libraries
-  read_flow_constraints $stitched
+  read_timing_libraries $corners
+  if {[llength $corners] > 1} {
+    set ::modes {func shift}
+    read_mode_constraints $corners
+  } else {
+    set ::modes {""}
+    read_flow_constraints $stitched
+  }
   set_wire_values
   set_dont_use $::dont_use
 }
@@ -47,16 +115,27 @@ proc report_stage {name} {
   file mkdir $reports
   report_tns > $reports/$name.tns.rpt
   report_wns > $reports/$name.wns.rpt
-  foreach clock [get_clocks *] {
-    set clock_name [get_property $clock full_name]
-    foreach check {max min} {
-      lassign [clock_slack $clock_name $check] worst total count
-      puts [format "slack %s %-12s %s worst %8.1f total %10.1f failing %d" $name $clock_name \
-        [expr {$check eq "max" ? "setup" : "hold "}] $worst $total $count]
+  foreach mode $::modes {
+    set scenes [mode_scenes $mode]
+    if {$mode ne ""} {
+      set_mode $mode
     }
+    foreach clock [get_clocks *] {
+      set clock_name [get_property $clock full_name]
+      foreach check {max min} {
+        lassign [clock_slack $clock_name $check $scenes] worst total count
+        puts [format "slack %s %-5s %-12s %s worst %8.1f total %10.1f failing %d" $name $mode $clock_name \
+          [expr {$check eq "max" ? "setup" : "hold "}] $worst $total $count]
+      }
+    }
+  }
+  if {[lindex $::modes 0] ne ""} {
+    set_mode [lindex $::modes 0]
   }
   report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded \
     -fields {fanout capacitance slew input_pins} -digits 1 > $reports/$name.setup.rpt
+  report_checks -path_delay min -group_path_count 5 -sort_by_slack -format full_clock_expanded \
+    -fields {fanout capacitance slew input_pins} -digits 1 > $reports/$name.hold.rpt
   report_design_area
 }
 
@@ -140,13 +219,14 @@ proc report_failing_units {name limit {clock core_clk}} {
 }
 
 # worst slack, total negative slack and failing endpoints of one clock, in ps
-proc clock_slack {clock check} {
-  set ends [find_timing_paths -path_group $clock -path_delay $check -group_path_count 1 -endpoint_path_count 1]
+proc clock_slack {clock check {scenes {}}} {
+  set options [expr {[llength $scenes] ? [list -scenes $scenes] : {}}]
+  set ends [find_timing_paths {*}$options -path_group $clock -path_delay $check -group_path_count 1 -endpoint_path_count 1]
   if {![llength $ends]} {
     return {0 0 0}
   }
   set worst [sta::time_sta_ui [[lindex $ends 0] slack]]
-  set failing [find_timing_paths -path_group $clock -path_delay $check -group_path_count 1000000 \
+  set failing [find_timing_paths {*}$options -path_group $clock -path_delay $check -group_path_count 1000000 \
     -endpoint_path_count 1 -slack_max 0]
   set total 0.0
   foreach end $failing {

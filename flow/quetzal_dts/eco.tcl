@@ -1,11 +1,13 @@
 source [file dirname [info script]]/setup.tcl
 
-load_stage routed
 set ::clock_tree_built 1
-set_propagated_clock [all_clocks]
+load_stage routed 1 $corners
+propagate_clocks
+add_macro_hold_margin
 
-# parasitics as sign-off extracted them, one corner
-read_spef $::env(SPEF)
+# parasitics as sign-off extracted them, one file for each corner
+read_spef -corner slow $::env(SPEF_SLOW)
+read_spef -corner fast $::env(SPEF_FAST)
 
 remove_fillers
 global_route -start_incremental
@@ -15,8 +17,10 @@ source $::env(ECO_EDITS)
 
 detailed_placement
 global_route -end_incremental
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer [lindex [split $signal_layers -] 1]
 
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R}
-global_connect
+filler_placement $fill_cells
+check_placement -verbose
 save_stage eco

@@ -7,6 +7,7 @@ set lib_dir $platform/lib/NLDM
 source $root/flow/lib/stage.tcl
 source $root/flow/lib/scan.tcl
 source $root/flow/lib/checks.tcl
+source $root/flow/lib/tree.tcl
 
 # kit
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -18,14 +19,16 @@ set macro_master fakeram7_2048x39
 set macro_lef $platform/lef/$macro_master.lef
 set macro_lib $lib_dir/$macro_master.lib
 
-set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-  lappend slow_libs \
-    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
-    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+foreach {corner suffix} {slow SS fast FF} {
+  set ${corner}_libs {}
+  foreach vt {RVT LVT SLVT} {
+    lappend ${corner}_libs \
+      $lib_dir/asap7sc7p5t_AO_${vt}_${suffix}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${suffix}_nldm_220122.lib.gz \
+      $lib_dir/asap7sc7p5t_OA_${vt}_${suffix}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${suffix}_nldm_211120.lib.gz \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${suffix}_nldm_220123.lib
+  }
 }
 
 set site asap7sc7p5t
@@ -57,7 +60,29 @@ set snap_x 0.432
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+set layer_adjustment 0.25
+set route_setup_limit 30
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_* DECAPx1_ASAP7_75t_* DECAPx2_ASAP7_75t_*}
 
 # placement
 set place_density 0.62
 set scan_chains {lane_clk0 1 lane_clk1 1 lane_clk2 1 lane_clk3 1 cfg_clk 1 core_clk 11}
+
+# clock tree
+# SLVT buffers keep the core_clk insertion near 300 ps at the slow corner, and the
+# tree builder keeps 50 ps of skew in reserve for routing.
+set corners {slow fast}
+set clock_root BUFx16f_ASAP7_75t_SL
+set clock_root_offset 4.0
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_skew_reserve 50
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set port_clock_buffer BUFx2_ASAP7_75t_R
+set divider_register SDFHx2_ASAP7_75t_SL
+set divider_inverter INVx3_ASAP7_75t_SL
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# repair
+set setup_margin 10
+set hold_margin 10
+set sram_hold_margin 15

@@ -1,0 +1,19 @@
+name,figure,value
+quetzal_dts,bench_cycles,13942
+quetzal_dts,bench_latency_cycles,28
+quetzal_dts,bench_latency_spread_cycles,0
+quetzal_dts,bench_samples_per_cycle,3.9961
+quetzal_dts,bench_stall_cycles,0
+quetzal_dts,cell_area_um2,8525
+quetzal_dts,core_area_um2,65932.4
+quetzal_dts,die_area_um2,68513.4
+quetzal_dts,excepted_endpoints,1208
+quetzal_dts,exceptions,15
+quetzal_dts,hold_slack_ns,0.007491
+quetzal_dts,max_delays_ns,1.6389
+quetzal_dts,period_ns,0.8889
+quetzal_dts,power_mw,81.1396
+quetzal_dts,setup_slack_ns,0.045056
+quetzal_dts,synth_cells,43903
+quetzal_dts,timed_endpoints,49257
+quetzal_dts,wire_length_um,367792
