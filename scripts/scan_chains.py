@@ -1,0 +1,203 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+CHAINS = 16
+PSEUDO_RANDOM_BITS = 64
+
+
+def fail(text):
+    print(f"check-scan: FAIL, {text}")
+    sys.exit(1)
+
+
+def output_pins():
+    """Output pins of every kit cell, from the kit's own models."""
+    source = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
+    outputs = {}
+    for model in source.glob("asap7sc7p5t_*_RVT_*.v"):
+        text = model.read_text()
+        for body in re.findall(r"\bmodule\s+(.*?)\bendmodule", text, re.S):
+            name = body.split("(")[0].strip()
+            pins = set()
+            for declared in re.findall(r"\boutput\s+([^;]+);", body):
+                pins.update(item.strip() for item in declared.split(","))
+            base = name[: -len("_R")]
+            for flavour in ("R", "L", "SL"):
+                outputs[f"{base}_{flavour}"] = pins
+    if not outputs:
+        fail(f"no cell models in {source}")
+    return outputs
+
+
+def read_netlist(path, outputs):
+    text = re.sub(r"//[^\n]*", "", Path(path).read_text())
+    instance = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
+    connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
+    cells = {}
+    loads = defaultdict(list)
+    body = text[text.index(";") + 1:]
+    for statement in body.split(";"):
+        statement = statement.strip()
+        if not statement or statement.split()[0] in ("input", "output", "wire", "endmodule"):
+            continue
+        match = instance.match(statement)
+        if not match:
+            fail(f"unread netlist statement: {statement[:80]}")
+        master, name, pins = match.groups()
+        name = name.strip()
+        if master == "assign":
+            fail("the netlist has assign statements, which this trace does not follow")
+        connections = {pin: net.strip() for pin, net in connection.findall(pins)}
+        cells[name] = (master, connections)
+        for pin, net in connections.items():
+            if net and not (master in outputs and pin in outputs[master]):
+                loads[net].append((name, pin))
+    return cells, loads
+
+
+def is_buffer(master):
+    return re.match(r"(BUF|HB)\w*_ASAP7", master) is not None
+
+
+def is_inverter(master):
+    return re.match(r"INV\w*_ASAP7", master) is not None
+
+
+def trace(cells, loads, chain):
+    """Flops of one chain from its scan input to its scan output, with inversions."""
+    net = f"scan_in[{chain}]"
+    flops = []
+    inversions = 0
+    seen = set()
+    while True:
+        frontier = [(net, 0)]
+        successors = []
+        ends = []
+        while frontier:
+            current, inverted = frontier.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current == f"scan_out[{chain}]":
+                ends.append(inverted)
+            for name, pin in loads.get(current, []):
+                master, connections = cells[name]
+                if pin == "SI" and master.startswith("SDF"):
+                    successors.append((name, inverted))
+                elif is_buffer(master) or is_inverter(master):
+                    step = 1 if is_inverter(master) else 0
+                    frontier.append((connections["Y"], inverted + step))
+                elif flops and master.startswith("AND2") and pin == "A":
+                    # the scan output gate, opened by scan_en in shift
+                    frontier.append((connections["Y"], inverted))
+        if len(successors) + len(ends) != 1:
+            where = flops[-1] if flops else f"scan_in[{chain}]"
+            fail(f"chain {chain} forks or stops after {where}: {len(successors)} scan inputs, {len(ends)} scan outputs")
+        if ends:
+            return flops, (inversions + ends[0]) % 2
+        name, inverted = successors[0]
+        flops.append(name)
+        master, connections = cells[name]
+        if "QN" in connections:
+            inversions += inverted + 1
+            net = connections["QN"]
+        else:
+            inversions += inverted
+            net = connections["Q"]
+        if len(flops) > 100000:
+            fail(f"chain {chain} loops")
+
+
+def pattern(chain, longest):
+    walking = [1] + [0] * longest
+    alternating = [(index + chain) % 2 for index in range(longest + 1)]
+    generator = random.Random(chain)
+    spread = [generator.randint(0, 1) for _ in range(PSEUDO_RANDOM_BITS)]
+    return walking + alternating + spread
+
+
+def prepare(arguments):
+    cells, loads = read_netlist(arguments.netlist, output_pins())
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+    chains = [trace(cells, loads, chain) for chain in range(CHAINS)]
+    scan_flops = sum(1 for master, _ in cells.values() if master.startswith("SDF"))
+    chained = sum(len(flops) for flops, _ in chains)
+    longest = max(len(flops) for flops, _ in chains)
+    stimuli = [pattern(chain, longest) for chain in range(CHAINS)]
+    cycles = len(stimuli[0]) + longest + 1
+
+    with open(out / "chains.txt", "w") as table:
+        table.write(f"netlist {arguments.netlist}\n")
+        table.write(f"scan_flops {scan_flops} chained {chained} cycles {cycles}\n")
+        for chain, (flops, parity) in enumerate(chains):
+            table.write(f"chain {chain} length {len(flops)} inverting {parity} first {flops[0]} last {flops[-1]}\n")
+    with open(out / "stimulus.txt", "w") as stimulus:
+        for cycle in range(cycles):
+            bits = [stimuli[chain][cycle] if cycle < len(stimuli[chain]) else 0 for chain in range(CHAINS)]
+            stimulus.write("".join(str(bit) for bit in reversed(bits)) + "\n")
+    (out / "cycles.txt").write_text(f"{cycles}\n")
+    if chained != scan_flops:
+        print(f"scan chains: {scan_flops - chained} scan flops are on no chain")
+    print(f"scan chains: {CHAINS} traced, {chained} flops, longest {longest}, {cycles} shift cycles")
+
+
+def compare(arguments):
+    out = Path(arguments.out)
+    table = (out / "chains.txt").read_text().splitlines()
+    chains = {}
+    for line in table:
+        words = line.split()
+        if words[0] == "chain":
+            chains[int(words[1])] = (int(words[3]), int(words[5]))
+    if len(chains) != CHAINS:
+        fail(f"chains.txt lists {len(chains)} chains")
+    stimulus = [line.strip() for line in (out / "stimulus.txt").read_text().splitlines()]
+    observed_file = out / "observed.txt"
+    if not observed_file.is_file():
+        fail("the simulation wrote no observed.txt")
+    observed = [line.strip() for line in observed_file.read_text().splitlines()]
+    if len(observed) != len(stimulus):
+        fail(f"{len(observed)} cycles observed, {len(stimulus)} driven")
+
+    failures = []
+    for chain, (length, inverting) in sorted(chains.items()):
+        column = CHAINS - 1 - chain
+        wrong = []
+        for cycle in range(length - 1, len(observed)):
+            expected = int(stimulus[cycle - length + 1][column]) ^ inverting
+            seen = observed[cycle][column]
+            if seen != str(expected):
+                wrong.append((cycle, seen, expected))
+        if wrong:
+            cycle, seen, expected = wrong[0]
+            failures.append(f"chain {chain} (length {length}): {len(wrong)} wrong bits, first at cycle {cycle}: {seen}, expected {expected}")
+        compared = len(observed) - length + 1
+        print(f"chain {chain:2d} length {length:4d} inverting {inverting} compared {compared} wrong {len(wrong)}")
+    for line in failures:
+        print(f"check-scan: {line}")
+    longest = max(length for length, _ in chains.values())
+    print("not checked: capture, the timing of shift (sign-off times the shift mode), and lockup between clock trees")
+    if failures:
+        print(f"check-scan: FAIL ({len(failures)} of {CHAINS} chains wrong)")
+        sys.exit(1)
+    print(f"check-scan: PASS ({CHAINS} chains, longest {longest} flops, {len(observed)} shift cycles compared)")
+
+
+parser = argparse.ArgumentParser()
+commands = parser.add_subparsers(dest="command", required=True)
+prepare_command = commands.add_parser("prepare")
+prepare_command.add_argument("netlist")
+prepare_command.add_argument("out")
+prepare_command.set_defaults(run=prepare)
+compare_command = commands.add_parser("compare")
+compare_command.add_argument("out")
+compare_command.set_defaults(run=compare)
+arguments = parser.parse_args()
+arguments.run(arguments)
