@@ -33,8 +33,8 @@ placed WNS ``core_clk`` / ``cfg_clk`` (ps)    +12.9 / +298.0      +8.3 / +159.6
 placed hold ``core_clk`` (ps, ideal clocks)   +18.7               +10.4
 ============================================  =================  =================
 
-The estimate of run 007 was missed mainly through ``lane0_valid``, which
-``core_clk`` then also clocked through the consensus term. The ``cfg_clk``
+The worst path of the run 007 estimate ran from ``lane0_valid`` into the lane 0
+input register, which the consensus term let ``core_clk`` clock too. The ``cfg_clk``
 slack after placement is smaller because its paths are no longer built with
 the divider's ideal clock.
 

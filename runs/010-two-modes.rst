@@ -46,12 +46,18 @@ and the GDS keeps the abstract as the LEF gives it.
 =============================  ==============  ==============  ==============
 Sign-off                       Run 009         Run 010         Run 011
 =============================  ==============  ==============  ==============
-setup WNS, function SS (ps)    +42.6           +32.4           see below
-hold WNS, all modes (ps)       -20.8           +9.2
-shift hold, failing ends (FF)  118             0
-slew over the limit            4 pins          0
-DRC markers (M4.S.2)           130             132
-failed checks                  5               drc, record
+setup WNS, function SS (ps)    +42.6           +32.4           +45.1
+hold WNS, all modes (ps)       -20.8           +9.2            +7.5
+shift hold, failing ends (FF)  118             0               0
+slew over the limit            4 pins          0               0
+DRC markers (M4.S.2)           130             132             130 (pending)
+failed checks                  5               drc, record     none; verdict OPEN
 =============================  ==============  ==============  ==============
 
-Not checked here: the DRC windows that the sampled runs left out.
+Run 011 (root on the pin's line, both forwarded-clock buffers small) ran
+with ``--record`` and wrote ``runs/signoff.csv``. Its verdict is SIGNOFF OPEN
+with ``drc`` the only open check. IR drop is 1.62% over 105 feed points a
+net, power 81.1 mW on the workload.
+
+Not checked here: the 576 DRC windows of 720 that the sampled runs left out,
+and a failing case of the route stage's setup gate.
