@@ -45,5 +45,6 @@ check_placement -verbose
 save_stage routed
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+write_spef $build_dir/final.spef
 report_stage routed
 report_tree routed
