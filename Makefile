@@ -174,7 +174,7 @@ CHECK_SYNTH ?= $(BUILD)/synth.v
 CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_CORNERS := slow typical fast
 
-.PHONY: checks check-clocks check-gray check-cells check-xprop check-scan
+.PHONY: checks check-clocks check-gray check-cells check-xprop check-scan check-sram-markers
 checks: check-clocks check-gray check-cells check-xprop check-scan
 
 check-clocks check-gray: check-%:
@@ -216,6 +216,13 @@ check-scan:
 	  || { echo "check-scan: FAIL (the simulation failed, see $(CHECKS)/scan/sim.log)"; exit 1; }
 	@python3 scripts/scan_chains.py compare $(CHECKS)/scan > $(CHECKS)/scan/compare.txt; status=$$?; \
 	  tail -1 $(CHECKS)/scan/compare.txt; exit $$status
+
+# stands in for the drc rule that the SRAM abstract breaks, on the last whole sign-off run
+check-sram-markers:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/check_sram_markers.py --violations build/signoff/full/drc/violations.txt \
+	  --def $(BUILD)/final.def --lef $(PLATFORM)/lef/fakeram7_2048x39.lef > $(CHECKS)/sram_markers.txt; \
+	  status=$$?; tail -1 $(CHECKS)/sram_markers.txt; exit $$status
 
 clean:
 	rm -rf $(BUILD)
