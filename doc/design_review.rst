@@ -48,7 +48,8 @@ Plan review
      - Not a fault. Port budgets count from the mean register arrival, which
        leaves 422 ps, and the ``spec_`` registers must stay within the port
        skew bound. The reference is now stated in the timing budgets.
-     - first full pass, sign-off's port budget and port skew items
+     - sign-off run 011: port budgets pass in ``sdc`` and ``slack``, port
+       skew 27.3 ps in ``clocks``
    * - B1
      - AXI timed against the mean register arrival. With ``cfg_clk_out``
        at 300 ps and the registers at 420 ps, a 700 ps output path passes
@@ -57,7 +58,8 @@ Plan review
      - serious
      - AXI budgets count from ``cfg_clk_out`` at its pin, and the
        ``cfg_clk`` registers are balanced to ``cfg_clk_out``.
-     - first full pass, sign-off's port budget items on the routed block
+     - sign-off run 011: the AXI budgets against ``cfg_clk_out`` at its pin
+       pass in ``sdc`` and ``slack`` on the routed block
    * - B2
      - The design gives at least 3.9961 samples a cycle, but a goal of 3.99
        passes a faulty slip logic that slips every 512 cycles.
@@ -73,7 +75,7 @@ Plan review
        twice the estimate. The size of about 50,000 cells is reached by
        choosing ``BUFFER_DEPTH`` and is reported against 50,000, and no
        logic is added to reach it.
-     - first synthesis, with the depth chosen
+     - runs 001 and 008: 43,911 cells at depth 12, the depth chosen
    * - B4
      - The insertion, skew, Gray bus and SLVT targets have no entry in the
        sign-off limits.
@@ -81,7 +83,8 @@ Plan review
      - No change. The sign-off command has no keys for them at these
        definitions, so the project's own scripts measure them on the routed
        database, and each miss stands in the pending list with its figure.
-     - first full pass, the project's clock, Gray bus and SLVT scripts
+     - ``make checks`` on the build of run 011: insertion 276.8 ps, skew
+       49.1 ps, Gray bus 239.1 ps and 30.1 ps between bits, SLVT 13.2%
    * - L1
      - Lane 3 still locks for 2 us after reset at D = 8. Lanes 0 to 2 hold
        their markers and overflow about 25 ns later, and when lane 3's

@@ -1041,3 +1041,13 @@ on the routed block.
      - 28% of cells
    * - static IR drop, each rail
      - 3% of the supply, with each SRAM counted at 3 mW
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``bdab04c`` with ``BUFFER_DEPTH`` 12, the depth
+that brings the block nearest its planned size. Synthesis gives 43,903 cells
+(43,813 without buffers and ties), about 6,000 short of 50,000. At 53%
+starting utilization and a 3:1 outline the die is 152.496 by 449.28 um
+(68,513 um2) and the core 148.176 by 444.96 um (65,932 um2). A later RTL
+change needs a reason from a report, a review or a failing test.

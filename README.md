@@ -12,32 +12,43 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 (`core_clk` divided by two). The core clock is 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-The block is **not signed off**. It is placed on its designed floorplan; the
-clock tree, routing, GDS and the full sign-off run are the next stage.
+The block is **not signed off**. The whole sign-off run (run 011, both
+modes, every corner) ends SIGNOFF OPEN: 27 checks pass and one, `drc`, stays
+open on a fault of the check itself (see Status). The RTL is frozen.
 
-![placed block, north up, macros in two rows of four columns against the east edge](doc/placed.png)
+![routed block, north up, macros in two rows of four columns against the east edge](doc/layout.png)
 
 ## Targets and results
 
-Figures come from the runs named in the table; the bench, coverage and mutant figures from the CI run of commit `fcc7b12` and later, the synthesis and placement figures from runs 001 to 007 (see `runs/`). Runs are
-listed in `runs/runs.csv` and described in `runs/`.
+The layout figures come from sign-off run 011 and the project's checks on
+the same routed build of commit `7272676` (layout scripts) with the RTL of
+commit `bdab04c`; the bench, coverage and mutant figures from the CI run of
+commit `1a93914`. Runs are listed in `runs/runs.csv` and described in
+`runs/`; `runs/011-signoff-excerpt.txt` has the sign-off report's lines.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup at the slow corner, placed, ideal clocks | slack >= -44 ps (5% of the period) at placement | +12.9 ps, TNS 0 | run 007 (depth 12) |
-| Cell count (planned size) | about 50,000; sign-off ceiling 100,000 | 44,099 after synthesis at `BUFFER_DEPTH` 12 | run 001 rerun |
-| Starting utilization, outline | 53%, height 3 x width | 53.0% on a 148.18 x 444.96 um core | run 005 |
-| SLVT share of cells | at most 28% | 6.0% placed | run 007 |
-| Samples per core cycle (workload) | at least 3.995 | 3.9961 | bench, `test=workload` |
-| Stall cycles (workload) | 0 | 0 | bench, `test=workload` |
+| core_clk setup, function, SS / TT / FF | slack >= 0 | +45.1 / +182.9 / +228.6 ps, TNS 0 | sign-off `slack`, run 011 |
+| hold, every mode and corner | slack >= 0 | +7.5 ps worst (shift, FF) | sign-off `slack`, run 011 |
+| scan shift setup at 200 MHz | slack >= 0 | +1281 ps | sign-off `slack`, run 011 |
+| Insertion delay, core_clk / lane clocks | at most 350 ps | 276.8 / 180.8 ps worst (SS) | `make check-clocks` |
+| Insertion delay, cfg_clk | at most 420 ps | 286.1 ps (SS) | `make check-clocks` |
+| Clock skew in each domain | at most 80 ps | 49.1 ps worst (core_clk, SS) | `make check-clocks` |
+| Gray pointer bus, launch to first synchronizer flop | at most 400 ps (constrained to 350) | 239.1 ps worst (SS) | `make check-gray` |
+| Gray pointer bus, between its bits | at most 150 ps | 30.1 ps worst | `make check-gray` |
+| Port skew at port registers | sign-off's bound | 27.3 ps | sign-off `clocks` |
 | Latency, slowest lane's marker to the FFT port | at most 40 core cycles | 28 | bench, every run that locks |
-| Latency spread over resets and relinks | at most 1 core cycle | 0 | bench, `test=resets`, `test=relink`, `test=midframe` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | sign-off `mutants` |
-| Insertion delay | 350 ps (core_clk, lane clocks), 420 ps (cfg_clk) | not measured yet | open |
-| Clock skew | 80 ps in every domain | not measured yet | open |
-| Gray pointer buses | 400 ps launch to first synchronizer flop, 150 ps between bits | constrained to 350 ps, not measured yet | open |
-| Static IR drop | 3% per rail, SRAMs at 3 mW each | not measured yet | open |
-| Sign-off, every mode and corner | SIGNOFF PASS | not run yet | open |
+| Latency spread over resets and relinks | at most 1 core cycle | 0 | bench, `resets`, `relink`, `midframe` |
+| Samples per core cycle (workload) | at least 3.995 | 3.9961 | bench, `workload` |
+| Stall cycles (workload) | 0 | 0 | bench, `workload` |
+| SLVT share of cells | at most 28% | 13.2% of 51,338 cells | `make check-cells` |
+| Static IR drop, SRAMs at 3 mW | at most 3% per rail | 1.62% (11.3 mV) | sign-off `ir` |
+| Power, workload, TT | none | 81.1 mW | sign-off `power` |
+| Starting utilization, outline | 53%, height 3 x width | 53.0% at the floorplan, 54.5% routed, core 148.18 x 444.96 um | run 008, sign-off `placement` |
+| Cell count (planned size) | about 50,000; sign-off ceiling 100,000 | 43,903 after synthesis at `BUFFER_DEPTH` 12 | sign-off `size` |
+| Coverage, lines and branches | 90% | 98.9% and 98.7% | sign-off `coverage` |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (default draw); the two survivors have no port-visible effect within the specified reset lengths | sign-off `mutants`, run 011 |
+| DRC | no marker beyond a stock block's | 130 `M4.S.2` markers inside the SRAM abstract | sign-off `drc`, open |
 
 ## Status
 
@@ -47,22 +58,44 @@ Closed:
   SRAMs, clock gates, clock muxes and synchronizers behind wrappers.
 - Specification and companions in `doc/`: the plan (`doc/plan.rst`), ports
   and registers (`doc/interface.rst`), integration notes, the review table
-  (`doc/design_review.rst`) and the verification plan.
-- Python reference model (`model/`) with its self-tests (`tests/`).
-- Self-checking testbench (`tb/`), passing every run, with the mutant bar met.
+  (`doc/design_review.rst`), the verification plan and the project's checks
+  (`doc/checks.rst`).
+- Python reference model (`model/`) with its self-tests (`tests/`), and a
+  testbench run that compares the RTL with the model's vectors.
+- Self-checking testbench (`tb/`), eleven runs passing, with coverage and the
+  mutant bar met.
 - Constraints by mode (`constraints/`), synthesis, floorplan, power grid, scan
-  insertion and placement (`flow/`), equivalence of the placed netlist with
-  the RTL, the early sign-off check and the floorplan check, all in CI.
+  insertion, placement, clock trees, routing, fill and GDS (`flow/`).
+- The whole sign-off run, with every check but `drc` passing, and the
+  project's checks (`make checks`): insertion and skew, Gray buses, SLVT
+  share, four-state simulation of the RTL and the netlist, and the scan shift
+  through all sixteen chains of the final netlist.
 
-Open (the sign-off command has not yet been run past `--early`):
+Open:
 
-- Clock trees, timing repair at both corners, routing, fill, GDS.
-- The full sign-off run in both modes and every corner, and the project's
-  own scripts for insertion and skew, Gray buses, SLVT share, four-state
-  simulation and scan shift simulation.
-- Coverage in CI, which starts at RTL freeze.
+- `drc` rule `M4.S.2`: all 130 markers stand in the kit's `fakeram7_2048x39`
+  abstract, between a 24 nm signal pin and the M4 supply stripe in line with
+  it (24 nm apart against 40 nm), which sign-off draws from the LEF into its
+  windows. No layout of the macro exists, and none touches the block's wires.
+  It stands in `signoff/pending` as a fault of the check (`tool:`), and
+  `make check-sram-markers` stands in for it. The DRC ran on 144 of the die's
+  720 windows, as the command samples them.
 - The cell count is about 6,000 short of the planned 50,000 at the largest
   accepted buffer depth. No logic is added to reach the size.
+- Seeds 2 and 3 of the mutant draw catch 24 and 25 of 30; their survivors
+  need sums above 2^16, long integrations, or are unreachable (see
+  `doc/verification.rst`). The default draw meets the bar.
+- No ECO has been needed; `flow/quetzal_dts/eco.tcl` has never been run.
+- The SRAM has a typical-only abstract model, so its timing and power are
+  estimates.
+
+## RTL freeze
+
+The RTL is frozen at commit `bdab04c`, with `BUFFER_DEPTH` 12. Synthesis gives
+43,903 cells (43,813 without buffers and ties). At 53% starting utilization
+and a 3:1 outline the die is 152.496 x 449.28 um (68,513 um2) and the core
+148.176 x 444.96 um (65,932 um2). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Building
 
@@ -74,6 +107,10 @@ Open (the sign-off command has not yet been run past `--early`):
 | `make equivalence` | the placed netlist proved equal to the RTL |
 | `make early` | `signoff run signoff/quetzal_dts.toml --early` on the placed DEF |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
+| `make final` | clock trees, routing, fill and the GDS |
+| `make signoff` | the whole sign-off run (about 20 minutes, up to 36 GB) |
+| `make checks` | the project's checks on the routed build |
+| `make check-sram-markers` | the stand-in for the open DRC rule, on the last sign-off run |
 | `make pictures` | floorplan and placement pictures |
 
 `build/` is where every result goes; nothing in it is committed. Stages rerun
