@@ -6,11 +6,13 @@ The block is signed off by the sign-off command. Five short checks of the
 project's own measure what that command does not: the clock trees against
 the insertion and skew targets, the Gray pointer buses, the share of SLVT
 cells, unknown control outputs after reset, and the scan chains in shift.
-Each is a make target, and ``make checks`` runs all five. Each prints one
-line that starts with its name and ends in ``PASS`` or ``FAIL`` with the
-figure nearest its limit, and writes its reports to
-``build/quetzal_dts/checks/``. A check that cannot run (a missing file, a
-report without its verdict, a crash or a time-out) fails.
+``make checks`` runs these five. A sixth, ``check-sram-markers``, stands in
+for the one sign-off DRC rule that the SRAM abstract breaks. It reads the
+last whole sign-off run, so ``make checks`` does not include it. Each check
+is a make target. Each prints one line that starts with its name and ends
+in ``PASS`` or ``FAIL`` with the figure nearest its limit, and writes its
+reports to ``build/quetzal_dts/checks/``. A check that cannot run (a
+missing file, a report without its verdict, a crash or a time-out) fails.
 
 Checks
 ======
@@ -31,7 +33,7 @@ Checks
      - routed database and SPEF, at the slow, typical and fast corners
      - shift mode, falling edges, clock slew and hold, the insertion of
        ``cfg_clk_out`` at its port
-     - PASS, ``core_clk`` insertion 280.3 ps at the slow corner
+     - PASS, ``core_clk`` insertion 276.8 ps at the slow corner
    * - ``check-gray``
      - 400 ps launch to first synchronizer flop and 150 ps between bits,
        for each bus, and the two crossings of a lane with both skews below
@@ -39,14 +41,14 @@ Checks
      - routed database and SPEF, at three corners
      - single-bit synchronizers, buffer words, the one-bit-a-step property
        of the code
-     - PASS, lane 1 crossings 356.5 ps at the slow corner, worst bus
-       155.4 ps, widest spread 9.6 ps
+     - PASS, lane 0 read pointer delay 239.1 ps at the slow corner, lane 0
+       crossings 460.0 ps, widest spread 30.1 ps
    * - ``check-cells``
      - SLVT at most 28% of the cells (the specification, Targets),
        utilization reported
      - routed database
      - SLVT area or leakage
-     - PASS, SLVT 11.67% of 49,486 cells, utilization 54.2%
+     - PASS, SLVT 13.19% of 51,338 cells, utilization 54.5%
    * - ``check-xprop``
      - no control output unknown after reset
      - RTL and ``build/quetzal_dts/synth.v``
@@ -57,13 +59,24 @@ Checks
        traced
      - ``build/quetzal_dts/final.v``
      - capture, shift timing, lockup between trees
-     - PASS, 16 chains, longest 871 flops
+     - PASS, 16 chains, longest 871 flops, 2,680 shift cycles compared
+   * - ``check-sram-markers``
+     - every marker of the sign-off rule ``M4.S.2`` within 50 nm of a
+       signal pin of an SRAM, on that pin's row
+     - ``build/signoff/full/drc/violations.txt`` of the last whole sign-off
+       run, ``build/quetzal_dts/final.def`` and the kit's LEF of the SRAM
+     - other rules, the macro's own layout (the kit ships none)
+     - PASS, 130 ``M4.S.2`` markers, each beside a signal pin of one of the
+       8 ``fakeram7_2048x39``
 
-The latest results come from the first routed build at depth 12, with
-parasitics extracted from ``final.odb`` by the router's own extraction and
-the platform's rules, because the flow writes no SPEF yet::
+The latest results of the first five come from ``make checks THREADS=3`` on
+the routed build of the commit named in the README, with the parasitics
+that the flow writes at the end of routing (``final.spef``). The result of
+``check-sram-markers`` comes from ``make check-sram-markers`` on the last
+whole sign-off run (run 011) and the same build::
 
-   make checks CHECK_SPEF=build/checks-dev/final/final.spef THREADS=3
+   check-sram-markers: PASS (130 M4.S.2 markers, each within 50 nm of a
+   signal pin of one of 8 fakeram7_2048x39 on that pin's row)
 
 Inputs
 ======
@@ -94,6 +107,12 @@ build or at a copy.
    * - ``CHECKS``
      - ``build/quetzal_dts/checks``
      - every check
+
+``check-sram-markers`` takes no variable for its inputs. It reads
+``build/signoff/full/drc/violations.txt``,
+``build/quetzal_dts/final.def`` and
+``platforms/asap7/lef/fakeram7_2048x39.lef`` of the kit, and writes
+``sram_markers.txt`` into ``CHECKS``.
 
 An empty ``CHECK_SPEF`` makes the timing checks estimate the wires from
 placement, which serves to develop a check on a clock-tree database and
@@ -137,51 +156,51 @@ was built.
      - Limit (max, skew)
    * - ``core_clk``
      - 8,027
-     - 226.0
-     - 280.3
-     - 54.3
-     - 41.6
-     - 36.1
+     - 227.7
+     - 276.8
+     - 49.1
+     - 38.2
+     - 34.4
      - 350, 80
    * - ``cfg_clk``
      - 433
-     - 256.5
-     - 278.6
-     - 22.0
-     - 17.5
-     - 15.7
+     - 262.9
+     - 286.1
+     - 23.2
+     - 17.9
+     - 16.0
      - 420, 80
    * - ``lane_clk0``
      - 873
-     - 160.2
-     - 181.0
-     - 20.8
-     - 15.6
-     - 14.5
+     - 162.3
+     - 180.8
+     - 18.5
+     - 14.3
+     - 12.4
      - 350, 80
    * - ``lane_clk1``
      - 873
-     - 124.6
-     - 146.2
-     - 21.6
-     - 16.1
-     - 13.2
+     - 135.1
+     - 156.2
+     - 21.1
+     - 16.2
+     - 14.3
      - 350, 80
    * - ``lane_clk2``
      - 873
-     - 130.9
-     - 149.9
-     - 19.0
-     - 12.8
-     - 10.7
+     - 122.6
+     - 144.2
+     - 21.5
+     - 15.8
+     - 13.5
      - 350, 80
    * - ``lane_clk3``
      - 873
-     - 133.0
-     - 152.0
-     - 19.1
-     - 15.7
-     - 14.3
+     - 135.4
+     - 158.2
+     - 22.8
+     - 18.2
+     - 16.4
      - 350, 80
 
 Figures are in ps. The ``core_clk`` sinks hold the eight SRAMs.
@@ -219,29 +238,29 @@ because the start and drop rules of the deskew assume it.
      - Read spread
      - Sum
    * - 0
-     - 154.9
-     - 120.2
-     - 3.9
-     - 2.1
-     - 350.2
-   * - 1
-     - 155.4
-     - 125.3
-     - 8.1
-     - 6.7
-     - 356.5
-   * - 2
-     - 154.7
-     - 119.1
-     - 9.6
-     - 1.1
-     - 347.1
-   * - 3
-     - 155.3
-     - 118.1
-     - 9.2
+     - 153.3
+     - 239.1
      - 1.4
-     - 346.8
+     - 2.9
+     - 460.0
+   * - 1
+     - 211.7
+     - 125.3
+     - 5.2
+     - 7.9
+     - 407.2
+   * - 2
+     - 151.4
+     - 126.9
+     - 10.5
+     - 8.9
+     - 349.0
+   * - 3
+     - 153.9
+     - 211.8
+     - 7.2
+     - 30.1
+     - 437.7
 
 Figures are in ps at the slow corner, where every bus is slowest. The limits
 are 400, 400, 150, 150 and 888.9 ps. Each bus has five bits at depth 12.
@@ -326,11 +345,51 @@ unknown.
 All 11,933 scan flops are on a chain. The placed netlist
 (``build/quetzal_dts/placed.v``) passes as well.
 
+SRAM markers
+============
+
+The sign-off DRC rule ``M4.S.2`` (40 nm between M4 shapes) leaves 130
+markers on the block. All of them lie inside the ``fakeram7_2048x39``
+abstract, which sign-off draws into its windows from the kit's LEF. There a
+24 nm signal pin square (``RECT 0.000 .. 0.024``) stands 24 nm from the M4
+supply stripe in line with it (``RECT 0.048 ..``). No marker touches the
+block's own wires, and the kit ships no layout of the macro to check
+instead. The rule is
+listed in ``signoff/pending`` as a fault of the check, with a ``tool:``
+reason, and ``check-sram-markers`` stands in for it.
+
+``scripts/check_sram_markers.py`` reads the markers of the rule from the
+violations file of the last whole sign-off run, one line each with the rule
+and the two corners of the marker in um. It places the M4 shapes of every
+signal pin of the macro from the LEF at each instance of the DEF, with its
+orientation. A marker passes if it lies within the height of one pin
+shape and no more than 50 nm left or right of it. The check fails if any
+marker of the rule lies farther from every pin, if a line of the rule does
+not parse, or if the violations file, the macro in the LEF or its instances
+in the DEF cannot be read. A run with no marker of the rule passes.
+
+The markers are those of the windows that the sign-off run checked. The
+check does not look at other rules or at the macro's own layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Input
+     - Count
+     - Source
+   * - ``M4.S.2`` markers
+     - 130
+     - ``build/signoff/full/drc/violations.txt`` (run 011)
+   * - ``fakeram7_2048x39`` instances
+     - 8
+     - ``build/quetzal_dts/final.def``
+
 Failing inputs
 ==============
 
-Each check was shown to fail on a damaged copy of its input kept outside
-the project.
+Each check was shown to fail on a damaged copy of its input from the
+current build, kept outside the project.
 
 .. list-table::
    :header-rows: 1
@@ -342,15 +401,16 @@ the project.
    * - ``check-clocks``
      - resistance and capacitance of one ``lane_clk0`` leaf net scaled by 30
        in a copy of the SPEF
-     - FAIL, ``lane_clk0`` insertion 1699.6 ps, skew 1538.8 ps
+     - FAIL, ``lane_clk0`` insertion 1276.3 ps, skew 1114.0 ps
    * - ``check-gray``
-     - the same on the two nets of bit 0 of the lane 0 write pointer, scaled
-       by 60
-     - FAIL, delay 523.2 ps and spread 372.1 ps at the slow corner
+     - the same on the three nets of bit 0 of the lane 0 write pointer,
+       scaled by 60
+     - FAIL, delay 695.8 ps, spread 543.8 ps and lane 0 crossings 1002.5 ps
+       at the slow corner
    * - ``check-cells``
-     - 11,022 ``INVx1``, ``AO32x1`` and ``FAx1`` cells swapped to SLVT in a
+     - 14,303 ``INVx1``, ``AO32x1`` and ``FAx1`` cells swapped to SLVT in a
        copy of the database
-     - FAIL, SLVT 33.94%
+     - FAIL, SLVT 41.05%
    * - ``check-xprop``
      - ``rst_n`` tied high at the reset synchronizers of a copy of the
        synthesized netlist
@@ -359,8 +419,14 @@ the project.
    * - ``check-scan``
      - scan enable of one ``lane_clk2`` buffer word flop tied low in a copy
        of the final netlist
-     - FAIL, chain 2 unknown from the chain's length on
+     - FAIL, chain 2 unknown from the chain's length on, 1,810 of 1,810
+       bits wrong
+   * - ``check-sram-markers``
+     - one ``M4.S.2`` marker added at (30.000, 100.000) in a copy of the
+       violations file
+     - FAIL, 1 of 131 markers away from every pin, exit 1
 
 Missing inputs fail with the name of the file: without ``final.spef`` the
-timing checks stop at their first corner, and a database with no clock tree
+timing checks stop at their first corner, and without the violations file
+``check-sram-markers`` fails with exit 1. A database with no clock tree
 fails on its unbuilt clock nets.

@@ -11,8 +11,15 @@ def fail(message):
     sys.exit(1)
 
 
+def read_text(path):
+    try:
+        return open(path).read()
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+
 def read_lef(path, macro):
-    text = open(path).read()
+    text = read_text(path)
     body = re.search(rf"MACRO {re.escape(macro)}\b(.*?)END {re.escape(macro)}\b", text, re.S)
     if not body:
         fail(f"{macro} not found in {path}")
@@ -28,7 +35,7 @@ def read_lef(path, macro):
 
 
 def read_def(path, macro):
-    text = open(path).read()
+    text = read_text(path)
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     if not units:
         fail(f"no UNITS line in {path}")
@@ -56,10 +63,7 @@ def main():
     parser.add_argument("--layer", default="M4")
     arguments = parser.parse_args()
 
-    try:
-        lines = open(arguments.violations).read().splitlines()
-    except OSError as error:
-        fail(f"cannot read {arguments.violations}: {error}")
+    lines = read_text(arguments.violations).splitlines()
     width, height, pins = read_lef(arguments.lef, arguments.macro)
     instances = read_def(arguments.def_file, arguments.macro)
     if not instances:
