@@ -162,6 +162,32 @@ gds: $(BUILD)/final.gds
 
 final: synth $(BUILD)/final.gds
 
+# Hand-off views of the final layout as it stands (make final first), which they
+# never rebuild. One session writes the abstract and each mode's SDC, and each
+# corner's Liberty takes a session of its own, since with several corners loaded
+# the fast model gets the slow clock-to-output. The models are timed from a copy
+# of the function SDC without set_driving_cell, which write_timing_model would
+# count into every arc.
+VIEWS := $(BUILD)/views
+VIEW_CORNERS := slow typical fast
+
+.PHONY: views
+views: $(VIEWS)/$(DESIGN).v
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef $(SDC) $(FLOW_LIB) \
+  $(FLOW)/setup.tcl $(FLOW)/views.tcl
+	@test $(BUILD)/final.gds -nt $(BUILD)/final.odb \
+	  || { echo "views: $(BUILD)/final.gds is missing or older than final.odb, run make gds"; exit 1; }
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(BUILD)/logs
+	sed '/^[[:space:]]*set_driving_cell/d' constraints/func.sdc > $(BUILD)/func_model.sdc
+	VIEW=abstract $(call layout,$(FLOW)/views.tcl,$(BUILD)/logs/views_abstract.log)
+	for corner in $(VIEW_CORNERS); do \
+	  VIEW=$$corner MODEL_SDC=$(BUILD)/func_model.sdc $(call layout,$(FLOW)/views.tcl,$(BUILD)/logs/views_$$corner.log); \
+	done
+	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(BUILD)/final.v $@
+
 # The whole sign-off, one run at a time: about 20 minutes and 36 GB.
 signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full

@@ -85,6 +85,10 @@ Open:
 - Seeds 2 and 3 of the mutant draw catch 24 and 25 of 30; their survivors
   need sums above 2^16, long integrations, or are unreachable (see
   `doc/verification.rst`). The default draw meets the bar.
+- The Liberty models time the AXI ports against `core_clk`, since the
+  forwarded `cfg_clk_out` gets no arc, and they leave out the path exceptions
+  that end on inner pins, so they can be tighter than the block. A top that
+  times AXI against `cfg_clk_out` must take the block's own SDC.
 - No ECO has been needed; `flow/quetzal_dts/eco.tcl` has never been run.
 - The SRAM has a typical-only abstract model, so its timing and power are
   estimates.
@@ -108,6 +112,7 @@ report, a review or a failing test.
 | `make early` | `signoff run signoff/quetzal_dts.toml --early` on the placed DEF |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make final` | clock trees, routing, fill and the GDS |
+| `make views` | the hand-off views in `build/quetzal_dts/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
 | `make signoff` | the whole sign-off run (about 20 minutes, up to 36 GB) |
 | `make checks` | the project's checks on the routed build |
 | `make check-sram-markers` | the stand-in for the open DRC rule, on the last sign-off run |
