@@ -35,3 +35,4 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 010,12,signoff,32.4,0.0,9.2,0,132,35904,second full sign-off: drc (macro abstract) and record fail
 011,12,route,39.1,0.0,4.6,0,0,35911,root set by the pin; both cfg_clk_out buffers small
 011,12,signoff,45.1,0.0,7.5,0,130,35911,third full sign-off with --record: SIGNOFF OPEN, drc (macro abstract) pending
+012,12,signoff,45.1,0.0,7.5,0,130,35911,make signoff on a clean checkout of 7d52ddd: SIGNOFF OPEN, same figures as 011, record passes

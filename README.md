@@ -12,25 +12,27 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 (`core_clk` divided by two). The core clock is 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-The block is **not signed off**. The whole sign-off run (run 011, both
-modes, every corner) ends SIGNOFF OPEN: 27 checks pass and one, `drc`, stays
+The block is **not signed off**. The whole sign-off run (runs 011 and 012, both
+modes, every corner) ends SIGNOFF OPEN: 28 checks pass and one, `drc`, stays
 open on a fault of the check itself (see Status). The RTL is frozen.
 
 ![routed block, north up, macros in two rows of four columns against the east edge](doc/layout.png)
 
 ## Targets and results
 
-The layout figures come from sign-off run 011 and the project's checks on
-the same routed build of commit `7272676` (layout scripts) with the RTL of
-commit `bdab04c`; the bench, coverage and mutant figures from the CI run of
-commit `1a93914`. Runs are listed in `runs/runs.csv` and described in
-`runs/`; `runs/011-signoff-excerpt.txt` has the sign-off report's lines.
+All figures are from commit `7d52ddd`. `make signoff` on a clean checkout of
+it (run 012) rebuilt the block from synthesis to GDS and gave SIGNOFF OPEN
+with the same figures as run 011, and `.ci/run` on the same checkout passed
+(the bench, coverage and mutant figures). The project's checks ran on the
+routed build of that commit. Runs are listed in `runs/runs.csv` and
+described in `runs/`; `runs/011-signoff-excerpt.txt` has the sign-off
+report's lines.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, function, SS / TT / FF | slack >= 0 | +45.1 / +182.9 / +228.6 ps, TNS 0 | sign-off `slack`, run 011 |
-| hold, every mode and corner | slack >= 0 | +7.5 ps worst (shift, FF) | sign-off `slack`, run 011 |
-| scan shift setup at 200 MHz | slack >= 0 | +1281 ps | sign-off `slack`, run 011 |
+| core_clk setup, function, SS / TT / FF | slack >= 0 | +45.1 / +182.9 / +228.6 ps, TNS 0 | sign-off `slack`, run 012 |
+| hold, every mode and corner | slack >= 0 | +7.5 ps worst (shift, FF) | sign-off `slack`, run 012 |
+| scan shift setup at 200 MHz | slack >= 0 | +1281 ps | sign-off `slack`, run 012 |
 | Insertion delay, core_clk / lane clocks | at most 350 ps | 276.8 / 180.8 ps worst (SS) | `make check-clocks` |
 | Insertion delay, cfg_clk | at most 420 ps | 286.1 ps (SS) | `make check-clocks` |
 | Clock skew in each domain | at most 80 ps | 49.1 ps worst (core_clk, SS) | `make check-clocks` |
