@@ -269,9 +269,37 @@ The sign-off command runs each testbench run on the RTL, on the
 synthesized netlist and on the final netlist, from random starting states
 and from all ones. It also runs coverage and mutants. Mutants run from the
 first landing whose testbench passes, and a surviving mutant calls for a
-better test. Coverage runs from RTL freeze. CI runs the lock, design and
-bench checks on each landing, and the last netlist of its flow is proved
-equal to the RTL.
+better test. CI runs the lock, design, bench, coverage and mutant checks on
+each landing, and the last netlist of its flow is proved equal to the RTL.
+
+Mutants
+-------
+
+The default draw catches 29 of 30 mutants and 19 of 20 in control logic
+(sign-off run 012). Its two survivors have no effect at the ports within the
+specified reset lengths. The first is lane 3's reset acknowledge stuck at 1.
+The acknowledge returns three core edges after the request, and every
+source of a lane reset lasts longer than that. The second is the reset of
+``delay_first`` in ``spectrum_out`` lost. Its input is zero from the first
+reset edge, and the shortest core reset flushes it.
+
+The draws of seeds 2 and 3 catch 24 and 25 of 30, below the bar of 26, and
+20 of 20 in control logic. Their survivors fall into three kinds:
+
+* mutants that need sums above 2^16 or integrations of more than a few
+  spectra (bit 22 of an SRAM's write data, bit 36 of a bank's old sum),
+  which a short run cannot reach;
+* mutants that no legal input reaches: the Farrow saturation at +511, since
+  mixer outputs stay within 254 and the cubic weights sum to at most 1.25 in
+  magnitude; a full lane buffer, since the lanes run at exactly a quarter of
+  the core rate; the reset of the committed bin offset, since every use
+  follows a commit; a crossbar address bit inverted on every access to one
+  bank, which only permutes the addresses;
+* mutants whose effect is one cycle in the start or lane reset sequence (the
+  ready age of lane 2 at a fill of D - 3, a reset synchronizer stage of lane
+  2 stuck at 0), which the bench sees only with a cycle-exact model of the
+  start, and one Farrow carry that changes an output once in about 2^20
+  steps.
 
 Project scripts
 ===============
