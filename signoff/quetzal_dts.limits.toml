@@ -95,3 +95,8 @@ max = 40
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 1
+
+# outline at RTL freeze: 53% starting utilization, 3:1, die 152.496 x 449.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 68514
