@@ -32,6 +32,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# the report of size by unit keeps every module, with logic optimised across them
+if {[info exists keep_units]} {
+  set_keep_hierarchy -all -across
+}
+
 read_rtl -top $top -parameter BUFFER_DEPTH=$depth $sources
 read_sdc -read_dir /opt/signoff $sdc
 

@@ -27,3 +27,7 @@ eqcheck: equivalence
 # more than ten minutes counts as hung. $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS)
 SIM_TOOL := poppy
 simulate = timeout 600 $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify $(4) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+
+# the same synthesis with every module kept, for the size by unit: $(call unit_synthesize,OUT_DIR,SDC)
+unit_synthesize = $(SYNTH_TOOL) tools/unit_size.tcl $(DESIGN) $(1) $(2) $(THREADS) $(BUFFER_DEPTH) $(RTL) \
+  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }

@@ -1,0 +1,2 @@
+set keep_units 1
+source [file dirname [info script]]/synth.tcl
