@@ -48,6 +48,15 @@ $(BUILD)/synth.v: $(BUILD)/synth/synth.v
 
 synth: $(BUILD)/synth.v
 
+# size by unit, from the same synthesis with every module kept; writes the plan's table
+.PHONY: unit-size
+unit-size: $(BUILD)/synth/synth.v scripts/unit_size.py
+	@rm -rf $(BUILD)/units && mkdir -p $(BUILD)/units
+	$(call unit_synthesize,$(BUILD)/units,constraints/func.sdc)
+	python3 scripts/unit_size.py $(BUILD)/units/synth.v \
+	  --flat-cells $$(awk '/ cells$$/ { print $$1; exit }' $(BUILD)/synth/cells.rpt) \
+	  --run "make unit-size at BUFFER_DEPTH $(BUFFER_DEPTH)" > doc/unit_size.rst
+
 # floorplan, pins, grid, taps and scan flops
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/synth.v FORCE
 	$(call content_stamp,$(BUILD)/synth/synth.v $(SDC) $(FLOW_LIB) $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl)

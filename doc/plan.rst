@@ -1042,6 +1042,41 @@ on the routed block.
    * - static IR drop, each rail
      - 3% of the supply, with each SRAM counted at 3 mW
 
+Planned size
+============
+
+The planned size of the block is the measured one, 43,903 cells after
+synthesis at ``BUFFER_DEPTH`` 12 (43,911 with the eight SRAMs), against the
+estimate of about 50,000. The table gives each unit's cells and registers from
+a second synthesis of the same RTL, constraints and options that keeps every
+module and optimises logic across the borders (``make unit-size``). Its sum
+differs from the flat netlist by a few tens of cells. The estimates are those
+of the table in Units, made at D = 8. Nothing is padded or cut to reach them.
+
+.. include:: unit_size.rst
+
+Five units fall far below their estimates, and the resampler lies above its
+own.
+
+* ``nco_mixer`` holds sixteen 8 x 8 products (four complex multiplies), a
+  quarter-wave table of 256 entries of 8-bit values and the phase
+  accumulators. Synthesis builds that in about 7,000 cells, where 12,000 were
+  estimated.
+* ``lane_write`` is mostly its D words of 65 bits, 780 of its 871 registers.
+  The per-word clock gates need no enable multiplexer in front of the words,
+  so the word registers carry almost no logic.
+* ``deskew`` holds only control (the reader states, the start decision, the
+  marker check and the gearing counter). The read multiplexers and the core
+  registers of the lane words are counted in ``lane_read``.
+* ``crossbar`` rotates four 16-bit powers onto eight banks with one
+  multiplexer level a bank and its transport registers, about a third of the
+  estimate.
+* ``axi_regs`` decodes 13 registers from one address, with no FIFO on any
+  AXI channel.
+* ``resampler`` is 1,700 cells above its estimate. Its four Farrow taps are
+  3,100 cells each, and the recurrence of the timing phase is split into
+  carry-save adders (``split_adder``) to close in one cycle.
+
 RTL freeze
 ==========
 
