@@ -222,6 +222,14 @@ check-clocks check-gray: check-%:
 	@python3 scripts/corner_summary.py check-$* $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/$*.$(corner).rpt) \
 	  > $(CHECKS)/$*.txt; status=$$?; tail -1 $(CHECKS)/$*.txt; exit $$status
 
+# the table of every Gray bus and flag crossing, from the last make check-gray;
+# RUN names the build, for example RUN="run 015, commit abc1234"
+.PHONY: gray-table
+gray-table:
+	@test -n "$(RUN)" || { echo "gray-table: give RUN, the run and commit of the build"; exit 1; }
+	python3 scripts/gray_table.py --slow $(CHECKS)/gray.slow.rpt --fast $(CHECKS)/gray.fast.rpt \
+	  --run "$(RUN)" > doc/gray_buses.rst.new && mv doc/gray_buses.rst.new doc/gray_buses.rst
+
 check-cells:
 	@mkdir -p $(CHECKS)
 	@( CHECK_DB=$(CHECK_DB) CHECK_OUT=$(CHECKS)/cells.txt $(call layout,scripts/check_cells.tcl,$(CHECKS)/cells.log) > /dev/null ) \

@@ -27,6 +27,7 @@ note "synchronizers [dict size $synchronizers]"
 # Each bit of a pointer bus must come straight from one register of the other clock.
 set failures {}
 set buses {}
+set flags {}
 dict for {owner cells} $synchronizers {
   set bits {}
   foreach cell $cells {
@@ -45,7 +46,16 @@ dict for {owner cells} $synchronizers {
   }
   set sources [lsort -unique [lmap bit $bits { lmap launch [lindex $bit 4] { clock_of $launch } }]]
   if {[llength $bits] < 2 || [llength $sources] > 1 || ![llength [lindex $sources 0]]} {
-    note "synchronizer $owner bits [llength $bits] from [expr {[llength $sources] ? $sources : {no register}}] (not a pointer bus, not judged)"
+    # single-bit flags from a lane clock are judged on their own below
+    set flag_bits 0
+    foreach bit $bits {
+      lassign $bit cell data_pin capture_pin capture_clock launches
+      if {[llength $launches] == 1 && [regexp {^lane_clk[0-3]$} [clock_of [lindex $launches 0]]] && $capture_clock eq "core_clk"} {
+        lappend flags [list $owner $cell $data_pin [lindex $launches 0]]
+        incr flag_bits
+      }
+    }
+    note "synchronizer $owner bits [llength $bits] from [expr {[llength $sources] ? $sources : {no register}}] (not a pointer bus, flags judged: $flag_bits)"
     continue
   }
   dict set buses $owner $bits
@@ -137,6 +147,26 @@ foreach lane $lanes {
   }
 }
 
+# flags: the same delay as a pointer bit, against the same limit
+set flag_count 0
+foreach flag $flags {
+  lassign $flag owner cell data_pin launch_pin
+  set lane [string index [clock_of $launch_pin] end]
+  set path [lindex [find_timing_paths -from $launch_pin -to $data_pin -path_delay max] 0]
+  if {$path eq ""} {
+    lappend failures "no timed path from [get_full_name $launch_pin] to [get_full_name $data_pin]"
+    continue
+  }
+  set delay [sta::time_sta_ui [expr {[$path data_arrival_time] - [$path source_clk_latency]}]]
+  set verdict [judge $delay $delay_limit "lane $lane flag [get_full_name $cell] delay"]
+  note [format "flag lane %s %s from %s delay %.1f limit %.0f %s" \
+    $lane [get_full_name $cell] [get_full_name [get_cells -of_objects $launch_pin]] $delay $delay_limit $verdict]
+  incr flag_count
+}
+if {$flag_count != 8} {
+  lappend failures "$flag_count flag crossings from the lane clocks, expected 8 (an overflow flag and a reset acknowledge a lane)"
+}
+
 # both crossings of a lane with the skew of both trees, without derates
 unset_timing_derate
 set core_skew [domain_skew core_clk]
@@ -149,7 +179,7 @@ foreach lane $lanes {
     $lane [dict get $bus_delay $lane write] [dict get $bus_delay $lane read] $lane_skew $core_skew $sum $core_period $verdict]
 }
 
-note "not checked: single-bit synchronizers, buffer words (held by their own max delay), and whether the Gray code changes one bit a step, which simulation covers"
+note "not checked: the lane_up and reset synchronizers, which have no launch register, buffer words (held by their own max delay), and whether the Gray code changes one bit a step, which simulation covers"
 
 dict for {clocks pin} $shared_clocks {
   lappend failures "registers are clocked by [join $clocks { and }], $pin among them"
