@@ -222,6 +222,23 @@ check-clocks check-gray: check-%:
 	@python3 scripts/corner_summary.py check-$* $(foreach corner,$(CHECK_CORNERS),$(CHECKS)/$*.$(corner).rpt) \
 	  > $(CHECKS)/$*.txt; status=$$?; tail -1 $(CHECKS)/$*.txt; exit $$status
 
+# the worst path of each clock and port group: setup at the slow corner in
+# function, hold at the fast corner in both modes, on sign-off's extraction
+MARGIN_SPEF ?= build/signoff/full/parasitics
+.PHONY: margins
+margins:
+	@mkdir -p $(CHECKS)
+	@for run in func:slow:SS:setup func:fast:FF:hold shift:fast:FF:hold shift:slow:SS:setup; do \
+	  set -- $$(echo $$run | tr : " "); mode=$$1; corner=$$2; tag=$$3; side=$$4; \
+	  test -f $(MARGIN_SPEF)/$$tag.spef || { echo "margins: FAIL, $(MARGIN_SPEF)/$$tag.spef is missing"; exit 1; }; \
+	  ( CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(MARGIN_SPEF)/$$tag.spef CHECK_CORNER=$$corner CHECK_SIDE=$$side \
+	    CHECK_SDC=constraints/$$mode.sdc CHECK_OUT=$(CHECKS)/margins.$$mode.$$side.rpt \
+	    CHECK_PATHS=$(CHECKS)/margins.$$mode.$$side.paths \
+	    $(call layout,scripts/margins.tcl,$(CHECKS)/margins.$$mode.$$side.log) ) \
+	    || { echo "margins: FAIL (could not run $$mode $$side, see $(CHECKS)/margins.$$mode.$$side.log)"; exit 1; }; \
+	done
+	@grep -h "^margin" $(CHECKS)/margins.*.rpt
+
 # the table of every Gray bus and flag crossing, from the last make check-gray;
 # RUN names the build, for example RUN="run 015, commit abc1234"
 .PHONY: gray-table

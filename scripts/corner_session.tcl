@@ -34,7 +34,6 @@ if {[file extension $database] eq ".odb"} {
   read_lef $platform/lef/fakeram7_2048x39.lef
   read_def $database
 }
-read_sdc $root/constraints/func.sdc
 
 # Without extracted parasitics the wires are estimated from placement, which is
 # good for developing a check and never for judging a layout.
@@ -46,6 +45,9 @@ if {$parasitics ne ""} {
   estimate_parasitics -placement
   set parasitics_note "estimated from placement"
 }
+# The constraints come after the parasitics, since their port budgets count
+# from the clock arrivals at the moment that they are read.
+read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$root/constraints/func.sdc"}]
 set_propagated_clock [all_clocks]
 
 set report [open $report_file w]
