@@ -239,6 +239,16 @@ margins:
 	done
 	@grep -h "^margin" $(CHECKS)/margins.*.rpt
 
+# the pin map and scan chains of the integration notes, from the routed block
+# and the last make check-scan
+.PHONY: integration-tables
+integration-tables:
+	@test -f $(BUILD)/final.def || { echo "integration-tables: $(BUILD)/final.def is missing, run make final"; exit 1; }
+	python3 scripts/integration_tables.py --def $(BUILD)/final.def > doc/pin_map.rst.new
+	python3 scripts/integration_tables.py --chains $(CHECKS)/scan/chains.txt \
+	  --compare $(CHECKS)/scan/compare.txt > doc/scan_chains.rst.new
+	mv doc/pin_map.rst.new doc/pin_map.rst && mv doc/scan_chains.rst.new doc/scan_chains.rst
+
 # the table of every Gray bus and flag crossing, from the last make check-gray;
 # RUN names the build, for example RUN="run 015, commit abc1234"
 .PHONY: gray-table

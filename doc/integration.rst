@@ -8,6 +8,18 @@ south. The back-end chip carries eight of these slices, one per beam and
 polarization. The ports, their budgets and the registers are given in
 *Quetzal-DTS ports and registers*.
 
+Pins
+====
+
+Each interface sits on the edge that faces its neighbour. The lane groups
+run up the west edge with lane 0 lowest, the samples and the bins face the
+FFT on the east edge (the bins and ``core_clk`` in the channel between the
+two SRAM rows), the spectrum faces the packetizer on the north edge above the
+SRAM array, and control faces south. Signal pins are on M4 (west and east)
+and M5 (north and south). The table is taken from the routed block.
+
+.. include:: pin_map.rst
+
 Clocks
 ======
 
@@ -39,9 +51,30 @@ Reset
 =====
 
 ``rst_n`` is asynchronous and active low, and resets all domains of the
-block. Its minimum low time is given in the specification, Minimum lengths.
-The FFT, the AXI master and any other logic clocked by ``cfg_clk_out`` must
-be reset with ``rst_n``. For the FFT this keeps spectra from before a reset
+block. The FFT, the AXI master and every other flop clocked by
+``cfg_clk_out`` must be reset with ``rst_n``. The lane resets are the
+block's own and need nothing from the chip but the PHY's ``laneN_up``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Reset
+     - Minimum length
+     - Effect
+   * - ``rst_n`` low
+     - 4 ``core_clk`` periods (3.6 ns)
+     - every domain, the registers and ``cfg_clk_out``, which stops low
+   * - ``laneN_up`` low
+     - 4 ``core_clk`` periods
+     - that lane's buffer, then 1024 ``core_clk`` cycles of settling after
+       it rises
+   * - ``LANE_RESET`` bit N
+     - none (a write of 1)
+     - that lane's buffer, held until the lane domain acknowledges, at least
+       3 core cycles
+
+The lengths are those of the specification, Minimum lengths. For the FFT this keeps spectra from before a reset
 out of the banks after it. ``cfg_clk_out`` stops low during the reset and
 restarts after it, and logic on it that is not reset at the same time can be
 left in the middle of a transfer that the block has abandoned.
@@ -124,7 +157,17 @@ multiplexes ``core_clk`` onto the lane clocks and onto ``cfg_clk``, so the
 lane clocks need not run. ``scan_in[15:0]`` and ``scan_out[15:0]`` carry
 sixteen chains, one for each lane domain, one for ``cfg_clk`` and eleven for
 ``core_clk``. The chains are stitched after placement, so their order and
-lengths come with the netlist.
+lengths come with the netlist. Each chain's first flop takes ``scan_in``
+and its last drives ``scan_out`` through a gate that ``scan_en`` opens, so
+``scan_out`` is 0 in functional mode. The ASAP7 scan flop has only an
+inverted output, so a chain with an odd number of inversions shifts out the
+complement of what was shifted in. The table is taken from the routed
+netlist by the project's scan shift check.
+
+.. include:: scan_chains.rst
+
+The chains hold every flop but those of the reset synchronizers, which have
+asynchronous resets and no scan twin in the kit.
 
 Views
 =====
@@ -156,8 +199,54 @@ routed database:
 Supply
 ======
 
-The supply pins are ``VDD`` and ``VSS``, as the M9 straps of the block's
-grid. The block keeps its own static IR drop from these pins within the
-specification's limit (the specification, Targets). That limit is the
-block's share, so the chip's grid must keep the drop to the pins within what
-remains of the chip's budget, because the two drops add.
+The supply pins are ``VDD`` and ``VSS``, seven M9 straps each, 1.6 um wide
+on a 21.6 um pitch, the two nets 3.6 um apart. The grid below them
+has straps on M8, M7, M6 and M5 and followpin rails on M1 and M2, and M5 straps
+cross the SRAMs' M4 supply pins.
+
+The static IR figure assumes C4 bumps on a 43.2 um grid, ``VDD`` and ``VSS``
+in a checkerboard, each bump feeding the M9 strap under it over 12 um. The
+chip must place its bumps on that pattern over the block, or feed the M9
+straps at least as densely.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Limit
+   * - static drop, bump to cell, worst rail
+     - 1.62% (11.3 mV), sign-off run 012
+     - 3% (the specification, Targets)
+   * - SRAM power counted in it
+     - 3 mW each
+     - the specification's figure
+
+The block's limit is its share of the chip's drop. The drop through the
+bumps, the package and the chip's own grid adds to it, so the chip must keep
+that part within what remains of its budget.
+
+Figures from the SRAM model
+===========================
+
+The kit's ``fakeram7_2048x39`` has one Liberty view, at typical, which every
+corner reads, and no layout. The figures that rest on it are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Why it is an estimate
+   * - setup slack at SS (the worst path runs from the SRAM's ``rd_out``
+       through the add to its ``wd_in``)
+     - the clock-to-output and setup of the SRAM are typical values at
+       every corner
+   * - hold at the SRAM's inputs at FF
+     - the same, with the flow's own hold margin on those pins
+   * - power and the IR figure
+     - each SRAM is counted at the specification's 3 mW, not from a model
+   * - the SRAM cells in the GDS
+     - they are drawn from the LEF abstract, so DRC of their inside reads
+       the abstract
