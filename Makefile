@@ -223,16 +223,20 @@ check-clocks check-gray: check-%:
 	  > $(CHECKS)/$*.txt; status=$$?; tail -1 $(CHECKS)/$*.txt; exit $$status
 
 # the worst path of each clock and port group: setup at the slow corner in
-# function, hold at the fast corner in both modes, on sign-off's extraction
+# function, hold at the fast corner in both modes, on sign-off's extraction and
+# with the constraints as sign-off resolved them at that corner
 MARGIN_SPEF ?= build/signoff/full/parasitics
+MARGIN_SDC ?= build/signoff/full/timing
 .PHONY: margins
 margins:
 	@mkdir -p $(CHECKS)
 	@for run in func:slow:SS:setup func:fast:FF:hold shift:fast:FF:hold shift:slow:SS:setup; do \
 	  set -- $$(echo $$run | tr : " "); mode=$$1; corner=$$2; tag=$$3; side=$$4; \
-	  test -f $(MARGIN_SPEF)/$$tag.spef || { echo "margins: FAIL, $(MARGIN_SPEF)/$$tag.spef is missing"; exit 1; }; \
+	  for file in $(MARGIN_SPEF)/$$tag.spef $(MARGIN_SDC)/$$mode/$$tag/effective.sdc; do \
+	    test -f $$file || { echo "margins: FAIL, $$file is missing"; exit 1; }; \
+	  done; \
 	  ( CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(MARGIN_SPEF)/$$tag.spef CHECK_CORNER=$$corner CHECK_SIDE=$$side \
-	    CHECK_SDC=constraints/$$mode.sdc CHECK_OUT=$(CHECKS)/margins.$$mode.$$side.rpt \
+	    CHECK_SDC=$(MARGIN_SDC)/$$mode/$$tag/effective.sdc CHECK_OUT=$(CHECKS)/margins.$$mode.$$side.rpt \
 	    CHECK_PATHS=$(CHECKS)/margins.$$mode.$$side.paths \
 	    $(call layout,scripts/margins.tcl,$(CHECKS)/margins.$$mode.$$side.log) ) \
 	    || { echo "margins: FAIL (could not run $$mode $$side, see $(CHECKS)/margins.$$mode.$$side.log)"; exit 1; }; \

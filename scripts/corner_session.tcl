@@ -47,7 +47,15 @@ if {$parasitics ne ""} {
 }
 # The constraints come after the parasitics, since their port budgets count
 # from the clock arrivals at the moment that they are read.
-read_sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$root/constraints/func.sdc"}]
+# A constraint file that sign-off wrote back (effective.sdc) gives times in ns.
+set sdc_file [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : "$root/constraints/func.sdc"}]
+if {[file tail $sdc_file] eq "effective.sdc"} {
+  set_cmd_units -time ns
+  read_sdc $sdc_file
+  set_cmd_units -time ps
+} else {
+  read_sdc $sdc_file
+}
 set_propagated_clock [all_clocks]
 
 set report [open $report_file w]

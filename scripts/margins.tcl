@@ -40,6 +40,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 # port groups
 set port_groups {
   "lane inputs" input {lane*_data* lane*_valid lane*_marker}
+  "lane_up inputs" input {lane*_up}
   "bin inputs" input {bin_*}
   "axi inputs" input {axi_*}
   "sample outputs" output {smp_*}
