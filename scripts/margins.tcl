@@ -62,5 +62,5 @@ foreach {label direction patterns} $port_groups {
   }
 }
 close $detail
-note "verdict PASS 0.0 margins"
+note "end of margins"
 close $report
