@@ -30,11 +30,12 @@ proc worst {label args} {
   set ::detail [open $::env(CHECK_PATHS) a]
 }
 
-# register to register, by clock
+# from the registers of each clock, as the clocks reach them under case
+# analysis, to any endpoint that the same clock captures
 foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
-  set registers [all_registers -clock $clock]
-  if {![llength $registers]} continue
-  worst "clock $clock" -from [all_registers -clock $clock -clock_pins] -to [all_registers -clock $clock -data_pins]
+  set pins [domain_clock_pins $clock]
+  if {![llength $pins]} continue
+  worst "clock $clock" -from $pins -to [get_clocks $clock]
 }
 
 # port groups
