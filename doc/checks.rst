@@ -8,7 +8,9 @@ the insertion and skew targets, the Gray pointer buses, the share of SLVT
 cells, unknown control outputs after reset, and the scan chains in shift.
 ``make checks`` runs these five. A sixth, ``check-sram-markers``, stands in
 for the one sign-off DRC rule that the SRAM abstract breaks. It reads the
-last whole sign-off run, so ``make checks`` does not include it. Each check
+last whole sign-off run, so ``make checks`` does not include it.
+``check-floorplan`` holds the placed design to the outline and the floorplan,
+and runs in CI. Each check
 is a make target. Each prints one line that starts with its name and ends
 in ``PASS`` or ``FAIL`` with the figure nearest its limit, and writes its
 reports to ``build/quetzal_dts/checks/``. A check that cannot run (a
@@ -60,6 +62,13 @@ Checks
      - ``build/quetzal_dts/final.v``
      - capture, shift timing, lockup between trees
      - PASS, 16 chains, longest 871 flops, 2,680 shift cycles compared
+   * - ``check-floorplan``
+     - die 152.496 x 449.28 um and core 148.176 x 444.96 um exactly,
+       utilization at most 65% (the specification, Floorplan), macro rows
+       and channels, keep-outs, pin edges and layers, and the scan chains
+     - ``build/quetzal_dts/placed.def``
+     - the routed layout, the cells added after placement
+     - PASS, utilization 53.8%, 16 chains, 11,933 scan flops (run 013)
    * - ``check-sram-markers``
      - every marker of the sign-off rule ``M4.S.2`` within 50 nm of a
        signal pin of an SRAM, on that pin's row
@@ -421,6 +430,10 @@ current build, kept outside the project.
        of the final netlist
      - FAIL, chain 2 unknown from the chain's length on, 1,810 of 1,810
        bits wrong
+   * - ``check-floorplan``
+     - die widened to 153.36 um and the top row taken off, in a copy of
+       the placed DEF in the build folder
+     - FAIL, die and core each off their frozen figures, exit 1
    * - ``check-sram-markers``
      - one ``M4.S.2`` marker added at (30.000, 100.000) in a copy of the
        violations file

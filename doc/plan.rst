@@ -879,16 +879,32 @@ Outline
 -------
 
 The outline is three times as tall as it is wide, with a starting
-utilization of 53% (standard cells and macros over the core area). About
-7,600 um2 of cells after scan and eight macros of 20.33 x 166.6 um
-(27,100 um2) need::
+utilization of 53% (standard cells and macros over the core area). It is
+derived from the netlist of the RTL freeze: 6,958.4 um2 of cells, 869.9 um2
+more once the scan flops replace the plain ones, and eight macros of 20.33 x
+166.6 um (27,095.8 um2)::
 
-   core area = (7,600 + 27,100) / 0.53  = 65,470 um2
-   width     = sqrt(65,470 / 3)         = 148 um
-   height    = 3 x 148                  = 443 um
+   core area = (6,958.4 + 869.9 + 27,095.8) / 0.53   = 65,894.5 um2
+   width     = sqrt(65,894.5 / 3) = 148.206 um, as 343 x 0.432 um  = 148.176 um
+   height    = 3 x 148.176 = 444.528 um, as 206 x 2.16 um         = 444.96 um
+   die       = core and 2.16 um on each side   = 152.496 x 449.28 um
 
-The mean cell area is about 0.15 um2 (7,600 um2 over 50,000 cells), which
-the strip loads below use.
+The width is a whole number of 0.432 um steps, where sites meet M5 tracks,
+and the height a whole number of 2.16 um steps, where rows meet M4 tracks.
+The die is 68,513.4 um2 and the core 65,932.4 um2.
+
+The outline is the block's contract with the chip, so these figures are
+fixed. A later netlist (an ECO, a synthesis setting) keeps them and changes
+only the utilization inside the core. The floorplan check holds the placed
+design to exactly this die and core, and reports the utilization of the
+placed cells, taps included, and the macros: 53.8% at the freeze (run 013).
+That utilization is held to at most 65%. At 65% the standard cells would be
+1.9 times those of the frozen placement (8,378.9 um2), and the band below the
+array, which holds 45% of them at 31% of its area in that placement, would
+reach about 58%, near the placer's target density of 62%.
+
+The strip loads below take a mean cell area of about 0.15 um2 (7,600 um2 of
+planned cells over 50,000).
 
 Macro array
 -----------

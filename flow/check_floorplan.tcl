@@ -21,12 +21,26 @@ proc um {value} {
   expr {$value / double($::dbu)}
 }
 
-# outline and utilization
+# outline
+# The die and core frozen with the RTL are written out here rather than taken
+# from the floorplan script, so that a change there cannot move them unseen.
+set frozen [dict create die {0 0 152.496 449.28} core {2.16 2.16 150.336 447.12}]
+dict for {name wanted} $frozen {
+  set rect [expr {$name eq "die" ? [$block getDieArea] : $core}]
+  set placed [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+  if {$placed ne [lmap value $wanted { expr {round($value * $dbu)} }]} {
+    set placed [lmap value $placed { format %.3f [um $value] }]
+    set wanted [lmap value $wanted { format %.3f $value }]
+    fail "outline: $name is ([join $placed {, }]) um, frozen at ([join $wanted {, }])"
+  }
+}
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
-if {abs($core_height / $core_width - $aspect) > 0.05} {
-  fail "outline: core is $core_width x $core_height um, not $aspect:1"
-}
+
+# utilization
+# Cells, taps and macros count, fill does not. Above 65% the standard cells are
+# nearly twice those of the frozen netlist, and the band below the macros, which
+# holds almost half of them, comes near the placer's target density.
 set area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -38,8 +52,9 @@ foreach inst [$block getInsts] {
   set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$area / ($core_width * $core_height)}]
-if {$utilization < $target_utilization - 0.02 || $utilization > $target_utilization + 0.12} {
-  fail [format "utilization: %.3f against a start of %.2f" $utilization $target_utilization]
+set utilization_limit 0.65
+if {$utilization > $utilization_limit} {
+  fail [format "utilization: %.1f%% in the frozen core, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]]
 }
 
 # macros: count, rows, columns, edges
@@ -250,13 +265,14 @@ if {$chained != $scan_flops} {
   fail "scan: $chained of $scan_flops scan flops are on a chain"
 }
 
-puts [format "check utilization %.3f, core %.2f x %.2f um, %d macros, %d chains, %d scan flops" \
-  $utilization $core_width $core_height [llength $macros] $chain_count $chained]
+set summary [format "die %.3f x %.3f um, core %.3f x %.3f um, utilization %.1f%%, %d macros, %d chains, %d scan flops" \
+  [um [[$block getDieArea] dx]] [um [[$block getDieArea] dy]] $core_width $core_height [expr {100 * $utilization}] \
+  [llength $macros] $chain_count $chained]
 foreach failure $failures {
   puts "check failed: $failure"
 }
 if {[llength $failures]} {
-  puts "check floorplan: [llength $failures] failures"
+  puts "check-floorplan: FAIL ([llength $failures] failures; $summary)"
   exit 1
 }
-puts "check floorplan: passed"
+puts "check-floorplan: PASS ($summary)"

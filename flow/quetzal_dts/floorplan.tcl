@@ -12,8 +12,17 @@ read_flow_constraints 0
 set_wire_values
 set_dont_use $dont_use
 
-# core size
-# Cells are counted as they will be after the scan flops replace the plain ones.
+# outline
+# The die and core keep the figures frozen with the RTL, because the outline is
+# the block's contract with the chip. The utilization that the netlist gives
+# inside them is only reported, with the scan flops counted at their final size.
+set core_width 148.176
+set core_height 444.96
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
+set core_right [expr {$core_margin + $core_width}]
+set core_top [expr {$core_margin + $core_height}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
@@ -33,16 +42,10 @@ foreach inst [$block getInsts] {
     set scan_growth [expr {$scan_growth + ([$twin_master getWidth] - [$master getWidth]) * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set core_width [expr {$snap_x * round(sqrt($core_area / $aspect) / $snap_x)}]
-set core_height [expr {$snap_xy * round($aspect * $core_width / $snap_xy)}]
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, core %.3f x %.3f um" \
-  $cell_area $scan_growth $macro_area $core_width $core_height]
+set utilization [expr {($cell_area + $scan_growth + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: cells %.1f um2, scan growth %.1f um2, macros %.1f um2, core %.3f x %.3f um, starting utilization %.3f" \
+  $cell_area $scan_growth $macro_area $core_width $core_height $utilization]
 
-set die_width [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
-set core_right [expr {$core_margin + $core_width}]
-set core_top [expr {$core_margin + $core_height}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin $core_right $core_top]
