@@ -162,6 +162,32 @@ gds: $(BUILD)/final.gds
 
 final: synth $(BUILD)/final.gds
 
+# ECO round on the routed layout, timed with the parasitics that sign-off extracted
+# from it (make signoff). It never rebuilds the layout, since the parasitics belong
+# to the one that sign-off read. A round with the committed empty list writes eco.*
+# alone, which shows that the stage keeps the routed block. Any other list becomes
+# final.*, with the GDS rebuilt, for sign-off to read.
+ECO_NONE := tests/cases/eco_none.tcl
+ECO_EDITS ?= $(ECO_NONE)
+ECO_PARASITICS ?= build/signoff/full/parasitics
+
+.PHONY: eco
+eco:
+	@for file in $(BUILD)/routed.odb $(ECO_EDITS) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; do \
+	  test -f $$file || { echo "eco: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(BUILD)/logs
+	SPEF_SLOW=$(ECO_PARASITICS)/SS.spef SPEF_FAST=$(ECO_PARASITICS)/FF.spef ECO_EDITS=$(ECO_EDITS) \
+	  $(call layout,$(FLOW)/eco.tcl,$(BUILD)/logs/eco.log)
+	@grep -E "^(scene|eco:)" $(BUILD)/logs/eco.log
+ifneq ($(ECO_EDITS),$(ECO_NONE))
+	cp $(BUILD)/eco.odb $(BUILD)/final.odb
+	cp $(BUILD)/eco.v $(BUILD)/final.v
+	cp $(BUILD)/eco.spef $(BUILD)/final.spef
+	cp $(BUILD)/eco.def $(BUILD)/final.def
+	$(MAKE) gds
+endif
+
 # Hand-off views of the final layout as it stands (make final first), which they
 # never rebuild. One session writes the abstract and each mode's SDC, and each
 # corner's Liberty takes a session of its own, since with several corners loaded
