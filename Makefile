@@ -165,7 +165,7 @@ final: synth $(BUILD)/final.gds
 # ECO round on the routed layout, timed with the parasitics that sign-off extracted
 # from it (make signoff). It never rebuilds the layout, since the parasitics belong
 # to the one that sign-off read. A round with the committed empty list writes eco.*
-# alone, which shows that the stage keeps the routed block. Any other list becomes
+# alone and fails unless its DEF equals the routed one. Any other list becomes
 # final.*, with the GDS rebuilt, for sign-off to read.
 ECO_NONE := tests/cases/eco_none.tcl
 ECO_EDITS ?= $(ECO_NONE)
@@ -180,7 +180,11 @@ eco:
 	SPEF_SLOW=$(ECO_PARASITICS)/SS.spef SPEF_FAST=$(ECO_PARASITICS)/FF.spef ECO_EDITS=$(ECO_EDITS) \
 	  $(call layout,$(FLOW)/eco.tcl,$(BUILD)/logs/eco.log)
 	@grep -E "^(scene|eco:)" $(BUILD)/logs/eco.log
-ifneq ($(ECO_EDITS),$(ECO_NONE))
+ifeq ($(ECO_EDITS),$(ECO_NONE))
+	@cmp -s $(BUILD)/eco.def $(BUILD)/routed.def \
+	  || { echo "eco: FAIL, the round without edits changed the layout (eco.def against routed.def)"; exit 1; }
+	@echo "eco: PASS, eco.def equals routed.def"
+else
 	cp $(BUILD)/eco.odb $(BUILD)/final.odb
 	cp $(BUILD)/eco.v $(BUILD)/final.v
 	cp $(BUILD)/eco.spef $(BUILD)/final.spef
