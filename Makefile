@@ -167,22 +167,27 @@ final: synth $(BUILD)/final.gds
 # corner's Liberty takes a session of its own, since with several corners loaded
 # the fast model gets the slow clock-to-output. The models are timed from a copy
 # of the function SDC without set_driving_cell, which write_timing_model would
-# count into every arc.
+# count into every arc. The writer times AXI against core_clk, so each corner's
+# session also reports AXI from cfg_clk_out at its pin, and axi_model.py puts
+# those figures and the arc of cfg_clk_out into the view.
 VIEWS := $(BUILD)/views
+VIEW_MODELS := $(BUILD)/timing_model
 VIEW_CORNERS := slow typical fast
 
 .PHONY: views
 views: $(VIEWS)/$(DESIGN).v
 
 $(VIEWS)/$(DESIGN).v: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef $(SDC) $(FLOW_LIB) \
-  $(FLOW)/setup.tcl $(FLOW)/views.tcl
+  $(FLOW)/setup.tcl $(FLOW)/views.tcl flow/axi_model.py
 	@test $(BUILD)/final.gds -nt $(BUILD)/final.odb \
 	  || { echo "views: $(BUILD)/final.gds is missing or older than final.odb, run make gds"; exit 1; }
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(BUILD)/logs
+	rm -rf $(VIEWS) $(VIEW_MODELS) && mkdir -p $(VIEWS) $(VIEW_MODELS) $(BUILD)/logs
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/func.sdc > $(BUILD)/func_model.sdc
 	VIEW=abstract $(call layout,$(FLOW)/views.tcl,$(BUILD)/logs/views_abstract.log)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW=$$corner MODEL_SDC=$(BUILD)/func_model.sdc $(call layout,$(FLOW)/views.tcl,$(BUILD)/logs/views_$$corner.log); \
+	  python3 flow/axi_model.py --model $(VIEW_MODELS)/$(DESIGN)_$$corner.lib \
+	    --figures $(VIEW_MODELS)/$(DESIGN)_$$corner.axi.txt --out $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
