@@ -193,6 +193,38 @@ $(VIEWS)/$(DESIGN).v: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef $(
 	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(BUILD)/final.v $@
 
+# checks of the views, each of which ends in one PASS or FAIL line
+VIEW_CHECKS := $(BUILD)/checks/views
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+check_views = python3 scripts/check_views.py --netlist $(VIEWS)/$(DESIGN).v --lef $(1) \
+  $(foreach lib,$(2),--liberty $(lib))
+
+.PHONY: check-views check-views-faults
+check-views:
+	@mkdir -p $(VIEW_CHECKS)
+	@$(call check_views,$(VIEWS)/$(DESIGN).lef,$(VIEW_LIBS)) > $(VIEW_CHECKS)/views.txt; \
+	  status=$$?; tail -1 $(VIEW_CHECKS)/views.txt; exit $$status
+
+# check-views must fail on a copy of the LEF without the pin irq and on a copy of
+# the slow Liberty without the pin axi_wvalid, each time for that pin.
+check-views-faults:
+	@rm -rf $(VIEW_CHECKS)/faults && mkdir -p $(VIEW_CHECKS)/faults
+	@sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS)/$(DESIGN).lef > $(VIEW_CHECKS)/faults/$(DESIGN).lef
+	@sed '/^    pin("axi_wvalid") {$$/,/^    }$$/d' $(VIEWS)/$(DESIGN)_slow.lib > $(VIEW_CHECKS)/faults/$(DESIGN)_slow.lib
+	@if cmp -s $(VIEWS)/$(DESIGN).lef $(VIEW_CHECKS)/faults/$(DESIGN).lef \
+	  || cmp -s $(VIEWS)/$(DESIGN)_slow.lib $(VIEW_CHECKS)/faults/$(DESIGN)_slow.lib; then \
+	  echo "check-views-faults: FAIL (a pin was not removed from a copy)"; exit 1; fi
+	@$(call check_views,$(VIEW_CHECKS)/faults/$(DESIGN).lef,$(VIEW_LIBS)) > $(VIEW_CHECKS)/faults/lef.txt; \
+	  lef=$$?; $(call check_views,$(VIEWS)/$(DESIGN).lef,$(VIEW_CHECKS)/faults/$(DESIGN)_slow.lib) \
+	  > $(VIEW_CHECKS)/faults/liberty.txt; liberty=$$?; \
+	  if [ $$lef -eq 1 ] && grep -q "^LEF: no pin irq$$" $(VIEW_CHECKS)/faults/lef.txt && [ $$liberty -eq 1 ] \
+	    && grep -q "^$(DESIGN)_slow.lib: no pin axi_wvalid$$" $(VIEW_CHECKS)/faults/liberty.txt; then \
+	    echo "check-views-faults: PASS (check-views fails without irq in the LEF and without axi_wvalid in the slow Liberty)"; \
+	  else \
+	    echo "check-views-faults: FAIL (exit $$lef on the LEF and $$liberty on the Liberty, see $(VIEW_CHECKS)/faults)"; \
+	    exit 1; \
+	  fi
+
 # The whole sign-off, one run at a time: about 20 minutes and 36 GB.
 signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
