@@ -199,7 +199,7 @@ VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 check_views = python3 scripts/check_views.py --netlist $(VIEWS)/$(DESIGN).v --lef $(1) \
   $(foreach lib,$(2),--liberty $(lib))
 
-.PHONY: check-views check-views-faults
+.PHONY: check-views check-views-faults check-axi-model
 check-views:
 	@mkdir -p $(VIEW_CHECKS)
 	@$(call check_views,$(VIEWS)/$(DESIGN).lef,$(VIEW_LIBS)) > $(VIEW_CHECKS)/views.txt; \
@@ -224,6 +224,36 @@ check-views-faults:
 	    echo "check-views-faults: FAIL (exit $$lef on the LEF and $$liberty on the Liberty, see $(VIEW_CHECKS)/faults)"; \
 	    exit 1; \
 	  fi
+
+# An AXI master on cfg_clk_out at a small top, timed with the block's model and
+# flat with its netlist and parasitics, at the slow and fast corners. OpenSTA
+# reads the model too, as a timer outside the team's tools would.
+AXI_CHECKS := $(BUILD)/checks/axi_model
+AXI_MODEL_DIR ?= $(VIEWS)
+AXI_CORNERS ?= slow fast
+AXI_CLOCK_LOAD ?= 4
+AXI_TOLERANCE ?= 5
+axi_session = AXI_TOP=$(AXI_CHECKS)/axi_top.v AXI_CORNER=$(1) AXI_VIEW=$(2) AXI_OUT=$(AXI_CHECKS)/$(1)_$(3).txt \
+  AXI_MODEL=$(AXI_MODEL_DIR)/$(DESIGN)_$(1).lib AXI_NETLIST=$(VIEWS)/$(DESIGN).v AXI_SPEF=$(VIEWS)/$(DESIGN).spef \
+  AXI_CLOCK_LOAD=$(AXI_CLOCK_LOAD)
+
+check-axi-model:
+	@rm -rf $(AXI_CHECKS) && mkdir -p $(AXI_CHECKS)
+	@python3 scripts/axi_top.py --netlist $(VIEWS)/$(DESIGN).v --out $(AXI_CHECKS)/axi_top.v > /dev/null \
+	  || { echo "check-axi-model: FAIL (no top from $(VIEWS)/$(DESIGN).v)"; exit 1; }
+	@for corner in $(AXI_CORNERS); do \
+	  for view in model flat; do \
+	    ( $(call axi_session,$${corner},$$view,$$view) $(call layout,scripts/axi_top.tcl,$(AXI_CHECKS)/$${corner}_$$view.log) ) \
+	      || { echo "check-axi-model: FAIL ($$view view could not run at $$corner)"; exit 1; }; \
+	  done; \
+	  $(call axi_session,$${corner},model,opensta) sta -no_splash -exit scripts/axi_top.tcl \
+	    > $(AXI_CHECKS)/$${corner}_opensta.log 2>&1 \
+	    || { echo "check-axi-model: FAIL (OpenSTA could not run at $$corner)"; exit 1; }; \
+	done
+	@python3 scripts/axi_compare.py --tolerance $(AXI_TOLERANCE) \
+	  $(foreach corner,$(AXI_CORNERS),--corner $(corner) $(AXI_CHECKS)/$(corner)_flat.txt \
+	    $(AXI_CHECKS)/$(corner)_model.txt $(AXI_CHECKS)/$(corner)_opensta.txt) > $(AXI_CHECKS)/compare.txt; \
+	  status=$$?; cat $(AXI_CHECKS)/compare.txt; exit $$status
 
 # The whole sign-off, one run at a time: about 20 minutes and 36 GB.
 signoff: final

@@ -1,0 +1,80 @@
+set root [file normalize [file dirname [info script]]/..]
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set corner $::env(AXI_CORNER)
+set view $::env(AXI_VIEW)
+set report_file $::env(AXI_OUT)
+
+# libraries of the corner
+set tag [dict get {slow SS typical TT fast FF} $corner]
+foreach vt {RVT LVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+
+# the block as its timing model, or flat as its netlist and parasitics
+if {$view eq "model"} {
+  read_liberty $::env(AXI_MODEL)
+  read_verilog $::env(AXI_TOP)
+  link_design axi_top
+} elseif {$view eq "flat"} {
+  read_liberty $lib_dir/fakeram7_2048x39.lib
+  read_verilog $::env(AXI_NETLIST)
+  read_verilog $::env(AXI_TOP)
+  link_design axi_top
+  read_spef -path block $::env(AXI_SPEF)
+} else {
+  error "unknown view $view, expected model or flat"
+}
+read_sdc $root/tests/cases/axi_top.sdc
+
+# The model holds the block's own derates, so the top's are taken off it, and
+# the master's clock is divided from core_clk on the block's pin. Flat, cfg_clk
+# and the master's clock are defined as the block's function constraints define
+# them. Divided from core_clk instead, the master's clock got no reconvergence
+# credit against cfg_clk from the router.
+if {$view eq "model"} {
+  set_timing_derate -early 1.0 -cell_delay [get_lib_cells */quetzal_dts]
+  set_timing_derate -late 1.0 -cell_delay [get_lib_cells */quetzal_dts]
+  create_generated_clock -name master_clock -source [get_ports core_clk] -divide_by 2 [get_pins block/cfg_clk_out]
+} else {
+  set mux_output [get_pins {block/cfg_clock.select/Y}]
+  create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $mux_output
+  set_clock_uncertainty -setup 53.4 [get_clocks cfg_clk]
+  set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
+  create_generated_clock -name master_clock -source $mux_output -divide_by 1 [get_pins block/cfg_clk_out]
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
+}
+set_clock_uncertainty -setup 53.4 [get_clocks master_clock]
+set_clock_uncertainty -hold 8 [get_clocks master_clock]
+set_propagated_clock [all_clocks]
+
+# The model's AXI figures hold for the constraints' 4 fF on cfg_clk_out. A load
+# given here tops the root's pin up to it, so that both views see that load.
+if {$::env(AXI_CLOCK_LOAD) ne ""} {
+  set root_pin [get_lib_pins */[get_property [get_cells master_root] ref_name]/A]
+  set_load [expr {$::env(AXI_CLOCK_LOAD) - [get_property $root_pin capacitance]}] [get_nets cfg_clk_out]
+}
+
+# worst setup and hold slack of each master register
+set report [open $report_file w]
+puts $report "corner $corner"
+puts $report "view $view"
+foreach cell [get_cells {launch_* capture_*}] {
+  set name [get_full_name $cell]
+  if {[string match launch_* $name]} {
+    set options [list -from $cell]
+  } else {
+    set options [list -to [get_pins -of_objects $cell -filter "direction == input && name == D"]]
+  }
+  set slacks {}
+  foreach delay {max min} {
+    set paths [find_timing_paths {*}$options -path_delay $delay]
+    lappend slacks [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts $report "$name [join $slacks { }]"
+}
+close $report
