@@ -129,7 +129,7 @@ lengths come with the netlist.
 Views
 =====
 
-The block is handed over as these views, built by the Makefile from the
+The block is handed over as these views, built by ``make views`` from the
 routed database:
 
 .. list-table::
@@ -144,7 +144,8 @@ routed database:
    * - LEF
      - abstract with the outline, pins and blockages
    * - Liberty
-     - timing model of the block's ports
+     - timing model of the block's ports at the slow, typical and fast
+       corners, with the AXI ports timed from ``cfg_clk_out`` at its pin
    * - netlist
      - routed netlist with the scan chains
    * - SPEF
@@ -152,6 +153,270 @@ routed database:
    * - SDC
      - constraints by mode, the functional and shift clocks and the port
        budgets
+
+Timing model
+------------
+
+Each corner's Liberty is written in a timing session of its own, on the
+routed database and its parasitics, with the function constraints less the
+ports' driving cells. The model writer of the router gives the arcs of most
+ports. It refers every check and delay to the port of the clock's master, so
+it times the AXI ports against ``core_clk``, although their registers take
+only every second edge, and it gives ``cfg_clk_out``, which carries a clock
+and no data, no arc. The same session therefore times the AXI ports from
+``cfg_clk_out`` at its pin, where their budgets count from, and
+``flow/axi_model.py`` puts these figures and the arc of ``cfg_clk_out``
+into the view. Every figure is a slack of the routed block at that corner,
+taken with the AXI budgets and the uncertainty of ``cfg_clk`` and
+``cfg_clk_out`` set to zero, so the figures include the block's derates and
+its clock reconvergence credit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 14 24 26
+
+   * - Pins
+     - Arcs
+     - Related pin
+     - Table axes
+     - Figure
+   * - ``cfg_clk_out``
+     - ``rising_edge``, early and late
+     - ``core_clk``
+     - ``core_clk`` transition 0 to 320 ps, load 0 to 92.16 fF
+     - arrival of ``cfg_clk`` at the port after its core edge, the first
+       for the rise and the second for the fall
+   * - AXI inputs with a path (61 bits)
+     - ``setup_rising``, ``hold_rising``
+     - ``cfg_clk_out``
+     - input transition 0 to 320 ps
+     - 1777.8 ps less the setup slack, and the hold slack negated
+   * - AXI outputs and ``irq`` (42 bits)
+     - ``rising_edge``, early and late
+     - ``cfg_clk_out``
+     - load 0 to 92.16 fF
+     - 1777.8 ps less the setup slack (late), and the hold slack (early)
+   * - other ports
+     - as the writer gives them
+     - ``core_clk``, ``lane_clkN``
+     -
+     -
+
+Early arcs stand in the groups with an ``sdf_cond``, as the writer puts
+them. A timer takes both groups as arcs, the later one for late paths and
+the earlier one for early paths. The address bits 1 and 0 and the ``prot``
+inputs reach no register and have no arc. At the slow corner, for example,
+the writer gave ``axi_arvalid`` a setup of 93.1 ps to ``core_clk`` (rising
+data at zero transitions), where the view has 390.9 ps to ``cfg_clk_out``,
+and ``cfg_clk_out`` follows ``core_clk`` by 286.3 ps early and 332.9 ps
+late at 4 fF.
+
+These forms were tried on a small Liberty cell in OpenSTA 3.1.0 and in the
+router:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Form
+     - OpenSTA 3.1.0
+     - Router
+   * - a ``generated_clock`` group in the cell, divided by 2 from the
+       clock input
+     - read, but no clock is made
+     - read, but no clock is made
+   * - checks and delays related to an output pin that carries a clock
+     - arcs built, with warning 1212 for each timing group
+     - arcs built
+   * - tables on the load of the related output pin
+       (``related_out_total_output_net_capacitance``)
+     - applied to checks and not to delays
+     - left out, with a warning
+
+The view uses the second form. Checks against ``core_clk`` moved one core
+period earlier were not tried. A timer takes the later of two delay groups
+for late paths, so an output's late delay moved one core period earlier
+would give way to its early one, and the outputs could not take that form.
+
+Using the model
+---------------
+
+A top reads the view of a corner and defines the master's clock on the
+block's pin, divided by two from ``core_clk``. The model already holds the
+block's derates, so the top's own must not apply to it::
+
+   read_liberty quetzal_dts_slow.lib
+   read_verilog top.v
+   link_design top
+   create_clock -name core_clk -period 888.9 [get_ports core_clk]
+   create_generated_clock -name axi_clock -source [get_ports core_clk] \
+     -divide_by 2 [get_pins u_dts/cfg_clk_out]
+   set_propagated_clock [all_clocks]
+   set_timing_derate -early 1.0 -cell_delay [get_lib_cells quetzal_dts_slow/quetzal_dts]
+   set_timing_derate -late 1.0 -cell_delay [get_lib_cells quetzal_dts_slow/quetzal_dts]
+
+Without the generated clock the AXI ports are not timed. Clock
+reconvergence pessimism removal must stay on, as it is by default, because
+it cancels the spread of the ``cfg_clk_out`` arc (about 47 ps at the slow
+corner), which the AXI figures already account for.
+
+The model has these limits:
+
+* The AXI figures hold for 4 fF on ``cfg_clk_out``, the load of the
+  constraints. The arc of ``cfg_clk_out`` follows its load and the registers
+  inside do not, so each fF away from 4 fF moves every AXI check and delay
+  by 3.5 ps at the slow corner and 1.5 ps at the fast one. More load makes
+  input setup and output hold optimistic, less load input hold and output
+  setup. A top must load the pin with 4 fF, time AXI flat, or keep that
+  margin.
+* The AXI figures are the worst of each port's paths at each transition or
+  load, with every path exception of the function constraints. The writer's
+  arcs of the other ports leave out the exceptions that name inner pins
+  with ``-through`` or ``-to``, so they can be tighter than the block.
+* OpenSTA gives warning 1212 for each timing group related to
+  ``cfg_clk_out``, 206 in each view, and builds the arcs.
+
+``make check-axi-model`` times a test top with a master register on every
+AXI bit, clocked from ``cfg_clk_out`` through one ``BUFx12f`` root. It is
+timed once with the view and once flat, with the block's netlist and SPEF,
+at the slow and fast corners, and passes if no register's setup or hold
+slack differs from flat by more than 5 ps. The router times both, and
+OpenSTA reads the view as well. The top's net on ``cfg_clk_out`` is loaded
+to 4 fF. These are the worst slacks in ps over the master's registers, from
+``make check-axi-model`` at commit ``ad1ff0a``, on the views that
+``make views`` built there from the routed build of commit ``7d52ddd``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 24 16 16 16 16
+
+   * - Corner
+     - Timing
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+   * - slow
+     - flat
+     - 1121.3
+     - 227.4
+     - 1328.8
+     - -11.3
+   * - slow
+     - view, router
+     - 1119.7
+     - 230.3
+     - 1331.2
+     - -12.3
+   * - slow
+     - view, OpenSTA
+     - 1119.7
+     - 230.3
+     - 1331.2
+     - -12.3
+   * - fast
+     - flat
+     - 1432.2
+     - 104.1
+     - 1519.1
+     - -10.3
+   * - fast
+     - view, router
+     - 1431.3
+     - 105.5
+     - 1520.1
+     - -10.8
+   * - fast
+     - view, OpenSTA
+     - 1431.3
+     - 105.5
+     - 1520.1
+     - -10.8
+
+The largest difference of one register is +3.2 ps (the hold of the
+``axi_wvalid`` register, slow). The same target was run three more times:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Run
+     - Largest difference from flat
+   * - ``AXI_CORNERS=typical``
+     - +2.1 ps, PASS
+   * - ``AXI_CLOCK_LOAD=``, the root's pin alone on ``cfg_clk_out``
+       (about 2.5 fF)
+     - +7.9 ps (``axi_wvalid`` hold, slow), FAIL
+   * - ``AXI_MODEL_DIR=build/quetzal_dts/timing_model``, the writer's
+       model
+     - -1193.1 ps (``axi_bresp[0]`` setup, slow), FAIL, with input hold at
+       -97.2 ps and output hold at +311.3 ps where flat has 227.4 and -11.3
+
+The master of the test top misses hold on ``axi_bresp[0]`` in every timing,
+because its clock reaches its registers a root buffer after the pin. The
+earliest AXI output changes 64 ps (slow) or 34 ps (fast) after the pin. A
+master's clock insertion after ``cfg_clk_out``, with its hold time and the
+8 ps of uncertainty, must stay below that, or the master must delay those
+inputs.
+
+Flat timing
+-----------
+
+A top that needs AXI closer than the limits above times it flat, with the
+block's netlist, SPEF and function constraints read with its own::
+
+   read_liberty ...   # the kit's cells and fakeram7_2048x39.lib at the corner
+   read_verilog quetzal_dts.v
+   read_verilog top.v
+   link_design top
+   read_spef -path u_dts quetzal_dts.spef
+   read_sdc top.sdc
+
+where ``top.sdc`` takes the clocks and the case analysis of
+``quetzal_dts.func.sdc`` at the instance::
+
+   create_clock -name core_clk -period 888.9 [get_ports core_clk]
+   create_generated_clock -name cfg_clk -source [get_ports core_clk] \
+     -divide_by 2 [get_pins {u_dts/cfg_clock.select/Y}]
+   create_generated_clock -name axi_clock -source [get_pins {u_dts/cfg_clock.select/Y}] \
+     -divide_by 1 [get_pins u_dts/cfg_clk_out]
+   set_case_analysis 0 [get_ports {test_mode scan_en scan_in*}]
+   set_propagated_clock [all_clocks]
+
+with the uncertainties and derates of the function constraints. Their lane
+crossing and reset exceptions are needed with the instance path for the
+rest of the block, and the port budgets give way to the top's own paths.
+Three things were found in the test top:
+
+* The master's clock must be generated from ``cfg_clk`` as above. Generated
+  from ``core_clk``, it shares no clock path with ``cfg_clk`` in the router,
+  which then gives no reconvergence credit (35.1 ps lost at the slow
+  corner), and OpenSTA gives 29.8 ps of it.
+* ``scan_in`` must be held at 0, as in the function constraints. Otherwise
+  the first register of the ``cfg_clk`` chain (``registers.ar_addr[4]``)
+  takes the setup of either scan input value, 7.6 ps more.
+* The router's ``read_spef -path`` keeps the parasitics of the block's port
+  nets. OpenSTA 3.1.0 drops those of 625 port nets with warning 1655, so
+  flat timing in OpenSTA leaves out the wires at the block's edge.
+
+Checks of the views
+-------------------
+
+``make check-views`` holds the views in ``build/quetzal_dts/views`` to each
+other and to the floorplan. Every port bit of the netlist must be a pin of
+the LEF and of each Liberty view with the same direction, every bus must
+have the netlist's range, and no view may have other signal pins. Every
+signal pin of the LEF must lie on its edge (the specification, Strips and
+pins) and on M7 or below, and ``VDD`` and ``VSS`` must lie on M9 alone.
+``make check-views-faults`` removes ``irq`` from a copy of the LEF and
+``axi_wvalid`` from a copy of the slow Liberty, in
+``build/quetzal_dts/checks/views/faults``, and passes only if the check
+fails on each for that pin. On the views above::
+
+   check-views: PASS (742 port bits of 57 ports in the netlist, the LEF and 3
+   Liberty views, on their planned edges at or below M7, VDD and VSS on M9)
+   check-views-faults: PASS (check-views fails without irq in the LEF and
+   without axi_wvalid in the slow Liberty)
 
 Supply
 ======
