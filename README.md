@@ -87,10 +87,11 @@ Open:
 - Seeds 2 and 3 of the mutant draw catch 24 and 25 of 30; their survivors
   need sums above 2^16, long integrations, or are unreachable (see
   `doc/verification.rst`). The default draw meets the bar.
-- The Liberty models time the AXI ports against `core_clk`, since the
-  forwarded `cfg_clk_out` gets no arc, and they leave out the path exceptions
-  that end on inner pins, so they can be tighter than the block. A top that
-  times AXI against `cfg_clk_out` must take the block's own SDC.
+- The Liberty models time AXI from `cfg_clk_out` at its pin, and their AXI
+  figures hold for 4 fF on that pin (3.5 ps for each fF away from it at SS).
+  Elsewhere they leave out the path exceptions that end on inner pins, so
+  they can be tighter than the block (*Quetzal-DTS integration notes*,
+  Views).
 - No ECO has been needed; `flow/quetzal_dts/eco.tcl` has never been run.
 - The SRAM has a typical-only abstract model, so its timing and power are
   estimates.
@@ -115,6 +116,9 @@ report, a review or a failing test.
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make final` | clock trees, routing, fill and the GDS |
 | `make views` | the hand-off views in `build/quetzal_dts/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
+| `make check-views` | the views held to each other and to the floorplan |
+| `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
+| `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF |
 | `make signoff` | the whole sign-off run (about 20 minutes, up to 36 GB) |
 | `make checks` | the project's checks on the routed build |
 | `make check-sram-markers` | the stand-in for the open DRC rule, on the last sign-off run |
