@@ -206,26 +206,93 @@ endif
 # corner's Liberty takes a session of its own, since with several corners loaded
 # the fast model gets the slow clock-to-output. The models are timed from a copy
 # of the function SDC without set_driving_cell, which write_timing_model would
-# count into every arc.
+# count into every arc. The writer times AXI against core_clk, so each corner's
+# session also reports AXI from cfg_clk_out at its pin, and axi_model.py puts
+# those figures and the arc of cfg_clk_out into the view.
 VIEWS := $(BUILD)/views
+VIEW_MODELS := $(BUILD)/timing_model
 VIEW_CORNERS := slow typical fast
 
 .PHONY: views
 views: $(VIEWS)/$(DESIGN).v
 
 $(VIEWS)/$(DESIGN).v: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef $(SDC) $(FLOW_LIB) \
-  $(FLOW)/setup.tcl $(FLOW)/views.tcl
+  $(FLOW)/setup.tcl $(FLOW)/views.tcl flow/axi_model.py
 	@test $(BUILD)/final.gds -nt $(BUILD)/final.odb \
 	  || { echo "views: $(BUILD)/final.gds is missing or older than final.odb, run make gds"; exit 1; }
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(BUILD)/logs
+	rm -rf $(VIEWS) $(VIEW_MODELS) && mkdir -p $(VIEWS) $(VIEW_MODELS) $(BUILD)/logs
 	sed '/^[[:space:]]*set_driving_cell/d' constraints/func.sdc > $(BUILD)/func_model.sdc
 	VIEW=abstract $(call layout,$(FLOW)/views.tcl,$(BUILD)/logs/views_abstract.log)
 	for corner in $(VIEW_CORNERS); do \
 	  VIEW=$$corner MODEL_SDC=$(BUILD)/func_model.sdc $(call layout,$(FLOW)/views.tcl,$(BUILD)/logs/views_$$corner.log); \
+	  python3 flow/axi_model.py --model $(VIEW_MODELS)/$(DESIGN)_$$corner.lib \
+	    --figures $(VIEW_MODELS)/$(DESIGN)_$$corner.axi.txt --out $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
 	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
 	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
 	cp $(BUILD)/final.v $@
+
+# checks of the views, each of which ends in one PASS or FAIL line
+VIEW_CHECKS := $(BUILD)/checks/views
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
+check_views = python3 scripts/check_views.py --netlist $(VIEWS)/$(DESIGN).v --lef $(1) \
+  $(foreach lib,$(2),--liberty $(lib))
+
+.PHONY: check-views check-views-faults check-axi-model
+check-views:
+	@mkdir -p $(VIEW_CHECKS)
+	@$(call check_views,$(VIEWS)/$(DESIGN).lef,$(VIEW_LIBS)) > $(VIEW_CHECKS)/views.txt; \
+	  status=$$?; tail -1 $(VIEW_CHECKS)/views.txt; exit $$status
+
+# check-views must fail on a copy of the LEF without the pin irq and on a copy of
+# the slow Liberty without the pin axi_wvalid, each time for that pin.
+check-views-faults:
+	@rm -rf $(VIEW_CHECKS)/faults && mkdir -p $(VIEW_CHECKS)/faults
+	@sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS)/$(DESIGN).lef > $(VIEW_CHECKS)/faults/$(DESIGN).lef
+	@sed '/^    pin("axi_wvalid") {$$/,/^    }$$/d' $(VIEWS)/$(DESIGN)_slow.lib > $(VIEW_CHECKS)/faults/$(DESIGN)_slow.lib
+	@if cmp -s $(VIEWS)/$(DESIGN).lef $(VIEW_CHECKS)/faults/$(DESIGN).lef \
+	  || cmp -s $(VIEWS)/$(DESIGN)_slow.lib $(VIEW_CHECKS)/faults/$(DESIGN)_slow.lib; then \
+	  echo "check-views-faults: FAIL (a pin was not removed from a copy)"; exit 1; fi
+	@$(call check_views,$(VIEW_CHECKS)/faults/$(DESIGN).lef,$(VIEW_LIBS)) > $(VIEW_CHECKS)/faults/lef.txt; \
+	  lef=$$?; $(call check_views,$(VIEWS)/$(DESIGN).lef,$(VIEW_CHECKS)/faults/$(DESIGN)_slow.lib) \
+	  > $(VIEW_CHECKS)/faults/liberty.txt; liberty=$$?; \
+	  if [ $$lef -eq 1 ] && grep -q "^LEF: no pin irq$$" $(VIEW_CHECKS)/faults/lef.txt && [ $$liberty -eq 1 ] \
+	    && grep -q "^$(DESIGN)_slow.lib: no pin axi_wvalid$$" $(VIEW_CHECKS)/faults/liberty.txt; then \
+	    echo "check-views-faults: PASS (check-views fails without irq in the LEF and without axi_wvalid in the slow Liberty)"; \
+	  else \
+	    echo "check-views-faults: FAIL (exit $$lef on the LEF and $$liberty on the Liberty, see $(VIEW_CHECKS)/faults)"; \
+	    exit 1; \
+	  fi
+
+# An AXI master on cfg_clk_out at a small top, timed with the block's model and
+# flat with its netlist and parasitics, at the slow and fast corners. OpenSTA
+# reads the model too, as a timer outside the team's tools would.
+AXI_CHECKS := $(BUILD)/checks/axi_model
+AXI_MODEL_DIR ?= $(VIEWS)
+AXI_CORNERS ?= slow fast
+AXI_CLOCK_LOAD ?= 4
+AXI_TOLERANCE ?= 5
+axi_session = AXI_TOP=$(AXI_CHECKS)/axi_top.v AXI_CORNER=$(1) AXI_VIEW=$(2) AXI_OUT=$(AXI_CHECKS)/$(1)_$(3).txt \
+  AXI_MODEL=$(AXI_MODEL_DIR)/$(DESIGN)_$(1).lib AXI_NETLIST=$(VIEWS)/$(DESIGN).v AXI_SPEF=$(VIEWS)/$(DESIGN).spef \
+  AXI_CLOCK_LOAD=$(AXI_CLOCK_LOAD)
+
+check-axi-model:
+	@rm -rf $(AXI_CHECKS) && mkdir -p $(AXI_CHECKS)
+	@python3 scripts/axi_top.py --netlist $(VIEWS)/$(DESIGN).v --out $(AXI_CHECKS)/axi_top.v > /dev/null \
+	  || { echo "check-axi-model: FAIL (no top from $(VIEWS)/$(DESIGN).v)"; exit 1; }
+	@for corner in $(AXI_CORNERS); do \
+	  for view in model flat; do \
+	    ( $(call axi_session,$${corner},$$view,$$view) $(call layout,scripts/axi_top.tcl,$(AXI_CHECKS)/$${corner}_$$view.log) ) \
+	      || { echo "check-axi-model: FAIL ($$view view could not run at $$corner)"; exit 1; }; \
+	  done; \
+	  $(call axi_session,$${corner},model,opensta) sta -no_splash -exit scripts/axi_top.tcl \
+	    > $(AXI_CHECKS)/$${corner}_opensta.log 2>&1 \
+	    || { echo "check-axi-model: FAIL (OpenSTA could not run at $$corner)"; exit 1; }; \
+	done
+	@python3 scripts/axi_compare.py --tolerance $(AXI_TOLERANCE) \
+	  $(foreach corner,$(AXI_CORNERS),--corner $(corner) $(AXI_CHECKS)/$(corner)_flat.txt \
+	    $(AXI_CHECKS)/$(corner)_model.txt $(AXI_CHECKS)/$(corner)_opensta.txt) > $(AXI_CHECKS)/compare.txt; \
+	  status=$$?; cat $(AXI_CHECKS)/compare.txt; exit $$status
 
 # The whole sign-off, one run at a time: about 20 minutes and 36 GB.
 signoff: final
