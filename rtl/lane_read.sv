@@ -166,4 +166,9 @@ module lane_read #(
     end
   end
 
+  // release check
+  // The write pointer is that of the write half, which is still in reset.
+  release_empty: assert property (@(posedge clk) $fell(rst) |->
+    read_binary == BASE && read_slot == '0 && read_gray == '0 && write_gray_sync == '0 && write_gray == '0);
+
 endmodule

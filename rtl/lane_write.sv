@@ -133,4 +133,8 @@ module lane_write #(
     assign words[65*slot +: 65] = word;
   end
 
+  // release check
+  release_empty: assert property (@(posedge clk) $fell(rst) |->
+    write_binary == BASE && write_slot == '0 && write_gray == '0 && read_gray_sync == '0 && read_gray == '0);
+
 endmodule

@@ -222,6 +222,16 @@ module quetzal_dts #(
       .empty         (lane_empty[lane]),
       .overflow_seen (lane_overflow_seen[lane])
     );
+
+    // reset checks of the two halves
+    // Four core cycles are one lane period, so a read half held that long inside the
+    // write half's reset lets the write half take a clock edge in reset.
+    write_held: assert property (@(posedge core_clk) lane_rd_rst[lane] |-> lane_wr_rst[lane]);
+    entered_together: assert property (@(posedge core_clk) $rose(lane_wr_rst[lane]) |-> lane_rd_rst[lane]);
+    held_lane_period: assert property (@(posedge core_clk) $fell(lane_rd_rst[lane]) |->
+      $past(lane_rd_rst[lane], 2) && $past(lane_rd_rst[lane], 3) && $past(lane_rd_rst[lane], 4));
+    empty_until_write: assert property (@(posedge core_clk) !lane_rd_rst[lane] && lane_wr_rst[lane] |->
+      lane_empty[lane]);
   end
 
   deskew align (

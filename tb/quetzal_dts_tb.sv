@@ -564,6 +564,16 @@ module quetzal_dts_tb;
     release_clear = ($realtime != core_edge_time);
   end
 
+  // assertion control
+
+  // The design's own assertions are switched on when rst_n first falls, because its state
+  // before any reset is undefined. The wait is on the level, so a fall at time 0 is not missed.
+  initial begin
+    $assertoff;
+    wait (!rst_n);
+    $asserton;
+  end
+
   // lane_up changes
 
   logic [3:0] lane_up_seen = '0;
