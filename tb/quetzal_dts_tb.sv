@@ -1563,6 +1563,27 @@ module quetzal_dts_tb;
     print_latency_figures();
   endtask
 
+  // latency around each reset
+
+  longint starts_before_reset = 0;
+  int latency_before_reset = -1;
+
+  function automatic void note_latency();
+    starts_before_reset = starts;
+    latency_before_reset = (latency_list.size() > 0) ? latency_list[$] : -1;
+  endfunction
+
+  // the start before the reset against the first start after it, for a source and a lane (-1 for all)
+  function automatic void report_latency(string source, int lane);
+    int after;
+    if (starts == starts_before_reset) return;
+    after = latency_list[starts_before_reset];
+    $display("reset latency %s lane %s: before %s after %0d", source, lane < 0 ? "all" : $sformatf("%0d", lane),
+             latency_before_reset < 0 ? "none" : $sformatf("%0d", latency_before_reset), after);
+    if (latency_before_reset >= 0 && (after > latency_before_reset + 1 || after < latency_before_reset - 1))
+      fail($sformatf("latency %0d after a reset by %s, %0d before it", after, source, latency_before_reset));
+  endfunction
+
   // runs
 
   task automatic run_workload();
@@ -1800,6 +1821,7 @@ module quetzal_dts_tb;
     reg_write(ADDR_COMMIT, 32'h1, resp);
     cycles(50);
     #(0.41 * period_ns);
+    note_latency();
     pulse_reset(4.0);
     fork
       reg_read(ADDR_CTRL, data);
@@ -1808,41 +1830,63 @@ module quetzal_dts_tb;
 
     // the set after reset is all zero: three frames and their spectra with no commit
     wait_start(3000);
+    report_latency("rst_n after register writes", -1);
     wait_frames(3, 13000);
     wait_spectra(spectra_done + 1, 6000);
 
     // resets while spec_first and while smp_first are high
     @(posedge spec_first);
     #(0.3 * period_ns);
+    note_latency();
     pulse_reset(4.0);
     poke(ADDR_INT_LENGTH, 32'd2);
     wait_start(3000);
+    report_latency("rst_n at spec_first", -1);
     @(posedge smp_first);
     #(0.6 * period_ns);
+    note_latency();
     pulse_reset(4.0);
     poke(ADDR_INT_LENGTH, 32'd2);
     wait_start(3000);
+    report_latency("rst_n at smp_first", -1);
     cycles(300);
 
-    // rst_n alone at each phase of a lane word crossing
-    for (int k = 0; k < 2; k++) begin
-      align_to_lane(k, 0.25 + real'(2 * k));
+    // rst_n alone at each phase of a lane word crossing, from each lane's clock in turn
+    for (int k = 0; k < 4; k++) begin
+      align_to_lane(k, 0.25 + real'(k));
+      note_latency();
       pulse_reset(4.0);
       fork
         peek(ADDR_STATUS);
       join_none
       wait_start(3000);
+      report_latency("rst_n", k);
       cycles(200);
     end
 
-    // each lane's up alone, at each phase of its clock
+    // each lane's up alone for the minimum length, at each phase of its clock, so that
+    // the settle time is nearly all of the lane reset
     for (int n = 0; n < 4; n++) begin
       align_to_lane(n, 0.2 + real'(n));
+      note_latency();
       lane_down(n, 4.0);
       fork
         peek(ADDR_STATUS);
       join_none
       wait_start(3000);
+      report_latency("settle", n);
+      cycles(200);
+    end
+
+    // each lane's up alone for 300 core periods, while its PHY sends noise
+    for (int n = 0; n < 4; n++) begin
+      note_latency();
+      lane_down(n, 300.0);
+      fork
+        peek(ADDR_STATUS);
+      join_none
+      wait_start(3000);
+      report_latency("lane_up", n);
       cycles(200);
     end
 
@@ -1850,10 +1894,12 @@ module quetzal_dts_tb;
     for (int n = 0; n < 4; n++) begin
       expect_stop = 1;
       stop_event_cycle = core_cycle;
+      note_latency();
       poke(ADDR_CTRL, 32'(1 << n));
       poke(ADDR_CTRL, 32'h0);
       peek(ADDR_STATUS);
       wait_start(1500);
+      report_latency("LANE_RESET", n);
       cycles(200);
     end
 
@@ -1861,6 +1907,7 @@ module quetzal_dts_tb;
     for (int k = 0; k < 6; k++) begin
       expect_stop = 1;
       stop_event_cycle = core_cycle;
+      note_latency();
       fork
         poke(ADDR_CTRL, 32'h0000_0002);
         begin
@@ -1874,6 +1921,7 @@ module quetzal_dts_tb;
       poke(ADDR_CTRL, 32'h0);
       poke(ADDR_INT_LENGTH, 32'd2);
       wait_start(3000);
+      report_latency("rst_n in the LANE_RESET handshake", 1);
       cycles(200);
     end
 
@@ -1881,6 +1929,7 @@ module quetzal_dts_tb;
     align_to_lane(3, 1.5);
     expect_stop = 1;
     stop_event_cycle = core_cycle;
+    note_latency();
     fork
       poke(ADDR_CTRL, 32'h0000_000F);
     join
@@ -1895,6 +1944,7 @@ module quetzal_dts_tb;
       peek(ADDR_CTRL);
     join_none
     wait_start(3000);
+    report_latency("every source", -1);
     wait_frames(1, 4500);
     final_checks();
   endtask
@@ -1940,12 +1990,14 @@ module quetzal_dts_tb;
     for (int n = 0; n < 4; n++) begin
       expect_stop = 1;
       stop_event_cycle = core_cycle;
+      note_latency();
       lane_up[n] = 0;
       cycles(150);
       choose_lane_skew(n, n % 2 == 0);
       cycles(50);
       lane_up[n] = 1;
       wait_start(2500);
+      report_latency("relink", n);
       cycles(100);
       expect_sticky_clear();
       cycles(200);
@@ -2186,6 +2238,7 @@ module quetzal_dts_tb;
 
     // rst_n in mid-frame with frames inside the FFT
     #(0.7 * period_ns);
+    note_latency();
     pulse_reset(4.0);
     spectra_before = spectra_done;
     poke(ADDR_INT_LENGTH, 32'd0);
@@ -2195,6 +2248,7 @@ module quetzal_dts_tb;
     cycles(20);
     fft_orphan = ~fft_orphan;
     wait_start(3000);
+    report_latency("rst_n in mid-frame", -1);
     cycles(200);
     peek(ADDR_STATUS);
     expect_sticky_clear();
@@ -2202,8 +2256,10 @@ module quetzal_dts_tb;
     cycles(2000);
 
     // a relink in mid-frame; the FFT still returns the whole frames
+    note_latency();
     lane_down(1, 100.0);
     wait_start(3000);
+    report_latency("relink in mid-frame", 1);
     cycles(200);
     wait_spectra(spectra_before + 2, 9000);
     peek(ADDR_STATUS);
@@ -2392,7 +2448,7 @@ module quetzal_dts_tb;
         run_axi_reset();
       end
       "resets": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 80000;
         run_resets();
       end
       "relink": begin
