@@ -250,6 +250,32 @@ check-sram-markers:
 	  --def $(BUILD)/final.def --lef $(PLATFORM)/lef/fakeram7_2048x39.lef > $(CHECKS)/sram_markers.txt; \
 	  status=$$?; tail -1 $(CHECKS)/sram_markers.txt; exit $$status
 
+# the lane reset assertions: the design passes the runs that reset lanes, and each copy in
+# tests/cases/reset, with one RTL file replaced by a planted fault, fails on the named assertions
+RESET_RUNS := resets relink midframe
+RESET_CASES := write_released_early=write_held write_reset_alone=entered_together \
+  read_released_early=held_lane_period,empty_until_write \
+  read_pointer_kept=reader.release_empty write_pointer_kept=writer.release_empty
+BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])')
+
+.PHONY: check-reset-assertions
+check-reset-assertions:
+	@rm -rf $(CHECKS)/reset && mkdir -p $(CHECKS)/reset
+	@printf '%s\n' $(abspath $(BENCH_SOURCES)) > $(CHECKS)/reset/design.f
+	@grep -q "/rtl/" $(CHECKS)/reset/design.f || { echo "check-reset-assertions: FAIL (design.json lists no RTL)"; exit 1; }
+	@for entry in design $(RESET_CASES); do \
+	  case=$${entry%%=*}; list=$(CHECKS)/reset/$$case.f; \
+	  for copy in $$(ls tests/cases/reset/$$case/*.sv 2>/dev/null); do \
+	    sed "s|/rtl/$$(basename $$copy)$$|/$$copy|" $(CHECKS)/reset/design.f > $$list; \
+	  done; \
+	  for run in $(RESET_RUNS); do \
+	    ( $(call simulate,$$list,quetzal_dts_tb,$(CHECKS)/reset/$$case.$$run.log,+test=$$run) ) > /dev/null 2>&1; \
+	    echo $$? > $(CHECKS)/reset/$$case.$$run.rc; \
+	  done; \
+	done
+	@python3 scripts/reset_cases.py $(CHECKS)/reset "$(RESET_RUNS)" $(RESET_CASES) \
+	  > $(CHECKS)/reset/summary.txt; status=$$?; tail -1 $(CHECKS)/reset/summary.txt; exit $$status
+
 clean:
 	rm -rf $(BUILD)
 
