@@ -23,7 +23,9 @@ EQUIV_JOB := tools/eqcheck.yaml
 .PHONY: eqcheck
 eqcheck: equivalence
 
-# Four-state simulation with the timing of the cell models off. A run that takes
-# more than ten minutes counts as hung. $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS)
+# Four-state simulation with the timing of the cell models off, on at most THREADS
+# threads. A run that takes more than ten minutes counts as hung.
+# $(call simulate,FILE_LIST,TOP,LOG,PLUSARGS)
 SIM_TOOL := poppy
-simulate = timeout 600 $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify $(4) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+simulate = timeout 600 $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --threads $(THREADS) --build-threads $(THREADS) \
+  $(4) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
