@@ -8,8 +8,11 @@ the insertion and skew targets, the Gray pointer buses, the share of SLVT
 cells, unknown control outputs after reset, and the scan chains in shift.
 ``make checks`` runs these five. A sixth, ``check-sram-markers``, stands in
 for the one sign-off DRC rule that the SRAM abstract breaks. It reads the
-last whole sign-off run, so ``make checks`` does not include it. Each check
-is a make target. Each prints one line that starts with its name and ends
+last whole sign-off run, so ``make checks`` does not include it. A seventh,
+``check-reset-assertions``, needs only the sources. It runs the testbench on
+copies of the RTL with planted lane reset faults, which the design's
+assertions must catch (*Quetzal-DTS verification plan*, Planted faults). Each
+check is a make target. Each prints one line that starts with its name and ends
 in ``PASS`` or ``FAIL`` with the figure nearest its limit, and writes its
 reports to ``build/quetzal_dts/checks/``. A check that cannot run (a
 missing file, a report without its verdict, a crash or a time-out) fails.

@@ -25,7 +25,8 @@ The samples, records, sums and register values that it expects come from
 its own reference (``tb/dts_ref_pkg.sv``), written from the specification
 apart from the Python reference model. Every run compares each sample, each
 read-out sum, each register read and ``irq`` in every cycle, measures the
-pulse widths of ``cfg_clk_out``, and prints the latency of each start.
+pulse widths of ``cfg_clk_out``, and prints the latency of each start and,
+for each reset and relink, the latency of the starts before and after it.
 
 ``cfg_clk`` comes from a register, so a zero-delay simulation sees values
 that pass from ``core_clk`` to ``cfg_clk`` one core cycle earlier than the
@@ -71,12 +72,13 @@ Runs
    * - resets
      - Each reset source in mid-traffic: ``rst_n`` from a random start
        state, after random register writes, while ``spec_first`` and while
-       ``smp_first`` are high, at each phase of a lane word crossing and
-       during a lane reset handshake, each ``laneN_up`` alone at the minimum
-       length at each phase of its clock, each ``LANE_RESET`` bit alone, and
-       all sources together. Registers must read their reset values, the
-       set after reset must be all zero, and an access in the first cycle
-       after each reset must complete.
+       ``smp_first`` are high, from each lane's clock at the four phases of
+       a lane word crossing and during a lane reset handshake, each
+       ``laneN_up`` alone at the minimum length at each phase of its clock
+       and for 300 core periods while its PHY sends noise, each
+       ``LANE_RESET`` bit alone, and all sources together. Registers must
+       read their reset values, the set after reset must be all zero, and
+       an access in the first cycle after each reset must complete.
    * - relink
      - Lanes locking microseconds apart after reset, a relink of each lane
        that comes back as the earliest or the latest lane at the widest skew
@@ -184,6 +186,271 @@ All nine runs pass on the RTL in the simulator.
      - the same runs
      - 0
      - 1
+
+Lane resets
+===========
+
+Each lane's buffer has a write half, ``lane_write`` on ``lane_clkN``, and a
+read half, ``lane_read`` on ``core_clk`` (*Quetzal-DTS specification*,
+Buffers). The testbench sees neither half, so the rules of their reset
+(*Quetzal-DTS specification*, Lane reset) are asserted in the RTL. Every
+source of a lane reset acts through the same request flop and handshake in
+``reset_ctrl``, whether it is ``rst_n``, ``laneN_up`` low,
+``CTRL.LANE_RESET[N]`` or the settle time after ``laneN_up`` rises. The
+assertions therefore hold one set of rules for every source and for a
+relink at any skew. Sign-off reads the RTL without them for its mutants, and
+synthesis passes over them, so ``make synth`` gave the same ``synth.v`` byte
+for byte before and after they were added (43,911 instances at
+``BUFFER_DEPTH`` 12, the 8 SRAMs and 43,903 kit cells).
+
+The testbench switches the design's assertions on when ``rst_n`` first
+falls, because the state before any reset is undefined. A failed assertion
+fails the run in Verilator and in the simulator.
+
+Assertions
+----------
+
+Each assertion stands once for each lane. In the table the read half's
+reset is ``lane_rd_rst[N]`` and the write half's is ``lane_wr_rst[N]``,
+both sampled on the clock given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 17 38 28
+
+   * - Assertion
+     - Module, clock
+     - States
+     - Does not state
+   * - ``write_held``
+     - ``quetzal_dts``, ``core_clk``
+     - At every core edge at which the read half is in reset, the write
+       half is in reset too. The read half's reset thus lies inside the
+       write half's, and the write half is released after the read half.
+     - What happens between two core edges.
+   * - ``entered_together``
+     - ``quetzal_dts``, ``core_clk``
+     - The write half enters reset only at a core edge at which the read
+       half is in reset, so it is never reset alone.
+     - Which half entered first within one core cycle.
+   * - ``held_lane_period``
+     - ``quetzal_dts``, ``core_clk``
+     - The read half leaves reset only after four core edges in it. With
+       ``write_held`` the two halves share at least one lane period of
+       reset, which holds a ``lane_clkN`` edge at which the write half is
+       cleared while the read half is still held.
+     - The lane edge itself. The count relies on the lane clocks running at
+       exactly a quarter of the core rate.
+   * - ``release_empty``
+     - ``lane_read``, ``core_clk``
+     - When the read half leaves reset, its binary and Gray read pointers,
+       its slot and its copy of the write pointer hold their reset values,
+       and the write half's Gray pointer is at the reset code. The first
+       write pointer that the read half takes is that of an empty buffer.
+     - The storage words, which keep their contents, and the read register.
+   * - ``release_empty``
+     - ``lane_write``, ``lane_clkN``
+     - When the write half leaves reset, its binary and Gray write
+       pointers, its slot and its copy of the read pointer hold their reset
+       values, and the read half's Gray pointer is at the reset code. The
+       two halves start with equal pointers and an empty buffer.
+     - The input register and the overflow flag.
+   * - ``empty_until_write``
+     - ``quetzal_dts``, ``core_clk``
+     - While the read half is out of reset and the write half still in it,
+       the read half sees an empty buffer. No word from before the reset is
+       read while the write half cannot write, and with the two release
+       checks every word read afterwards was written after the reset.
+     - Single words. On this design it follows from ``write_held`` and the
+       read half's ``release_empty``, and it is kept as the direct
+       statement of the rule.
+
+The handshake alone holds the read half in reset for three core cycles,
+less than the lane period that ``held_lane_period`` asks for. The sources
+make it longer. ``rst_n`` and ``laneN_up`` hold a lane for at least the
+1024-cycle settle time, and a ``LANE_RESET`` bit stays 1 for at least six
+core cycles, because the register slave takes at most one write every
+three ``cfg_clk`` cycles. The specification's statement that the bit needs
+no minimum therefore rests on the register slave. An interface that set and
+cleared the bit faster would let the read half leave reset before the write
+half had cleared its pointer, and ``held_lane_period`` would fail. A
+temporary monitor in a copy of ``quetzal_dts``, which is not part of the
+project, found the shortest read half reset of the resets, relink and
+midframe runs to be 8 core cycles, from a ``LANE_RESET`` write, with two
+lane edges inside. In those runs the write half stayed in reset 4 to 7 core
+cycles longer than the read half.
+
+Planted faults
+--------------
+
+``make check-reset-assertions`` runs resets, relink and midframe in the
+simulator on the design and on five copies in ``tests/cases/reset``, each
+of which replaces one RTL file with a planted fault. It passes only if the
+design passes the three runs with no failed assertion and every copy fails
+on the assertions named for it. Its reports go to
+``build/quetzal_dts/checks/reset/``. It fails as it should when a copy is
+named with an assertion that the copy does not trip, when a case holds no
+copy, when the simulator is missing and when a run is unknown to the
+testbench.
+
+The results are from ``make check-reset-assertions THREADS=2`` on commit
+``0bde83e``, which printed::
+
+   check-reset-assertions: PASS (the design passes resets, relink, midframe,
+   and each of 5 copies fails on the assertions that its fault must trip)
+
+.. list-table::
+   :header-rows: 1
+   :widths: 19 28 19 17 17
+
+   * - Copy
+     - Fault
+     - Fails on
+     - Also failed
+     - Testbench alone
+   * - ``write_released_early``
+     - ``reset_ctrl`` gives the write half ``laneN_up`` and ``LANE_RESET``
+       but not the settle time, so it leaves reset while the read half is
+       still held.
+     - ``write_held``
+     - ``entered_together``
+     - fails, no start, since the acknowledge falls and the request never
+       does
+   * - ``write_reset_alone``
+     - ``reset_ctrl`` also resets the write half from ``laneN_up`` before
+       its synchronizer, two or three core cycles ahead of the read half.
+     - ``entered_together``
+     - ``empty_until_write``
+     - passes
+   * - ``read_released_early``
+     - ``reset_ctrl`` releases the read half as soon as the acknowledge
+       returns, two core cycles after the request rises.
+     - ``held_lane_period``, ``empty_until_write``
+     - ``release_empty`` of both halves
+     - passes
+   * - ``read_pointer_kept``
+     - ``lane_read`` keeps its Gray read pointer through reset.
+     - ``release_empty`` of ``lane_read``
+     - ``release_empty`` of ``lane_write``
+     - fails
+   * - ``write_pointer_kept``
+     - ``lane_write`` keeps its binary write pointer and slot through
+       reset. In the four-state simulator they never leave X.
+     - ``release_empty`` of ``lane_write``
+     -
+     - fails, no start
+
+Two of the faults leave every sample, register and sum that the testbench
+compares intact at these lane phases, so only the assertions find them.
+
+Latency around resets
+---------------------
+
+For each reset of the resets, relink and midframe runs the testbench prints
+the latency of the start before the reset and of the first start after it,
+and fails a difference of more than one core cycle. A line reads::
+
+   reset latency LANE_RESET lane 2: before 28 after 28
+
+The tables are copied from these lines in the logs of the runs
+``test=resets``, ``test=relink`` and ``test=midframe`` (``+test=resets``,
+``+test=relink`` and ``+test=midframe`` in ``design.json``, seed 1) of
+``signoff run signoff/quetzal_dts.toml --only bench,coverage,mutants -j 2
+--out build/signoff/reset`` on commit ``0bde83e``, whose logs are
+``build/signoff/reset/bench/run.test=NAME.log``. Each cell gives the
+latency before and after the reset, in core cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 10 10 10 10
+
+   * - Source
+     - Reset
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - ``rst_n``
+     - low for 4 core periods, 0.25 + N core periods after an edge of
+       ``lane_clkN`` (resets)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+   * - ``laneN_up`` low
+     - low for 300 core periods while the PHY model sends noise, then the
+       settle time (resets)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+   * - settle time
+     - ``laneN_up`` low for the minimum 4 core periods, so that the
+       1024-cycle settle time is nearly all of the reset (resets)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+   * - ``LANE_RESET``
+     - bit N written with 1 and then with 0 (resets)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+   * - relink
+     - ``laneN_up`` low for 200 core periods, back as the earliest lane
+       (lanes 0 and 2) or the latest (lanes 1 and 3) at a spread of 6.60,
+       6.60, 6.69 and 6.78 lane periods (relink)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+
+The spreads of the relinks are the widest that whole-word skews reach
+within the tolerated seven lane periods at the lane phases of seed 1. The
+other resets of these runs reset all lanes at once, or lane 1 in the
+midframe run and in the handshake cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Reset
+     - Run
+     - Lanes
+     - Before, after
+   * - ``rst_n`` after random register writes
+     - resets
+     - all
+     - 28, 28
+   * - ``rst_n`` while ``spec_first`` is high
+     - resets
+     - all
+     - 28, 28
+   * - ``rst_n`` while ``smp_first`` is high
+     - resets
+     - all
+     - 28, 28
+   * - ``rst_n`` at six points of a ``LANE_RESET`` handshake
+     - resets
+     - all, lane 1 in its handshake
+     - 28, 28 each
+   * - every source together
+     - resets
+     - all
+     - 28, 28
+   * - ``rst_n`` in mid-frame
+     - midframe
+     - all
+     - 28, 28
+   * - relink in mid-frame
+     - midframe
+     - 1
+     - 28, 28
+
+The first reset of each run comes before any start and has no line. The
+latency did not change across any of these resets, so the spread is 0 for
+each source and each lane, against the limit of one core cycle.
 
 Reference model
 ===============
