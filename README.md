@@ -66,6 +66,9 @@ Closed:
   testbench run that compares the RTL with the model's vectors.
 - Self-checking testbench (`tb/`), eleven runs passing, with coverage and the
   mutant bar met.
+- Assertions in the RTL that both halves of each lane buffer share one reset
+  and leave it empty with equal pointers, each seen to fail on a copy with a
+  planted fault (`make check-reset-assertions`).
 - Constraints by mode (`constraints/`), synthesis, floorplan, power grid, scan
   insertion, placement, clock trees, routing, fill and GDS (`flow/`).
 - The whole sign-off run, with every check but `drc` passing, and the
@@ -107,7 +110,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench and mutants, the flow through placement, equivalence, the early sign-off check and the floorplan check |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench and mutants, the reset assertions on planted faults, the flow through placement, equivalence, the early sign-off check and the floorplan check |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
@@ -118,6 +121,7 @@ report, a review or a failing test.
 | `make signoff` | the whole sign-off run (about 20 minutes, up to 36 GB) |
 | `make checks` | the project's checks on the routed build |
 | `make check-sram-markers` | the stand-in for the open DRC rule, on the last sign-off run |
+| `make check-reset-assertions` | the lane reset assertions, on the design and on copies with planted faults in `tests/cases/reset` |
 | `make pictures` | floorplan and placement pictures |
 
 `build/` is where every result goes; nothing in it is committed. Stages rerun
