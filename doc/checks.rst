@@ -40,11 +40,12 @@ Checks
      - PASS, ``core_clk`` insertion 276.8 ps at the slow corner
    * - ``check-gray``
      - 400 ps launch to first synchronizer flop and 150 ps between bits,
-       for each bus, and the two crossings of a lane with both skews below
-       888.9 ps (the specification, Targets and Crossing times)
+       for each bus, 400 ps for each overflow flag and reset acknowledge,
+       and the two crossings of a lane with both skews below 888.9 ps (the
+       specification, Targets and Crossing times)
      - routed database and SPEF, at three corners
-     - single-bit synchronizers, buffer words, the one-bit-a-step property
-       of the code
+     - the ``laneN_up`` and reset synchronizers, buffer words, the
+       one-bit-a-step property of the code
      - PASS, lane 0 read pointer delay 239.1 ps at the slow corner, lane 0
        crossings 460.0 ps, widest spread 30.1 ps
    * - ``check-cells``
@@ -224,9 +225,12 @@ Gray pointer buses
 whose launch registers all lie in one other clock is a pointer bus, and
 each lane must have exactly one write pointer bus (``lane_clkN`` to
 ``core_clk``) and one read pointer bus (``core_clk`` to ``lane_clkN``). Each
-bit must come from exactly one register of the other clock. Single-bit
-synchronizers and the acknowledge synchronizer, whose bits come from four
-clocks, are listed and not judged.
+bit must come from exactly one register of the other clock. The other
+synchronizers are listed. Each of their bits that comes from one register
+of a lane clock into ``core_clk`` is a flag (the lane's overflow flag and
+its bit of the reset acknowledge), judged for its delay alone, and there
+must be eight. The ``laneN_up`` and reset synchronizers have no launch
+register and are not judged.
 
 The delay of a bit runs from the launch register's clock pin to the D pin of
 the first synchronizer flop, as ``set_max_delay -ignore_clock_latency``
@@ -238,43 +242,11 @@ the two bus delays and the skew of ``core_clk`` and of ``lane_clkN`` (as
 ``check-clocks`` measures it) must add up to less than one core period,
 because the start and drop rules of the deskew assume it.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 18 18 18 18 18
+``make gray-table`` writes the table of every bus and flag at the slow and
+fast corners from the reports of the last ``check-gray``. Each bus has five
+bits at depth 12.
 
-   * - Lane
-     - Write delay
-     - Read delay
-     - Write spread
-     - Read spread
-     - Sum
-   * - 0
-     - 153.3
-     - 239.1
-     - 1.4
-     - 2.9
-     - 460.0
-   * - 1
-     - 211.7
-     - 125.3
-     - 5.2
-     - 7.9
-     - 407.2
-   * - 2
-     - 151.4
-     - 126.9
-     - 10.5
-     - 8.9
-     - 349.0
-   * - 3
-     - 153.9
-     - 211.8
-     - 7.2
-     - 30.1
-     - 437.7
-
-Figures are in ps at the slow corner, where every bus is slowest. The limits
-are 400, 400, 150, 150 and 888.9 ps. Each bus has five bits at depth 12.
+.. include:: gray_buses.rst
 
 Cells and utilization
 =====================
@@ -396,6 +368,42 @@ check does not look at other rules or at the macro's own layout.
      - 8
      - ``build/quetzal_dts/final.def``
 
+Reports
+=======
+
+These targets judge nothing. They write the tables and excerpts that the
+documents and run records take from a build, and each stops with an error
+when an input is missing or a line of a report does not parse.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Target
+     - Input
+     - Output
+   * - ``margins``
+     - routed database, and sign-off's extraction and resolved constraints
+       of each mode and corner (``build/signoff/full/parasitics``,
+       ``build/signoff/full/timing``)
+     - the worst path of each clock and port group, setup at the slow corner
+       in function and hold at the fast corner in both modes, with the
+       paths in full (``margins.*.rpt`` and ``margins.*.paths``)
+   * - ``gray-table``
+     - the reports of the last ``check-gray``, and ``RUN`` naming the build
+     - ``doc/gray_buses.rst``
+   * - ``integration-tables``
+     - ``final.def`` and the last ``check-scan``
+     - ``doc/pin_map.rst`` and ``doc/scan_chains.rst``
+   * - ``unit-size``
+     - a synthesis of the RTL that keeps every module
+     - ``doc/unit_size.rst``
+
+The margins are timed by the project's own session on sign-off's files. On
+the build of run 012 they agree with sign-off's worst slacks to 0.4 ps. The
+one path that sign-off's reports do not show is ``cfg_clk_out`` as data in
+shift mode, which the session reads at +2.1 ps of hold at the fast corner.
+
 Failing inputs
 ==============
 
@@ -418,6 +426,10 @@ current build, kept outside the project.
        scaled by 60
      - FAIL, delay 695.8 ps, spread 543.8 ps and lane 0 crossings 1002.5 ps
        at the slow corner
+   * - ``check-gray``
+     - the same on the two nets from lane 1's overflow flag to its first
+       synchronizer flop, scaled by 90
+     - FAIL, lane 1 overflow flag delay 472.3 ps at the slow corner
    * - ``check-cells``
      - 14,303 ``INVx1``, ``AO32x1`` and ``FAx1`` cells swapped to SLVT in a
        copy of the database
