@@ -90,7 +90,8 @@
       "+test=queue",
       "+test=midframe",
       "+test=model",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=integration"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,6 +10,7 @@ module fft_standin (
   input  int          gap_per_mille,
   input  logic        orphan,
   input  int          junk_cycles,
+  input  logic        full_scale,
   output logic [63:0] bin_data,
   output logic        bin_valid,
   output logic        bin_first,
@@ -33,6 +34,19 @@ module fft_standin (
   int junk_left = 0;
   bit was_reset = 1;
   rng_t gaps;
+
+  // most parts at -128 and the rest within 16 of either end, so that sums keep their low bits
+  function automatic logic [63:0] near_full_scale(logic [63:0] word);
+    logic [63:0] shaped;
+    logic [7:0] draw;
+    for (int part = 0; part < 8; part++) begin
+      draw = word[8*part+:8];
+      if (draw[7:5] != 3'd0) shaped[8*part+:8] = 8'h80;
+      else if (draw[4]) shaped[8*part+:8] = 8'h7F - {4'd0, draw[3:0]};
+      else shaped[8*part+:8] = 8'h80 + {4'd0, draw[3:0]};
+    end
+    return shaped;
+  endfunction
 
   initial begin
     gaps = new(77);
@@ -112,7 +126,8 @@ module fft_standin (
       if (emit) begin
         bin_valid <= 1;
         bin_first <= (bin_cycle == 0);
-        bin_data <= mix64(mix64(seed + serial) + 64'(bin_cycle));
+        bin_data <= full_scale ? near_full_scale(mix64(mix64(seed + serial) + 64'(bin_cycle))) :
+                                 mix64(mix64(seed + serial) + 64'(bin_cycle));
         bin_cycle++;
         if (bin_cycle == FRAME_STEPS) begin
           sending = 0;

@@ -78,6 +78,7 @@ module quetzal_dts_tb;
   int fft_gaps = 0;
   logic fft_orphan = 0;
   int fft_junk = 0;
+  logic fft_full_scale = 0;
   longint fft_whole;
   longint fft_dropped;
   longint fft_sent;
@@ -263,6 +264,7 @@ module quetzal_dts_tb;
     .gap_per_mille  (fft_gaps),
     .orphan         (fft_orphan),
     .junk_cycles    (fft_junk),
+    .full_scale     (fft_full_scale),
     .bin_data       (fft_data),
     .bin_valid      (fft_valid),
     .bin_first      (fft_first),
@@ -2319,6 +2321,79 @@ module quetzal_dts_tb;
     final_checks();
   endtask
 
+  // long integrations of near full-scale bins
+
+  // bit 22 takes 128 spectra at 2^15 a channel; the parts inside full scale lower the mean power
+  // by about 1.5%, and the rest is margin
+  localparam int SHORT_INTEGRATION = 3;
+  localparam int LONG_INTEGRATION = 136;
+  localparam longint SHORT_FLOOR = 64'd1 << 16;
+  localparam longint LONG_FLOOR = 64'd1 << 22;
+
+  function automatic void sum_range(output longint smallest, output longint largest);
+    smallest = SUM_MASK;
+    largest = 0;
+    foreach (sums[c]) begin
+      if (sums[c] < smallest) smallest = sums[c];
+      if (sums[c] > largest) largest = sums[c];
+    end
+  endfunction
+
+  // every reference sum against the floor, once the last spectrum of the integration is in
+  task automatic check_sums_reached(longint spectra, int length, longint floor);
+    longint deadline;
+    longint smallest;
+    longint largest;
+
+    // at the falling edge the reference holds the last bin of that spectrum and none of the next
+    deadline = core_cycle + longint'(length + 2) * 4400;
+    while (spectra_done < spectra && core_cycle < deadline) @(negedge core_clk);
+    if (spectra_done < spectra) begin
+      fail($sformatf("only %0d of %0d spectra accumulated", spectra_done, spectra));
+      return;
+    end
+    sum_range(smallest, largest);
+    $display("integration of %0d spectra: sums %0d to %0d", length, smallest, largest);
+    if (smallest < floor)
+      fail($sformatf("integration of %0d spectra left a sum of %0d, below %0d", length, smallest, floor));
+  endtask
+
+  task automatic run_integration();
+    doppler_set_t values;
+    logic [1:0] resp;
+
+    fft_latency = 40;
+    fft_full_scale = 1;
+    choose_skews(0);
+    bring_up();
+    poke(ADDR_INT_LENGTH, SHORT_INTEGRATION);
+    poke(ADDR_IRQ_ENABLE, 32'h0000_0F00);
+    // a small step slips about once in eight frames, so most spectra follow each other without a
+    // gap and the offset change below reads a bank twice at the boundary
+    values = '{32'h0A5A_5A5B, 32'h0, 32'h0800_0000, 32'h0, 14'd9000};
+    commit_set(values, resp);
+    wait_start(3000);
+
+    // the long length is written inside the short integration and takes effect at the next
+    wait_frames(1, 5000);
+    poke(ADDR_INT_LENGTH, LONG_INTEGRATION);
+    peek(ADDR_INT_LENGTH);
+    check_sums_reached(SHORT_INTEGRATION, SHORT_INTEGRATION, SHORT_FLOOR);
+
+    // an offset change inside the long integration
+    wait_frames(8, 40000);
+    values.bin_offset = values.bin_offset + 14'(8 * 1000 + 3);
+    commit_set(values, resp);
+    check_sums_reached(SHORT_INTEGRATION + LONG_INTEGRATION, LONG_INTEGRATION, LONG_FLOOR);
+
+    // the start spectrum of the next integration reads the long sums out
+    wait_spectra(SHORT_INTEGRATION + LONG_INTEGRATION + 1, 6000);
+    peek(ADDR_STATUS);
+    if (readouts_checked != 2 * CHANNELS / 4)
+      fail($sformatf("%0d read-out beats checked, expected %0d", readouts_checked, 2 * CHANNELS / 4));
+    final_checks();
+  endtask
+
   // clocks and run selection
 
   initial begin
@@ -2412,6 +2487,10 @@ module quetzal_dts_tb;
       "test_mode": begin
         watchdog_cycles = 12000;
         run_test_mode();
+      end
+      "integration": begin
+        watchdog_cycles = 640000;
+        run_integration();
       end
       default: fail({"unknown test ", test_name});
     endcase
