@@ -107,6 +107,16 @@ Runs
        reset and a spectrum without a record. The partial frame must get no
        record, no spectrum from before a reset may reach the banks, and the
        records and sums must match.
+   * - integration
+     - Integrations of 3 and 136 spectra of near full-scale bins (most
+       parts at -128 and the rest within 16 of either end of the range), so
+       that every sum passes 2^16 in the first and 2^22 in the second, which
+       takes 128 spectra at 2^15. ``INT_LENGTH`` is written during the first
+       integration and takes effect at the next. An offset change inside the
+       second reads a bank twice at a spectrum boundary. Every sum read out
+       is compared with the reference, and the run fails unless every
+       channel of the reference has reached 2^16 and 2^22. It takes 579,204
+       cycles, about 4 s of the 6 s that all runs take.
 
 A tenth run will compare the RTL with the Python reference model. It drives
 the groups of ``tests/cases/model_groups.hex`` through the four lanes,
@@ -275,31 +285,150 @@ each landing, and the last netlist of its flow is proved equal to the RTL.
 Mutants
 -------
 
-The default draw catches 29 of 30 mutants and 19 of 20 in control logic
-(sign-off run 012). Its two survivors have no effect at the ports within the
+The sign-off runs below drew each set of mutants twice, on the testbench
+before the integration run was added and with it. Each ran as
+``signoff run signoff/quetzal_dts.toml --only mutants -j 4`` with the draw's
+``--seed`` and its own ``--out`` folder under ``build/signoff/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Draw
+     - Folders
+     - Caught before (control logic)
+     - Caught after (control logic)
+   * - default
+     - ``mutants-default-before``, ``mutants-default-after``
+     - 29 of 30 (19 of 20)
+     - 29 of 30 (19 of 20)
+   * - ``--seed 2``
+     - ``mutants-seed2-before``, ``mutants-seed2-after``
+     - 24 of 30 (20 of 20)
+     - 25 of 30 (20 of 20)
+   * - ``--seed 3``
+     - ``mutants-seed3-before``, ``mutants-seed3-after``
+     - 25 of 30 (20 of 20)
+     - 25 of 30 (20 of 20)
+
+The default draw meets the bar of 26 of 30 and 14 of 20. Seeds 2 and 3
+stay one short of 26. The integration run catches one mutant of seed 2,
+number 21, bit 22 of bank 3's SRAM write data stuck at 0. Its read-out of
+the 136-spectrum integration differs in bit 22 from the first beat on. No
+other mutant of the three draws changed its verdict. With no mutant on, all
+twelve runs pass in 6.0 s together, and coverage stays at 99.3% of lines
+and 99.3% of branches, the same points as without the integration run
+(``--only bench,coverage``, folder ``bench-coverage-after``, against
+``--only coverage``, folder ``coverage-before``).
+
+The default draw's two survivors have no effect at the ports within the
 specified reset lengths. The first is lane 3's reset acknowledge stuck at 1.
 The acknowledge returns three core edges after the request, and every
 source of a lane reset lasts longer than that. The second is the reset of
 ``delay_first`` in ``spectrum_out`` lost. Its input is zero from the first
 reset edge, and the shortest core reset flushes it.
 
-The draws of seeds 2 and 3 catch 24 and 25 of 30, below the bar of 26, and
-20 of 20 in control logic. Their survivors fall into three kinds:
+The survivors of seeds 2 and 3 are listed below with the shortest input
+that would show each one. Sums grow by at most 2^15 a channel per
+spectrum, and a spectrum takes a frame of at least 4096 core cycles, so a
+sum reaches bit b after 2^(b-15) spectra. The integration run simulates
+about 143,000 core cycles a second (579,204 cycles in 4.0 s in
+``bench-coverage-after``), and the other
+runs take 2 s, so the 40 s budget holds about 1,300 spectra and reaches bit
+25 at most. The run stops at bit 22 because no drawn survivor sits between
+bits 23 and 25, and because sign-off repeats each run eight times on
+netlists, where the integration run takes 37 to 40 s from each start on the
+synthesized netlist (``--only gatesim``, folder ``gatesim-synth``). The
+final netlist was not built, so that half of the check did not run.
 
-* mutants that need sums above 2^16 or integrations of more than a few
-  spectra (bit 22 of an SRAM's write data, bit 36 of a bank's old sum),
-  which a short run cannot reach;
-* mutants that no legal input reaches: the Farrow saturation at +511, since
-  mixer outputs stay within 254 and the cubic weights sum to at most 1.25 in
-  magnitude; a full lane buffer, since the lanes run at exactly a quarter of
-  the core rate; the reset of the committed bin offset, since every use
-  follows a commit; a crossbar address bit inverted on every access to one
-  bank, which only permutes the addresses;
-* mutants whose effect is one cycle in the start or lane reset sequence (the
-  ready age of lane 2 at a fill of D - 3, a reset synchronizer stage of lane
-  2 stuck at 0), which the bench sees only with a cycle-exact model of the
-  start, and one Farrow carry that changes an output once in about 2^20
-  steps.
+.. list-table::
+   :header-rows: 1
+   :widths: 10 26 34 30
+
+   * - Mutant
+     - Change
+     - Shortest input that shows it
+     - Why no run shows it
+   * - seed 2, 1
+     - the fill age of lane 2's reader reads 2 or 3 (bit 1 stuck at 1)
+     - a start in which lane 2 holds its marker at a fill of D - 3 with an
+       age of 1 in the cycle in which the last lane becomes ready, so that
+       lane 2 is about 7 lane periods early. The start then comes at least
+       one core cycle late, a latency of 29 where the lane phases give 28.
+     - the runs draw the lane clock phases from their seed, and none draws
+       this relation between lane 2 and the latest lane. Choosing it needs a
+       cycle-exact model of the start, which the testbench does not have.
+   * - seed 2, 7
+     - Farrow saturation at +511 lost
+     - none
+     - no legal input reaches it. Mixer outputs stay within 254, and the
+       cubic's weights sum to at most 1.25 in magnitude, so an output never
+       exceeds 318.
+   * - seed 2, 13
+     - ``ALIGN_ERR`` also set in a cycle with a lane in reset
+     - an empty read or a marker bit that differs from lane 0's, found in
+       exactly the first core cycle of a lane reset. The first fault stops
+       the stream, so the two must meet in that one cycle.
+     - the PHY model keeps sending good words for two lane edges after
+       ``laneN_up`` falls, so a lane reset always stops the stream before a
+       bad word, and the runs with dropped words keep ``laneN_up`` high.
+       Meeting the cycle needs a model of the lane reset synchronizer.
+   * - seed 2, 20
+     - second flop of lane 0's reset synchronizer without its asynchronous
+       reset
+     - none that the specification decides
+     - lane 0's write half enters reset at the next ``lane_clk0`` edge
+       instead of at once, and its acknowledge comes up to one lane period
+       later. Every source of a lane reset lasts at least one lane period,
+       and the specification bounds the acknowledge only from below (at
+       least 3 core cycles).
+   * - seed 2, 27
+     - carry into the high half of output 2's position inverted
+     - a producing step at which bits 47 to 28 of p + 2 delta are all ones
+       with no carry from bits 27 to 0, or all zeros with one, so that m_2
+       moves by one 256th, and whose samples make that move change the
+       rounded output
+     - the condition comes about once in 2^20 steps, where the step and
+       ramp put it, and then changes an output only where its rounding
+       moves. The other runs take fewer than 300,000 steps in all, and the
+       step of the integration run (``RS_STEP`` 0x08000000, no ramp) never
+       meets it.
+   * - seed 3, 1
+     - reset of the committed ``BIN_OFFSET`` lost
+     - none
+     - no legal input reaches it. A set reaches the core only through a
+       commit, which first writes all five committed registers, and no
+       register reads the committed set.
+   * - seed 3, 5
+     - bit 1 of lane 2's write-side fill stuck at 0 when the pointers wrap
+     - none
+     - no legal input reaches it. It only lowers the fill, which can hide a
+       full buffer, and the buffer never fills, because the lanes run at
+       exactly a quarter of the core rate and the start and drop limits
+       hold.
+   * - seed 3, 7
+     - bit 36 of bank 0's old sum from the SRAM stuck at 0 in the adder
+     - an integration of 2^21 + 1 full-scale spectra and the start spectrum
+       that reads it out. The sum reaches 2^36 after 2^21 spectra, and the
+       next add drops bit 36.
+     - the 2^21 + 2 frames take about 8.6 x 10^9 core cycles, 7.6 s of the
+       block's time and about 17 hours in the simulator.
+   * - seed 3, 11
+     - bit 4 of bank 6's address inverted at the crossbar's transport
+       register
+     - none
+     - no legal input reaches it. Every access of that bank carries the same
+       inversion, which only permutes its words.
+   * - seed 3, 20
+     - first flop of lane 2's reset synchronizer stuck at 0
+     - a release of lane 2 at which its marker word is captured at the one
+       lane edge by which its write half now leaves reset early, while the
+       other lanes hold the same marker. The stream then starts at that
+       marker instead of a later one.
+     - the specification gives the release of the lanes only to about a
+       core cycle, so the testbench cannot tell which word is the first
+       written, and it takes the start at whichever marker all four lanes
+       hold.
 
 Project scripts
 ===============
