@@ -119,13 +119,20 @@ Runs
        is compared with the reference, and the run fails unless every
        channel of the reference has reached 2^16 and 2^22. It takes 579,204
        cycles, about 4 s of the 6 s that all runs take.
+   * - model
+     - The RTL against the Python reference model. The run drives the
+       groups of ``tests/cases/model_groups.hex`` through the four lanes,
+       commits the two Doppler sets of ``tests/cases/model_config.hex``,
+       the second near the step given there, and compares ``smp_valid``,
+       ``smp_first`` and, in valid cycles, ``smp_data`` with
+       ``tests/cases/model_smp.hex`` for every step from the start, over
+       at least two frame boundaries.
+   * - test_mode
+     - ``test_mode`` high with ``scan_en`` low, so that every domain runs
+       on ``core_clk`` and the lane clock pins are stopped. The stream must
+       start and reach a frame, registers and a commit must work, and
+       ``cfg_clk_out`` must toggle for at least 1,000 periods.
 
-A tenth run will compare the RTL with the Python reference model. It drives
-the groups of ``tests/cases/model_groups.hex`` through the four lanes,
-commits the two Doppler sets of ``tests/cases/model_config.hex``, the
-second near the step given there, and compares ``smp_valid``, ``smp_first``
-and, in valid cycles, ``smp_data`` with ``tests/cases/model_smp.hex`` for
-every step from the start.
 
 Figures
 =======
@@ -170,7 +177,9 @@ that slips every 512 cycles, twice as often as it may.
 Results
 =======
 
-All nine runs pass on the RTL in the simulator.
+All twelve runs pass on the RTL in Verilator, in sign-off's ``bench`` check of
+run 015, and on the synthesized and final netlists in its ``gatesim``
+check.
 
 .. list-table::
    :header-rows: 1
@@ -737,8 +746,8 @@ with its figure until it is fixed.
      - reported against 50,000
    * - floorplan check
      - the placed design and the flow's settings against the floorplan and
-       scan targets: utilization, keep-outs, pin sides, macro orientation,
-       chains and routing layers
+       scan targets: the frozen die and core, the starting utilization,
+       keep-outs, pin sides, macro orientation, chains and routing layers
      - the specification, Floorplan and Scan
 
 The control outputs are ``axi_awready``, ``axi_wready``, ``axi_bvalid``,
