@@ -38,3 +38,5 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 012,12,signoff,45.1,0.0,7.5,0,130,35911,make signoff on a clean checkout of 7d52ddd: SIGNOFF OPEN, same figures as 011, record passes
 013,12,route,39.1,0.0,4.6,0,0,35911,make final from synthesis on the fixed outline; every DEF the same as before
 013,12,eco,39.1,0.0,2.8,,0,35911,empty edit list on the sign-off parasitics; eco.def equals routed.def
+014,12,signoff,45.1,0.0,7.5,0,130,35911,make signoff on a clean checkout of a68a781 (release 1.0): SIGNOFF OPEN, drc pending; layout as in 013
+015,12,release,45.1,0.0,7.5,0,130,35911,signoff --release on the build of 014: SIGNOFF FAIL on the pending drc row alone
