@@ -46,8 +46,9 @@ Checks
      - routed database and SPEF, at three corners
      - the ``laneN_up`` and reset synchronizers, buffer words, the
        one-bit-a-step property of the code
-     - PASS, lane 0 read pointer delay 239.1 ps at the slow corner, lane 0
-       crossings 460.0 ps, widest spread 30.1 ps
+     - PASS, lane 2 reset acknowledge 271.7 ps and lane 0 read pointer
+       239.1 ps at the slow corner, lane 0 crossings 460.0 ps, widest
+       spread 30.1 ps
    * - ``check-cells``
      - SLVT at most 28% of the cells (the specification, Targets),
        utilization reported
@@ -81,11 +82,11 @@ Checks
      - PASS, 130 ``M4.S.2`` markers, each beside a signal pin of one of the
        8 ``fakeram7_2048x39``
 
-The latest results of the first five come from ``make checks THREADS=3`` on
-the routed build of the commit named in the README, with the parasitics
-that the flow writes at the end of routing (``final.spef``). The result of
-``check-sram-markers`` comes from ``make check-sram-markers`` on the last
-whole sign-off run (run 011) and the same build::
+The latest results of the first five come from ``make checks THREADS=4`` on
+the routed build of run 014 (commit ``a68a781``), with the parasitics that
+the flow writes at the end of routing (``final.spef``). The result of
+``check-sram-markers`` comes from ``make check-sram-markers`` on the
+whole sign-off run 014 and the same build::
 
    check-sram-markers: PASS (130 M4.S.2 markers, each within 50 nm of a
    signal pin of one of 8 fakeram7_2048x39 on that pin's row)
@@ -363,7 +364,7 @@ check does not look at other rules or at the macro's own layout.
      - Source
    * - ``M4.S.2`` markers
      - 130
-     - ``build/signoff/full/drc/violations.txt`` (run 011)
+     - ``build/signoff/full/drc/violations.txt`` (run 014)
    * - ``fakeram7_2048x39`` instances
      - 8
      - ``build/quetzal_dts/final.def``
@@ -400,7 +401,7 @@ when an input is missing or a line of a report does not parse.
      - ``doc/unit_size.rst``
 
 The margins are timed by the project's own session on sign-off's files. On
-the build of run 012 they agree with sign-off's worst slacks to 0.4 ps. The
+the build of run 014 they agree with sign-off's worst slacks to 0.4 ps. The
 one path that sign-off's reports do not show is ``cfg_clk_out`` as data in
 shift mode, which the session reads at +2.1 ps of hold at the fast corner.
 

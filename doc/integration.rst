@@ -326,8 +326,8 @@ at the slow and fast corners, and passes if no register's setup or hold
 slack differs from flat by more than 5 ps. The router times both, and
 OpenSTA reads the view as well. The top's net on ``cfg_clk_out`` is loaded
 to 4 fF. These are the worst slacks in ps over the master's registers, from
-``make check-axi-model`` at commit ``ad1ff0a``, on the views that
-``make views`` built there from the routed build of commit ``7d52ddd``:
+``make check-axi-model`` on the views that ``make views`` built from the
+routed build of run 014 (release 1.0, commit ``a68a781``):
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +482,7 @@ straps at least as densely.
      - Value
      - Limit
    * - static drop, bump to cell, worst rail
-     - 1.62% (11.3 mV), sign-off run 012
+     - 1.62% (11.3 mV), sign-off run 014
      - 3% (the specification, Targets)
    * - SRAM power counted in it
      - 3 mW each

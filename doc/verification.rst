@@ -178,7 +178,7 @@ Results
 =======
 
 All twelve runs pass on the RTL in Verilator, in sign-off's ``bench`` check of
-run 015, and on the synthesized and final netlists in its ``gatesim``
+run 014, and on the synthesized and final netlists in its ``gatesim``
 check.
 
 .. list-table::
@@ -614,8 +614,9 @@ runs take 2 s, so the 40 s budget holds about 1,300 spectra and reaches bit
 25 at most. The run stops at bit 22 because no drawn survivor sits between
 bits 23 and 25, and because sign-off repeats each run eight times on
 netlists, where the integration run takes 37 to 40 s from each start on the
-synthesized netlist (``--only gatesim``, folder ``gatesim-synth``). The
-final netlist was not built, so that half of the check did not run.
+synthesized netlist (``--only gatesim``, folder ``gatesim-synth``). In the
+whole sign-off run 014, ``gatesim`` passed all twelve runs on both the
+synthesized and the final netlist (24 of 24 items).
 
 .. list-table::
    :header-rows: 1
