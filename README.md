@@ -132,6 +132,9 @@ Open:
   lane period only because the register slave takes at most one write in
   three `cfg_clk` cycles. The handshake alone gives three core cycles
   (*Quetzal-DTS verification plan*, Lane resets).
+- The reset assertions show that no word from before a reset is read after
+  it through the pointers, which leave reset empty and equal. None of them
+  follows single words.
 - `cfg_clk_out` in shift mode, timed as data against `core_clk`, reads
   +2.1 ps of hold at FF in the project's margins session. Sign-off's shift
   reports do not list that path (`runs/014-margins.rst`).
