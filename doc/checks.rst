@@ -449,6 +449,11 @@ current build, kept outside the project.
      - die widened to 153.36 um and the top row taken off, in a copy of
        the placed DEF in the build folder
      - FAIL, die and core each off their frozen figures, exit 1
+   * - ``check-floorplan``
+     - every standard cell placed a second time under a new name, in a copy
+       of the placed DEF of run 014 in the build folder
+     - FAIL, utilization 66.1% in the frozen core against at most 65%, and
+       11,933 of 23,866 scan flops on a chain, exit 1
    * - ``check-sram-markers``
      - one ``M4.S.2`` marker added at (30.000, 100.000) in a copy of the
        violations file
