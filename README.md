@@ -122,7 +122,10 @@ Open:
   or no legal input reaches them (`doc/verification.rst`, Mutants).
 - The SRAM has a typical-only abstract model, so the paths that touch it,
   its power and the IR figure are estimates.
-- The Liberty models' AXI figures hold for 4 fF on `cfg_clk_out` (3.5 ps
+- The Liberty models cannot carry the clock that the block generates (a
+  `generated_clock` group is read, and no clock is made), so a top must
+  define the AXI master's clock on `cfg_clk_out` itself, divided by two from
+  `core_clk`. Their AXI figures hold for 4 fF on `cfg_clk_out` (3.5 ps
   for each fF away from it at SS). Elsewhere they leave out the path
   exceptions that end on inner pins (*Quetzal-DTS integration notes*,
   Views). A master whose clock root sits after the `cfg_clk_out` pin misses
