@@ -81,6 +81,26 @@ own (``--only drc``), and gave the same 130 markers of ``M4.S.2`` at the
 same places. It stays in ``signoff/pending`` with its ``tool:`` reason, and
 ``check-sram-markers`` passes on run 014's markers.
 
+The deck runs on 144 of the die's 720 windows of 10 um, drawn at random. To
+see more of the die, the same build was checked with four more draws
+(``signoff run signoff/quetzal_dts.toml --only drc --seed N -j 4 --out
+build/signoff/drc-seedN``), and ``scripts/check_sram_markers.py`` ran on each
+draw's violations file. Every draw broke ``M4.S.2`` alone, and every marker
+stood beside an SRAM pin:
+
+==========  ===============  ======================  ============================
+Draw        ``M4.S.2``       other rules judged      ``check_sram_markers.py``
+==========  ===============  ======================  ============================
+default     130              none                    PASS, 130 beside a pin
+seed 2      112              none                    PASS, 112 beside a pin
+seed 3      102              none                    PASS, 102 beside a pin
+seed 4      128              none                    PASS, 128 beside a pin
+seed 5      92               none                    PASS, 92 beside a pin
+==========  ===============  ======================  ============================
+
+The draws may overlap, so the five together cover at most 720 windows and
+likely fewer. Which windows each draw took was not read out.
+
 Release run
 -----------
 
@@ -103,7 +123,8 @@ release bars and SIGNOFF OPEN in the whole run, for the one ``tool:`` row.
 Not checked
 -----------
 
-DRC ran on 144 of the die's 720 windows, as the command samples them.
+DRC ran on 144 of the die's 720 windows in run 014, and on four more draws
+of 144 after it, which may overlap.
 The ``rtl`` check passed with a note that 884 of its 36,556 compare points
 (in the detector's squares) rest on 20,000 random cycles and not on a proof. The
 SRAM has a typical-only model and no layout, so the paths that touch it,

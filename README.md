@@ -112,8 +112,9 @@ Open:
   windows. No layout of the macro exists, and none touches the block's wires.
   It stands in `signoff/pending` as a fault of the check (`tool:`), and
   `make check-sram-markers` stands in for it. Tried again with sign-off 1.6d,
-  it gave the same markers. The DRC ran on 144 of the die's 720 windows, as
-  the command samples them.
+  it gave the same markers. The DRC runs on 144 of the die's 720 windows,
+  drawn at random. Four more draws on the same build (seeds 2 to 5) found
+  `M4.S.2` alone, every marker beside an SRAM pin (`runs/014-release.rst`).
 - The cell count is about 6,000 short of the planned 50,000 at the largest
   accepted buffer depth. No logic is added to reach the size.
 - Seeds 2 and 3 of the mutant draw catch 25 of 30 each, one short of 26. The
