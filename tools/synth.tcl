@@ -37,7 +37,8 @@ if {[info exists keep_units]} {
   set_keep_hierarchy -all -across
 }
 
-read_rtl -top $top -parameter BUFFER_DEPTH=$depth $sources
+# assertions stay in simulation, also those whose actions keep a value
+read_rtl -top $top -parameter BUFFER_DEPTH=$depth -ignore_assertions $sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Synthesis aims 5% beyond the layout's late derate, which leaves room for the scan
