@@ -201,6 +201,39 @@ else
 	$(MAKE) gds
 endif
 
+# Release 1.1 is an ECO on the routed layout of 1.0. Its RTL and constraints are
+# copies of the committed ones with the patches in eco/ applied, which leaves the
+# 1.0 files, and make's 1.0 database, as they are.
+ECO_BUILD := build/eco
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/rtl.patch eco/constraints.patch
+ECO_RTL = $(addprefix $(ECO_SRC)/,$(RTL))
+
+$(ECO_BUILD)/stamps/src: FORCE
+	$(call content_stamp,$(RTL) $(SDC) $(ECO_PATCHES))
+
+$(ECO_SRC)/patched: $(ECO_BUILD)/stamps/src
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl constraints $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/patched
+
+# the patched RTL, synthesized as 1.0 was; the reference of the ECO's equivalence
+$(ECO_BUILD)/synth/synth.v: $(ECO_SRC)/patched tools/synth.tcl tools/tools.mk
+	@mkdir -p $(ECO_BUILD)/synth
+	$(call synthesize,$(ECO_BUILD)/synth,$(ECO_SRC)/constraints/func.sdc,$(ECO_RTL))
+	@python3 flow/cell_count.py $(ECO_BUILD)/synth/cells.rpt > $(ECO_BUILD)/synth/count.txt; \
+	  status=$$?; cat $(ECO_BUILD)/synth/count.txt; exit $$status
+
+$(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth/synth.v
+	cp $< $@
+
+.PHONY: eco-synth
+eco-synth: $(ECO_BUILD)/synth.v
+
 # Hand-off views of the final layout as it stands (make final first), which they
 # never rebuild. One session writes the abstract and each mode's SDC, and each
 # corner's Liberty takes a session of its own, since with several corners loaded
