@@ -161,45 +161,37 @@ $(BUILD)/final.def: $(BUILD)/routed.odb
 	cp $(BUILD)/routed.v $(BUILD)/final.v
 	cp $(BUILD)/routed.def $@
 
+# $(call merge_gds,DEF,GDS,LOG)
+merge_gds = $(PYTHON_EXE) flow/merge_gds.py --def $(1) --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt \
+  $(foreach lef,$(KIT_LEF),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
+  --abstract 'fakeram7_2048x39' --out $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }; tail -1 $(3)
+
 $(BUILD)/final.gds: $(BUILD)/final.def flow/merge_gds.py
-	$(PYTHON_EXE) flow/merge_gds.py --def $< --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt \
-	  $(foreach lef,$(KIT_LEF),--lef $(lef)) $(foreach gds,$(KIT_GDS),--gds $(gds)) \
-	  --abstract 'fakeram7_2048x39' --out $@ > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
-	@tail -1 $(BUILD)/logs/gds.log
+	@$(call merge_gds,$<,$@,$(BUILD)/logs/gds.log)
 
 gds: $(BUILD)/final.gds
 
 final: synth $(BUILD)/final.gds
 
-# ECO round on the routed layout, timed with the parasitics that sign-off extracted
-# from it (make signoff). It never rebuilds the layout, since the parasitics belong
-# to the one that sign-off read. A round with the committed empty list writes eco.*
-# alone and fails unless its DEF equals the routed one. Any other list becomes
-# final.*, with the GDS rebuilt, for sign-off to read.
+# The ECO round on the routed layout of 1.0 with the committed empty edit list,
+# timed with the parasitics that sign-off extracted from it (make signoff). It
+# never rebuilds the layout, since the parasitics belong to the one that sign-off
+# read, writes eco.* alone, and fails unless its DEF equals the routed one.
 ECO_NONE := tests/cases/eco_none.tcl
-ECO_EDITS ?= $(ECO_NONE)
 ECO_PARASITICS ?= build/signoff/full/parasitics
 
-.PHONY: eco
-eco:
-	@for file in $(BUILD)/routed.odb $(ECO_EDITS) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; do \
-	  test -f $$file || { echo "eco: $$file is missing"; exit 1; }; \
+.PHONY: eco-none
+eco-none:
+	@for file in $(BUILD)/routed.odb $(ECO_NONE) $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; do \
+	  test -f $$file || { echo "eco-none: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(BUILD)/logs
-	SPEF_SLOW=$(ECO_PARASITICS)/SS.spef SPEF_FAST=$(ECO_PARASITICS)/FF.spef ECO_EDITS=$(ECO_EDITS) \
+	SPEF_SLOW=$(ECO_PARASITICS)/SS.spef SPEF_FAST=$(ECO_PARASITICS)/FF.spef ECO_EDITS=$(ECO_NONE) \
 	  $(call layout,$(FLOW)/eco.tcl,$(BUILD)/logs/eco.log)
 	@grep -E "^(scene|eco:)" $(BUILD)/logs/eco.log
-ifeq ($(ECO_EDITS),$(ECO_NONE))
 	@cmp -s $(BUILD)/eco.def $(BUILD)/routed.def \
-	  || { echo "eco: FAIL, the round without edits changed the layout (eco.def against routed.def)"; exit 1; }
-	@echo "eco: PASS, eco.def equals routed.def"
-else
-	cp $(BUILD)/eco.odb $(BUILD)/final.odb
-	cp $(BUILD)/eco.v $(BUILD)/final.v
-	cp $(BUILD)/eco.spef $(BUILD)/final.spef
-	cp $(BUILD)/eco.def $(BUILD)/final.def
-	$(MAKE) gds
-endif
+	  || { echo "eco-none: FAIL, the round without edits changed the layout (eco.def against routed.def)"; exit 1; }
+	@echo "eco-none: PASS, eco.def equals routed.def"
 
 # Release 1.1 is an ECO on the routed layout of 1.0. Its RTL and constraints are
 # copies of the committed ones with the patches in eco/ applied, which leaves the
@@ -233,6 +225,45 @@ $(ECO_BUILD)/synth.v: $(ECO_BUILD)/synth/synth.v
 
 .PHONY: eco-synth
 eco-synth: $(ECO_BUILD)/synth.v
+
+# the cones of the changed registers, as edits of the routed layout
+$(ECO_BUILD)/cones.tcl: $(BUILD)/synth.v $(ECO_BUILD)/synth.v scripts/eco_cones.py
+	python3 scripts/eco_cones.py --old $(BUILD)/synth.v --new $(ECO_BUILD)/synth.v \
+	  $(foreach lib,$(EQUIV_LIBS),--liberty $(lib)) --tcl $@ > $(ECO_BUILD)/cones.txt \
+	  || { cat $(ECO_BUILD)/cones.txt; rm -f $@; exit 1; }
+	@cat $(ECO_BUILD)/cones.txt
+
+# The 1.1 round on the routed database of 1.0, timed with the parasitics that
+# sign-off extracted from 1.0 and with the 1.1 constraints. It starts only from
+# the routed DEF of release 1.0, whose gates the round and sign-off's frozen
+# check name.
+$(ECO_BUILD)/stamps/eco: $(BUILD)/routed.odb $(ECO_BUILD)/cones.tcl FORCE
+	@sha256sum --quiet -c eco/start.sha256 \
+	  || { echo "eco: $(BUILD)/routed.def is not the routed layout of release 1.0 (eco/start.sha256)"; exit 1; }
+	@for file in $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef; do \
+	  test -f $$file || { echo "eco: $$file is missing, run the 1.0 sign-off first"; exit 1; }; \
+	done
+	$(call content_stamp,$(BUILD)/routed.def $(ECO_BUILD)/cones.tcl eco/edits.tcl $(ECO_SRC)/constraints/func.sdc \
+	  $(SDC) $(FLOW_LIB) $(FLOW)/setup.tcl $(FLOW)/eco.tcl $(ECO_PARASITICS)/SS.spef $(ECO_PARASITICS)/FF.spef)
+
+$(ECO_BUILD)/eco.def: $(ECO_BUILD)/stamps/eco
+	@mkdir -p $(ECO_BUILD)/logs
+	SPEF_SLOW=$(ECO_PARASITICS)/SS.spef SPEF_FAST=$(ECO_PARASITICS)/FF.spef ECO_EDITS=eco/edits.tcl \
+	  ECO_CONES=$(ECO_BUILD)/cones.tcl ECO_SDC=$(ECO_SRC)/constraints/func.sdc ECO_OUT=$(ECO_BUILD) \
+	  $(call layout,$(FLOW)/eco.tcl,$(ECO_BUILD)/logs/eco.log)
+	@grep -E "^(scene|eco:)" $(ECO_BUILD)/logs/eco.log
+
+$(ECO_BUILD)/final.def: $(ECO_BUILD)/eco.def
+	cp $(ECO_BUILD)/eco.odb $(ECO_BUILD)/final.odb
+	cp $(ECO_BUILD)/eco.v $(ECO_BUILD)/final.v
+	cp $(ECO_BUILD)/eco.spef $(ECO_BUILD)/final.spef
+	cp $(ECO_BUILD)/eco.def $@
+
+$(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/merge_gds.py
+	$(call merge_gds,$<,$@,$(ECO_BUILD)/logs/gds.log)
+
+.PHONY: eco
+eco: $(ECO_BUILD)/final.gds
 
 # Hand-off views of the final layout as it stands (make final first), which they
 # never rebuild. One session writes the abstract and each mode's SDC, and each
@@ -327,9 +358,12 @@ check-axi-model:
 	    $(AXI_CHECKS)/$(corner)_model.txt $(AXI_CHECKS)/$(corner)_opensta.txt) > $(AXI_CHECKS)/compare.txt; \
 	  status=$$?; cat $(AXI_CHECKS)/compare.txt; exit $$status
 
-# The whole sign-off, one run at a time: about 20 minutes and 36 GB.
+# The whole sign-off of release 1.0, then the 1.1 ECO on its routed layout and the
+# whole sign-off of that, one run at a time: about 20 minutes and 36 GB each.
 signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
+	$(MAKE) eco
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco
 
 # checks beside sign-off, each of which ends in one PASS or FAIL line
 CHECKS ?= $(BUILD)/checks
@@ -422,10 +456,12 @@ check-scan:
 	  tail -1 $(CHECKS)/scan/compare.txt; exit $$status
 
 # stands in for the drc rule that the SRAM abstract breaks, on the last whole sign-off run
+SIGNOFF_RUN ?= build/signoff/full
+CHECK_DEF ?= $(BUILD)/final.def
 check-sram-markers:
 	@mkdir -p $(CHECKS)
-	@python3 scripts/check_sram_markers.py --violations build/signoff/full/drc/violations.txt \
-	  --def $(BUILD)/final.def --lef $(PLATFORM)/lef/fakeram7_2048x39.lef > $(CHECKS)/sram_markers.txt; \
+	@python3 scripts/check_sram_markers.py --violations $(SIGNOFF_RUN)/drc/violations.txt \
+	  --def $(CHECK_DEF) --lef $(PLATFORM)/lef/fakeram7_2048x39.lef > $(CHECKS)/sram_markers.txt; \
 	  status=$$?; tail -1 $(CHECKS)/sram_markers.txt; exit $$status
 
 # the lane reset assertions: the design passes the runs that reset lanes, and each copy in
@@ -454,7 +490,16 @@ check-reset-assertions:
 	@python3 scripts/reset_cases.py $(CHECKS)/reset "$(RESET_RUNS)" $(RESET_CASES) \
 	  > $(CHECKS)/reset/summary.txt; status=$$?; tail -1 $(CHECKS)/reset/summary.txt; exit $$status
 
+# the checks beside sign-off on the 1.1 build and its whole sign-off run, as on 1.0
+ECO_CHECK_VARS = CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/final.spef CHECK_SYNTH=$(ECO_BUILD)/synth.v \
+  CHECK_NETLIST=$(ECO_BUILD)/final.v CHECK_DEF=$(ECO_BUILD)/final.def CHECKS=$(ECO_BUILD)/checks \
+  SIGNOFF_RUN=build/signoff/eco MARGIN_SPEF=build/signoff/eco/parasitics MARGIN_SDC=build/signoff/eco/timing
+
+.PHONY: eco-checks
+eco-checks: $(ECO_BUILD)/final.gds
+	$(MAKE) $(ECO_CHECK_VARS) RTL="$(ECO_RTL)" checks check-sram-markers margins
+
 clean:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD)
 
 FORCE:

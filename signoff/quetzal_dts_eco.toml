@@ -11,8 +11,8 @@ gds = "build/eco/final.gds"
 [frozen]
 start = "build/quetzal_dts/final.def"
 keep = ["placement", "pins", "pin_order", "outline", "ports"]
-except = ["FILLER_*"]
-reason = "FILLER_*: the filler and decap cells are placed again after the new cells are legalized, and give way where a new cell lands"
+except = ["_078684_", "_078685_", "_078686_", "_078687_", "_078688_", "_078689_", "_078690_", "_078691_"]
+reason = "_078684_ to _078687_ (NOR2x1) and _078688_ to _078691_ (AND2x2) are the old next-state gates of resets.acknowledge_sync.meta and stable, which took the write half's reset and core_rst; the ECO moves those D pins to the copied cones of the patched RTL, and the gates, then driving nothing, are removed"
 
 [[mode]]
 name = "func"
@@ -140,3 +140,20 @@ sources.VSS = [
   ["M9", 134.76, 332.64], ["M9", 134.76, 338.64], ["M9", 134.76, 413.04], ["M9", 134.76, 419.04],
   ["M9", 134.76, 425.04],
 ]
+
+# the ECO's own bounds, derived from the patch in the record of its run
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 212
+
+[[goal]]
+figure = "cells_removed"
+max = 8
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300

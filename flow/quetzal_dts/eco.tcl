@@ -1,10 +1,20 @@
 source [file dirname [info script]]/setup.tcl
 
+# A round may time the function mode with constraints of its own, and writes its
+# result to a folder of its own.
+if {[info exists ::env(ECO_SDC)]} {
+  set sdc_func [file normalize $::env(ECO_SDC)]
+}
+set out_dir [expr {[info exists ::env(ECO_OUT)] ? [file normalize $::env(ECO_OUT)] : $build_dir}]
+file mkdir $out_dir/reports
+
+# The round repairs against sign-off's own constraints, without the flow's
+# extra hold margin on the SRAM inputs.
 set ::clock_tree_built 1
 load_stage routed 1 $corners
 propagate_clocks
-add_macro_hold_margin
 set block [ord::get_db_block]
+set build_dir $out_dir
 
 # worst setup and hold slack in ps, and failing endpoints, of each scene
 proc report_scenes {name} {
@@ -106,12 +116,30 @@ foreach net [$block getNets] {
 puts "eco: [dict size $changed] cells new, resized or moved, wires of $unwired nets removed"
 
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1]
+
+# A pin without an access point (DRT-1231) stops the router, also on a net that
+# the round did not touch. That net loses its wires too, and the router runs again.
+set attempts 0
+while {[catch {detailed_route -output_drc $out_dir/reports/eco_drc.rpt \
+    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+    -top_routing_layer [lindex [split $signal_layers -] 1]} message]} {
+  if {![regexp {DRT-1231.*Pin (\S+) does not have access point} $message -> pin] || [incr attempts] > 3} {
+    error $message
+  }
+  set slash [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "eco: the router names pin $pin, which has no net: $message"
+  }
+  puts "eco: DRT-1231 on $pin, wires of [[$iterm getNet] getName] removed, routing again"
+  if {[[$iterm getNet] getWire] ne "NULL"} {
+    odb::dbWire_destroy [[$iterm getNet] getWire]
+  }
+}
 
 # violations left by the router, one entry each in its report
-set report [open $build_dir/reports/eco_drc.rpt]
+set report [open $out_dir/reports/eco_drc.rpt]
 set text [read $report]
 close $report
 set violations [regexp -all -line {^\s*violation type} $text]
@@ -121,14 +149,17 @@ if {!$violations && [string trim $text] ne ""} {
 
 filler_placement $fill_cells
 check_placement -verbose
-save_stage eco
+global_connect
+write_db $out_dir/eco.odb
+write_def $out_dir/eco.def
+write_verilog $out_dir/eco.v
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-write_spef $build_dir/eco.spef
+write_spef $out_dir/eco.spef
 report_stage eco
 report_scenes eco
 
 puts "eco: $violations router violations, placement legal"
 if {$violations} {
-  error "eco: the router left $violations violations, see $build_dir/reports/eco_drc.rpt"
+  error "eco: the router left $violations violations, see $out_dir/reports/eco_drc.rpt"
 }
