@@ -428,31 +428,39 @@ check-sram-markers:
 	  --def $(BUILD)/final.def --lef $(PLATFORM)/lef/fakeram7_2048x39.lef > $(CHECKS)/sram_markers.txt; \
 	  status=$$?; tail -1 $(CHECKS)/sram_markers.txt; exit $$status
 
-# the lane reset assertions: the design passes the runs that reset lanes, and each copy in
-# tests/cases/reset, with one RTL file replaced by a planted fault, fails on the named assertions
+# the lane reset assertions: the designs of 1.0 and 1.1 pass the runs that reset lanes,
+# and each case, RELEASE:ITEM[+ITEM...]=ASSERTIONS, fails on the named assertions, or on
+# none where none is named. An item is a folder of tests/cases/reset with a copy of one
+# RTL file, or RELEASE/FILE for an RTL file of the other release.
 RESET_RUNS := resets relink midframe
-RESET_CASES := write_released_early=write_held write_reset_alone=entered_together \
-  read_released_early=held_lane_period,empty_until_write \
-  read_pointer_kept=reader.release_empty write_pointer_kept=writer.release_empty
-BENCH_SOURCES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(*d["files"], *d["bench"]["files"])')
+RESET_CASES := \
+  1.0:write_released_early=write_held \
+  1.0:write_reset_alone=entered_together \
+  1.0:read_released_early=held_lane_period,empty_until_write \
+  1.0:read_pointer_kept=reader.release_empty \
+  1.0:write_pointer_kept=writer.release_empty \
+  1.0:lane_reset_pulse=held_lane_period \
+  1.0:lane_reset_pulse+1.1/quetzal_dts.sv=edge_before_release \
+  1.1:lane_reset_pulse=none \
+  1.1:eco_write_released_early=write_held \
+  1.1:eco_write_reset_alone=entered_together \
+  1.1:eco_acknowledge_without_lane_edge+lane_reset_pulse=edge_before_release
 
 .PHONY: check-reset-assertions
-check-reset-assertions:
+check-reset-assertions: eco-src
 	@rm -rf $(CHECKS)/reset && mkdir -p $(CHECKS)/reset
-	@printf '%s\n' $(abspath $(BENCH_SOURCES)) > $(CHECKS)/reset/design.f
-	@grep -q "/rtl/" $(CHECKS)/reset/design.f || { echo "check-reset-assertions: FAIL (design.json lists no RTL)"; exit 1; }
-	@for entry in design $(RESET_CASES); do \
-	  case=$${entry%%=*}; list=$(CHECKS)/reset/$$case.f; \
-	  for copy in $$(ls tests/cases/reset/$$case/*.sv 2>/dev/null); do \
-	    sed "s|/rtl/$$(basename $$copy)$$|/$$copy|" $(CHECKS)/reset/design.f > $$list; \
-	  done; \
+	@python3 scripts/reset_cases.py lists $(CHECKS)/reset $(RESET_CASES) \
+	  || { echo "check-reset-assertions: FAIL (no file lists)"; exit 1; }
+	@for label in $$(cat $(CHECKS)/reset/lists.txt); do \
 	  for run in $(RESET_RUNS); do \
-	    ( $(call simulate,$$list,quetzal_dts_tb,$(CHECKS)/reset/$$case.$$run.log,+test=$$run) ) > /dev/null 2>&1; \
-	    echo $$? > $(CHECKS)/reset/$$case.$$run.rc; \
+	    ( $(call simulate,$(CHECKS)/reset/$$label.f,quetzal_dts_tb,$(CHECKS)/reset/$$label.$$run.log,+test=$$run) ) > /dev/null 2>&1; \
+	    echo $$? > $(CHECKS)/reset/$$label.$$run.rc; \
 	  done; \
 	done
-	@python3 scripts/reset_cases.py $(CHECKS)/reset "$(RESET_RUNS)" $(RESET_CASES) \
-	  > $(CHECKS)/reset/summary.txt; status=$$?; tail -1 $(CHECKS)/reset/summary.txt; exit $$status
+	@python3 scripts/reset_cases.py judge $(CHECKS)/reset "$(RESET_RUNS)" $(RESET_CASES) \
+	  > $(CHECKS)/reset/summary.txt; status=$$?; \
+	  tail -1 $(CHECKS)/reset/summary.txt | grep "^check-reset-assertions: " \
+	  || echo "check-reset-assertions: FAIL (no verdict, see $(CHECKS)/reset/summary.txt)"; exit $$status
 
 clean:
 	rm -rf $(BUILD)

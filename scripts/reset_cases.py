@@ -1,25 +1,84 @@
 #!/usr/bin/env python3
+import json
+import os
 import re
 import sys
 from collections import Counter
 from pathlib import Path
 
-ASSERTIONS = ("write_held", "entered_together", "held_lane_period", "empty_until_write",
-              "reader.release_empty", "writer.release_empty")
-FAILED = re.compile(r"\bdut\.lanes\[\d\]\.(" + "|".join(map(re.escape, ASSERTIONS)) + r")(?![\w.])")
-
-folder = Path(sys.argv[1])
-runs = sys.argv[2].split()
-cases = [entry.split("=", 1) for entry in sys.argv[3:]]
-problems = []
-rows = []
+DESIGNS = {"1.0": "design.json", "1.1": "eco/design.json"}
+RTL = {"1.0": Path("rtl"), "1.1": Path("build/eco/src/rtl")}
+CASES = Path("tests/cases/reset")
+ASSERTIONS = ("write_held", "entered_together", "held_lane_period", "edge_before_release",
+              "empty_until_write", "reader.release_empty", "writer.release_empty")
+FAILED = re.compile(r"\bquetzal_dts_tb\.dut\.(?:lanes\[\d\]\.)?([\w.\[\]]+)")
 
 
-def outcome(case, run):
-    log = folder / f"{case}.{run}.log"
-    code = folder / f"{case}.{run}.rc"
+def parse(entry):
+    """RELEASE:ITEM[+ITEM...]=EXPECT, where an item is a case folder or RELEASE/FILE"""
+    target, _, expect = entry.partition("=")
+    release, _, items = target.partition(":")
+    label = f"{release}_{items.replace('/', '-')}"
+    return label, release, [item for item in items.split("+") if item], expect
+
+
+def sources(release):
+    design = json.loads(Path(DESIGNS[release]).read_text())
+    return design["files"], design["bench"]["files"]
+
+
+def replacements(release, items, problems, label):
+    """the files that replace design files, by name"""
+    files = {}
+    for item in items:
+        if "/" in item:
+            other, _, name = item.partition("/")
+            if other not in RTL or not (RTL[other] / name).is_file():
+                problems.append(f"{label}: no RTL file {item}")
+                continue
+            files[name] = RTL[other] / name
+            continue
+        copies = sorted((CASES / item).glob("*.sv"))
+        if len(copies) != 1 or not (RTL[release] / copies[0].name).is_file():
+            problems.append(f"{CASES}/{item} holds no single copy of an RTL file of {release}")
+            continue
+        if copies[0].read_text() == (RTL[release] / copies[0].name).read_text():
+            problems.append(f"{copies[0]} equals the RTL of {release}")
+        files[copies[0].name] = copies[0]
+    return files
+
+
+def write_list(folder, label, release, files, problems):
+    design, bench = sources(release)
+    names = {Path(path).name for path in design}
+    for name in sorted(set(files) - names):
+        problems.append(f"{label}: {name} is no design file of {release}")
+    listed = [files.get(Path(path).name, path) for path in design] + bench
+    for path in listed:
+        if not Path(path).is_file():
+            problems.append(f"{label}: {path} is missing")
+    (folder / f"{label}.f").write_text("".join(f"{os.path.abspath(path)}\n" for path in listed))
+    return label
+
+
+def write_lists(folder, entries):
+    problems = []
+    labels = [write_list(folder, f"design_{release}", release, {}, problems) for release in DESIGNS]
+    for entry in entries:
+        label, release, items, _ = parse(entry)
+        if release not in DESIGNS:
+            problems.append(f"{entry}: no release {release}")
+            continue
+        labels.append(write_list(folder, label, release, replacements(release, items, [], label), problems))
+    (folder / "lists.txt").write_text("".join(f"{label}\n" for label in labels))
+    (folder / "problems.txt").write_text("".join(f"{problem}\n" for problem in problems))
+
+
+def outcome(folder, label, run, problems):
+    log = folder / f"{label}.{run}.log"
+    code = folder / f"{label}.{run}.rc"
     if not log.is_file() or not code.is_file():
-        problems.append(f"{case}, run {run}: no log or exit code")
+        problems.append(f"{label}, run {run}: no log or exit code")
         return None
     text = log.read_text(errors="replace")
     verdicts = re.findall(r"^BENCH (PASS|FAIL)", text, re.M)
@@ -29,46 +88,64 @@ def outcome(case, run):
     return passed, bench, Counter(FAILED.findall(text))
 
 
-# the design itself
-for run in runs:
-    result = outcome("design", run)
-    if result is None:
-        continue
-    passed, bench, failed = result
-    rows.append(f"design  {run}  {'PASS' if passed else 'FAIL'} (bench {bench})  {dict(failed) or 'no assertion failed'}")
-    if not passed or failed:
-        problems.append(f"the design fails run {run}" + (f" on {', '.join(sorted(failed))}" if failed else ""))
+def judge(folder, runs, entries):
+    problems = (folder / "problems.txt").read_text().splitlines()
+    rows = []
 
-# each copy with a planted fault
-for entry in cases:
-    if len(entry) != 2 or not entry[1]:
-        problems.append(f"case {'='.join(entry)} names no assertion")
-        continue
-    case, names = entry[0], entry[1].split(",")
-    unknown = [name for name in names if name not in ASSERTIONS]
-    if unknown:
-        problems.append(f"{case}: no assertion is named {', '.join(unknown)}")
-    copies = sorted(Path("tests/cases/reset", case).glob("*.sv"))
-    if len(copies) != 1 or not Path("rtl", copies[0].name).is_file():
-        problems.append(f"tests/cases/reset/{case} holds no single copy of an RTL file")
-    elif copies[0].read_text() == Path("rtl", copies[0].name).read_text():
-        problems.append(f"tests/cases/reset/{case}/{copies[0].name} equals the RTL")
-    seen = Counter()
-    verdicts = []
-    for run in runs:
-        result = outcome(case, run)
-        if result is None:
+    # each release's design
+    for release in DESIGNS:
+        label = f"design_{release}"
+        if not any("/rtl/" in line for line in (folder / f"{label}.f").read_text().splitlines()):
+            problems.append(f"{DESIGNS[release]} lists no RTL")
+        for run in runs:
+            result = outcome(folder, label, run, problems)
+            if result is None:
+                continue
+            passed, bench, failed = result
+            rows.append(f"{release} design  {run}  {'PASS' if passed else 'FAIL'} (bench {bench})  "
+                        f"{dict(failed) or 'no assertion failed'}")
+            if not passed or failed:
+                problems.append(f"the {release} design fails run {run}"
+                                + (f" on {', '.join(sorted(failed))}" if failed else ""))
+
+    # each case, which must fail on the assertions named or, with none, on no assertion
+    for entry in entries:
+        label, release, items, expect = parse(entry)
+        if release not in DESIGNS or not items or not expect:
+            problems.append(f"case {entry} names no release, copy or assertion")
             continue
-        seen.update(result[2])
-        verdicts.append(f"{run} {result[1]}")
-    rows.append(f"{case}  expects {','.join(names)}  bench {', '.join(verdicts)}  {dict(seen) or 'no assertion failed'}")
-    missing = [name for name in names if not seen[name]]
-    if missing:
-        problems.append(f"{case} does not fail on {', '.join(missing)}")
+        replacements(release, items, problems, label)
+        names = [] if expect == "none" else expect.split(",")
+        unknown = [name for name in names if name not in ASSERTIONS]
+        if unknown:
+            problems.append(f"{label}: no assertion is named {', '.join(unknown)}")
+        seen = Counter()
+        verdicts = []
+        for run in runs:
+            result = outcome(folder, label, run, problems)
+            if result is None:
+                continue
+            seen.update(result[2])
+            verdicts.append(f"{run} {result[1]}")
+        rows.append(f"{release} {'+'.join(items)}  expects {expect}  bench {', '.join(verdicts)}  "
+                    f"{dict(seen) or 'no assertion failed'}")
+        if expect == "none" and seen:
+            problems.append(f"{label} fails on {', '.join(sorted(seen))}")
+        missing = [name for name in names if not seen[name]]
+        if missing:
+            problems.append(f"{label} does not fail on {', '.join(missing)}")
 
-print("\n".join(rows))
-if problems:
-    print("check-reset-assertions: FAIL (" + "; ".join(problems) + ")")
-    sys.exit(1)
-print(f"check-reset-assertions: PASS (the design passes {', '.join(runs)}, and each of {len(cases)} copies "
-      "fails on the assertions that its fault must trip)")
+    print("\n".join(rows))
+    if problems:
+        print("check-reset-assertions: FAIL (" + "; ".join(problems) + ")")
+        sys.exit(1)
+    print(f"check-reset-assertions: PASS (the 1.0 and 1.1 designs pass {', '.join(runs)}, and each of "
+          f"{len(entries)} cases fails on the assertions named for it or, where none are, on none)")
+
+
+if sys.argv[1:2] == ["lists"]:
+    write_lists(Path(sys.argv[2]), sys.argv[3:])
+elif sys.argv[1:2] == ["judge"]:
+    judge(Path(sys.argv[2]), sys.argv[3].split(), sys.argv[4:])
+else:
+    sys.exit("usage: reset_cases.py lists FOLDER CASE... | judge FOLDER RUNS CASE...")
