@@ -127,6 +127,8 @@ def judge(folder, runs, entries):
                 continue
             seen.update(result[2])
             verdicts.append(f"{run} {result[1]}")
+            if result[1] == "no verdict":
+                problems.append(f"{label}, run {run}: the testbench gave no verdict")
         rows.append(f"{release} {'+'.join(items)}  expects {expect}  bench {', '.join(verdicts)}  "
                     f"{dict(seen) or 'no assertion failed'}")
         if expect == "none" and seen:
