@@ -218,13 +218,54 @@ source of a lane reset acts through the same request flop and handshake in
 ``CTRL.LANE_RESET[N]`` or the settle time after ``laneN_up`` rises. The
 assertions therefore hold one set of rules for every source and for a
 relink at any skew. Sign-off reads the RTL without them for its mutants, and
-synthesis passes over them, so ``make synth`` gave the same ``synth.v`` byte
-for byte before and after they were added (43,911 instances at
+synthesis passes over them, so in release 1.0 ``make synth`` gave the same
+``synth.v`` byte for byte before and after they were added (43,911 instances at
 ``BUFFER_DEPTH`` 12, the 8 SRAMs and 43,903 kit cells).
+
+Release 1.0 is the RTL in ``rtl/``. Release 1.1 is an ECO whose RTL is that
+of 1.0 with ``eco/rtl.patch`` applied, which ``make eco-src`` writes to
+``build/eco/src/rtl/``. It changes where the handshake takes its
+acknowledge from, and replaces one assertion. The sources, the request flop
+and both halves are those of 1.0. What follows holds for both releases
+unless it names one.
 
 The testbench switches the design's assertions on when ``rst_n`` first
 falls, because the state before any reset is undefined. A failed assertion
 fails the run in Verilator and in the simulator.
+
+Handshake
+---------
+
+Any source sets ``request[N]``, which is the read half's reset. The request
+asserts the lane domain's ``reset_sync`` at once, and that reset, the write
+half's, is released by two lane edges after the request falls. The request
+falls at the first core edge at which no source is active and the
+acknowledge is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 48 42
+
+   * - Release
+     - Acknowledge
+     - Read half released
+   * - 1.0
+     - The write half's reset, through the two-flop ``acknowledge_sync``
+       (``sync_cell``) on ``core_clk``. It returns two core edges after the
+       request rises.
+     - Three core cycles after the request at the earliest, which can be
+       before any lane edge has cleared the write half.
+   * - 1.1
+     - ``lane_domain[N].cleared_sync``, a ``reset_sync`` on ``lane_clkN``
+       that is set while the request is low and released by two lane edges
+       while it is high, through ``acknowledge_sync`` (``sync_clear``),
+       which is cleared while the request is low so that no acknowledge of
+       an earlier reset remains.
+     - At the third core edge after the second lane edge of the request,
+       at the earliest. The write half's reset has then been set for a
+       whole lane period, and the write half is cleared at that lane edge.
+
+The 1.1 handshake thus waits for the lane clock, however short the source.
 
 Assertions
 ----------
@@ -235,24 +276,28 @@ both sampled on the clock given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 17 17 38 28
+   :widths: 15 8 15 35 27
 
    * - Assertion
+     - Release
      - Module, clock
      - States
      - Does not state
    * - ``write_held``
+     - both
      - ``quetzal_dts``, ``core_clk``
      - At every core edge at which the read half is in reset, the write
        half is in reset too. The read half's reset thus lies inside the
        write half's, and the write half is released after the read half.
      - What happens between two core edges.
    * - ``entered_together``
+     - both
      - ``quetzal_dts``, ``core_clk``
      - The write half enters reset only at a core edge at which the read
        half is in reset, so it is never reset alone.
      - Which half entered first within one core cycle.
    * - ``held_lane_period``
+     - 1.0
      - ``quetzal_dts``, ``core_clk``
      - The read half leaves reset only after four core edges in it. With
        ``write_held`` the two halves share at least one lane period of
@@ -260,7 +305,21 @@ both sampled on the clock given.
        cleared while the read half is still held.
      - The lane edge itself. The count relies on the lane clocks running at
        exactly a quarter of the core rate.
+   * - ``edge_before_release``
+     - 1.1
+     - ``quetzal_dts``, ``core_clk``, with the write half's reset as the
+       last ``lane_clkN`` edge sampled it
+     - The read half leaves reset only at a core edge after a lane edge
+       that saw the write half in reset. If the read half is in reset at a
+       core edge and the last lane edge saw the write half out of reset,
+       the read half is still in reset at the next core edge. This holds at
+       any ratio of the clocks.
+     - That the write half met its setup time at that lane edge. The 1.1
+       handshake waits for a second lane edge because the write half's
+       reset is asserted asynchronously and can arrive just before the
+       first.
    * - ``release_empty``
+     - both
      - ``lane_read``, ``core_clk``
      - When the read half leaves reset, its binary and Gray read pointers,
        its slot and its copy of the write pointer hold their reset values,
@@ -268,6 +327,7 @@ both sampled on the clock given.
        write pointer that the read half takes is that of an empty buffer.
      - The storage words, which keep their contents, and the read register.
    * - ``release_empty``
+     - both
      - ``lane_write``, ``lane_clkN``
      - When the write half leaves reset, its binary and Gray write
        pointers, its slot and its copy of the read pointer hold their reset
@@ -275,6 +335,7 @@ both sampled on the clock given.
        two halves start with equal pointers and an empty buffer.
      - The input register and the overflow flag.
    * - ``empty_until_write``
+     - both
      - ``quetzal_dts``, ``core_clk``
      - While the read half is out of reset and the write half still in it,
        the read half sees an empty buffer. No word from before the reset is
@@ -284,39 +345,64 @@ both sampled on the clock given.
        read half's ``release_empty``, and it is kept as the direct
        statement of the rule.
 
-The handshake alone holds the read half in reset for three core cycles,
-less than the lane period that ``held_lane_period`` asks for. The sources
-make it longer. ``rst_n`` and ``laneN_up`` hold a lane for at least the
-1024-cycle settle time, and a ``LANE_RESET`` bit stays 1 for at least six
-core cycles, because the register slave takes at most one write every
-three ``cfg_clk`` cycles. The specification's statement that the bit needs
-no minimum therefore rests on the register slave. An interface that set and
-cleared the bit faster would let the read half leave reset before the write
-half had cleared its pointer, and ``held_lane_period`` would fail. A
-temporary monitor in a copy of ``quetzal_dts``, which is not part of the
-project, found the shortest read half reset of the resets, relink and
-midframe runs to be 8 core cycles, from a ``LANE_RESET`` write, with two
-lane edges inside. In those runs the write half stayed in reset 4 to 7 core
-cycles longer than the read half.
+``edge_before_release`` needs the write half's reset as the last lane edge
+saw it. The action of a second assertion on ``lane_clkN``, ``reset_seen``,
+which always passes, keeps that value in ``write_reset_seen``.
+
+In release 1.0 the handshake alone holds the read half in reset for three
+core cycles, less than the lane period that ``held_lane_period`` asks for.
+The sources make it longer. ``rst_n`` and ``laneN_up`` hold a lane for at
+least the 1024-cycle settle time, and a ``LANE_RESET`` bit stays 1 for at
+least six core cycles, because the register slave takes at most one write
+every three ``cfg_clk`` cycles. The specification's statement that the bit
+needs no minimum therefore rests on the register slave in 1.0. An interface
+that set and cleared the bit faster can let the read half leave reset
+before a lane edge has cleared the write half, and ``held_lane_period``
+fails at every such reset (LANE_RESET pulse, below). A temporary monitor in
+a copy of ``quetzal_dts``, which is not part of the project, found the
+shortest read half reset of the resets, relink and midframe runs to be 8
+core cycles, from a ``LANE_RESET`` write, with two lane edges inside. In
+those runs the write half stayed in reset 4 to 7 core cycles longer than
+the read half.
+
+In release 1.1 the handshake itself holds the read half until two lane
+edges have seen the write half in reset, so the rule no longer rests on
+the register slave. The same kind of monitor, in a copy of the 1.1
+``quetzal_dts.sv`` run in the simulator without the design's assertions on
+commit ``6379a72``, found the shortest read half reset of the three runs to
+be 8 core cycles (9 on lane 1), with two lane edges inside, and the write
+half in reset 4 to 7 core cycles longer, as in 1.0. With the register slave
+of the LANE_RESET pulse case the shortest was 7 core cycles, in resets and
+relink, again with two lane edges inside.
 
 Planted faults
 --------------
 
-``make check-reset-assertions`` runs resets, relink and midframe in the
-simulator on the design and on five copies in ``tests/cases/reset``, each
-of which replaces one RTL file with a planted fault. It passes only if the
-design passes the three runs with no failed assertion and every copy fails
-on the assertions named for it. Its reports go to
-``build/quetzal_dts/checks/reset/``. It fails as it should when a copy is
-named with an assertion that the copy does not trip, when a case holds no
-copy, when the simulator is missing and when a run is unknown to the
-testbench.
+``make check-reset-assertions`` writes the 1.1 sources (``make eco-src``)
+and runs resets, relink and midframe in the simulator on the design of each
+release and on each case of its list, ``RESET_CASES`` in the Makefile. A
+case reads ``RELEASE:ITEM[+ITEM...]=ASSERTIONS``. Each item is either a
+folder of ``tests/cases/reset`` that holds a copy of one RTL file of that
+release, which replaces the file, or an RTL file of a release
+(``1.1/quetzal_dts.sv``). The check passes only if both designs pass the
+three runs with no failed assertion, every case fails on each assertion
+named for it, a case named ``none`` fails on no assertion, and every run of
+a case ends with the testbench's verdict. Its reports go to
+``build/quetzal_dts/checks/reset/``, and ``summary.txt`` there holds a row
+for each design and case. The copies of 1.1 files are copies of the patched
+sources and must be made again when ``eco/rtl.patch`` changes those files.
 
-The results are from ``make check-reset-assertions THREADS=2`` on commit
-``0bde83e``, which printed::
+The results are from ``make check-reset-assertions THREADS=4`` on commit
+``30b0fea``, which printed::
 
-   check-reset-assertions: PASS (the design passes resets, relink, midframe,
-   and each of 5 copies fails on the assertions that its fault must trip)
+   check-reset-assertions: PASS (the 1.0 and 1.1 designs pass resets, relink,
+   midframe, and each of 11 cases fails on the assertions named for it or,
+   where none are, on none)
+
+The five copies of 1.0 files failed on the same assertions, with the same
+verdicts of the testbench, as on commit ``0bde83e`` (``make
+check-reset-assertions THREADS=2``, the check of five copies), whose record
+is this table.
 
 .. list-table::
    :header-rows: 1
@@ -362,6 +448,180 @@ The results are from ``make check-reset-assertions THREADS=2`` on commit
 Two of the faults leave every sample, register and sum that the testbench
 compares intact at these lane phases, so only the assertions find them.
 
+The other six cases of the same run are the LANE_RESET pulse on each
+release and 1.1 copies of ``reset_ctrl``. The count of failures is over
+the three runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 17 17 18
+
+   * - Case
+     - Change
+     - Fails on
+     - Also failed
+     - Testbench alone
+   * - ``1.0:lane_reset_pulse``
+     - the register slave pulses ``LANE_RESET`` for one ``cfg_clk`` cycle
+     - ``held_lane_period`` (15)
+     -
+     - fails resets on the CTRL read, passes relink and midframe
+   * - ``1.0:lane_reset_pulse+1.1/quetzal_dts.sv``
+     - the same, with the 1.1 assertions on the 1.0 handshake
+     - ``edge_before_release`` (1)
+     -
+     - the same
+   * - ``1.1:lane_reset_pulse``
+     - the pulse on 1.1
+     - none, as named
+     -
+     - the same
+   * - ``1.1:eco_write_released_early``
+     - ``reset_ctrl`` gives the write half ``laneN_up`` and ``LANE_RESET``
+       but not the settle time
+     - ``write_held``
+     - ``edge_before_release``, ``release_empty`` of ``lane_read``,
+       ``entered_together``, ``empty_until_write``
+     - fails, with an overflow in STATUS and ``irq`` high
+   * - ``1.1:eco_write_reset_alone``
+     - ``reset_ctrl`` also resets the write half from ``laneN_up`` before
+       its synchronizer
+     - ``entered_together``
+     - ``empty_until_write``
+     - passes
+   * - ``1.1:eco_acknowledge_without_lane_edge+lane_reset_pulse``
+     - ``reset_ctrl`` takes the request itself as ``cleared``, with no lane
+       edge, and the register slave pulses ``LANE_RESET``
+     - ``edge_before_release`` (1)
+     -
+     - fails resets on the CTRL read, passes relink and midframe
+
+The 1.1 list has no copy of ``read_released_early``. In 1.1 the acknowledge
+returns only after two lane edges, so releasing the read half with it saves
+a core cycle and breaks no rule. A copy of the 1.1 ``reset_ctrl.sv`` with
+that change, run in the simulator on commit ``3949a84``, tripped no
+assertion in the three runs with either register slave. Two changes of the
+1.1 acknowledge were tried in the same way, the write half's reset in place
+of ``cleared`` as in 1.0, and the request itself as ``cleared``. Neither
+tripped an assertion with the register slave, because ``rst_n``,
+``laneN_up`` and every ``LANE_RESET`` write of the register slave last
+longer than a lane period. With the pulse slave each failed
+``edge_before_release`` once. The second is in the list, run with the pulse
+slave.
+
+The check fails as it should on a bad input. On commit ``30b0fea``,
+``make check-reset-assertions THREADS=4
+RESET_CASES="1.1:eco_write_reset_alone=edge_before_release"`` printed::
+
+   check-reset-assertions: FAIL (1.1_eco_write_reset_alone does not fail on
+   edge_before_release)
+
+On the same commit it failed with the simulator off the path, each run
+reported without a verdict of the testbench. On commit ``6379a72`` it failed
+with cases named ``none`` that trip assertions
+(``RESET_CASES="1.0:lane_reset_pulse=none 1.1:eco_write_reset_alone=none"``)
+and with a case whose folder does not exist. On commit ``0bde83e`` the
+check of five copies failed when a run was unknown to the testbench.
+
+LANE_RESET pulse
+----------------
+
+``tests/cases/reset/lane_reset_pulse/axi_regs.sv`` is a copy of the
+register slave in which a write of 1 to a ``LANE_RESET`` bit sets it for one
+``cfg_clk`` cycle, which is two core cycles. It stands for an interface
+faster than the register slave, which the specification allows.
+
+On 1.0 the read half's reset then lasts the three core cycles of the
+handshake alone, and ``held_lane_period`` fails at every pulse. The pulses
+come from the ``LANE_RESET`` writes of the resets and relink runs, and the
+midframe run writes none. The times are those of the failure reports in the
+logs of the run on commit ``30b0fea`` above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 40 36
+
+   * - Run
+     - Lane
+     - Reset
+     - Failed at (ns)
+   * - resets
+     - 0, 2
+     - ``CTRL`` written with 5 before the reset in mid-traffic
+     - 6156.077
+   * - resets
+     - 0, 1, 2, 3
+     - each lane's ``LANE_RESET`` bit alone
+     - 44141.441, 44368.999, 44596.557, 44824.116
+   * - relink
+     - 3
+     - the eight ``LANE_RESET`` writes of the commit sweep and the one after
+       it
+     - 11246.807 to 13053.052
+
+No pointer check failed. The monitor of the 1.1 lengths above, in a copy
+of the 1.0 ``quetzal_dts.sv`` with the pulse slave, found a lane edge inside
+the three cycles of all but one of these resets, and that edge cleared the
+write half before the read half left reset. In the last reset of lane 3 in
+the resets run no lane edge fell inside, and the write pointer was at its
+reset code at the read half's first edge out of reset. The lane edge had
+come in the core cycle after the release, so ``release_empty`` and
+``empty_until_write`` passed in a simulation without delays. In silicon the
+pointer's jump to its reset code changes several bits at once and reaches
+the read half's synchronizer within that core cycle. ``edge_before_release``
+fails on exactly this reset, at 44824.116 ns, and on no other, when the 1.1
+assertions are put on the 1.0 handshake.
+
+On 1.1 no assertion fails with the pulse slave. The testbench itself fails
+the resets run with one error, because it holds ``CTRL.LANE_RESET`` as a
+register that keeps the value written, and the pulse slave reads back 0.
+The read follows ``rst_n`` in a ``LANE_RESET`` handshake::
+
+   ERROR cycle 51035: read of 004 at cycle 50954: got 00000000, expected 00000002
+
+Relink and midframe pass on 1.1 with the pulse slave.
+
+Acknowledge mutant
+------------------
+
+Sign-off's default mutant draw of 1.0 left ``resets.acknowledge_sync.stable[3]``
+stuck at 1 alive (Sign-off, Mutants). In 1.1 that register is bit 3 of the
+``sync_clear`` in ``reset_ctrl``. The testbench does not catch it on 1.1
+either. The mutant was a copy of the 1.1 ``sync_cell.sv`` that sets the bit
+to 1 at every core edge. As in sign-off's mutants, the assertions did not
+count, so copies of the 1.1 ``quetzal_dts.sv``, ``lane_read.sv`` and
+``lane_write.sv`` had every assertion removed. All twelve runs of
+``eco/design.json`` ran in the simulator on commit ``6379a72`` (seed 1,
+4 threads, the options of ``make check-reset-assertions``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Design, without assertions
+     - The twelve runs
+   * - 1.1
+     - BENCH PASS in each
+   * - 1.1, ``acknowledge_sync.stable[3]`` stuck at 1
+     - BENCH PASS in each
+   * - 1.0, bit 3 of the acknowledge stuck at 1 (in ``reset_ctrl``)
+     - BENCH PASS in each
+
+With the acknowledge stuck, lane 3's request falls at the first core edge
+after its source ends. Every source in the runs lasts longer than a lane
+period, so the write half is still cleared at a lane edge before the read
+half leaves reset, and the buffer starts empty. The monitor of the 1.1
+lengths above, run on the same copies with the mutant, found that it
+shortened one read half reset of lane 3 in the resets, relink and
+midframe runs, from 10 to 8 core cycles with two lane edges still inside,
+that of its own ``LANE_RESET`` bit in the resets run. In 1.0 it changed no
+reset's length. Only a source shorter than a lane period shows the mutant,
+and then to the assertions alone. With the pulse slave and the assertions,
+the mutant failed ``edge_before_release``, ``empty_until_write`` and
+``release_empty`` of both halves on lane 3 in the resets run, while the
+testbench's one error was still the CTRL read. The mutant is therefore no
+check of the testbench, and its copies are not in ``tests/cases``.
+
 Latency around resets
 ---------------------
 
@@ -370,6 +630,9 @@ the latency of the start before the reset and of the first start after it,
 and fails a difference of more than one core cycle. A line reads::
 
    reset latency LANE_RESET lane 2: before 28 after 28
+
+Release 1.0
+~~~~~~~~~~~
 
 The tables are copied from these lines in the logs of the runs
 ``test=resets``, ``test=relink`` and ``test=midframe`` (``+test=resets``,
@@ -470,6 +733,81 @@ midframe run and in the handshake cases.
 The first reset of each run comes before any start and has no line. The
 latency did not change across any of these resets, so the spread is 0 for
 each source and each lane, against the limit of one core cycle.
+
+
+Release 1.1
+~~~~~~~~~~~
+
+The table is copied from the same lines in the logs of ``make
+check-reset-assertions THREADS=4`` on commit ``30b0fea``, seed 1:
+``design_1.1.NAME.log`` for the design and ``1.1_lane_reset_pulse.NAME.log``
+for the LANE_RESET pulse case, in ``build/quetzal_dts/checks/reset/``. The
+pulse is a further source of the resets run, and every other reset of the
+pulse case's runs gave the same figures as the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 10 10 10 10
+
+   * - Source
+     - Reset
+     - Lane 0
+     - Lane 1
+     - Lane 2
+     - Lane 3
+   * - ``rst_n``
+     - low for 4 core periods, 0.25 + N core periods after an edge of
+       ``lane_clkN`` (resets)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+   * - ``laneN_up`` low
+     - low for 300 core periods while the PHY model sends noise, then the
+       settle time (resets)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+   * - settle time
+     - ``laneN_up`` low for the minimum 4 core periods (resets)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+   * - ``LANE_RESET``
+     - bit N written with 1 and then with 0 (resets)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+   * - ``LANE_RESET`` pulse
+     - bit N written with 1, one ``cfg_clk`` cycle long, in the copy of the
+       register slave (resets)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+   * - relink
+     - ``laneN_up`` low for 200 core periods, back at the spreads of the 1.0
+       table (relink)
+     - 28, 28
+     - 28, 28
+     - 28, 28
+     - 28, 28
+
+The resets of all lanes at once and of lane 1 alone, listed for 1.0 above,
+also gave 28, 28 each on 1.1, with either register slave. All 32 lines of
+each configuration read ``before 28 after 28``, so on 1.1 the spread is 0
+for each source and each lane, against the limit of one core cycle, and the
+latency is 28 core cycles, against the limit of 40.
+
+Sign-off's bench of the 1.1 configuration, ``signoff run
+signoff/quetzal_dts_eco.toml --only lock,design,bench -j 4 --out
+build/signoff/eco-bench`` on commit ``6379a72``, passed (``bench 19 of 19
+items passed``). Its Verilator logs of resets, relink and midframe,
+``build/signoff/eco-bench/bench/run.test=NAME.log``, hold the same 32 lines
+as the simulator's.
 
 Reference model
 ===============
@@ -600,7 +938,9 @@ and 99.3% of branches, the same points as without the integration run
 The default draw's two survivors have no effect at the ports within the
 specified reset lengths. The first is lane 3's reset acknowledge stuck at 1.
 The acknowledge returns three core edges after the request, and every
-source of a lane reset lasts longer than that. The second is the reset of
+source of a lane reset lasts longer than that. The testbench does not catch
+the same mutant on release 1.1 either (Lane resets, Acknowledge mutant).
+The second is the reset of
 ``delay_first`` in ``spectrum_out`` lost. Its input is zero from the first
 reset edge, and the shortest core reset flushes it.
 

@@ -134,8 +134,10 @@ Open:
   balance.
 - A `LANE_RESET` write holds a lane's read half in reset for at least one
   lane period only because the register slave takes at most one write in
-  three `cfg_clk` cycles. The handshake alone gives three core cycles
-  (*Quetzal-DTS verification plan*, Lane resets).
+  three `cfg_clk` cycles. The handshake alone gives three core cycles.
+  Release 1.1 takes the acknowledge from the lane domain after two lane
+  edges, which removes that dependence (*Quetzal-DTS verification plan*,
+  Lane resets).
 - The reset assertions show that no word from before a reset is read after
   it through the pointers, which leave reset empty and equal. None of them
   follows single words.
@@ -175,7 +177,7 @@ change needs a reason from a report, a review or a failing test.
 | `make signoff` | the whole sign-off run (about 20 minutes, up to 36 GB) |
 | `make checks` | the project's checks on the routed build |
 | `make check-sram-markers` | the stand-in for the open DRC rule, on the last sign-off run |
-| `make check-reset-assertions` | the lane reset assertions, on the design and on copies with planted faults in `tests/cases/reset` |
+| `make check-reset-assertions` | the lane reset assertions, on the designs of releases 1.0 and 1.1 and on copies with planted faults in `tests/cases/reset` |
 | `make pictures` | floorplan and placement pictures |
 | `make margins` | the worst path of each clock and port group, on the last sign-off run's extraction and constraints |
 | `make unit-size` | `doc/unit_size.rst`, cells and registers by unit |
