@@ -242,37 +242,53 @@ eco-synth: $(ECO_BUILD)/synth.v
 # count into every arc. The writer times AXI against core_clk, so each corner's
 # session also reports AXI from cfg_clk_out at its pin, and axi_model.py puts
 # those figures and the arc of cfg_clk_out into the view.
-VIEWS := $(BUILD)/views
-VIEW_MODELS := $(BUILD)/timing_model
+# VIEW_BUILD and VIEW_SDC name the layout and its function constraints, 1.0 by
+# default. Release 1.1 takes VIEW_BUILD=$(ECO_BUILD) and
+# VIEW_SDC=$(ECO_SRC)/constraints/func.sdc, after make eco-src.
+VIEW_BUILD ?= $(BUILD)
+VIEW_SDC ?= constraints/func.sdc
+VIEWS := $(VIEW_BUILD)/views
+VIEW_MODELS := $(VIEW_BUILD)/timing_model
+VIEW_MODEL_SDC := $(VIEW_BUILD)/func_model.sdc
 VIEW_CORNERS := slow typical fast
+model_sdc = sed '/^[[:space:]]*set_driving_cell/d' $(VIEW_SDC)
 
 .PHONY: views
 views: $(VIEWS)/$(DESIGN).v
 
-$(VIEWS)/$(DESIGN).v: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.spef $(SDC) $(FLOW_LIB) \
-  $(FLOW)/setup.tcl $(FLOW)/views.tcl flow/axi_model.py
-	@test $(BUILD)/final.gds -nt $(BUILD)/final.odb \
-	  || { echo "views: $(BUILD)/final.gds is missing or older than final.odb, run make gds"; exit 1; }
-	rm -rf $(VIEWS) $(VIEW_MODELS) && mkdir -p $(VIEWS) $(VIEW_MODELS) $(BUILD)/logs
-	sed '/^[[:space:]]*set_driving_cell/d' constraints/func.sdc > $(BUILD)/func_model.sdc
-	VIEW=abstract $(call layout,$(FLOW)/views.tcl,$(BUILD)/logs/views_abstract.log)
+$(VIEWS)/$(DESIGN).v: $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/final.v $(VIEW_BUILD)/final.spef $(SDC) $(VIEW_SDC) \
+  $(FLOW_LIB) $(FLOW)/setup.tcl $(FLOW)/views.tcl flow/axi_model.py
+	@test $(VIEW_BUILD)/final.gds -nt $(VIEW_BUILD)/final.odb \
+	  || { echo "views: $(VIEW_BUILD)/final.gds is missing or older than final.odb, run make gds"; exit 1; }
+	rm -rf $(VIEWS) $(VIEW_MODELS) && mkdir -p $(VIEWS) $(VIEW_MODELS) $(VIEW_BUILD)/logs
+	$(model_sdc) > $(VIEW_MODEL_SDC)
+	BUILD_DIR=$(VIEW_BUILD) VIEW=abstract FUNC_SDC=$(VIEW_SDC) \
+	  $(call layout,$(FLOW)/views.tcl,$(VIEW_BUILD)/logs/views_abstract.log)
 	for corner in $(VIEW_CORNERS); do \
-	  VIEW=$$corner MODEL_SDC=$(BUILD)/func_model.sdc $(call layout,$(FLOW)/views.tcl,$(BUILD)/logs/views_$$corner.log); \
+	  BUILD_DIR=$(VIEW_BUILD) VIEW=$$corner MODEL_SDC=$(VIEW_MODEL_SDC) \
+	    $(call layout,$(FLOW)/views.tcl,$(VIEW_BUILD)/logs/views_$$corner.log); \
 	  python3 flow/axi_model.py --model $(VIEW_MODELS)/$(DESIGN)_$$corner.lib \
 	    --figures $(VIEW_MODELS)/$(DESIGN)_$$corner.axi.txt --out $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
-	cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
-	cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
-	cp $(BUILD)/final.v $@
+	cp $(VIEW_BUILD)/final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(VIEW_BUILD)/final.spef $(VIEWS)/$(DESIGN).spef
+	cp $(VIEW_BUILD)/final.v $@
 
 # checks of the views, each of which ends in one PASS or FAIL line
-VIEW_CHECKS := $(BUILD)/checks/views
+VIEW_CHECKS := $(VIEW_BUILD)/checks/views
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 check_views = python3 scripts/check_views.py --netlist $(VIEWS)/$(DESIGN).v --lef $(1) \
   $(foreach lib,$(2),--liberty $(lib))
 
+# The checks read the views as they stand, so a view set written from other
+# function constraints than VIEW_SDC fails them: $(call views_from_sdc,CHECK)
+views_from_sdc = test -f $(VIEWS)/$(DESIGN).v || { echo "$(1): FAIL (no views in $(VIEWS), run make views)"; exit 1; }; \
+  $(model_sdc) | cmp -s - $(VIEW_MODEL_SDC) \
+  || { echo "$(1): FAIL (the views in $(VIEWS) were not written from $(VIEW_SDC))"; exit 1; }
+
 .PHONY: check-views check-views-faults check-axi-model
 check-views:
+	@$(call views_from_sdc,check-views)
 	@mkdir -p $(VIEW_CHECKS)
 	@$(call check_views,$(VIEWS)/$(DESIGN).lef,$(VIEW_LIBS)) > $(VIEW_CHECKS)/views.txt; \
 	  status=$$?; tail -1 $(VIEW_CHECKS)/views.txt; exit $$status
@@ -280,6 +296,7 @@ check-views:
 # check-views must fail on a copy of the LEF without the pin irq and on a copy of
 # the slow Liberty without the pin axi_wvalid, each time for that pin.
 check-views-faults:
+	@$(call views_from_sdc,check-views-faults)
 	@rm -rf $(VIEW_CHECKS)/faults && mkdir -p $(VIEW_CHECKS)/faults
 	@sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS)/$(DESIGN).lef > $(VIEW_CHECKS)/faults/$(DESIGN).lef
 	@sed '/^    pin("axi_wvalid") {$$/,/^    }$$/d' $(VIEWS)/$(DESIGN)_slow.lib > $(VIEW_CHECKS)/faults/$(DESIGN)_slow.lib
@@ -300,7 +317,7 @@ check-views-faults:
 # An AXI master on cfg_clk_out at a small top, timed with the block's model and
 # flat with its netlist and parasitics, at the slow and fast corners. OpenSTA
 # reads the model too, as a timer outside the team's tools would.
-AXI_CHECKS := $(BUILD)/checks/axi_model
+AXI_CHECKS := $(VIEW_BUILD)/checks/axi_model
 AXI_MODEL_DIR ?= $(VIEWS)
 AXI_CORNERS ?= slow fast
 AXI_CLOCK_LOAD ?= 4
@@ -310,6 +327,7 @@ axi_session = AXI_TOP=$(AXI_CHECKS)/axi_top.v AXI_CORNER=$(1) AXI_VIEW=$(2) AXI_
   AXI_CLOCK_LOAD=$(AXI_CLOCK_LOAD)
 
 check-axi-model:
+	@$(call views_from_sdc,check-axi-model)
 	@rm -rf $(AXI_CHECKS) && mkdir -p $(AXI_CHECKS)
 	@python3 scripts/axi_top.py --netlist $(VIEWS)/$(DESIGN).v --out $(AXI_CHECKS)/axi_top.v > /dev/null \
 	  || { echo "check-axi-model: FAIL (no top from $(VIEWS)/$(DESIGN).v)"; exit 1; }

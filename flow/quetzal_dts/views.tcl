@@ -13,7 +13,7 @@ if {$view eq "abstract"} {
   # each mode's constraints, resolved at the corners that the flow repairs
   read_timing_libraries $corners
   read_spef $build_dir/final.spef
-  read_sdc $sdc_func
+  read_sdc $::env(FUNC_SDC)
   write_sdc $views/$design.func.sdc
   set_mode shift
   read_sdc $sdc_shift
