@@ -316,7 +316,9 @@ check-views-faults:
 
 # An AXI master on cfg_clk_out at a small top, timed with the block's model and
 # flat with its netlist and parasitics, at the slow and fast corners. OpenSTA
-# reads the model too, as a timer outside the team's tools would.
+# reads the model too, as a timer outside the team's tools would. The check
+# fails on any negative setup or hold slack of the master in any of these, and
+# on a model more than AXI_TOLERANCE ps from flat.
 AXI_CHECKS := $(VIEW_BUILD)/checks/axi_model
 AXI_MODEL_DIR ?= $(VIEWS)
 AXI_CORNERS ?= slow fast

@@ -59,22 +59,52 @@ if {$::env(AXI_CLOCK_LOAD) ne ""} {
   set_load [expr {$::env(AXI_CLOCK_LOAD) - [get_property $root_pin capacitance]}] [get_nets cfg_clk_out]
 }
 
-# worst setup and hold slack of each master register
-set report [open $report_file w]
-puts $report "corner $corner"
-puts $report "view $view"
+# worst setup and hold slack of each master register, with the far end of each path
+set lines {}
 foreach cell [get_cells {launch_* capture_*}] {
   set name [get_full_name $cell]
   if {[string match launch_* $name]} {
     set options [list -from $cell]
+    set far endpoint
   } else {
     set options [list -to [get_pins -of_objects $cell -filter "direction == input && name == D"]]
+    set far startpoint
   }
   set slacks {}
+  set ends {}
   foreach delay {max min} {
     set paths [find_timing_paths {*}$options -path_delay $delay]
-    lappend slacks [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+    if {[llength $paths]} {
+      set path [lindex $paths 0]
+      lappend slacks [format %.3f [get_property $path slack]]
+      lappend ends [get_full_name [get_property $path $far]]
+    } else {
+      lappend slacks none
+      lappend ends none
+    }
   }
-  puts $report "$name [join $slacks { }]"
+  lappend lines "$name [join $slacks { }] [join $ends { }]"
 }
+
+# The master's clock insertion after cfg_clk_out is taken late, as its hold
+# checks see it, with the largest hold time of its capture registers. Arrivals
+# are read only after the searches above, which the timer needs first.
+set root_input [get_pins master_root/A]
+set insertion 0
+foreach pin [get_pins {launch_*/CLK capture_*/CLK}] {
+  set delay [expr {[get_property $pin arrival_max_rise] - [get_property $root_input arrival_max_rise]}]
+  set insertion [expr {max($insertion, $delay)}]
+}
+set hold_time 0
+foreach pin [get_pins capture_*/D] {
+  foreach path [find_timing_paths -to $pin -path_delay min] {
+    set hold_time [expr {max($hold_time, [sta::time_sta_ui [$path margin]])}]
+  }
+}
+
+set report [open $report_file w]
+puts $report "corner $corner"
+puts $report "view $view"
+puts $report [format "clock %.3f %.3f" $insertion $hold_time]
+puts $report [join $lines "\n"]
 close $report
