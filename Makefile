@@ -393,6 +393,26 @@ margins:
 	done
 	@grep -h "^margin" $(CHECKS)/margins.*.rpt
 
+# the hold and setup slack of every AXI output and irq at the slow and fast
+# corners, on the layout and function SDC of the views and on sign-off's
+# extraction, which tells an ECO how far each output is from its hold budget
+AXI_HOLD := $(VIEW_BUILD)/checks/axi_output_hold
+.PHONY: axi-output-hold
+axi-output-hold:
+	@rm -rf $(AXI_HOLD) && mkdir -p $(AXI_HOLD)
+	@for run in slow:SS fast:FF; do \
+	  corner=$${run%:*}; tag=$${run#*:}; \
+	  for file in $(VIEW_BUILD)/final.odb $(MARGIN_SPEF)/$$tag.spef $(VIEW_SDC); do \
+	    test -f $$file || { echo "axi-output-hold: $$file is missing"; exit 1; }; \
+	  done; \
+	  ( CHECK_DB=$(VIEW_BUILD)/final.odb CHECK_SPEF=$(MARGIN_SPEF)/$$tag.spef CHECK_CORNER=$$corner \
+	    CHECK_SDC=$(VIEW_SDC) CHECK_OUT=$(AXI_HOLD)/$$corner.rpt \
+	    $(call layout,scripts/axi_output_hold.tcl,$(AXI_HOLD)/$$corner.log) ) \
+	    || { echo "axi-output-hold: could not run at $$corner, see $(AXI_HOLD)/$$corner.log"; exit 1; }; \
+	done
+	@python3 scripts/axi_output_table.py --slow $(AXI_HOLD)/slow.rpt --fast $(AXI_HOLD)/fast.rpt \
+	  > $(AXI_HOLD)/table.txt; status=$$?; cat $(AXI_HOLD)/table.txt; exit $$status
+
 # the pin map and scan chains of the integration notes, from the routed block
 # and the last make check-scan
 .PHONY: integration-tables
