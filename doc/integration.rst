@@ -20,6 +20,10 @@ and M5 (north and south). The table is taken from the routed block.
 
 .. include:: pin_map.rst
 
+The AXI pins are timed from ``cfg_clk_out`` at its pin, with the budgets
+given under AXI master. Their hold budget is tighter in release 1.1 than in
+1.0.
+
 Clocks
 ======
 
@@ -41,7 +45,9 @@ Clocks
    * - ``cfg_clk_out``
      - the block, south edge
      - ``core_clk`` divided by two inside the block, clock of the AXI
-       master
+       master, from whose pin the AXI budgets count. In release 1.1 the
+       AXI outputs hold for 60 ps after its rising edge at the pin (0 in
+       1.0)
 
 The lane clocks must stay locked in frequency to ``core_clk``. The buffers
 absorb phase and skew but not a frequency error, which would show as
@@ -148,6 +154,38 @@ the master's paths from that pin and not from ``core_clk``. ``cfg_clk_out``
 is low during reset. ``irq`` is a level on ``cfg_clk_out``, to be cleared by
 writing 1 to the ``STATUS`` bit that raised it.
 
+The budgets are input and output delays against the rising edge of
+``cfg_clk_out`` at its pin, which has 53.4 ps of setup and 8 ps of hold
+uncertainty in the block's constraints:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Pins
+     - Maximum delay
+     - Minimum delay, 1.0
+     - Minimum delay, 1.1
+   * - AXI inputs
+     - 980 ps
+     - 0
+     - 0
+   * - AXI outputs and ``irq``
+     - 980 ps
+     - 0
+     - -60 ps
+
+A master's clock is buffered after the pin, so its registers take the edge
+later than the pin does. With a minimum output delay of 0 an output may
+change before the master has sampled its old value, and the test top of the
+views misses hold in release 1.0 (Using the model). Release 1.1 therefore
+holds every AXI output and ``irq`` for 60 ps after the edge at the pin,
+which is tighter than the 0 of the specification. Of these 60 ps a master
+may take 52 ps for its clock insertion after the pin plus the hold time of
+its registers. The other 8 ps are its hold uncertainty, the figure that the
+block's constraints give ``cfg_clk_out``. A master whose insertion and hold
+time exceed 52 ps must delay the AXI outputs on its side.
+
 Scan
 ====
 
@@ -196,6 +234,22 @@ routed database:
    * - SDC
      - constraints by mode, the functional and shift clocks and the port
        budgets
+
+``make views`` builds the views of release 1.0 from ``build/quetzal_dts``
+with ``constraints/func.sdc``. Release 1.1 is the ECO's layout in
+``build/eco`` with the patched function constraints, which ``make eco-src``
+writes::
+
+   make eco-src
+   make views VIEW_BUILD=build/eco VIEW_SDC=build/eco/src/constraints/func.sdc
+
+The views then go to ``build/eco/views``, and ``check-views``,
+``check-views-faults`` and ``check-axi-model`` take the same two variables.
+Each of these checks fails on views that were written from other function
+constraints than ``VIEW_SDC``. The 1.1 hold budget reaches the Liberty
+views through the layout alone, as later early arcs of the AXI outputs,
+because their figures are taken with the AXI budgets at zero. The SDC view
+carries the budget itself.
 
 Timing model
 ------------
@@ -322,12 +376,48 @@ The model has these limits:
 ``make check-axi-model`` times a test top with a master register on every
 AXI bit, clocked from ``cfg_clk_out`` through one ``BUFx12f`` root. It is
 timed once with the view and once flat, with the block's netlist and SPEF,
-at the slow and fast corners, and passes if no register's setup or hold
-slack differs from flat by more than 5 ps. The router times both, and
-OpenSTA reads the view as well. The top's net on ``cfg_clk_out`` is loaded
-to 4 fF. These are the worst slacks in ps over the master's registers, from
-``make check-axi-model`` on the views that ``make views`` built from the
-routed build of run 014 (release 1.0, commit ``a68a781``):
+at the slow and fast corners. The router times both, and OpenSTA reads the
+view as well. The top's net on ``cfg_clk_out`` is loaded to 4 fF. The check
+passes if every setup and hold check of the master's registers is met in
+each of these timings, and if no register's setup or hold slack differs
+from flat by more than 5 ps. Otherwise it fails and names the master's
+worst path.
+
+The master stays as it is for every release, so that the check judges the
+block against one fixed neighbour. Its clock root is a
+``BUFx12f_ASAP7_75t_SL`` after the pin and its registers are
+``DFFHQNx1_ASAP7_75t_R``. Its clock insertion after the pin is taken late,
+as its hold checks see it, with the top's derates. The figures are from the
+1.0 run below:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - Insertion after the pin, flat / view
+     - Hold time of the registers
+     - Insertion plus hold time
+   * - slow
+     - 39.0 / 39.5 ps
+     - 29.8 ps
+     - 68.8 ps
+   * - fast
+     - 23.0 / 23.2 ps
+     - 14.8 ps
+     - 37.8 ps
+
+At the fast corner the master keeps within the 52 ps that release 1.1 lets
+a master assume (AXI master). At the slow corner it takes 16.8 ps more, so
+with its 8 ps of uncertainty its hold is met only if every AXI output holds
+for 76.8 ps after the pin, 16.8 ps longer than the 1.1 budget. The block's
+own check of that budget, with the 8 ps of uncertainty of ``cfg_clk_out``,
+demands 68 ps. On 1.1 the check therefore passes at the slow corner only if
+the outputs hold about 9 ps longer than the block's constraints demand.
+
+For release 1.0, these are the worst slacks in ps over the master's
+registers, from ``make check-axi-model`` on the views that ``make views``
+built from the routed build of run 014 (commit ``a68a781``):
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +467,18 @@ routed build of run 014 (release 1.0, commit ``a68a781``):
      - -10.8
 
 The largest difference of one register is +3.2 ps (the hold of the
-``axi_wvalid`` register, slow). The same target was run three more times:
+``axi_wvalid`` register, slow). Since the check judges the master it fails
+on this build, with the same slacks, the insertion above and this line
+(``make check-axi-model THREADS=4`` at commit ``f28a0a2``, on the views of
+run 014, which ``make views`` rebuilt byte for byte)::
+
+   check-axi-model: FAIL (the master misses hold by 12.3 ps from
+   block/axi_bresp[0] to capture_axi_bresp_0/D, model, slow; largest
+   difference from flat +3.2 ps (launch_axi_wvalid hold, model, slow),
+   tolerance 5 ps)
+
+Before the check judged the master, the same target was run three more
+times on that build:
 
 .. list-table::
    :header-rows: 1
@@ -395,12 +496,17 @@ The largest difference of one register is +3.2 ps (the hold of the
      - -1193.1 ps (``axi_bresp[0]`` setup, slow), FAIL, with input hold at
        -97.2 ps and output hold at +311.3 ps where flat has 227.4 and -11.3
 
-The master of the test top misses hold on ``axi_bresp[0]`` in every timing,
-because its clock reaches its registers a root buffer after the pin. The
-earliest AXI output changes 64 ps (slow) or 34 ps (fast) after the pin. A
-master's clock insertion after ``cfg_clk_out``, with its hold time and the
-8 ps of uncertainty, must stay below that, or the master must delay those
-inputs.
+At commit ``f28a0a2`` the runs at ``AXI_CORNERS=typical`` and at
+``AXI_CLOCK_LOAD=`` fail on the master as well, which misses hold on
+``axi_bresp[0]`` by 12.7 ps and 10.4 ps (view), with the same differences
+from flat.
+
+In release 1.0 the master of the test top misses hold on ``axi_bresp[0]``
+in every timing, because its clock reaches its registers a root buffer
+after the pin. The earliest AXI output of 1.0 changes 64 ps (slow) or 34 ps
+(fast) after the pin. With 1.0 a master's clock insertion after
+``cfg_clk_out``, with its hold time and the 8 ps of uncertainty, must stay
+below that, or the master must delay those inputs.
 
 Flat timing
 -----------
@@ -445,8 +551,8 @@ Three things were found in the test top:
 Checks of the views
 -------------------
 
-``make check-views`` holds the views in ``build/quetzal_dts/views`` to each
-other and to the floorplan. Every port bit of the netlist must be a pin of
+``make check-views`` holds the views in ``build/quetzal_dts/views`` (or in
+``VIEW_BUILD``) to each other and to the floorplan. Every port bit of the netlist must be a pin of
 the LEF and of each Liberty view with the same direction, every bus must
 have the netlist's range, and no view may have other signal pins. Every
 signal pin of the LEF must lie on its edge (the specification, Strips and

@@ -101,8 +101,8 @@ Closed:
   SLVT share, four-state simulation of the RTL and the netlist, and the scan
   shift through all sixteen chains of the final netlist.
 - Timing views that carry the AXI interface from `cfg_clk_out` at its pin,
-  held to flat timing by `make check-axi-model`, and the views held to each
-  other by `make check-views`.
+  within 5 ps of flat timing in `make check-axi-model`, and the views held to
+  each other by `make check-views`.
 
 Open:
 
@@ -130,8 +130,13 @@ Open:
   for each fF away from it at SS). Elsewhere they leave out the path
   exceptions that end on inner pins (*Quetzal-DTS integration notes*,
   Views). A master whose clock root sits after the `cfg_clk_out` pin misses
-  hold on `axi_bresp` by about 11 ps in the test top, which the top must
-  balance.
+  hold on `axi_bresp` by about 11 ps in the test top, so
+  `make check-axi-model`, which judges the test top's master, fails on the
+  1.0 build (12.3 ps, view, SS). Release 1.1 holds the AXI outputs 60 ps past
+  the pin (*Quetzal-DTS integration notes*, AXI master). At SS the test top's
+  master needs more than that, since its clock insertion and hold time come
+  to 68.8 ps against the 52 ps that 1.1 allows (same notes, Using the
+  model).
 - A `LANE_RESET` write holds a lane's read half in reset for at least one
   lane period only because the register slave takes at most one write in
   three `cfg_clk` cycles. The handshake alone gives three core cycles
@@ -168,10 +173,11 @@ change needs a reason from a report, a review or a failing test.
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make final` | clock trees, routing, fill and the GDS |
 | `make eco ECO_EDITS=file` | an ECO round on the routed database with sign-off's parasitics; without `ECO_EDITS` the empty list of `tests/cases/eco_none.tcl`, which must give back the routed layout |
-| `make views` | the hand-off views in `build/quetzal_dts/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode |
+| `make views` | the hand-off views in `build/quetzal_dts/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode; `VIEW_BUILD` and `VIEW_SDC` give another layout and its function SDC, for 1.1 `build/eco` and `build/eco/src/constraints/func.sdc`, and the three view checks take them too |
 | `make check-views` | the views held to each other and to the floorplan |
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
-| `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF |
+| `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
+| `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
 | `make signoff` | the whole sign-off run (about 20 minutes, up to 36 GB) |
 | `make checks` | the project's checks on the routed build |
 | `make check-sram-markers` | the stand-in for the open DRC rule, on the last sign-off run |
