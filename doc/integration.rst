@@ -302,11 +302,11 @@ its clock reconvergence credit.
 Early arcs stand in the groups with an ``sdf_cond``, as the writer puts
 them. A timer takes both groups as arcs, the later one for late paths and
 the earlier one for early paths. The address bits 1 and 0 and the ``prot``
-inputs reach no register and have no arc. At the slow corner, for example,
-the writer gave ``axi_arvalid`` a setup of 93.1 ps to ``core_clk`` (rising
-data at zero transitions), where the view has 390.9 ps to ``cfg_clk_out``,
-and ``cfg_clk_out`` follows ``core_clk`` by 286.3 ps early and 332.9 ps
-late at 4 fF.
+inputs reach no register and have no arc. At the slow corner of release
+1.0, for example, the writer gave ``axi_arvalid`` a setup of 93.1 ps to
+``core_clk`` (rising data at zero transitions), where the view has 390.9 ps
+to ``cfg_clk_out``, and ``cfg_clk_out`` follows ``core_clk`` by 286.3 ps
+early and 332.9 ps late at 4 fF.
 
 These forms were tried on a small Liberty cell in OpenSTA 3.1.0 and in the
 router:
@@ -355,17 +355,17 @@ block's derates, so the top's own must not apply to it::
 Without the generated clock the AXI ports are not timed. Clock
 reconvergence pessimism removal must stay on, as it is by default, because
 it cancels the spread of the ``cfg_clk_out`` arc (about 47 ps at the slow
-corner), which the AXI figures already account for.
+corner in release 1.0), which the AXI figures already account for.
 
 The model has these limits:
 
 * The AXI figures hold for 4 fF on ``cfg_clk_out``, the load of the
   constraints. The arc of ``cfg_clk_out`` follows its load and the registers
   inside do not, so each fF away from 4 fF moves every AXI check and delay
-  by 3.5 ps at the slow corner and 1.5 ps at the fast one. More load makes
-  input setup and output hold optimistic, less load input hold and output
-  setup. A top must load the pin with 4 fF, time AXI flat, or keep that
-  margin.
+  by 3.5 ps at the slow corner and 1.5 ps at the fast one in release 1.0.
+  More load makes input setup and output hold optimistic, less load input
+  hold and output setup. A top must load the pin with 4 fF, time AXI flat,
+  or keep that margin.
 * The AXI figures are the worst of each port's paths at each transition or
   load, with every path exception of the function constraints. The writer's
   arcs of the other ports leave out the exceptions that name inner pins
@@ -535,7 +535,7 @@ where ``top.sdc`` takes the clocks and the case analysis of
 with the uncertainties and derates of the function constraints. Their lane
 crossing and reset exceptions are needed with the instance path for the
 rest of the block, and the port budgets give way to the top's own paths.
-Three things were found in the test top:
+Three things were found in the test top on release 1.0:
 
 * The master's clock must be generated from ``cfg_clk`` as above. Generated
   from ``core_clk``, it shares no clock path with ``cfg_clk`` in the router,
@@ -551,16 +551,17 @@ Three things were found in the test top:
 Checks of the views
 -------------------
 
-``make check-views`` holds the views in ``build/quetzal_dts/views`` (or in
-``VIEW_BUILD``) to each other and to the floorplan. Every port bit of the netlist must be a pin of
-the LEF and of each Liberty view with the same direction, every bus must
-have the netlist's range, and no view may have other signal pins. Every
-signal pin of the LEF must lie on its edge (the specification, Strips and
-pins) and on M7 or below, and ``VDD`` and ``VSS`` must lie on M9 alone.
+``make check-views`` holds the views in ``build/quetzal_dts/views``, or in
+the views folder of ``VIEW_BUILD``, to each other and to the floorplan.
+Every port bit of the netlist must be a pin of the LEF and of each Liberty
+view with the same direction, every bus must have the netlist's range, and
+no view may have other signal pins. Every signal pin of the LEF must lie on
+its edge (the specification, Strips and pins) and on M7 or below, and
+``VDD`` and ``VSS`` must lie on M9 alone.
 ``make check-views-faults`` removes ``irq`` from a copy of the LEF and
 ``axi_wvalid`` from a copy of the slow Liberty, in
 ``build/quetzal_dts/checks/views/faults``, and passes only if the check
-fails on each for that pin. On the views above::
+fails on each for that pin. On the views of release 1.0 (run 014)::
 
    check-views: PASS (742 port bits of 57 ports in the netlist, the LEF and 3
    Liberty views, on their planned edges at or below M7, VDD and VSS on M9)
