@@ -46,8 +46,8 @@ Clocks
      - the block, south edge
      - ``core_clk`` divided by two inside the block, clock of the AXI
        master, from whose pin the AXI budgets count. In release 1.1 the
-       AXI outputs hold for 60 ps after its rising edge at the pin (0 in
-       1.0)
+       AXI outputs must hold for 60 ps after its rising edge at the pin (0
+       in 1.0)
 
 The lane clocks must stay locked in frequency to ``core_clk``. The buffers
 absorb phase and skew but not a frequency error, which would show as
@@ -178,9 +178,9 @@ uncertainty in the block's constraints:
 A master's clock is buffered after the pin, so its registers take the edge
 later than the pin does. With a minimum output delay of 0 an output may
 change before the master has sampled its old value, and the test top of the
-views misses hold in release 1.0 (Using the model). Release 1.1 therefore
-holds every AXI output and ``irq`` for 60 ps after the edge at the pin,
-which is tighter than the 0 of the specification. Of these 60 ps a master
+views misses hold in release 1.0 (Using the model). The constraints of
+release 1.1 therefore hold every AXI output and ``irq`` for 60 ps after the
+edge at the pin, which is tighter than the 0 of the specification. Of these 60 ps a master
 may take 52 ps for its clock insertion after the pin plus the hold time of
 its registers. The other 8 ps are its hold uncertainty, the figure that the
 block's constraints give ``cfg_clk_out``. A master whose insertion and hold
