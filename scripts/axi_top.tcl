@@ -87,8 +87,9 @@ foreach cell [get_cells {launch_* capture_*}] {
 }
 
 # The master's clock insertion after cfg_clk_out is taken late, as its hold
-# checks see it, with the largest hold time of its capture registers. Arrivals
-# are read only after the searches above, which the timer needs first.
+# checks see it, with the largest hold time of its capture registers. Pin
+# arrivals are read after the searches above, because OpenSTA 3.1.0 crashes
+# on them before the timing is up to date.
 set root_input [get_pins master_root/A]
 set insertion 0
 foreach pin [get_pins {launch_*/CLK capture_*/CLK}] {
