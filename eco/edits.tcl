@@ -4,6 +4,7 @@
 set block [ord::get_db_block]
 set eco_new_cells {}
 set eco_old_nets {}
+set eco_register_nets {}
 
 # names as the database keeps them
 proc eco_name {name} {
@@ -47,6 +48,9 @@ proc eco_pin_net {name pin} {
   set iterm [[eco_find_inst $name] findITerm $pin]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     error "eco: pin $pin of $name has no net"
+  }
+  if {[$iterm getIoType] eq "OUTPUT"} {
+    dict set ::eco_register_nets [[$iterm getNet] getName] 1
   }
   return [$iterm getNet]
 }
@@ -168,37 +172,123 @@ while {[llength $work]} {
 }
 puts "eco: [llength $eco_new_cells] cells added, [llength $removed] removed: [join $removed { }]"
 
-# new cells start at the mean place of the cells they connect to, old ones first
-set placed {}
-foreach pass {1 2 3} {
-  foreach inst $eco_new_cells {
-    set xs {}
-    set ys {}
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      foreach other [$net getITerms] {
-        set neighbour [$other getInst]
-        if {$neighbour eq $inst} continue
-        if {[lsearch -exact $eco_new_cells $neighbour] >= 0 && ![dict exists $placed [$neighbour getName]]} continue
-        lassign [$neighbour getLocation] x y
-        lappend xs $x
-        lappend ys $y
+# new cells start at the mean place of the cells that they connect to, old ones
+# first, over nets of at most 50 pins
+proc seed_places {} {
+  set placed {}
+  foreach pass {1 2 3} {
+    foreach inst $::eco_new_cells {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 50} continue
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} continue
+          if {[lsearch -exact $::eco_new_cells $neighbour] >= 0 && ![dict exists $placed [$neighbour getName]]} continue
+          lassign [$neighbour getLocation] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+      if {![llength $xs]} continue
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+  foreach inst $::eco_new_cells {
+    if {![dict exists $placed [$inst getName]]} {
+      error "eco: [$inst getName] connects to nothing placed"
+    }
+  }
+}
+seed_places
+
+# The cones hang on outputs of 1.0 registers, some of which drive buffer trees.
+# Each such input moves to the net of that tree with the same polarity whose
+# driver lies nearest, so that the register's own net, often a tree's root,
+# takes no extra load.
+proc same_polarity_nets {net} {
+  set found [list $net]
+  set work [list [list $net 0]]
+  while {[llength $work]} {
+    lassign [lindex $work 0] current parity
+    set work [lrange $work 1 end]
+    foreach iterm [signal_iterms $current INPUT] {
+      set inst [$iterm getInst]
+      if {[lsearch -exact $::eco_new_cells $inst] >= 0} continue
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set flip 0
+      } elseif {[string match INV* $master]} {
+        set flip 1
+      } else {
+        continue
+      }
+      set output [output_iterm $inst]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+      set next_parity [expr {$parity ^ $flip}]
+      lappend work [list [$output getNet] $next_parity]
+      if {!$next_parity} {
+        lappend found [$output getNet]
       }
     }
-    if {![llength $xs]} continue
-    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    dict set placed [$inst getName] 1
   }
+  return $found
 }
-foreach inst $eco_new_cells {
-  if {![dict exists $placed [$inst getName]]} {
-    error "eco: [$inst getName] connects to nothing placed"
+
+proc driver_location {net} {
+  set driver [lindex [signal_iterms $net OUTPUT] 0]
+  return [[$driver getInst] getLocation]
+}
+
+proc hang_on_trees {} {
+  set moved 0
+  foreach inst $::eco_new_cells {
+    lassign [$inst getLocation] x y
+    foreach iterm [signal_iterms_of $inst INPUT] {
+      set net [$iterm getNet]
+      set root [dict exists $::eco_register_nets [$net getName]]
+      if {!$root && ![dict exists $::eco_tree_nets [$net getName]]} continue
+      if {$root} {
+        set candidates [same_polarity_nets $net]
+        foreach candidate $candidates {
+          dict set ::eco_tree_nets [$candidate getName] $candidates
+        }
+      } else {
+        set candidates [dict get $::eco_tree_nets [$net getName]]
+      }
+      set best $net
+      set best_distance ""
+      foreach candidate $candidates {
+        lassign [driver_location $candidate] cx cy
+        set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+      if {$best ne $net} {
+        $iterm disconnect
+        $iterm connect $best
+        incr moved
+      }
+    }
   }
+  return $moved
 }
+
+# inputs move, the cells are placed again with their new nets, and inputs move
+# once more
+set eco_tree_nets {}
+set moved_inputs [hang_on_trees]
+seed_places
+incr moved_inputs [hang_on_trees]
+puts "eco: $moved_inputs inputs of the cones moved onto the buffer trees of their registers"
 global_connect
 
 # hold cells on the AXI outputs, which the 1.1 constraints hold 60 ps past

@@ -281,9 +281,33 @@ def main():
             if pin_direction(cells, cell, pin) == "input" and pin not in ("CLK", "clk"):
                 new.cone(net, gates)
 
+    # Buffers of the new synthesis only spread a net over its loads there. In the
+    # layout the cones hang on existing nets, so they are left out and their
+    # loads take the buffer's input.
+    def is_buffer(name):
+        cell, pins = new.instances[name]
+        outputs = [pin for pin in pins if pin_direction(cells, cell, pin) == "output"]
+        inputs = [pin for pin in pins if pin_direction(cells, cell, pin) == "input"]
+        return len(inputs) == 1 and len(outputs) == 1 and \
+            cells[cell]["pins"][outputs[0]][1].strip("() ") == inputs[0]
+
+    buffers = {name for name in gates if is_buffer(name)}
+    gates -= buffers
+    through = {}
+    for name in buffers:
+        cell, pins = new.instances[name]
+        source = [net for pin, net in pins.items() if pin_direction(cells, cell, pin) == "input"][0]
+        output = [net for pin, net in pins.items() if pin_direction(cells, cell, pin) == "output"][0]
+        through[output] = source
+
+    def unbuffered(net):
+        while net in through:
+            net = through[net]
+        return net
+
     lines = ["# written by scripts/eco_cones.py from", f"#   {args.old}", f"#   {args.new}"]
     lines.append(f"# {len(changed)} changed pins of {len(set(key[1] for key, _ in changed))} registers, "
-                 f"{len(added)} new registers, {len(gates)} gates in their cones")
+                 f"{len(added)} new registers, {len(gates)} gates in their cones, {len(buffers)} buffers left out")
 
     # nets of the new netlist as the layout session names them
     def layout_net(net):
@@ -301,7 +325,7 @@ def main():
     nets = set()
 
     def net_expression(net):
-        kind = layout_net(net)
+        kind = layout_net(unbuffered(net))
         if kind[0] == "new":
             nets.add(kind[1])
             return f"[eco_net {tcl_word(kind[1])}]"
@@ -336,7 +360,7 @@ def main():
 
     print(f"eco_cones: {len(changed)} changed pins: " + ", ".join(f"{key[1]}/{key[2]}" for key, _ in changed))
     print(f"eco_cones: {len(added)} new registers: " + ", ".join(added))
-    print(f"eco_cones: {len(gates)} gates and {len(nets)} nets to copy")
+    print(f"eco_cones: {len(gates)} gates and {len(nets)} nets to copy, {len(buffers)} buffers left out")
 
 
 if __name__ == "__main__":
