@@ -121,11 +121,22 @@ build or at a copy.
      - ``build/quetzal_dts/checks``
      - every check
 
-``check-sram-markers`` takes no variable for its inputs. It reads
-``build/signoff/full/drc/violations.txt``,
-``build/quetzal_dts/final.def`` and
-``platforms/asap7/lef/fakeram7_2048x39.lef`` of the kit, and writes
-``sram_markers.txt`` into ``CHECKS``.
+   * - ``CHECK_DEF``
+     - ``build/quetzal_dts/final.def``
+     - ``check-sram-markers``
+   * - ``SIGNOFF_RUN``
+     - ``build/signoff/full``, the whole sign-off run whose
+       ``drc/violations.txt`` is read
+     - ``check-sram-markers``
+
+``check-sram-markers`` also reads ``platforms/asap7/lef/fakeram7_2048x39.lef``
+of the kit, and writes ``sram_markers.txt`` into ``CHECKS``.
+
+``make eco-checks`` runs ``make checks``, ``check-sram-markers`` and
+``make margins`` with these variables set to the 1.1 build
+(``build/eco/final.odb``, ``final.spef``, ``final.v``, ``final.def``, the 1.1
+synthesis ``build/eco/synth.v`` and the patched RTL), its sign-off run
+``build/signoff/eco``, and ``build/eco/checks`` for the reports.
 
 An empty ``CHECK_SPEF`` makes the timing checks estimate the wires from
 placement, which serves to develop a check on a clock-tree database and

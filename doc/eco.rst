@@ -83,8 +83,10 @@ The ECO round
    register name, and finds the register pins whose input changed. It writes
    the fan-in cones of those pins, and of the new registers, in the new
    netlist as edits of the routed database (``build/eco/cones.tcl``). No tool
-   computes the patch. The script stops on a changed clock, a changed output
-   port or a removed register, which it does not patch.
+   computes the patch. Buffers of the new synthesis, which only spread a net
+   over its loads there, are left out, and their loads take the buffer's
+   input. The script stops on a changed clock, a changed output port or a
+   removed register, which it does not patch.
 #. ``flow/quetzal_dts/eco.tcl`` loads the routed database of 1.0, checked by
    ``eco/start.sha256``, with the parasitics that sign-off extracted from it
    and the 1.1 constraints, and sources ``eco/edits.tcl``. The edits add the
@@ -92,7 +94,11 @@ The ECO round
    clock net of a 1.0 register of its domain. A tie cell gets one copy for
    each load. Gates whose outputs then drive nothing are removed, back
    through their inputs. New cells start at the mean place of the cells that
-   they connect to.
+   they connect to. A cone input on the output of a 1.0 register moves to the
+   net of that register's buffer and inverter tree, of the same polarity,
+   whose driver lies nearest, and the cells are placed again. Hung on the
+   register's own net, the cones loaded the root of the ``core_rst`` tree and
+   took 48 ps from the ``spec_valid`` output path (run 017).
 #. The same round puts ``BUFx2_ASAP7_75t_R`` cells in front of each AXI
    output that misses hold at either function corner, one at a time between
    the port's net and its driver, until the output holds with 5 ps to spare.
@@ -112,8 +118,9 @@ the round, and the whole sign-off of 1.1 (``build/signoff/eco``).
 Result
 ======
 
-The figures are from the round of run 016 (``make eco`` on commit
-``a9f0708``, on the routed database of run 014).
+The figures are from the round of run 020 (``make signoff`` on a clean
+checkout of the 1.1 release commit, on the routed database of 1.0 that it
+rebuilt).
 
 .. list-table::
    :header-rows: 1
@@ -130,9 +137,9 @@ The figures are from the round of run 016 (``make eco`` on commit
      - ``resets.lane_domain[0..3].cleared_sync.meta`` and ``stable``,
        ``DFFASRHQNx1``, without scan like the other reset synchronizers
    * - gates of the cones
-     - 26
-     - 13 inverters, 7 ``AND3x1``, one ``OR3x1``, three buffers of
-       ``core_rst``, one ``TIEHIx1`` and one ``TIELOx1``
+     - 23
+     - 13 inverters, 7 ``AND3x1``, one ``OR3x1``, one ``TIEHIx1`` and one
+       ``TIELOx1``; three buffers of the new synthesis left out
    * - copies of the tie cells
      - 10
      - one tie cell for each of the 12 tie loads
@@ -145,7 +152,8 @@ The figures are from the round of run 016 (``make eco`` on commit
        ``_078691_`` (``AND2x2``), the old next-state gates of the
        acknowledge synchronizer
 
-Before the hold cells, the 1.0 layout with the 1.1 constraints missed hold
+Eighteen cone inputs moved onto the buffer trees of ``core_rst`` and of the
+requests. Before the hold cells, the 1.0 layout with the 1.1 constraints missed hold
 on all 42 outputs at FF, by up to 31.4 ps (``axi_bresp[0]``), and on one at
 SS, by 0.7 ps.
 
@@ -163,7 +171,7 @@ the figures from the patch:
 
    * - Figure
      - Bound
-     - Run 016
+     - Run 020
      - Derivation
    * - ``cells_moved``
      - 0
@@ -174,15 +182,15 @@ the figures from the patch:
      - 8
      - the old next-state gates of the eight changed pins
    * - ``cells_added``
-     - 212
-     - 153
-     - 44 from the cones (26 gates, 8 registers, 10 tie copies), and at most
+     - 209
+     - 150
+     - 41 from the cones (23 gates, 8 registers, 10 tie copies), and at most
        four hold cells on each of the 42 outputs: the worst output is 31.4 ps
        short at FF, 36.4 ps with the margin, and each ``BUFx2_ASAP7_75t_R``
-       added 11.3 ps or more there in run 016
+       added 11.3 ps or more there
    * - ``nets_rerouted``
      - 300
-     - 225
-     - one new net for each added cell (153) and the 62 1.0 nets whose pins
-       changed give 215; the rest is room for the nets beside them that the
-       router moves (10 in run 016)
+     - 223
+     - one new net for each added cell (150) and the 64 1.0 nets whose pins
+       changed give 214; the rest is room for the nets beside them that the
+       router moves (9 in run 020)

@@ -22,7 +22,7 @@ quetzal_dts_eco,bench_latency_cycles,28
 quetzal_dts_eco,bench_latency_spread_cycles,0
 quetzal_dts_eco,bench_samples_per_cycle,3.9961
 quetzal_dts_eco,bench_stall_cycles,0
-quetzal_dts_eco,cell_area_um2,8537.65
+quetzal_dts_eco,cell_area_um2,8537.07
 quetzal_dts_eco,core_area_um2,65932.4
 quetzal_dts_eco,die_area_um2,68513.4
 quetzal_dts_eco,excepted_endpoints,1224
@@ -30,8 +30,8 @@ quetzal_dts_eco,exceptions,15
 quetzal_dts_eco,hold_slack_ns,0.00537
 quetzal_dts_eco,max_delays_ns,1.6389
 quetzal_dts_eco,period_ns,0.8889
-quetzal_dts_eco,power_mw,81.1448
+quetzal_dts_eco,power_mw,81.1442
 quetzal_dts_eco,setup_slack_ns,0.045058
 quetzal_dts_eco,synth_cells,43656
 quetzal_dts_eco,timed_endpoints,49281
-quetzal_dts_eco,wire_length_um,369171
+quetzal_dts_eco,wire_length_um,369016

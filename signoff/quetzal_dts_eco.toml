@@ -148,7 +148,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 212
+max = 209
 
 [[goal]]
 figure = "cells_removed"
