@@ -415,6 +415,14 @@ own check of that budget, with the 8 ps of uncertainty of ``cfg_clk_out``,
 demands 68 ps. On 1.1 the check therefore passes at the slow corner only if
 the outputs hold about 9 ps longer than the block's constraints demand.
 
+For release 1.1, ``make check-axi-model VIEW_BUILD=build/eco
+VIEW_SDC=build/eco/src/constraints/func.sdc`` on the views of the 1.1 build
+of run 020 (commit ``5d8c4af``) passed. The master's worst output hold slack
+is +69.3 ps at the slow corner and +25.8 ps at the fast corner flat (+68.7
+and +25.6 ps with the views), so its hold is met at both corners. Input
+setup and hold and output setup are those of 1.0 within 34 ps, every one
+positive.
+
 For release 1.0, these are the worst slacks in ps over the master's
 registers, from ``make check-axi-model`` on the views that ``make views``
 built from the routed build of run 014 (commit ``a68a781``):

@@ -592,7 +592,9 @@ to 1 at every core edge. As in sign-off's mutants, the assertions did not
 count, so copies of the 1.1 ``quetzal_dts.sv``, ``lane_read.sv`` and
 ``lane_write.sv`` had every assertion removed. All twelve runs of
 ``eco/design.json`` ran in the simulator on commit ``6379a72`` (seed 1,
-4 threads, the options of ``make check-reset-assertions``).
+4 threads, the options of ``make check-reset-assertions``). Sign-off's own
+draw on the 1.1 configuration (runs 019 and 020) draws the same mutant and
+lists it as its one survivor of the 30 over all modules.
 
 .. list-table::
    :header-rows: 1

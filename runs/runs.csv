@@ -40,3 +40,9 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 013,12,eco,39.1,0.0,2.8,,0,35911,empty edit list on the sign-off parasitics; eco.def equals routed.def
 014,12,signoff,45.1,0.0,7.5,0,130,35911,make signoff on a clean checkout of a68a781 (release 1.0): SIGNOFF OPEN, drc pending; layout as in 013
 015,12,release,45.1,0.0,7.5,0,130,35911,signoff --release on the build of 014: SIGNOFF FAIL on the pending drc row alone
+016,12,eco,45.1,0.0,5.4,0,130,35911,1.1 ECO rounds on the routed 1.0 database; signoff of the ECO config: SIGNOFF OPEN drc pending; 153 cells added
+017,12,signoff,45.1,0.0,5.4,0,130,35911,make signoff on a clean checkout of 7396d5a (first 1.1 candidate): both configs OPEN; cones loaded the core_rst root (spec_valid +68.9 ps)
+018,12,release,45.1,0.0,5.4,0,130,35911,signoff --release of 1.1 on the build of 017: SIGNOFF FAIL on the pending drc row alone; candidate withdrawn
+019,12,signoff,45.1,0.0,5.4,0,130,35911,rebuilt round with cones on the core_rst tree's branches; signoff --record of the 1.1 config: OPEN
+020,12,signoff,45.1,0.0,5.4,0,130,35911,make signoff on a clean checkout of 5d8c4af (release 1.1): 1.0 rebuilt byte for byte and OPEN; 1.1 OPEN with frozen passing; 150 cells added
+021,12,release,45.1,0.0,5.4,0,130,35911,signoff --release of 1.1 on the build of 020: SIGNOFF FAIL on the pending drc row alone

@@ -12,49 +12,90 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 (`core_clk` divided by two). The core clock is 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-The block is **not signed off**. Release 1.0 is commit `a68a781`. The whole
-sign-off run on a clean checkout of it (run 014, both modes, every corner)
-ends SIGNOFF OPEN: 28 checks pass, and `drc` stays open on one row of
-`signoff/pending` whose reason is a fault of the check itself (see Open).
-The release run on the same build (run 015, `--release`, at which nothing may
-be open) ends SIGNOFF FAIL on that row alone. The RTL is frozen.
+The block is **not signed off**. Release 1.1 is commit `5d8c4af`, an ECO on
+the routed layout of release 1.0 (commit `a68a781`). The whole sign-off run on
+a clean checkout of `5d8c4af` (run 020) rebuilt the 1.0 layout byte for byte,
+signed it off again, applied the ECO and signed off 1.1. Both configurations
+end SIGNOFF OPEN: 28 checks pass, `frozen` among them for 1.1, and `drc`
+stays open on one row of `signoff/pending` each, whose reason is a fault of
+the check itself (see Open). The release run of 1.1 on the same build
+(run 021, `--release`, at which nothing may be open) ends SIGNOFF FAIL on that
+row alone.
 
-![routed block of run 014, north up, macros in two rows of four columns against the east edge](doc/layout.png)
+![routed block of release 1.1 (run 020), north up, macros in two rows of four columns against the east edge](doc/layout.png)
 
 ## Targets and results
 
-Every figure is from run 014, `make signoff` on a clean checkout of commit
-`a68a781`, and from the project's checks, margins and view checks on the
-build of that run. Runs are listed in `runs/runs.csv` and described in
-`runs/`: `runs/014-release.rst` is the record, `runs/014-signoff-excerpt.txt`
-has the sign-off report's lines and `runs/014-margins.rst` the worst path of
-each clock and port group.
+Every figure is from release 1.1: run 020, `make signoff` on a clean checkout
+of commit `5d8c4af`, and the project's checks, margins and view checks on the
+1.1 build of that run (`build/eco`). Runs are listed in `runs/runs.csv` and
+described in `runs/`: `runs/020-release-1.1.rst` is the record,
+`runs/020-signoff-excerpt.txt` has the sign-off report's lines and
+`runs/020-margins.rst` the worst path of each clock and port group.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk setup, function, SS / TT / FF | slack >= 0 | +45.1 / +182.9 / +228.6 ps, TNS 0 | sign-off `slack` |
-| hold, every mode and corner | slack >= 0 | +7.5 ps worst (shift, FF) | sign-off `slack` |
-| scan shift setup at 200 MHz | slack >= 0 | +1281 ps | sign-off `slack` |
-| Insertion delay, core_clk / lane clocks | at most 350 ps | 276.8 / 180.8 ps worst (SS) | `make check-clocks` |
-| Insertion delay, cfg_clk | at most 420 ps | 286.1 ps (SS) | `make check-clocks` |
+| core_clk setup, function, SS / TT / FF | slack >= 0 | +45.1 / +183.0 / +228.7 ps, TNS 0 | sign-off `slack` |
+| hold, every mode and corner | slack >= 0 | +5.4 ps worst (`axi_rdata[1]` against the 1.1 output hold, function, FF); +7.7 ps in shift (`lane2_up`) | sign-off `slack` |
+| scan shift setup at 200 MHz | slack >= 0 | +1280 ps | sign-off `slack` |
+| Insertion delay, core_clk / lane clocks | at most 350 ps | 276.9 / 180.8 ps worst (SS) | `make check-clocks` |
+| Insertion delay, cfg_clk | at most 420 ps | 286.3 ps (SS) | `make check-clocks` |
 | Clock skew in each domain | at most 80 ps | 49.1 ps worst (core_clk, SS) | `make check-clocks` |
-| Gray pointer bus, launch to first synchronizer flop | at most 400 ps (constrained to 350) | 239.1 ps worst (SS) | `make check-gray`, every bus in `doc/gray_buses.rst` |
-| Overflow and reset acknowledge flags, same delay | at most 400 ps | 271.7 ps worst (SS) | `make check-gray`, `doc/gray_buses.rst` |
-| Gray pointer bus, between its bits | at most 150 ps | 30.1 ps worst | `make check-gray`, `doc/gray_buses.rst` |
-| A lane's two crossings with both skews | below one core period (888.9 ps) | 460.0 ps worst (lane 0, SS) | `make check-gray`, `doc/gray_buses.rst` |
+| Gray pointer bus, launch to first synchronizer flop | at most 400 ps (constrained to 350) | 239.0 ps worst (SS) | `make check-gray`, every bus in `doc/gray_buses.rst` |
+| Overflow and reset acknowledge flags, same delay | at most 400 ps (constrained to 400) | 225.8 ps worst (lane 1 acknowledge, SS) | `make check-gray`, `doc/gray_buses.rst` |
+| Gray pointer bus, between its bits | at most 150 ps | 29.4 ps worst | `make check-gray`, `doc/gray_buses.rst` |
+| A lane's two crossings with both skews | below one core period (888.9 ps) | 459.9 ps worst (lane 0, SS) | `make check-gray`, `doc/gray_buses.rst` |
 | Port skew at port registers | sign-off's bound | 27.3 ps | sign-off `clocks` |
+| AXI outputs, hold for a master's clock tree | 60 ps past `cfg_clk_out` (1.1 constraint; the specification asks 0) | met, +5.4 ps worst (FF) | sign-off `slack`, `make axi-output-hold` |
+| Test top's AXI master | setup and hold met, flat and with the views | +25.6 ps worst (hold, fast) | `make check-axi-model` |
 | Latency, slowest lane's marker to the FFT port | at most 40 core cycles | 28 | bench, every run that locks |
-| Latency spread over resets and relinks | at most 1 core cycle | 0, per source and per lane | bench, `resets`, `relink`, `midframe` (`doc/verification.rst`, Lane resets) |
+| Latency spread over resets and relinks | at most 1 core cycle | 0, per source and per lane, the one-cycle `LANE_RESET` pulse included | bench and `make check-reset-assertions` (`doc/verification.rst`, Lane resets) |
 | Samples per core cycle (workload) | at least 3.995 | 3.9961 | bench, `workload` |
 | Stall cycles (workload) | 0 | 0 | bench, `workload` |
-| SLVT share of cells | at most 28% | 13.2% of 51,338 cells | `make check-cells` |
+| SLVT share of cells | at most 28% | 13.2% of 51,480 cells | `make check-cells` |
 | Static IR drop, SRAMs at 3 mW | at most 3% per rail | 1.62% (11.3 mV) | sign-off `ir` |
 | Power, workload, TT | none | 81.1 mW | sign-off `power` |
-| Outline | die at most 68,514 um2, 3:1, 53% starting utilization | die 152.496 x 449.28 um (68,513 um2), core 148.18 x 444.96 um, 53.0% at the floorplan, 54.5% routed | sign-off `goals` and `placement`, `make check-floorplan` |
-| Cell count (planned size) | about 50,000; sign-off ceiling 100,000 | 43,903 after synthesis at `BUFFER_DEPTH` 12, by unit in `doc/plan.rst`, Planned size | sign-off `size` |
+| Outline | die at most 68,514 um2, 3:1, 53% starting utilization | die 152.496 x 449.28 um (68,513 um2), core 148.18 x 444.96 um, 54.5% routed | sign-off `goals`, `placement` and `frozen` |
+| Cell count (planned size) | about 50,000; sign-off ceiling 100,000 | 43,903 in the 1.0 layout, 51,480 placed in 1.1; the 1.1 synthesis gives 43,656 | sign-off `size` |
 | Coverage, lines and branches | 90% | 99.3% and 99.3% | sign-off `coverage` |
-| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (default draw); seeds 2 and 3: 25 of 30 each | sign-off `mutants` |
-| DRC | no marker beyond a stock block's | 130 `M4.S.2` markers inside the SRAM abstract | sign-off `drc`, open |
+| Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (default draw) | sign-off `mutants` |
+| DRC | no marker beyond a stock block's | 130 `M4.S.2` markers inside the SRAM abstract, as in 1.0 | sign-off `drc`, open |
+
+## Release 1.1
+
+Release 1.1 is commit `5d8c4af`. It is an ECO on the routed database of 1.0,
+which the 1.0 files still rebuild (run 020 gave its routed DEF the SHA-256 of
+run 014's). Its RTL and constraint changes are patches in `eco/`, which make
+applies to a copy (*Quetzal-DTS release 1.1*, in `doc/eco.rst`, has the
+round, the cones and the bounds). Its sign-off configuration is
+`signoff/quetzal_dts_eco.toml`, which includes the same locked limits.
+
+| Item | Change | Result (run 020) |
+|---|---|---|
+| Lane reset | The acknowledge comes from a second `reset_sync` in each lane domain, released by two lane edges while the request is high, and its synchronizer is cleared while the request is low. `edge_before_release` replaces `held_lane_period`. | A register slave that pulses `LANE_RESET` for one `cfg_clk` cycle fails the assertions on 1.0 and passes them on 1.1 (`make check-reset-assertions`). Latency 28 before and after every reset, by source and lane. |
+| AXI output hold | A minimum output delay of -60 ps against `cfg_clk_out` on the AXI outputs and `irq`, closed by 109 `BUFx2_ASAP7_75t_R` in front of the 42 outputs. | Every output holds (+5.4 ps worst at FF), and the test top's master meets setup and hold at SS and FF, flat and with the views. |
+
+The ECO kept every cell of 1.0 in place:
+
+| Frozen figure | Bound | Run 020 |
+|---|---|---|
+| `cells_moved` | 0 | 0 |
+| `cells_removed` | 8 | 8, the old next-state gates of the acknowledge synchronizer |
+| `cells_added` | 209 | 150: 23 gates, 8 registers and 10 tie copies of the cones, 109 hold cells |
+| `cells_resized` | none set | 0 |
+| `nets_rerouted` | 300 | 223 |
+
+A first candidate, commit `7396d5a` (runs 017 and 018), passed the same
+checks but hung the cones on the root of the `core_rst` tree, which took
+48 ps from the `spec_valid` output path. It was withdrawn, and the round now
+hangs them on the tree's branches (`runs/017-first-candidate.rst`).
+
+The hand-off views of 1.1 are built by `make views VIEW_BUILD=build/eco
+VIEW_SDC=build/eco/src/constraints/func.sdc` into `build/eco/views/`, with
+the same files and omissions as those of 1.0 below. The commits after
+`5d8c4af` change only documents: the records of runs 016 to 021, the tables
+and picture generated from the 1.1 build of run 020, this README and the
+reason text of the rows in `signoff/pending`.
 
 ## Release 1.0
 
@@ -71,87 +112,97 @@ Release 1.0 is commit `a68a781`. Its hand-off views are built by
 | Constraints | `quetzal_dts.func.sdc`, `quetzal_dts.shift.sdc` | nothing: each mode as the flow resolved it |
 
 The chip team's reference is *Quetzal-DTS integration notes*. The commits
-after `a68a781` change only documents: the records of runs 014 and 015, the
-tables and picture generated from run 014's build, and this README.
+from `a68a781` to `24578e3` change only documents: the records of runs 014
+and 015, the tables and picture generated from run 014's build, this README
+and the reason text of the row in `signoff/pending`. The later commits add
+release 1.1 and change no input of the 1.0 layout, which run 020 rebuilt
+byte for byte.
 
 ## Status
 
 Closed:
 
-- RTL of every unit at full size (`rtl/`), frozen, with assertions that both
-  halves of each lane buffer share one reset and leave it empty with equal
-  pointers, each seen to fail on a copy with a planted fault
-  (`make check-reset-assertions`).
+- RTL of every unit at full size (`rtl/`), frozen at 1.0, and the 1.1 patch
+  (`eco/rtl.patch`). Assertions hold that both halves of each lane buffer
+  share one reset, leave it empty with equal pointers, and, in 1.1, that the
+  read half leaves reset only after a lane edge that saw the write half in
+  reset. `make check-reset-assertions` runs both releases and eleven cases
+  with planted faults, the one-cycle `LANE_RESET` pulse among them, which
+  fails the assertions on 1.0 and passes them on 1.1.
 - Specification and companions in `doc/`: the plan with the size by unit
   (`doc/plan.rst`), ports and registers (`doc/interface.rst`), the
-  integration notes with the pin map, reset lengths, supply, scan chains and
-  views, the review table (`doc/design_review.rst`), the verification plan
-  and the project's checks (`doc/checks.rst`).
+  integration notes with the pin map, reset lengths, supply, scan chains,
+  views and the AXI budgets of both releases, the review table
+  (`doc/design_review.rst`), the verification plan, the project's checks
+  (`doc/checks.rst`) and the 1.1 ECO (`doc/eco.rst`).
 - Python reference model (`model/`) with its self-tests (`tests/`), and a
   testbench run that compares the RTL with the model's vectors.
-- Self-checking testbench (`tb/`), twelve runs passing in 6.3 s together,
-  with the latency before and after every reset and relink, by source and
-  lane, and the mutant bar met in the default draw.
+- Self-checking testbench (`tb/`), twelve runs, with the latency before and
+  after every reset and relink, by source and lane, and the mutant bar met in
+  the default draw of both releases.
 - Constraints by mode (`constraints/`), synthesis, a floorplan fixed at the
   frozen outline, power grid, scan insertion, placement, clock trees,
-  routing, fill and GDS (`flow/`), and an ECO stage run once with an empty
-  edit list that gave back the routed layout (run 013).
-- The whole sign-off run, with every check but `drc` passing, and the
-  project's checks (`make checks`): insertion and skew, Gray buses and flags,
-  SLVT share, four-state simulation of the RTL and the netlist, and the scan
-  shift through all sixteen chains of the final netlist.
+  routing, fill and GDS (`flow/`), and the 1.1 ECO round on the routed 1.0
+  database, from committed files (`make eco`).
+- The whole sign-off of both releases, with every check but `drc` passing,
+  `frozen` included for 1.1, and the project's checks on the 1.1 build
+  (`make eco-checks`): insertion and skew, Gray buses and flags, SLVT share,
+  four-state simulation of the RTL and the netlist, and the scan shift
+  through all sixteen chains of the final netlist.
 - Timing views that carry the AXI interface from `cfg_clk_out` at its pin,
-  within 5 ps of flat timing in `make check-axi-model`, and the views held to
+  within 5 ps of flat timing, and a test top whose master meets setup and
+  hold with them and flat (`make check-axi-model`), and the views held to
   each other by `make check-views`.
 
 Open:
 
-- `drc` rule `M4.S.2`: all 130 markers stand in the kit's `fakeram7_2048x39`
-  abstract, between a 24 nm signal pin and the M4 supply stripe in line with
-  it (24 nm apart against 40 nm), which sign-off draws from the LEF into its
-  windows. No layout of the macro exists, and none touches the block's wires.
-  It stands in `signoff/pending` as a fault of the check (`tool:`), and
-  `make check-sram-markers` stands in for it. Tried again with sign-off 1.6d,
-  it gave the same markers. The DRC runs on 144 of the die's 720 windows,
-  drawn at random. Four more draws on the same build (seeds 2 to 5) found
-  `M4.S.2` alone, every marker beside an SRAM pin (`runs/014-release.rst`).
+- `drc` rule `M4.S.2`, in both releases: all 130 markers stand in the kit's
+  `fakeram7_2048x39` abstract, between a 24 nm signal pin and the M4 supply
+  stripe in line with it (24 nm apart against 40 nm), which sign-off draws
+  from the LEF into its windows. No layout of the macro exists, and none
+  touches the block's wires. It stands in `signoff/pending` as a fault of
+  the check (`tool:`), and `make check-sram-markers` stands in for it. Tried
+  again with sign-off 1.6d on the build of run 014, it gave the same markers,
+  and the 1.1 build gives the same 130. The DRC runs on 144 of the die's 720
+  windows, drawn at random. Four more draws on the 1.0 build (seeds 2 to 5)
+  found `M4.S.2` alone, every marker beside an SRAM pin
+  (`runs/014-release.rst`).
 - The cell count is about 6,000 short of the planned 50,000 at the largest
   accepted buffer depth. No logic is added to reach the size.
-- Seeds 2 and 3 of the mutant draw catch 25 of 30 each, one short of 26. The
-  `integration` run catches the one survivor that needed large sums. The
-  rest need an integration of 2^21 spectra, a cycle-exact model of the start,
-  or no legal input reaches them (`doc/verification.rst`, Mutants).
+- Seeds 2 and 3 of the 1.0 mutant draw catch 25 of 30 each, one short of 26
+  (`doc/verification.rst`, Mutants). In both releases the default draw
+  leaves `resets.acknowledge_sync.stable[3]` stuck at 1 alive: every source
+  in the testbench is longer than the lane period, so the read half still
+  sees two lane edges in reset, and only the assertions, which mutants do
+  not run, would catch it.
 - The SRAM has a typical-only abstract model, so the paths that touch it,
   its power and the IR figure are estimates.
-- The Liberty models cannot carry the clock that the block generates (a
-  `generated_clock` group is read, and no clock is made), so a top must
-  define the AXI master's clock on `cfg_clk_out` itself, divided by two from
-  `core_clk`. Their AXI figures hold for 4 fF on `cfg_clk_out` (3.5 ps
-  for each fF away from it at SS). Elsewhere they leave out the path
-  exceptions that end on inner pins (*Quetzal-DTS integration notes*,
-  Views). A master whose clock root sits after the `cfg_clk_out` pin misses
-  hold on `axi_bresp` by about 11 ps in the test top, so
-  `make check-axi-model`, which judges the test top's master, fails on the
-  1.0 build (12.3 ps, view, SS). Release 1.1 holds the AXI outputs 60 ps past
-  the pin (*Quetzal-DTS integration notes*, AXI master). At SS the test top's
-  master needs more than that, since its clock insertion and hold time come
-  to 68.8 ps against the 52 ps that 1.1 allows (same notes, Using the
-  model).
-- A `LANE_RESET` write holds a lane's read half in reset for at least one
-  lane period only because the register slave takes at most one write in
-  three `cfg_clk` cycles. The handshake alone gives three core cycles.
-  Release 1.1 takes the acknowledge from the lane domain after two lane
-  edges, which removes that dependence (*Quetzal-DTS verification plan*,
-  Lane resets).
+- The Liberty models cannot carry the clock that the block generates, so a
+  top must define the AXI master's clock on `cfg_clk_out` itself, divided by
+  two from `core_clk`. Their AXI figures hold for 4 fF on `cfg_clk_out`.
+  Elsewhere they leave out the path exceptions that end on inner pins
+  (*Quetzal-DTS integration notes*, Views).
+- The 1.1 AXI outputs hold 60 ps past `cfg_clk_out`, which leaves a master
+  52 ps for its clock insertion after the pin and its hold time. The test
+  top's master takes about 68 ps at SS (39.0 ps insertion, 29 ps hold time),
+  more than the budget, and meets hold there by 69 ps only because the hold
+  cells, sized for FF, add more at SS (25.6 ps at FF). Release 1.0 keeps its
+  11 ps hold miss at that master.
+- In 1.1 a lane reset waits for the lane clock: a lane whose `lane_clkN` has
+  stopped stays in reset until it returns. No testbench run stops a lane
+  clock. `edge_before_release` does not check that the write half's reset met
+  setup at the lane edge that saw it, which the two-edge release covers.
 - The reset assertions show that no word from before a reset is read after
   it through the pointers, which leave reset empty and equal. None of them
   follows single words.
 - `cfg_clk_out` in shift mode, timed as data against `core_clk`, reads
-  +2.1 ps of hold at FF in the project's margins session. Sign-off's shift
-  reports do not list that path (`runs/014-margins.rst`).
-- The ECO stage has no cure for the router stopping on a pin without access
-  (DRT-1231), which it has not met, and cannot tell whether the parasitics
-  that it reads belong to the routed layout.
+  +2.1 ps of hold at FF in the project's margins session of 1.0. Sign-off's
+  shift reports do not list that path (`runs/014-margins.rst`).
+- The ECO round's branch for a pin without an access point (DRT-1231) has
+  not run, since the router has not met it. The round times the new wires by
+  estimate, so the hold cells aim 5 ps past the budget, and sign-off read
+  +5.4 ps. It checks that it starts from the 1.0 routed DEF but not that the
+  parasitics it reads were extracted from that DEF.
 
 ## RTL freeze
 
@@ -160,27 +211,33 @@ The RTL is frozen at commit `bdab04c`, with `BUFFER_DEPTH` 12. Synthesis gives
 and a 3:1 outline the die is 152.496 x 449.28 um (68,513 um2) and the core
 148.176 x 444.96 um (65,932 um2), which the floorplan now sets and the locked
 limits hold. Since the freeze the RTL gained only the lane reset assertions,
-which leave the synthesized netlist unchanged byte for byte. A later RTL
-change needs a reason from a report, a review or a failing test.
+which leave the synthesized netlist unchanged byte for byte. Release 1.1
+changes the RTL only through `eco/rtl.patch`, for the lane reset handshake
+that a failing planted case showed. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Building
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench and mutants, the reset assertions on planted faults, the flow through placement, equivalence, the early sign-off check and the floorplan check |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, the reset assertions on planted faults, the flow through placement, equivalence, the early sign-off check and the floorplan check (9 minutes) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
 | `make early` | `signoff run signoff/quetzal_dts.toml --early` on the placed DEF |
 | `make check-floorplan` | the placed design held to the floorplan and scan targets |
 | `make final` | clock trees, routing, fill and the GDS |
-| `make eco ECO_EDITS=file` | an ECO round on the routed database with sign-off's parasitics; without `ECO_EDITS` the empty list of `tests/cases/eco_none.tcl`, which must give back the routed layout |
+| `make eco-src` | the 1.1 RTL and constraints, copies with the patches of `eco/` applied, in `build/eco/src/` |
+| `make eco-synth` | synthesis of the 1.1 RTL, `build/eco/synth.v` |
+| `make eco` | the 1.1 ECO round on the routed 1.0 database, with the 1.0 sign-off's parasitics, into `build/eco/` with its GDS |
+| `make eco-none` | the ECO round with the empty edit list of `tests/cases/eco_none.tcl`, which must give back the routed 1.0 layout |
+| `make eco-checks` | `make checks`, `check-sram-markers` and `margins` on the 1.1 build and its sign-off run |
 | `make views` | the hand-off views in `build/quetzal_dts/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode; `VIEW_BUILD` and `VIEW_SDC` give another layout and its function SDC, for 1.1 `build/eco` and `build/eco/src/constraints/func.sdc`, and the three view checks take them too |
 | `make check-views` | the views held to each other and to the floorplan |
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
 | `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
 | `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
-| `make signoff` | the whole sign-off run (about 20 minutes, up to 36 GB) |
+| `make signoff` | the whole sign-off of 1.0 (`build/signoff/full`), the 1.1 ECO round, and the whole sign-off of 1.1 (`build/signoff/eco`), about 45 minutes and up to 36 GB |
 | `make checks` | the project's checks on the routed build |
 | `make check-sram-markers` | the stand-in for the open DRC rule, on the last sign-off run |
 | `make check-reset-assertions` | the lane reset assertions, on the designs of releases 1.0 and 1.1 and on copies with planted faults in `tests/cases/reset` |
