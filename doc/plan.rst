@@ -984,50 +984,67 @@ Timing budgets
 ==============
 
 The setup uncertainty is 26.7 ps on ``core_clk``, 53.3 ps on ``cfg_clk``,
-106.7 ps on the lane clocks and 150 ps in shift, each 3% of its period. Port
-budgets count from the mean clock arrival at the port registers, which must
-lie within the port-skew bound of that mean. Two interfaces differ. The
+106.7 ps on the lane clocks and 150 ps in shift, each 3% of its period. Speed
+grade 1200 runs ``core_clk`` at 833.3 ps, ``cfg_clk`` at 1666.7 ps and the
+lane clocks at 3333.3 ps, with 25 ps, 50 ps and 100 ps of setup uncertainty.
+Port budgets count from the mean clock arrival at the port registers, which
+must lie within the port-skew bound of that mean. Two interfaces differ. The
 lanes count from the lane clock at its pin, because the PHY launches on it.
 AXI counts from ``cfg_clk_out`` at its pin, because the master is clocked by
 it, and the ``cfg_clk`` registers are balanced to ``cfg_clk_out``. The
 outside delays are those of the statement of work, Floorplan and
-interfaces.
+interfaces, and are the same in both speed grades.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 26 37 37
 
    * - Path
-     - Budget inside the block
+     - Budget inside the block, 1.125 GHz
+     - Budget inside the block, speed grade 1200
    * - ``core_clk`` register to register
      - 888.9 - 26.7 = 862 ps, before the 5% OCV derate
+     - 833.3 - 25 = 808 ps, before the 5% OCV derate
    * - SRAM read, add, bypass, write
      - about 560 ps of 888.9 ps: 218 ps clock to output plus 10% derate,
        the 39-bit add, the bypass multiplexer and the setup of ``wd_in``
        (an estimate, because the SRAM model is typical only)
+     - the same path against 833.3 ps. On the routed layout it also holds
+       the hold buffers of ``wd_in``, and it misses by 9 ps before the
+       1200 round (an estimate, as at 1.125 GHz)
    * - ``smp_`` out, ``bin_`` in
      - 888.9 - 320 - 26.7 = 542 ps, registers at the pins
+     - 833.3 - 320 - 25 = 488 ps
    * - ``spec_`` out
      - 888.9 - 440 - 26.7 = 422 ps
+     - 833.3 - 440 - 25 = 368 ps
    * - AXI and ``irq``
      - 1777.8 - 980 - 53.3 = 744 ps, from ``cfg_clk_out`` at its pin
+     - 1666.7 - 980 - 50 = 637 ps
    * - lane inputs, setup
      - 3555.6 - 1400 - 106.7 = 2049 ps, from ``lane_clkN`` at its pin
+     - 3333.3 - 1400 - 100 = 1833 ps
    * - lane inputs, hold
      - the input path must be longer than the lane tree's insertion less
        the 200 ps that the data stays valid after the next edge
+     - the same
    * - scan ports in shift
      - 5000 - 1000 - 150 = 3850 ps
+     - the same, because shift is unchanged
    * - Gray pointers of one lane, launch flop to first synchronizer flop
      - the write-pointer and read-pointer crossings together, with the
        difference of clock arrival between the lane and core trees, below
        888.9 ps (rho < T, see Crossing times). Each bus is therefore held
-       tighter than the 400 ps of the targets by
-       ``set_max_delay -ignore_clock_latency``, with all its bits within
-       150 ps of each other.
+       to 350 ps (2 x 350 + 2 x 80 < 888.9), tighter than the 400 ps of
+       the targets, by ``set_max_delay -ignore_clock_latency``, with all its
+       bits within 150 ps of each other.
+     - below 833.3 ps. Two buses and two skews of 80 ps leave each bus
+       (833.3 - 160) / 2 = 336.7 ps, and the constraints hold it to 330 ps
+       (2 x 330 + 2 x 80 = 820)
    * - buffer words and other lane crossings
      - 888.9 ps by ``set_max_delay -ignore_clock_latency``, because a word
        is read only after its pointer has crossed
+     - 833.3 ps
 
 Targets
 =======
