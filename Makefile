@@ -265,6 +265,58 @@ $(ECO_BUILD)/final.gds: $(ECO_BUILD)/final.def flow/merge_gds.py
 .PHONY: eco
 eco: $(ECO_BUILD)/final.gds
 
+# Speed grade 1200 is release 1.1 with core_clk at 1.2 GHz. Its constraints are a
+# copy of the 1.1 function constraints with grade1200/constraints.patch applied,
+# so that the files that 1.0 and 1.1 hash stay as they are.
+G12_BUILD := build/grade1200
+G12_SRC := $(G12_BUILD)/src
+G12_SDC := $(G12_SRC)/constraints/func.sdc
+
+$(G12_BUILD)/stamps/src: FORCE
+	$(call content_stamp,$(RTL) $(SDC) $(ECO_PATCHES) grade1200/constraints.patch)
+
+$(G12_SRC)/patched: $(G12_BUILD)/stamps/src $(ECO_SRC)/patched
+	rm -rf $(G12_SRC) && mkdir -p $(G12_SRC)
+	cp -r $(ECO_SRC)/constraints $(G12_SRC)/
+	patch -s -p1 -d $(G12_SRC) < grade1200/constraints.patch
+	touch $@
+
+.PHONY: g12-src
+g12-src: $(G12_SRC)/patched
+
+# The 1200 round on the routed layout of 1.1, timed with the parasitics that
+# sign-off extracted from 1.1 and with the 1200 constraints. It starts only from
+# the routed DEF of release 1.1.
+G12_PARASITICS ?= build/signoff/eco/parasitics
+
+$(G12_BUILD)/stamps/round: $(ECO_BUILD)/final.def $(G12_SRC)/patched FORCE
+	@sha256sum --quiet -c grade1200/start.sha256 \
+	  || { echo "grade1200: $(ECO_BUILD)/final.def is not the routed layout of release 1.1 (grade1200/start.sha256)"; exit 1; }
+	@for file in $(G12_PARASITICS)/SS.spef $(G12_PARASITICS)/FF.spef; do \
+	  test -f $$file || { echo "grade1200: $$file is missing, run the 1.1 sign-off first"; exit 1; }; \
+	done
+	$(call content_stamp,$(ECO_BUILD)/final.def $(G12_SDC) grade1200/edits.tcl $(SDC) $(FLOW_LIB) \
+	  $(FLOW)/setup.tcl $(FLOW)/grade1200.tcl $(G12_PARASITICS)/SS.spef $(G12_PARASITICS)/FF.spef)
+
+$(G12_BUILD)/grade1200.def: $(G12_BUILD)/stamps/round
+	@mkdir -p $(G12_BUILD)/logs
+	BUILD_DIR=$(ECO_BUILD) SPEF_SLOW=$(G12_PARASITICS)/SS.spef SPEF_FAST=$(G12_PARASITICS)/FF.spef \
+	  G12_SDC=$(G12_SDC) G12_EDITS=grade1200/edits.tcl G12_OUT=$(G12_BUILD) \
+	  $(call layout,$(FLOW)/grade1200.tcl,$(G12_BUILD)/logs/round.log)
+	@grep -E "^(scene|grade1200:|swap: [0-9])" $(G12_BUILD)/logs/round.log
+
+$(G12_BUILD)/final.def: $(G12_BUILD)/grade1200.def
+	cp $(G12_BUILD)/grade1200.odb $(G12_BUILD)/final.odb
+	cp $(G12_BUILD)/grade1200.v $(G12_BUILD)/final.v
+	cp $(G12_BUILD)/grade1200.spef $(G12_BUILD)/final.spef
+	cp $(G12_BUILD)/grade1200.def $@
+
+$(G12_BUILD)/final.gds: $(G12_BUILD)/final.def flow/merge_gds.py
+	$(call merge_gds,$<,$@,$(G12_BUILD)/logs/gds.log)
+
+.PHONY: grade1200
+grade1200: $(G12_BUILD)/final.gds
+
 # Hand-off views of the final layout as it stands (make final first), which they
 # never rebuild. One session writes the abstract and each mode's SDC, and each
 # corner's Liberty takes a session of its own, since with several corners loaded
@@ -379,11 +431,14 @@ check-axi-model:
 	  status=$$?; cat $(AXI_CHECKS)/compare.txt; exit $$status
 
 # The whole sign-off of release 1.0, then the 1.1 ECO on its routed layout and the
-# whole sign-off of that, one run at a time: about 20 minutes and 36 GB each.
+# whole sign-off of that, then the 1200 round on the routed layout of 1.1 and its
+# sign-off, one run at a time: about 20 minutes and 36 GB each.
 signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
 	$(MAKE) eco
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco
+	$(MAKE) grade1200
+	signoff run signoff/$(DESIGN)_1200.toml -j $(THREADS) --out build/signoff/grade1200
 
 # checks beside sign-off, each of which ends in one PASS or FAIL line
 CHECKS ?= $(BUILD)/checks
@@ -548,6 +603,6 @@ eco-checks: $(ECO_BUILD)/final.gds
 	$(MAKE) $(ECO_CHECK_VARS) RTL="$(ECO_RTL)" checks check-sram-markers margins
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(G12_BUILD)
 
 FORCE:
