@@ -396,10 +396,14 @@ CHECK_CORNERS := slow typical fast
 .PHONY: checks check-clocks check-gray check-cells check-xprop check-scan check-sram-markers
 checks: check-clocks check-gray check-cells check-xprop check-scan
 
+# check-gray holds a lane's two crossings and both skews to one core period (ps)
+GRAY_PERIOD ?= 888.9
+
 check-clocks check-gray: check-%:
 	@rm -f $(CHECKS)/$*.* && mkdir -p $(CHECKS)
 	@for corner in $(CHECK_CORNERS); do \
 	  ( CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS)/$*.$$corner.rpt \
+	    GRAY_PERIOD='$(GRAY_PERIOD)' \
 	    $(call layout,scripts/check_$*.tcl,$(CHECKS)/$*.$$corner.log) ) \
 	    || { echo "check-$*: FAIL (could not run at $$corner, see $(CHECKS)/$*.$$corner.log)"; exit 1; }; \
 	done

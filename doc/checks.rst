@@ -252,7 +252,9 @@ as the synchronizer sees them, that is the launch clock arrival plus the
 delay less the capture clock arrival, largest less smallest. For each lane
 the two bus delays and the skew of ``core_clk`` and of ``lane_clkN`` (as
 ``check-clocks`` measures it) must add up to less than one core period,
-because the start and drop rules of the deskew assume it.
+because the start and drop rules of the deskew assume it. The period is
+888.9 ps unless ``GRAY_PERIOD`` gives another in ps (833.333 for speed grade
+1200), and the check fails when it is not a positive number.
 
 ``make gray-table`` writes the table of every bus and flag at the slow and
 fast corners from the reports of the last ``check-gray``. Each bus has five

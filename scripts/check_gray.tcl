@@ -2,7 +2,10 @@ source [file dirname [info script]]/corner_session.tcl
 
 set delay_limit 400.0
 set spread_limit 150.0
-set core_period 888.9
+set core_period [expr {[info exists ::env(GRAY_PERIOD)] ? $::env(GRAY_PERIOD) : ""}]
+if {![string is double -strict $core_period] || $core_period <= 0} {
+  error "GRAY_PERIOD \"$core_period\" is not a core period in ps"
+}
 set lanes {0 1 2 3}
 
 # A register that two clocks reach is recorded once and then taken as the first.
