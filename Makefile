@@ -349,15 +349,21 @@ check-views-faults:
 # flat with its netlist and parasitics, at the slow and fast corners. OpenSTA
 # reads the model too, as a timer outside the team's tools would. The check
 # fails on any negative setup or hold slack of the master in any of these, and
-# on a model more than AXI_TOLERANCE ps from flat.
+# on a model more than AXI_TOLERANCE ps from flat. The period of core_clk and
+# the setup uncertainties of core_clk and of cfg_clk and the master's clock (ps)
+# are those of releases 1.0 and 1.1 unless given.
 AXI_CHECKS := $(VIEW_BUILD)/checks/axi_model
 AXI_MODEL_DIR ?= $(VIEWS)
 AXI_CORNERS ?= slow fast
 AXI_CLOCK_LOAD ?= 4
 AXI_TOLERANCE ?= 5
+AXI_PERIOD ?= 888.9
+AXI_CORE_UNCERTAINTY ?= 26.7
+AXI_CFG_UNCERTAINTY ?= 53.4
 axi_session = AXI_TOP=$(AXI_CHECKS)/axi_top.v AXI_CORNER=$(1) AXI_VIEW=$(2) AXI_OUT=$(AXI_CHECKS)/$(1)_$(3).txt \
   AXI_MODEL=$(AXI_MODEL_DIR)/$(DESIGN)_$(1).lib AXI_NETLIST=$(VIEWS)/$(DESIGN).v AXI_SPEF=$(VIEWS)/$(DESIGN).spef \
-  AXI_CLOCK_LOAD=$(AXI_CLOCK_LOAD)
+  AXI_CLOCK_LOAD=$(AXI_CLOCK_LOAD) AXI_PERIOD='$(AXI_PERIOD)' AXI_CORE_UNCERTAINTY='$(AXI_CORE_UNCERTAINTY)' \
+  AXI_CFG_UNCERTAINTY='$(AXI_CFG_UNCERTAINTY)'
 
 check-axi-model:
 	@$(call views_from_sdc,check-axi-model)

@@ -28,6 +28,14 @@ if {$view eq "model"} {
 } else {
   error "unknown view $view, expected model or flat"
 }
+
+# clock figures in ps, which the constraints read too
+foreach name {AXI_PERIOD AXI_CORE_UNCERTAINTY AXI_CFG_UNCERTAINTY} {
+  set value [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  if {![string is double -strict $value] || $value < 0} {
+    error "$name \"$value\" is not a time in ps"
+  }
+}
 read_sdc $root/tests/cases/axi_top.sdc
 
 # The model holds the block's own derates, so the top's are taken off it, and
@@ -42,13 +50,13 @@ if {$view eq "model"} {
 } else {
   set mux_output [get_pins {block/cfg_clock.select/Y}]
   create_generated_clock -name cfg_clk -source [get_ports core_clk] -divide_by 2 $mux_output
-  set_clock_uncertainty -setup 53.4 [get_clocks cfg_clk]
+  set_clock_uncertainty -setup $::env(AXI_CFG_UNCERTAINTY) [get_clocks cfg_clk]
   set_clock_uncertainty -hold 8 [get_clocks cfg_clk]
   create_generated_clock -name master_clock -source $mux_output -divide_by 1 [get_pins block/cfg_clk_out]
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_2048x39]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_2048x39]
 }
-set_clock_uncertainty -setup 53.4 [get_clocks master_clock]
+set_clock_uncertainty -setup $::env(AXI_CFG_UNCERTAINTY) [get_clocks master_clock]
 set_clock_uncertainty -hold 8 [get_clocks master_clock]
 set_propagated_clock [all_clocks]
 

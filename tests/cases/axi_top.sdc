@@ -1,6 +1,6 @@
 # core_clk
-create_clock -name core_clk -period 888.9 [get_ports core_clk]
-set_clock_uncertainty -setup 26.7 [get_clocks core_clk]
+create_clock -name core_clk -period $::env(AXI_PERIOD) [get_ports core_clk]
+set_clock_uncertainty -setup $::env(AXI_CORE_UNCERTAINTY) [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # function
