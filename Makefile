@@ -468,12 +468,21 @@ integration-tables:
 	mv doc/pin_map.rst.new doc/pin_map.rst && mv doc/scan_chains.rst.new doc/scan_chains.rst
 
 # the table of every Gray bus and flag crossing, from the last make check-gray;
-# RUN names the build, for example RUN="run 015, commit abc1234"
+# RUN names the build, for example RUN="run 015, commit abc1234", whose period
+# and pointer bus bound are GRAY_PERIOD and GRAY_BUS_BOUND. GRAY_G12_RUN adds a
+# section for speed grade 1200 from the reports of its check-gray in GRAY_G12_CHECKS.
+GRAY_TABLE ?= doc/gray_buses.rst
+GRAY_BUS_BOUND ?= 350
+GRAY_G12_CHECKS ?= build/grade1200/checks
+GRAY_G12_PERIOD ?= 833.333
+GRAY_G12_BUS_BOUND ?= 330
 .PHONY: gray-table
 gray-table:
 	@test -n "$(RUN)" || { echo "gray-table: give RUN, the run and commit of the build"; exit 1; }
 	python3 scripts/gray_table.py --slow $(CHECKS)/gray.slow.rpt --fast $(CHECKS)/gray.fast.rpt \
-	  --run "$(RUN)" > doc/gray_buses.rst.new && mv doc/gray_buses.rst.new doc/gray_buses.rst
+	  --run "$(RUN)" --period '$(GRAY_PERIOD)' --bus-bound '$(GRAY_BUS_BOUND)' \
+	  $(if $(GRAY_G12_RUN),--grade "1200|$(GRAY_G12_RUN)|$(GRAY_G12_CHECKS)/gray.slow.rpt|$(GRAY_G12_CHECKS)/gray.fast.rpt|$(GRAY_G12_PERIOD)|$(GRAY_G12_BUS_BOUND)") \
+	  > $(GRAY_TABLE).new && mv $(GRAY_TABLE).new $(GRAY_TABLE)
 
 check-cells:
 	@mkdir -p $(CHECKS)

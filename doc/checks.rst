@@ -258,7 +258,13 @@ because the start and drop rules of the deskew assume it. The period is
 
 ``make gray-table`` writes the table of every bus and flag at the slow and
 fast corners from the reports of the last ``check-gray``. Each bus has five
-bits at depth 12.
+bits at depth 12. The text gives the core period and the constrained bus
+delay of the build (``GRAY_PERIOD`` and ``GRAY_BUS_BOUND``, 888.9 ps and
+350 ps by default). With ``GRAY_G12_RUN`` it adds a section for speed grade
+1200, from the reports of a ``check-gray`` at ``GRAY_PERIOD=833.333`` in
+``GRAY_G12_CHECKS`` (``build/grade1200/checks`` by default), with a period of
+833.333 ps and a bus bound of 330 ps. The table stops with an error when a
+report was judged at another period than the one given.
 
 .. include:: gray_buses.rst
 
@@ -404,7 +410,9 @@ when an input is missing or a line of a report does not parse.
        in function and hold at the fast corner in both modes, with the
        paths in full (``margins.*.rpt`` and ``margins.*.paths``)
    * - ``gray-table``
-     - the reports of the last ``check-gray``, and ``RUN`` naming the build
+     - the reports of the last ``check-gray``, and ``RUN`` naming the build,
+       and for speed grade 1200 those in ``GRAY_G12_CHECKS`` with
+       ``GRAY_G12_RUN``
      - ``doc/gray_buses.rst``
    * - ``integration-tables``
      - ``final.def`` and the last ``check-scan``
