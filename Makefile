@@ -541,18 +541,23 @@ RESET_CASES := \
   1.1:eco_write_reset_alone=entered_together \
   1.1:eco_acknowledge_without_lane_edge+lane_reset_pulse=edge_before_release
 
+# RESET_PERIOD_NS, when given, is the testbench's core period (+period_ns) in every run
+RESET_PERIOD_NS ?=
+reset_period = $(if $(RESET_PERIOD_NS), +period_ns=$(RESET_PERIOD_NS))
+
 .PHONY: check-reset-assertions
 check-reset-assertions: eco-src
+	@$(if $(RESET_PERIOD_NS),python3 scripts/reset_cases.py period '$(RESET_PERIOD_NS)' || exit 1)
 	@rm -rf $(CHECKS)/reset && mkdir -p $(CHECKS)/reset
 	@python3 scripts/reset_cases.py lists $(CHECKS)/reset $(RESET_CASES) \
 	  || { echo "check-reset-assertions: FAIL (no file lists)"; exit 1; }
 	@for label in $$(cat $(CHECKS)/reset/lists.txt); do \
 	  for run in $(RESET_RUNS); do \
-	    ( $(call simulate,$(CHECKS)/reset/$$label.f,quetzal_dts_tb,$(CHECKS)/reset/$$label.$$run.log,+test=$$run) ) > /dev/null 2>&1; \
+	    ( $(call simulate,$(CHECKS)/reset/$$label.f,quetzal_dts_tb,$(CHECKS)/reset/$$label.$$run.log,+test=$$run$(reset_period)) ) > /dev/null 2>&1; \
 	    echo $$? > $(CHECKS)/reset/$$label.$$run.rc; \
 	  done; \
 	done
-	@python3 scripts/reset_cases.py judge $(CHECKS)/reset "$(RESET_RUNS)" $(RESET_CASES) \
+	@python3 scripts/reset_cases.py judge $(CHECKS)/reset "$(RESET_RUNS)"$(if $(RESET_PERIOD_NS), --period-ns '$(RESET_PERIOD_NS)') $(RESET_CASES) \
 	  > $(CHECKS)/reset/summary.txt; status=$$?; \
 	  tail -1 $(CHECKS)/reset/summary.txt | grep "^check-reset-assertions: " \
 	  || echo "check-reset-assertions: FAIL (no verdict, see $(CHECKS)/reset/summary.txt)"; exit $$status

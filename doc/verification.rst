@@ -391,6 +391,11 @@ a case ends with the testbench's verdict. Its reports go to
 ``build/quetzal_dts/checks/reset/``, and ``summary.txt`` there holds a row
 for each design and case. The copies of 1.1 files are copies of the patched
 sources and must be made again when ``eco/rtl.patch`` changes those files.
+Every run takes the testbench's default core period (0.8889 ns) unless
+``RESET_PERIOD_NS`` gives another, which each run then receives as
+``+period_ns`` (0.83333 for speed grade 1200). The check then also fails on
+any run whose testbench reports another period, and fails before the first
+run when the value is not a positive number.
 
 The results are from ``make check-reset-assertions THREADS=4`` on commit
 ``30b0fea``, which printed::

@@ -12,6 +12,7 @@ CASES = Path("tests/cases/reset")
 ASSERTIONS = ("write_held", "entered_together", "held_lane_period", "edge_before_release",
               "empty_until_write", "reader.release_empty", "writer.release_empty")
 FAILED = re.compile(r"\bquetzal_dts_tb\.dut\.(?:lanes\[\d\]\.)?([\w.\[\]]+)")
+PERIOD = re.compile(r"^test \S+ seed \d+ core period ([\d.]+) ns", re.M)
 
 
 def parse(entry):
@@ -74,7 +75,16 @@ def write_lists(folder, entries):
     (folder / "problems.txt").write_text("".join(f"{problem}\n" for problem in problems))
 
 
-def outcome(folder, label, run, problems):
+def period_ns(text):
+    """a core period in ns, or None"""
+    try:
+        value = float(text)
+    except ValueError:
+        return None
+    return value if 0 < value < float("inf") else None
+
+
+def outcome(folder, label, run, problems, period=None):
     log = folder / f"{label}.{run}.log"
     code = folder / f"{label}.{run}.rc"
     if not log.is_file() or not code.is_file():
@@ -85,10 +95,18 @@ def outcome(folder, label, run, problems):
     bench = verdicts[-1] if verdicts else "no verdict"
     lines = [line.strip() for line in text.splitlines() if line.strip()]
     passed = code.read_text().strip() == "0" and lines[-1:] == ["BENCH PASS"]
+
+    # the testbench rounds the period to an even number of fs and prints it to 0.1 ps
+    if period is not None:
+        shown = PERIOD.search(text)
+        if not shown:
+            problems.append(f"{label}, run {run}: the testbench printed no core period")
+        elif abs(float(shown.group(1)) - period) > 0.0001:
+            problems.append(f"{label}, run {run}: core period {shown.group(1)} ns, not {period:g}")
     return passed, bench, Counter(FAILED.findall(text))
 
 
-def judge(folder, runs, entries):
+def judge(folder, runs, entries, period=None):
     problems = (folder / "problems.txt").read_text().splitlines()
     rows = []
 
@@ -98,7 +116,7 @@ def judge(folder, runs, entries):
         if not any("/rtl/" in line for line in (folder / f"{label}.f").read_text().splitlines()):
             problems.append(f"{DESIGNS[release]} lists no RTL")
         for run in runs:
-            result = outcome(folder, label, run, problems)
+            result = outcome(folder, label, run, problems, period)
             if result is None:
                 continue
             passed, bench, failed = result
@@ -122,7 +140,7 @@ def judge(folder, runs, entries):
         seen = Counter()
         verdicts = []
         for run in runs:
-            result = outcome(folder, label, run, problems)
+            result = outcome(folder, label, run, problems, period)
             if result is None:
                 continue
             seen.update(result[2])
@@ -141,13 +159,25 @@ def judge(folder, runs, entries):
     if problems:
         print("check-reset-assertions: FAIL (" + "; ".join(problems) + ")")
         sys.exit(1)
-    print(f"check-reset-assertions: PASS (the 1.0 and 1.1 designs pass {', '.join(runs)}, and each of "
+    at_period = f" at a core period of {period:g} ns" if period is not None else ""
+    print(f"check-reset-assertions: PASS (the 1.0 and 1.1 designs pass {', '.join(runs)}{at_period}, and each of "
           f"{len(entries)} cases fails on the assertions named for it or, where none are, on none)")
 
 
 if sys.argv[1:2] == ["lists"]:
     write_lists(Path(sys.argv[2]), sys.argv[3:])
 elif sys.argv[1:2] == ["judge"]:
-    judge(Path(sys.argv[2]), sys.argv[3].split(), sys.argv[4:])
+    if sys.argv[4:5] == ["--period-ns"]:
+        period = period_ns(sys.argv[5])
+        if period is None:
+            print(f"check-reset-assertions: FAIL (core period {sys.argv[5]!r} is not a number of ns)")
+            sys.exit(1)
+        judge(Path(sys.argv[2]), sys.argv[3].split(), sys.argv[6:], period)
+    else:
+        judge(Path(sys.argv[2]), sys.argv[3].split(), sys.argv[4:])
+elif sys.argv[1:2] == ["period"] and len(sys.argv) == 3:
+    if period_ns(sys.argv[2]) is None:
+        print(f"check-reset-assertions: FAIL (RESET_PERIOD_NS={sys.argv[2]!r} is not a core period in ns)")
+        sys.exit(1)
 else:
-    sys.exit("usage: reset_cases.py lists FOLDER CASE... | judge FOLDER RUNS CASE...")
+    sys.exit("usage: reset_cases.py lists FOLDER CASE... | judge FOLDER RUNS [--period-ns NS] CASE... | period NS")
