@@ -401,15 +401,21 @@ check-views-faults:
 # flat with its netlist and parasitics, at the slow and fast corners. OpenSTA
 # reads the model too, as a timer outside the team's tools would. The check
 # fails on any negative setup or hold slack of the master in any of these, and
-# on a model more than AXI_TOLERANCE ps from flat.
+# on a model more than AXI_TOLERANCE ps from flat. The period of core_clk and
+# the setup uncertainties of core_clk and of cfg_clk and the master's clock (ps)
+# are those of releases 1.0 and 1.1 unless given.
 AXI_CHECKS := $(VIEW_BUILD)/checks/axi_model
 AXI_MODEL_DIR ?= $(VIEWS)
 AXI_CORNERS ?= slow fast
 AXI_CLOCK_LOAD ?= 4
 AXI_TOLERANCE ?= 5
+AXI_PERIOD ?= 888.9
+AXI_CORE_UNCERTAINTY ?= 26.7
+AXI_CFG_UNCERTAINTY ?= 53.4
 axi_session = AXI_TOP=$(AXI_CHECKS)/axi_top.v AXI_CORNER=$(1) AXI_VIEW=$(2) AXI_OUT=$(AXI_CHECKS)/$(1)_$(3).txt \
   AXI_MODEL=$(AXI_MODEL_DIR)/$(DESIGN)_$(1).lib AXI_NETLIST=$(VIEWS)/$(DESIGN).v AXI_SPEF=$(VIEWS)/$(DESIGN).spef \
-  AXI_CLOCK_LOAD=$(AXI_CLOCK_LOAD)
+  AXI_CLOCK_LOAD=$(AXI_CLOCK_LOAD) AXI_PERIOD='$(AXI_PERIOD)' AXI_CORE_UNCERTAINTY='$(AXI_CORE_UNCERTAINTY)' \
+  AXI_CFG_UNCERTAINTY='$(AXI_CFG_UNCERTAINTY)'
 
 check-axi-model:
 	@$(call views_from_sdc,check-axi-model)
@@ -451,10 +457,14 @@ CHECK_CORNERS := slow typical fast
 .PHONY: checks check-clocks check-gray check-cells check-xprop check-scan check-sram-markers
 checks: check-clocks check-gray check-cells check-xprop check-scan
 
+# check-gray holds a lane's two crossings and both skews to one core period (ps)
+GRAY_PERIOD ?= 888.9
+
 check-clocks check-gray: check-%:
 	@rm -f $(CHECKS)/$*.* && mkdir -p $(CHECKS)
 	@for corner in $(CHECK_CORNERS); do \
 	  ( CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_CORNER=$$corner CHECK_OUT=$(CHECKS)/$*.$$corner.rpt \
+	    GRAY_PERIOD='$(GRAY_PERIOD)' \
 	    $(call layout,scripts/check_$*.tcl,$(CHECKS)/$*.$$corner.log) ) \
 	    || { echo "check-$*: FAIL (could not run at $$corner, see $(CHECKS)/$*.$$corner.log)"; exit 1; }; \
 	done
@@ -513,12 +523,21 @@ integration-tables:
 	mv doc/pin_map.rst.new doc/pin_map.rst && mv doc/scan_chains.rst.new doc/scan_chains.rst
 
 # the table of every Gray bus and flag crossing, from the last make check-gray;
-# RUN names the build, for example RUN="run 015, commit abc1234"
+# RUN names the build, for example RUN="run 015, commit abc1234", whose period
+# and pointer bus bound are GRAY_PERIOD and GRAY_BUS_BOUND. GRAY_G12_RUN adds a
+# section for speed grade 1200 from the reports of its check-gray in GRAY_G12_CHECKS.
+GRAY_TABLE ?= doc/gray_buses.rst
+GRAY_BUS_BOUND ?= 350
+GRAY_G12_CHECKS ?= build/grade1200/checks
+GRAY_G12_PERIOD ?= 833.333
+GRAY_G12_BUS_BOUND ?= 330
 .PHONY: gray-table
 gray-table:
 	@test -n "$(RUN)" || { echo "gray-table: give RUN, the run and commit of the build"; exit 1; }
 	python3 scripts/gray_table.py --slow $(CHECKS)/gray.slow.rpt --fast $(CHECKS)/gray.fast.rpt \
-	  --run "$(RUN)" > doc/gray_buses.rst.new && mv doc/gray_buses.rst.new doc/gray_buses.rst
+	  --run "$(RUN)" --period '$(GRAY_PERIOD)' --bus-bound '$(GRAY_BUS_BOUND)' \
+	  $(if $(GRAY_G12_RUN),--grade "1200|$(GRAY_G12_RUN)|$(GRAY_G12_CHECKS)/gray.slow.rpt|$(GRAY_G12_CHECKS)/gray.fast.rpt|$(GRAY_G12_PERIOD)|$(GRAY_G12_BUS_BOUND)") \
+	  > $(GRAY_TABLE).new && mv $(GRAY_TABLE).new $(GRAY_TABLE)
 
 check-cells:
 	@mkdir -p $(CHECKS)
@@ -577,18 +596,23 @@ RESET_CASES := \
   1.1:eco_write_reset_alone=entered_together \
   1.1:eco_acknowledge_without_lane_edge+lane_reset_pulse=edge_before_release
 
+# RESET_PERIOD_NS, when given, is the testbench's core period (+period_ns) in every run
+RESET_PERIOD_NS ?=
+reset_period = $(if $(RESET_PERIOD_NS), +period_ns=$(RESET_PERIOD_NS))
+
 .PHONY: check-reset-assertions
 check-reset-assertions: eco-src
+	@$(if $(RESET_PERIOD_NS),python3 scripts/reset_cases.py period '$(RESET_PERIOD_NS)' || exit 1)
 	@rm -rf $(CHECKS)/reset && mkdir -p $(CHECKS)/reset
 	@python3 scripts/reset_cases.py lists $(CHECKS)/reset $(RESET_CASES) \
 	  || { echo "check-reset-assertions: FAIL (no file lists)"; exit 1; }
 	@for label in $$(cat $(CHECKS)/reset/lists.txt); do \
 	  for run in $(RESET_RUNS); do \
-	    ( $(call simulate,$(CHECKS)/reset/$$label.f,quetzal_dts_tb,$(CHECKS)/reset/$$label.$$run.log,+test=$$run) ) > /dev/null 2>&1; \
+	    ( $(call simulate,$(CHECKS)/reset/$$label.f,quetzal_dts_tb,$(CHECKS)/reset/$$label.$$run.log,+test=$$run$(reset_period)) ) > /dev/null 2>&1; \
 	    echo $$? > $(CHECKS)/reset/$$label.$$run.rc; \
 	  done; \
 	done
-	@python3 scripts/reset_cases.py judge $(CHECKS)/reset "$(RESET_RUNS)" $(RESET_CASES) \
+	@python3 scripts/reset_cases.py judge $(CHECKS)/reset "$(RESET_RUNS)"$(if $(RESET_PERIOD_NS), --period-ns '$(RESET_PERIOD_NS)') $(RESET_CASES) \
 	  > $(CHECKS)/reset/summary.txt; status=$$?; \
 	  tail -1 $(CHECKS)/reset/summary.txt | grep "^check-reset-assertions: " \
 	  || echo "check-reset-assertions: FAIL (no verdict, see $(CHECKS)/reset/summary.txt)"; exit $$status
