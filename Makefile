@@ -529,7 +529,7 @@ integration-tables:
 GRAY_TABLE ?= doc/gray_buses.rst
 GRAY_BUS_BOUND ?= 350
 GRAY_G12_CHECKS ?= build/grade1200/checks
-GRAY_G12_PERIOD ?= 833.333
+GRAY_G12_PERIOD ?= 833.33
 GRAY_G12_BUS_BOUND ?= 330
 .PHONY: gray-table
 gray-table:

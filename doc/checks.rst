@@ -253,7 +253,7 @@ delay less the capture clock arrival, largest less smallest. For each lane
 the two bus delays and the skew of ``core_clk`` and of ``lane_clkN`` (as
 ``check-clocks`` measures it) must add up to less than one core period,
 because the start and drop rules of the deskew assume it. The period is
-888.9 ps unless ``GRAY_PERIOD`` gives another in ps (833.333 for speed grade
+888.9 ps unless ``GRAY_PERIOD`` gives another in ps (833.33 for speed grade
 1200), and the check fails when it is not a positive number.
 
 ``make gray-table`` writes the table of every bus and flag at the slow and
@@ -261,9 +261,9 @@ fast corners from the reports of the last ``check-gray``. Each bus has five
 bits at depth 12. The text gives the core period and the constrained bus
 delay of the build (``GRAY_PERIOD`` and ``GRAY_BUS_BOUND``, 888.9 ps and
 350 ps by default). With ``GRAY_G12_RUN`` it adds a section for speed grade
-1200, from the reports of a ``check-gray`` at ``GRAY_PERIOD=833.333`` in
+1200, from the reports of a ``check-gray`` at ``GRAY_PERIOD=833.33`` in
 ``GRAY_G12_CHECKS`` (``build/grade1200/checks`` by default), with a period of
-833.333 ps and a bus bound of 330 ps. The table stops with an error when a
+833.33 ps and a bus bound of 330 ps. The table stops with an error when a
 report was judged at another period than the one given.
 
 .. include:: gray_buses.rst

@@ -384,7 +384,7 @@ from flat by more than 5 ps. Otherwise it fails and names the master's
 worst path. The top's ``core_clk`` has a period of 888.9 ps and 26.7 ps
 of setup uncertainty, and ``cfg_clk`` and the master's clock have 53.4 ps,
 unless ``AXI_PERIOD``, ``AXI_CORE_UNCERTAINTY`` and ``AXI_CFG_UNCERTAINTY``
-give other figures in ps (833.333, 25 and 50 for speed grade 1200).
+give other figures in ps (833.33, 25 and 50 for speed grade 1200).
 
 The master stays as it is for every release, so that the check judges the
 block against one fixed neighbour. Its clock root is a
