@@ -303,7 +303,7 @@ $(G12_BUILD)/grade1200.def: $(G12_BUILD)/stamps/round
 	BUILD_DIR=$(ECO_BUILD) SPEF_SLOW=$(G12_PARASITICS)/SS.spef SPEF_FAST=$(G12_PARASITICS)/FF.spef \
 	  G12_SDC=$(G12_SDC) G12_EDITS=grade1200/edits.tcl G12_OUT=$(G12_BUILD) \
 	  $(call layout,$(FLOW)/grade1200.tcl,$(G12_BUILD)/logs/round.log)
-	@grep -E "^(scene|grade1200:|swap: [0-9])" $(G12_BUILD)/logs/round.log
+	@grep -E "^(scene|class|grade1200:|swap: [0-9])" $(G12_BUILD)/logs/round.log
 
 $(G12_BUILD)/final.def: $(G12_BUILD)/grade1200.def
 	cp $(G12_BUILD)/grade1200.odb $(G12_BUILD)/final.odb
@@ -625,6 +625,21 @@ ECO_CHECK_VARS = CHECK_DB=$(ECO_BUILD)/final.odb CHECK_SPEF=$(ECO_BUILD)/final.s
 .PHONY: eco-checks
 eco-checks: $(ECO_BUILD)/final.gds
 	$(MAKE) $(ECO_CHECK_VARS) RTL="$(ECO_RTL)" checks check-sram-markers margins
+
+# the same on the 1200 build, at its own periods, with its views and the lane
+# reset cases at 1.2 GHz
+G12_CHECK_VARS = CHECK_DB=$(G12_BUILD)/final.odb CHECK_SPEF=$(G12_BUILD)/final.spef CHECK_SYNTH=$(G12_BUILD)/final.v \
+  CHECK_NETLIST=$(G12_BUILD)/final.v CHECK_DEF=$(G12_BUILD)/final.def CHECKS=$(G12_BUILD)/checks \
+  SIGNOFF_RUN=build/signoff/grade1200 MARGIN_SPEF=build/signoff/grade1200/parasitics \
+  MARGIN_SDC=build/signoff/grade1200/timing GRAY_PERIOD=833.33
+G12_VIEW_VARS = VIEW_BUILD=$(G12_BUILD) VIEW_SDC=$(G12_SDC) AXI_PERIOD=833.33 AXI_CORE_UNCERTAINTY=25 \
+  AXI_CFG_UNCERTAINTY=50
+
+.PHONY: grade1200-checks
+grade1200-checks: $(G12_BUILD)/final.gds
+	$(MAKE) $(G12_CHECK_VARS) RTL="$(ECO_RTL)" checks check-sram-markers margins
+	$(MAKE) $(G12_VIEW_VARS) views check-views check-views-faults check-axi-model
+	$(MAKE) CHECKS=$(G12_BUILD)/checks RESET_PERIOD_NS=0.83333 check-reset-assertions
 
 clean:
 	rm -rf $(BUILD) $(ECO_BUILD) $(G12_BUILD)

@@ -36,6 +36,27 @@ proc report_ends {name scene check margin} {
   }
 }
 
+# worst setup slack at the slow corner of each class of endpoint that the 1200
+# period shortens
+proc report_classes {name} {
+  set classes [list \
+    "SRAM write" [get_pins -quiet -of_objects [get_cells -filter "ref_name == $::macro_master" *] \
+      -filter "direction == input && !is_clock"] \
+    "phase loop" [get_pins -quiet interpolate.phase*/D] \
+    "interpolator" [get_pins -quiet interpolate.output_sample*/D] \
+    "spectrum outputs" [get_ports spec_*] \
+    "sample outputs" [get_ports smp_*] \
+    "AXI outputs" [get_ports "axi_* irq" -filter "direction == output"]]
+  foreach {class pins} $classes {
+    if {![llength $pins]} {
+      error "grade1200: no endpoint of the class $class"
+    }
+    set path [lindex [find_timing_paths -scenes slow -path_delay max -to $pins -group_path_count 1] 0]
+    puts [format "class %s %-16s setup %7.1f at %s" $name $class [sta::time_sta_ui [$path slack]] \
+      [get_full_name [$path endpoint]]]
+  }
+}
+
 # parasitics as sign-off extracted them from 1.1, for the function and shift scenes
 foreach corner $corners {
   foreach scene [list $corner shift_$corner] {
@@ -43,6 +64,7 @@ foreach corner $corners {
   }
 }
 report_scenes before
+report_classes before
 report_ends before slow max 10
 foreach scene {fast shift_fast} {
   report_ends before $scene min 5
@@ -95,6 +117,7 @@ puts "grade1200: $swapped threshold swaps, no cell added, removed or moved"
 
 report_stage grade1200
 report_scenes after
+report_classes after
 report_ends after slow max 10
 foreach scene {fast shift_fast} {
   report_ends after $scene min 5
