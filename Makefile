@@ -317,6 +317,17 @@ $(G12_BUILD)/final.gds: $(G12_BUILD)/final.def flow/merge_gds.py
 .PHONY: grade1200
 grade1200: $(G12_BUILD)/final.gds
 
+# the routed layout of 1.1 under the 1200 constraints, timed by sign-off and by
+# make margins, before the round
+.PHONY: grade1200-before
+grade1200-before: $(G12_SRC)/patched
+	@sha256sum --quiet -c grade1200/start.sha256 \
+	  || { echo "grade1200-before: $(ECO_BUILD)/final.def is not the routed layout of release 1.1"; exit 1; }
+	-signoff run signoff/$(DESIGN)_1200.toml --only timing -D layout=$(ECO_BUILD) -j $(THREADS) \
+	  --out build/signoff/grade1200-before
+	$(MAKE) CHECK_DB=$(ECO_BUILD)/final.odb CHECKS=$(G12_BUILD)/before MARGIN_SPEF=build/signoff/grade1200-before/parasitics \
+	  MARGIN_SDC=build/signoff/grade1200-before/timing margins
+
 # Hand-off views of the final layout as it stands (make final first), which they
 # never rebuild. One session writes the abstract and each mode's SDC, and each
 # corner's Liberty takes a session of its own, since with several corners loaded
