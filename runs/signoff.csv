@@ -17,6 +17,24 @@ quetzal_dts,setup_slack_ns,0.045056
 quetzal_dts,synth_cells,43903
 quetzal_dts,timed_endpoints,49257
 quetzal_dts,wire_length_um,367792
+quetzal_dts_1200,bench_cycles,13942
+quetzal_dts_1200,bench_latency_cycles,28
+quetzal_dts_1200,bench_latency_spread_cycles,0
+quetzal_dts_1200,bench_samples_per_cycle,3.9961
+quetzal_dts_1200,bench_stall_cycles,0
+quetzal_dts_1200,cell_area_um2,8537.07
+quetzal_dts_1200,core_area_um2,65932.4
+quetzal_dts_1200,die_area_um2,68513.4
+quetzal_dts_1200,excepted_endpoints,1224
+quetzal_dts_1200,exceptions,15
+quetzal_dts_1200,hold_slack_ns,0.00537
+quetzal_dts_1200,max_delays_ns,1.56333
+quetzal_dts_1200,period_ns,0.83333
+quetzal_dts_1200,power_mw,86.4846
+quetzal_dts_1200,setup_slack_ns,0.010171
+quetzal_dts_1200,synth_cells,43656
+quetzal_dts_1200,timed_endpoints,49281
+quetzal_dts_1200,wire_length_um,369016
 quetzal_dts_eco,bench_cycles,13942
 quetzal_dts_eco,bench_latency_cycles,28
 quetzal_dts_eco,bench_latency_spread_cycles,0
