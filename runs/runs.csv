@@ -46,3 +46,8 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 019,12,signoff,45.1,0.0,5.4,0,130,35911,rebuilt round with cones on the core_rst tree's branches; signoff --record of the 1.1 config: OPEN
 020,12,signoff,45.1,0.0,5.4,0,130,35911,make signoff on a clean checkout of 5d8c4af (release 1.1): 1.0 rebuilt byte for byte and OPEN; 1.1 OPEN with frozen passing; 150 cells added
 021,12,release,45.1,0.0,5.4,0,130,35911,signoff --release of 1.1 on the build of 020: SIGNOFF FAIL on the pending drc row alone
+022,12,timing,-8.8,-41.0,5.4,0,,35911,1.1 routed layout timed with the first 1200 constraints (833.333 ps): 13 endpoints miss at SS (SRAM add and Farrow interpolator); sdc fails on the period against the 0.83333 ns target
+023,12,signoff,10.2,0.0,5.4,0,130,35911,first whole sign-off of the 1200 round on the development build: 56 threshold swaps; FAIL on sdc (833.333 ps period) and on drc and record
+024,12,signoff,10.2,0.0,5.4,0,130,35911,signoff --record of the 1200 config at 833.33 ps: 28 passed; drc failed as its pending row came after the run read the list
+025,12,signoff,10.2,0.0,5.4,0,130,35911,make signoff on a clean checkout of ca1cacf (release 1.2): 1.0 and 1.1 rebuilt byte for byte and OPEN; speed grade 1200 OPEN with frozen passing; 56 threshold swaps
+026,12,release,10.2,0.0,5.4,0,130,35911,signoff --release of speed grade 1200 on the build of 025: SIGNOFF FAIL on the pending drc row alone
