@@ -138,6 +138,15 @@ of the kit, and writes ``sram_markers.txt`` into ``CHECKS``.
 synthesis ``build/eco/synth.v`` and the patched RTL), its sign-off run
 ``build/signoff/eco``, and ``build/eco/checks`` for the reports.
 
+``make grade1200-checks`` does the same on the build of speed grade 1200
+(``build/grade1200``), whose ``CHECK_SYNTH`` is its routed netlist, so that
+the four-state simulation runs on the 1200 netlist, with its sign-off run
+``build/signoff/grade1200`` and ``GRAY_PERIOD=833.33``. It then builds the
+grade's views (``VIEW_BUILD=build/grade1200`` and its function constraints),
+runs ``check-views``, ``check-views-faults`` and ``check-axi-model`` with the
+test top at 833.33 ps and 25 and 50 ps of setup uncertainty, and runs
+``check-reset-assertions`` at ``RESET_PERIOD_NS=0.83333``.
+
 An empty ``CHECK_SPEF`` makes the timing checks estimate the wires from
 placement, which serves to develop a check on a clock-tree database and
 never to judge a layout. The report then says so on its third line.

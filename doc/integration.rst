@@ -36,10 +36,10 @@ Clocks
      - Requirement
    * - ``core_clk``
      - chip PLL, east edge
-     - 1.125 GHz
+     - 1.125 GHz, or 1.2 GHz in speed grade 1200
    * - ``lane_clk0`` to ``lane_clk3``
      - PHY, west edge, one per lane
-     - 281.25 MHz, frequency-locked to the reference of ``core_clk`` at
+     - 281.25 MHz (300 MHz in speed grade 1200), frequency-locked to the reference of ``core_clk`` at
        one quarter of its rate, any phase, running while the lane is out of
        lock
    * - ``cfg_clk_out``
@@ -156,7 +156,10 @@ writing 1 to the ``STATUS`` bit that raised it.
 
 The budgets are input and output delays against the rising edge of
 ``cfg_clk_out`` at its pin, which has 53.4 ps of setup and 8 ps of hold
-uncertainty in the block's constraints:
+uncertainty in the block's constraints (50 ps of setup in speed grade 1200,
+where ``cfg_clk_out`` runs at 600 MHz). The delays are the same in every
+release and grade, so that the block keeps 637 ps of its 1666.7 ps period
+at 600 MHz:
 
 .. list-table::
    :header-rows: 1
@@ -165,7 +168,7 @@ uncertainty in the block's constraints:
    * - Pins
      - Maximum delay
      - Minimum delay, 1.0
-     - Minimum delay, 1.1
+     - Minimum delay, 1.1 and 1200
    * - AXI inputs
      - 980 ps
      - 0

@@ -404,6 +404,18 @@ The results are from ``make check-reset-assertions THREADS=4`` on commit
    midframe, and each of 11 cases fails on the assertions named for it or,
    where none are, on none)
 
+At the period of speed grade 1200, ``make grade1200-checks`` on the build of
+run 025 (commit ``ca1cacf``) printed::
+
+   check-reset-assertions: PASS (the 1.0 and 1.1 designs pass resets, relink,
+   midframe at a core period of 0.83333 ns, and each of 11 cases fails on the
+   assertions named for it or, where none are, on none)
+
+Sign-off's bench of speed grade 1200 runs every testbench run at the
+period of its design description, 0.83333 ns, on the 1.1 RTL. In run 025 it
+passed all 19 items, with 3.9961 samples a cycle, no stall and a latency of
+28 cycles with no spread.
+
 The five copies of 1.0 files failed on the same assertions, with the same
 verdicts of the testbench, as on commit ``0bde83e`` (``make
 check-reset-assertions THREADS=2``, the check of five copies), whose record

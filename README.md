@@ -12,21 +12,27 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 (`core_clk` divided by two). The core clock is 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-The block is **not signed off**. Release 1.1 is commit `5d8c4af`, an ECO on
-the routed layout of release 1.0 (commit `a68a781`). The whole sign-off run on
-a clean checkout of `5d8c4af` (run 020) rebuilt the 1.0 layout byte for byte,
-signed it off again, applied the ECO and signed off 1.1. Both configurations
-end SIGNOFF OPEN: 28 checks pass, `frozen` among them for 1.1, and `drc`
-stays open on one row of `signoff/pending` each, whose reason is a fault of
-the check itself (see Open). The release run of 1.1 on the same build
-(run 021, `--release`, at which nothing may be open) ends SIGNOFF FAIL on that
-row alone.
+The block is **not signed off**. Release 1.2 is commit `ca1cacf`, speed
+grade 1200: release 1.1 with `core_clk` at 1.2 GHz, an ECO of threshold swaps
+on the routed layout of 1.1. Release 1.1 is commit `5d8c4af`, an ECO on the
+routed layout of release 1.0 (commit `a68a781`). The whole sign-off run on a
+clean checkout of `ca1cacf` (run 025) rebuilt the 1.0 and 1.1 layouts byte
+for byte, signed both off again, applied the 1200 round and signed off the
+grade. All three configurations end SIGNOFF OPEN: 28 checks pass for 1.0,
+and 29 for 1.1 and for the grade with `frozen` among them, and `drc` stays open
+on one row of `signoff/pending` each, whose reason is a fault of the check
+itself (see Open). The release run of the grade on the same build (run 026,
+`--release`, at which nothing may be open) ends SIGNOFF FAIL on that row
+alone, as that of 1.1 did (run 021).
 
 ![routed block of release 1.1 (run 020), north up, macros in two rows of four columns against the east edge](doc/layout.png)
 
-## Targets and results
+The picture is the layout of 1.1, which speed grade 1200 keeps cell for cell
+and wire for wire.
 
-Every figure is from release 1.1: run 020, `make signoff` on a clean checkout
+## Targets and results of release 1.1
+
+Every figure in this section is from release 1.1: run 020, `make signoff` on a clean checkout
 of commit `5d8c4af`, and the project's checks, margins and view checks on the
 1.1 build of that run (`build/eco`). Runs are listed in `runs/runs.csv` and
 described in `runs/`: `runs/020-release-1.1.rst` is the record,
@@ -61,6 +67,69 @@ described in `runs/`: `runs/020-release-1.1.rst` is the record,
 | Mutants caught | 26 of 30, and 14 of 20 in control logic | 29 of 30, 19 of 20 (default draw) | sign-off `mutants` |
 | DRC | no marker beyond a stock block's | 130 `M4.S.2` markers inside the SRAM abstract, as in 1.0 | sign-off `drc`, open |
 
+## Speed grade 1200 (release 1.2)
+
+Release 1.2 is commit `ca1cacf`. It is speed grade 1200, release 1.1 with
+`core_clk` at 1.2 GHz at SS, `cfg_clk` at 600 MHz and the lane clocks at
+300 MHz, for a receiver at 4.8 GS/s. It is an ECO on the routed database of
+1.1, whose files still rebuild it (run 025 gave the 1.1 DEF the SHA-256 of
+run 020's): 56 cells on the paths that the shorter period broke take their SLVT
+flavour in place, and nothing moves or is routed again. Its constraints are
+a patch on the 1.1 copy, and its sign-off configuration is
+`signoff/quetzal_dts_1200.toml`, which includes the locked limits of the
+grade (*Quetzal-DTS speed grade 1200*, in `doc/grade1200.rst`, has the
+constraints, the paths before the round, the round and its bounds).
+
+Timed with the 1200 constraints, the 1.1 layout missed setup at SS by
+8.8 ps on 13 endpoints of the SRAM add and the Farrow interpolator at
+sign-off (16 in the round's own session, by up to 9.1 ps) and met everything
+else (`make grade1200-before`).
+
+| Target at 1.2 GHz | Limit | Measured | Source |
+|---|---|---|---|
+| setup, function, SS / TT / FF | slack >= 0 | +10.2 / +146.6 / +195.8 ps, TNS 0 (an interpolator product at SS) | sign-off `slack` |
+| hold, every mode and corner | slack >= 0 | +5.4 ps worst (`axi_rdata[0]` against the 1.1 output hold, function, FF); +7.4 ps in shift (`lane2_up`) | sign-off `slack` |
+| scan shift setup at 200 MHz | slack >= 0 | +1279.8 ps | sign-off `slack` |
+| Insertion delay, core_clk / lane clocks | at most 350 ps | 276.9 / 180.8 ps worst (SS) | `make check-clocks` |
+| Insertion delay, cfg_clk | at most 420 ps | 286.3 ps (SS) | `make check-clocks` |
+| Clock skew in each domain | at most 80 ps | 49.1 ps worst (core_clk, SS) | `make check-clocks` |
+| Gray pointer bus, launch to first synchronizer flop | at most 400 ps (constrained to 330) | 239.0 ps worst (SS) | `make check-gray`, `doc/gray_buses.rst` |
+| Overflow and reset acknowledge flags | at most 400 ps | 225.8 ps worst (lane 1 acknowledge, SS) | `make check-gray` |
+| Gray pointer bus, between its bits | at most 150 ps | 29.4 ps worst | `make check-gray` |
+| A lane's two crossings with both skews | below one core period (833.3 ps) | 459.9 ps worst (lane 0, SS) | `make check-gray` at 833.33 ps |
+| Test top's AXI master at 600 MHz | setup and hold met, flat and with the views | +25.6 ps worst (hold, fast); setup +1013.6 ps on its inputs and +1187.1 ps on its outputs at SS, flat | `make check-axi-model` at 833.33 ps |
+| Latency, slowest lane's marker to the FFT port | at most 40 core cycles | 28 | bench at 0.83333 ns |
+| Latency spread over resets and relinks | at most 1 core cycle | 0, per source and per lane | bench, `make check-reset-assertions` at `+period_ns=0.83333` |
+| Samples per core cycle (workload) | at least 3.995 | 3.9961 | bench, `workload` |
+| Stall cycles (workload) | 0 | 0 | bench, `workload` |
+| SLVT share of cells | at most 28% | 13.26% of 51,480 cells (13.15% in 1.1) | `make check-cells` |
+| Static IR drop, SRAMs at 3.2 mW | at most 3% per rail | 1.73% (12.1 mV) | sign-off `ir` |
+| Power, workload, TT | none | 86.5 mW (1.1: 81.1 mW) | sign-off `power` |
+| Outline | die at most 68,514 um2 | die 152.496 x 449.28 um (68,513 um2), that of 1.1 | sign-off `goals`, `frozen` |
+| Scan shift and four-state simulation of the 1200 netlist | pass | 16 chains, 2680 shift cycles; no control output unknown after reset | `make check-scan`, `make check-xprop` |
+| DRC | no marker beyond a stock block's | the 130 `M4.S.2` markers of 1.0 and 1.1 | sign-off `drc`, open |
+
+| Frozen figure | Bound | Run 025 |
+|---|---|---|
+| `cells_moved` | 0 | 0 |
+| `cells_added` | 0 | 0 |
+| `cells_removed` | 0 | 0 |
+| `cells_resized` | 94 | 56 |
+| `nets_rerouted` | 0 | 0 |
+
+Run 025 is `make signoff` on a clean checkout of `ca1cacf`: it rebuilt 1.0
+and 1.1 and signed them off as before, ran the 1200 round and signed off the
+grade. All three configurations end SIGNOFF OPEN on their `drc` row alone.
+The release run of the grade (run 026, `--release`) ends SIGNOFF FAIL on that row alone.
+`runs/025-release-1.2.rst` is the record, with the table before and after
+the round, `runs/025-signoff-excerpt.txt` has the sign-off report's lines and
+`runs/025-margins.rst` the worst path of each clock and port group. The
+views of the grade are built by `make grade1200-checks` into
+`build/grade1200/views/`, which also runs the view checks with them. The
+commits after `ca1cacf` change only documents: the records of runs 022 to
+026, the Gray table of the grade from the build of run 025, this README and
+the reason text of the grade's row in `signoff/pending`.
+
 ## Release 1.1
 
 Release 1.1 is commit `5d8c4af`. It is an ECO on the routed database of 1.0,
@@ -93,9 +162,11 @@ hangs them on the tree's branches (`runs/017-first-candidate.rst`).
 The hand-off views of 1.1 are built by `make views VIEW_BUILD=build/eco
 VIEW_SDC=build/eco/src/constraints/func.sdc` into `build/eco/views/`, with
 the same files and omissions as those of 1.0 below. The commits after
-`5d8c4af` change only documents: the records of runs 016 to 021, the tables
-and picture generated from the 1.1 build of run 020, this README and the
-reason text of the rows in `signoff/pending`.
+`5d8c4af` up to `c2e6646` change only documents: the records of runs 016 to
+021, the tables and picture generated from the 1.1 build of run 020, this
+README and the reason text of the rows in `signoff/pending`. The later
+commits add speed grade 1200 and change no input of the 1.1 layout, which
+run 025 rebuilt byte for byte.
 
 ## Release 1.0
 
@@ -115,8 +186,8 @@ The chip team's reference is *Quetzal-DTS integration notes*. The commits
 from `a68a781` to `24578e3` change only documents: the records of runs 014
 and 015, the tables and picture generated from run 014's build, this README
 and the reason text of the row in `signoff/pending`. The later commits add
-release 1.1 and change no input of the 1.0 layout, which run 020 rebuilt
-byte for byte.
+releases 1.1 and 1.2 and change no input of the 1.0 layout, which runs 020
+and 025 rebuilt byte for byte.
 
 ## Status
 
@@ -134,7 +205,8 @@ Closed:
   integration notes with the pin map, reset lengths, supply, scan chains,
   views and the AXI budgets of both releases, the review table
   (`doc/design_review.rst`), the verification plan, the project's checks
-  (`doc/checks.rst`) and the 1.1 ECO (`doc/eco.rst`).
+  (`doc/checks.rst`), the 1.1 ECO (`doc/eco.rst`) and speed grade 1200
+  (`doc/grade1200.rst`).
 - Python reference model (`model/`) with its self-tests (`tests/`), and a
   testbench run that compares the RTL with the model's vectors.
 - Self-checking testbench (`tb/`), twelve runs, with the latency before and
@@ -149,6 +221,11 @@ Closed:
   (`make eco-checks`): insertion and skew, Gray buses and flags, SLVT share,
   four-state simulation of the RTL and the netlist, and the scan shift
   through all sixteen chains of the final netlist.
+- Speed grade 1200 (release 1.2): its constraints as a patch on those of
+  1.1, the threshold swaps on the routed 1.1 database (`make grade1200`), its
+  whole sign-off with every check but `drc` passing, `frozen` included, and
+  the project's checks, views and view checks at its own periods, the lane
+  reset cases at 0.83333 ns among them (`make grade1200-checks`).
 - Timing views that carry the AXI interface from `cfg_clk_out` at its pin,
   within 5 ps of flat timing, and a test top whose master meets setup and
   hold with them and flat (`make check-axi-model`), and the views held to
@@ -156,14 +233,14 @@ Closed:
 
 Open:
 
-- `drc` rule `M4.S.2`, in both releases: all 130 markers stand in the kit's
+- `drc` rule `M4.S.2`, in all three configurations: all 130 markers stand in the kit's
   `fakeram7_2048x39` abstract, between a 24 nm signal pin and the M4 supply
   stripe in line with it (24 nm apart against 40 nm), which sign-off draws
   from the LEF into its windows. No layout of the macro exists, and none
   touches the block's wires. It stands in `signoff/pending` as a fault of
   the check (`tool:`), and `make check-sram-markers` stands in for it. Tried
   again with sign-off 1.6d on the build of run 014, it gave the same markers,
-  and the 1.1 build gives the same 130. The DRC runs on 144 of the die's 720
+  and the builds of 1.1 and of speed grade 1200 give the same 130. The DRC runs on 144 of the die's 720
   windows, drawn at random. Four more draws on the 1.0 build (seeds 2 to 5)
   found `M4.S.2` alone, every marker beside an SRAM pin
   (`runs/014-release.rst`).
@@ -176,7 +253,9 @@ Open:
   sees two lane edges in reset, and only the assertions, which mutants do
   not run, would catch it.
 - The SRAM has a typical-only abstract model, so the paths that touch it,
-  its power and the IR figure are estimates.
+  its power and the IR figure are estimates. At 1.2 GHz the worst setup path
+  runs from an SRAM's `rd_out` to its own `wd_in`, so the grade's +10.2 ps
+  rests on that model.
 - The Liberty models cannot carry the clock that the block generates, so a
   top must define the AXI master's clock on `cfg_clk_out` itself, divided by
   two from `core_clk`. Their AXI figures hold for 4 fF on `cfg_clk_out`.
@@ -187,8 +266,12 @@ Open:
   top's master takes about 68 ps at SS (39.0 ps insertion, 29 ps hold time),
   more than the budget, and meets hold there by 69 ps only because the hold
   cells, sized for FF, add more at SS (25.6 ps at FF). Release 1.0 keeps its
-  11 ps hold miss at that master.
-- In 1.1 a lane reset waits for the lane clock: a lane whose `lane_clkN` has
+  11 ps hold miss at that master. Speed grade 1200 keeps the hold cells of
+  1.1 and the same figures.
+- Power is reported at TT alone, as sign-off gives it: 86.5 mW for speed
+  grade 1200 in the workload, which is 1.1's 81.1 mW scaled with the clock.
+  No figure at SS is reported, where the SLVT cells leak most.
+- In 1.1 and speed grade 1200 a lane reset waits for the lane clock: a lane whose `lane_clkN` has
   stopped stays in reset until it returns. No testbench run stops a lane
   clock. `edge_before_release` does not check that the write half's reset met
   setup at the lane edge that saw it, which the two-edge release covers.
@@ -202,7 +285,8 @@ Open:
   not run, since the router has not met it. The round times the new wires by
   estimate, so the hold cells aim 5 ps past the budget, and sign-off read
   +5.4 ps. It checks that it starts from the 1.0 routed DEF but not that the
-  parasitics it reads were extracted from that DEF.
+  parasitics it reads were extracted from that DEF. The 1200 round has the
+  same gap for the 1.1 DEF and the parasitics of the 1.1 sign-off.
 
 ## RTL freeze
 
@@ -220,7 +304,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, the reset assertions on planted faults, the flow through placement, equivalence, the early sign-off check and the floorplan check (9 minutes) |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, the reset assertions on planted faults, the flow through placement, equivalence, the early sign-off check and the floorplan check (12 minutes) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
@@ -232,19 +316,23 @@ report, a review or a failing test.
 | `make eco` | the 1.1 ECO round on the routed 1.0 database, with the 1.0 sign-off's parasitics, into `build/eco/` with its GDS |
 | `make eco-none` | the ECO round with the empty edit list of `tests/cases/eco_none.tcl`, which must give back the routed 1.0 layout |
 | `make eco-checks` | `make checks`, `check-sram-markers` and `margins` on the 1.1 build and its sign-off run |
+| `make g12-src` | the constraints of speed grade 1200, the 1.1 copy with `grade1200/constraints.patch` applied, in `build/grade1200/src/` |
+| `make grade1200` | the 1200 round on the routed 1.1 database, with the 1.1 sign-off's parasitics, into `build/grade1200/` with its GDS |
+| `make grade1200-before` | the routed 1.1 database timed with the 1200 constraints, by sign-off and `make margins` |
+| `make grade1200-checks` | the project's checks, margins, views and view checks on the 1200 build at its periods, and the lane reset cases at 0.83333 ns |
 | `make views` | the hand-off views in `build/quetzal_dts/views/`: GDS, abstract LEF, Liberty at the slow, typical and fast corners, netlist, SPEF and the SDC of each mode; `VIEW_BUILD` and `VIEW_SDC` give another layout and its function SDC, for 1.1 `build/eco` and `build/eco/src/constraints/func.sdc`, and the three view checks take them too |
 | `make check-views` | the views held to each other and to the floorplan |
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
 | `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
 | `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
-| `make signoff` | the whole sign-off of 1.0 (`build/signoff/full`), the 1.1 ECO round, and the whole sign-off of 1.1 (`build/signoff/eco`), about 45 minutes and up to 36 GB |
+| `make signoff` | the whole sign-off of 1.0 (`build/signoff/full`), the 1.1 ECO round, the whole sign-off of 1.1 (`build/signoff/eco`), the 1200 round and the whole sign-off of speed grade 1200 (`build/signoff/grade1200`), about 60 minutes and up to 36 GB |
 | `make checks` | the project's checks on the routed build |
 | `make check-sram-markers` | the stand-in for the open DRC rule, on the last sign-off run |
 | `make check-reset-assertions` | the lane reset assertions, on the designs of releases 1.0 and 1.1 and on copies with planted faults in `tests/cases/reset` |
 | `make pictures` | floorplan and placement pictures |
 | `make margins` | the worst path of each clock and port group, on the last sign-off run's extraction and constraints |
 | `make unit-size` | `doc/unit_size.rst`, cells and registers by unit |
-| `make gray-table RUN=...` | `doc/gray_buses.rst`, every Gray bus and flag at SS and FF, from the last `check-gray` |
+| `make gray-table RUN=...` | `doc/gray_buses.rst`, every Gray bus and flag at SS and FF, from the last `check-gray`, and with `GRAY_G12_RUN=...` the section of speed grade 1200 |
 | `make integration-tables` | `doc/pin_map.rst` and `doc/scan_chains.rst`, from the routed build |
 | `make doc/layout.png` | the picture of the routed layout |
 
