@@ -127,8 +127,9 @@ the round, `runs/025-signoff-excerpt.txt` has the sign-off report's lines and
 views of the grade are built by `make grade1200-checks` into
 `build/grade1200/views/`, which also runs the view checks with them. The
 commits after `ca1cacf` change only documents: the records of runs 022 to
-026, the Gray table of the grade from the build of run 025, this README and
-the reason text of the grade's row in `signoff/pending`.
+026, *Quetzal-DTS speed grade 1200* and the passages on the grade in the
+other documents, the Gray table of the grade from the build of run 025, this
+README and the reason text of the grade's row in `signoff/pending`.
 
 ## Release 1.1
 
