@@ -305,7 +305,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, the reset assertions on planted faults, the flow through placement, equivalence, the early sign-off check and the floorplan check (12 minutes) |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, the reset assertions on planted faults, the flow through placement, equivalence, the early sign-off check and the floorplan check (10 minutes) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
