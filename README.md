@@ -234,21 +234,21 @@ Closed:
 
 Open:
 
-- `drc` rule `M4.S.2`, in all three configurations: all 130 markers stand in the kit's
-  `fakeram7_2048x39` abstract, between a 24 nm signal pin and the M4 supply
+- `drc` rule `M4.S.2`, in all three configurations: all 130 markers stand in
+  the kit's `fakeram7_2048x39` abstract, between a 24 nm signal pin and the M4 supply
   stripe in line with it (24 nm apart against 40 nm), which sign-off draws
   from the LEF into its windows. No layout of the macro exists, and none
   touches the block's wires. It stands in `signoff/pending` as a fault of
   the check (`tool:`), and `make check-sram-markers` stands in for it. Tried
   again with sign-off 1.6d on the build of run 014, it gave the same markers,
-  and the builds of 1.1 and of speed grade 1200 give the same 130. The DRC runs on 144 of the die's 720
-  windows, drawn at random. Four more draws on the 1.0 build (seeds 2 to 5)
+  and the builds of 1.1 and of speed grade 1200 give the same 130. The DRC
+  runs on 144 of the die's 720 windows, drawn at random. Four more draws on the 1.0 build (seeds 2 to 5)
   found `M4.S.2` alone, every marker beside an SRAM pin
   (`runs/014-release.rst`).
 - The cell count is about 6,000 short of the planned 50,000 at the largest
   accepted buffer depth. No logic is added to reach the size.
 - Seeds 2 and 3 of the 1.0 mutant draw catch 25 of 30 each, one short of 26
-  (`doc/verification.rst`, Mutants). In both releases the default draw
+  (`doc/verification.rst`, Mutants). In 1.1, 1.2 and 1.0 the default draw
   leaves `resets.acknowledge_sync.stable[3]` stuck at 1 alive: every source
   in the testbench is longer than the lane period, so the read half still
   sees two lane edges in reset, and only the assertions, which mutants do
@@ -270,18 +270,23 @@ Open:
   11 ps hold miss at that master. Speed grade 1200 keeps the hold cells of
   1.1 and the same figures.
 - Power is reported at TT alone, as sign-off gives it: 86.5 mW for speed
-  grade 1200 in the workload, which is 1.1's 81.1 mW scaled with the clock.
+  grade 1200 in the workload, which equals 1.1's 81.1 mW scaled with the
+  clock (x 1.2 / 1.125).
   No figure at SS is reported, where the SLVT cells leak most.
-- In 1.1 and speed grade 1200 a lane reset waits for the lane clock: a lane whose `lane_clkN` has
-  stopped stays in reset until it returns. No testbench run stops a lane
+- In 1.1 and speed grade 1200 a lane reset waits for the lane clock: a lane
+  whose `lane_clkN` has stopped stays in reset until it returns. No testbench run stops a lane
   clock. `edge_before_release` does not check that the write half's reset met
   setup at the lane edge that saw it, which the two-edge release covers.
 - The reset assertions show that no word from before a reset is read after
   it through the pointers, which leave reset empty and equal. None of them
   follows single words.
 - `cfg_clk_out` in shift mode, timed as data against `core_clk`, reads
-  +2.1 ps of hold at FF in the project's margins session of 1.0. Sign-off's
-  shift reports do not list that path (`runs/014-margins.rst`).
+  +2.1 ps of hold at FF in the project's margins session of 1.0 and of speed
+  grade 1200 (+5.5 ps in 1.1). Sign-off's shift reports do not list that path
+  (`runs/014-margins.rst`, `runs/025-margins.rst`). In the grade, sign-off's
+  shift hold at the input ports is 0.3 ps below 1.1's (`lane2_up` +7.4 ps
+  against +7.7), though the swaps touch none of those paths. That was not
+  traced further.
 - The ECO round's branch for a pin without an access point (DRT-1231) has
   not run, since the router has not met it. The round times the new wires by
   estimate, so the hold cells aim 5 ps past the budget, and sign-off read
