@@ -248,7 +248,7 @@ Open:
 - The cell count is about 6,000 short of the planned 50,000 at the largest
   accepted buffer depth. No logic is added to reach the size.
 - Seeds 2 and 3 of the 1.0 mutant draw catch 25 of 30 each, one short of 26
-  (`doc/verification.rst`, Mutants). In 1.1, 1.2 and 1.0 the default draw
+  (`doc/verification.rst`, Mutants). In every release the default draw
   leaves `resets.acknowledge_sync.stable[3]` stuck at 1 alive: every source
   in the testbench is longer than the lane period, so the read half still
   sees two lane edges in reset, and only the assertions, which mutants do
