@@ -3,7 +3,13 @@ BUFFER_DEPTH ?= 12
 THREADS ?= 8
 BUILD ?= build/$(DESIGN)
 RTL ?= $(sort $(wildcard rtl/*.sv))
-SDC := constraints/func.sdc constraints/func_scan.sdc constraints/shift.sdc
+# the function constraints that synthesis and the layout flow read, and the spare
+# cells that the floorplan adds (none unless a release names its script)
+FLOW_FUNC_SDC ?= constraints/func.sdc
+SPARES ?=
+export FLOW_FUNC_SDC
+export FLOW_SPARES := $(SPARES)
+SDC := $(FLOW_FUNC_SDC) constraints/func_scan.sdc constraints/shift.sdc
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 FLOW := flow/$(DESIGN)
 PYTHON_EXE ?= python3
@@ -34,11 +40,11 @@ endef
 
 # synthesis
 $(BUILD)/stamps/synth: FORCE
-	$(call content_stamp,$(RTL) constraints/func.sdc tools/synth.tcl tools/tools.mk,depth=$(BUFFER_DEPTH))
+	$(call content_stamp,$(RTL) $(FLOW_FUNC_SDC) tools/synth.tcl tools/tools.mk,depth=$(BUFFER_DEPTH))
 
 $(BUILD)/synth/synth.v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/synth
-	$(call synthesize,$(BUILD)/synth,constraints/func.sdc)
+	$(call synthesize,$(BUILD)/synth,$(FLOW_FUNC_SDC))
 	@python3 flow/cell_count.py $(BUILD)/synth/cells.rpt > $(BUILD)/synth/count.txt; \
 	  status=$$?; cat $(BUILD)/synth/count.txt; exit $$status
 
@@ -59,7 +65,7 @@ unit-size: $(BUILD)/synth/synth.v scripts/unit_size.py
 
 # floorplan, pins, grid, taps and scan flops
 $(BUILD)/stamps/floorplan: $(BUILD)/synth/synth.v FORCE
-	$(call content_stamp,$(BUILD)/synth/synth.v $(SDC) $(FLOW_LIB) $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl)
+	$(call content_stamp,$(BUILD)/synth/synth.v $(SDC) $(FLOW_LIB) $(FLOW)/setup.tcl $(FLOW)/floorplan.tcl $(FLOW)/pdn.tcl $(SPARES))
 
 $(BUILD)/floorplan.odb: $(BUILD)/stamps/floorplan
 	@mkdir -p $(BUILD)/logs
@@ -328,6 +334,53 @@ grade1200-before: $(G12_SRC)/patched
 	$(MAKE) CHECK_DB=$(ECO_BUILD)/final.odb CHECKS=$(G12_BUILD)/before MARGIN_SPEF=build/signoff/grade1200-before/parasitics \
 	  MARGIN_SDC=build/signoff/grade1200-before/timing margins
 
+# Release 1.3 is a new layout of the 1.1 RTL with spare cells, synthesized and
+# optimized with the 1200 constraints. It runs the stage rules above in a build
+# of its own, which leaves the stamps of 1.0 as they are.
+R13_BUILD := build/r13
+R13_SPARES := flow/quetzal_dts/spares.tcl
+R13_VARS = BUILD=$(R13_BUILD) RTL="$(ECO_RTL)" FLOW_FUNC_SDC=$(G12_SDC) SPARES=$(R13_SPARES)
+
+.PHONY: r13 r13-synth r13-place r13-cts r13-route
+r13-synth r13-place r13-cts r13-route: r13-%: $(G12_SRC)/patched
+	$(MAKE) $(R13_VARS) $*
+
+r13: $(G12_SRC)/patched
+	$(MAKE) $(R13_VARS) final
+
+# the routed layout, and the same with every spare cell drawn 2 um larger as a
+# blockage over the bare floorplan
+R13_PICTURE = DEF=$(R13_BUILD)/final.def WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl
+.PHONY: r13-pictures
+r13-pictures:
+	@test -f $(R13_BUILD)/final.def || { echo "r13-pictures: $(R13_BUILD)/final.def is missing, run make r13"; exit 1; }
+	IMAGE=doc/layout_13.png HIDDEN="M8 M9 V7 V8" $(R13_PICTURE) > $(R13_BUILD)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(R13_BUILD)/logs/picture_final.log; exit 1; }
+	IMAGE=doc/spares_13.png HIDDEN="$(foreach n,1 2 3 4 5 6 7 8 9,M$(n)) $(foreach n,0 1 2 3 4 5 6 7 8,V$(n))" MARK="spare_*" \
+	  $(R13_PICTURE) > $(R13_BUILD)/logs/picture_spares.log 2>&1 || { tail -20 $(R13_BUILD)/logs/picture_spares.log; exit 1; }
+
+# The checks beside sign-off on the 1.3 build at both clocks: at 1.125 GHz with
+# the 1.1 constraints against the whole sign-off run of quetzal_dts_13, and at
+# 1.2 GHz with the 1200 constraints against that of quetzal_dts_13_1200.
+R13_CHECK_VARS = CHECK_DB=$(R13_BUILD)/final.odb CHECK_SPEF=$(R13_BUILD)/final.spef CHECK_SYNTH=$(R13_BUILD)/synth.v \
+  CHECK_NETLIST=$(R13_BUILD)/final.v CHECK_DEF=$(R13_BUILD)/final.def
+R13_AT_1125 = CHECKS=$(R13_BUILD)/checks CHECK_SDC=$(ECO_SRC)/constraints/func.sdc SIGNOFF_RUN=build/signoff/r13 \
+  MARGIN_SPEF=build/signoff/r13/parasitics MARGIN_SDC=build/signoff/r13/timing
+R13_AT_1200 = CHECKS=$(R13_BUILD)/checks_1200 CHECK_SDC=$(G12_SDC) SIGNOFF_RUN=build/signoff/r13_1200 \
+  MARGIN_SPEF=build/signoff/r13_1200/parasitics MARGIN_SDC=build/signoff/r13_1200/timing GRAY_PERIOD=833.33
+R13_VIEWS_1125 = VIEW_BUILD=$(R13_BUILD) VIEW_SDC=$(ECO_SRC)/constraints/func.sdc VIEW_TAG=_1125
+R13_VIEWS_1200 = VIEW_BUILD=$(R13_BUILD) VIEW_SDC=$(G12_SDC) VIEW_TAG=_1200 AXI_PERIOD=833.33 AXI_CORE_UNCERTAINTY=25 \
+  AXI_CFG_UNCERTAINTY=50
+
+.PHONY: r13-checks
+r13-checks: r13
+	$(MAKE) $(R13_CHECK_VARS) $(R13_AT_1125) RTL="$(ECO_RTL)" checks check-sram-markers margins
+	$(MAKE) $(R13_VIEWS_1125) views check-views check-views-faults check-axi-model
+	$(MAKE) CHECKS=$(R13_BUILD)/checks check-reset-assertions
+	$(MAKE) $(R13_CHECK_VARS) $(R13_AT_1200) RTL="$(ECO_RTL)" checks check-sram-markers margins
+	$(MAKE) $(R13_VIEWS_1200) views check-views check-views-faults check-axi-model
+	$(MAKE) CHECKS=$(R13_BUILD)/checks_1200 RESET_PERIOD_NS=0.83333 check-reset-assertions
+
 # Hand-off views of the final layout as it stands (make final first), which they
 # never rebuild. One session writes the abstract and each mode's SDC, and each
 # corner's Liberty takes a session of its own, since with several corners loaded
@@ -341,9 +394,11 @@ grade1200-before: $(G12_SRC)/patched
 # VIEW_SDC=$(ECO_SRC)/constraints/func.sdc, after make eco-src.
 VIEW_BUILD ?= $(BUILD)
 VIEW_SDC ?= constraints/func.sdc
-VIEWS := $(VIEW_BUILD)/views
-VIEW_MODELS := $(VIEW_BUILD)/timing_model
-VIEW_MODEL_SDC := $(VIEW_BUILD)/func_model.sdc
+# VIEW_TAG keeps the views of one layout under two sets of constraints apart.
+VIEW_TAG ?=
+VIEWS := $(VIEW_BUILD)/views$(VIEW_TAG)
+VIEW_MODELS := $(VIEW_BUILD)/timing_model$(VIEW_TAG)
+VIEW_MODEL_SDC := $(VIEW_BUILD)/func_model$(VIEW_TAG).sdc
 VIEW_CORNERS := slow typical fast
 model_sdc = sed '/^[[:space:]]*set_driving_cell/d' $(VIEW_SDC)
 
@@ -356,11 +411,11 @@ $(VIEWS)/$(DESIGN).v: $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/final.v $(VIEW_BUILD
 	  || { echo "views: $(VIEW_BUILD)/final.gds is missing or older than final.odb, run make gds"; exit 1; }
 	rm -rf $(VIEWS) $(VIEW_MODELS) && mkdir -p $(VIEWS) $(VIEW_MODELS) $(VIEW_BUILD)/logs
 	$(model_sdc) > $(VIEW_MODEL_SDC)
-	BUILD_DIR=$(VIEW_BUILD) VIEW=abstract FUNC_SDC=$(VIEW_SDC) \
-	  $(call layout,$(FLOW)/views.tcl,$(VIEW_BUILD)/logs/views_abstract.log)
+	BUILD_DIR=$(VIEW_BUILD) VIEW=abstract FUNC_SDC=$(VIEW_SDC) VIEW_OUT=$(VIEWS) \
+	  $(call layout,$(FLOW)/views.tcl,$(VIEW_BUILD)/logs/views$(VIEW_TAG)_abstract.log)
 	for corner in $(VIEW_CORNERS); do \
-	  BUILD_DIR=$(VIEW_BUILD) VIEW=$$corner MODEL_SDC=$(VIEW_MODEL_SDC) \
-	    $(call layout,$(FLOW)/views.tcl,$(VIEW_BUILD)/logs/views_$$corner.log); \
+	  BUILD_DIR=$(VIEW_BUILD) VIEW=$$corner MODEL_SDC=$(VIEW_MODEL_SDC) MODEL_OUT=$(VIEW_MODELS) \
+	    $(call layout,$(FLOW)/views.tcl,$(VIEW_BUILD)/logs/views$(VIEW_TAG)_$$corner.log); \
 	  python3 flow/axi_model.py --model $(VIEW_MODELS)/$(DESIGN)_$$corner.lib \
 	    --figures $(VIEW_MODELS)/$(DESIGN)_$$corner.axi.txt --out $(VIEWS)/$(DESIGN)_$$corner.lib || exit 1; \
 	done
@@ -369,7 +424,7 @@ $(VIEWS)/$(DESIGN).v: $(VIEW_BUILD)/final.odb $(VIEW_BUILD)/final.v $(VIEW_BUILD
 	cp $(VIEW_BUILD)/final.v $@
 
 # checks of the views, each of which ends in one PASS or FAIL line
-VIEW_CHECKS := $(VIEW_BUILD)/checks/views
+VIEW_CHECKS := $(VIEW_BUILD)/checks/views$(VIEW_TAG)
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib)
 check_views = python3 scripts/check_views.py --netlist $(VIEWS)/$(DESIGN).v --lef $(1) \
   $(foreach lib,$(2),--liberty $(lib))
@@ -415,7 +470,7 @@ check-views-faults:
 # on a model more than AXI_TOLERANCE ps from flat. The period of core_clk and
 # the setup uncertainties of core_clk and of cfg_clk and the master's clock (ps)
 # are those of releases 1.0 and 1.1 unless given.
-AXI_CHECKS := $(VIEW_BUILD)/checks/axi_model
+AXI_CHECKS := $(VIEW_BUILD)/checks/axi_model$(VIEW_TAG)
 AXI_MODEL_DIR ?= $(VIEWS)
 AXI_CORNERS ?= slow fast
 AXI_CLOCK_LOAD ?= 4
@@ -449,13 +504,17 @@ check-axi-model:
 
 # The whole sign-off of release 1.0, then the 1.1 ECO on its routed layout and the
 # whole sign-off of that, then the 1200 round on the routed layout of 1.1 and its
-# sign-off, one run at a time: about 20 minutes and 36 GB each.
+# sign-off, then the 1.3 layout and its sign-offs at both clocks, one run at a
+# time: about 20 minutes and 36 GB each.
 signoff: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
 	$(MAKE) eco
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco
 	$(MAKE) grade1200
 	signoff run signoff/$(DESIGN)_1200.toml -j $(THREADS) --out build/signoff/grade1200
+	$(MAKE) r13
+	signoff run signoff/$(DESIGN)_13.toml -j $(THREADS) --out build/signoff/r13
+	signoff run signoff/$(DESIGN)_13_1200.toml -j $(THREADS) --out build/signoff/r13_1200
 
 # checks beside sign-off, each of which ends in one PASS or FAIL line
 CHECKS ?= $(BUILD)/checks
@@ -653,6 +712,6 @@ grade1200-checks: $(G12_BUILD)/final.gds
 	$(MAKE) CHECKS=$(G12_BUILD)/checks RESET_PERIOD_NS=0.83333 check-reset-assertions
 
 clean:
-	rm -rf $(BUILD) $(ECO_BUILD) $(G12_BUILD)
+	rm -rf $(BUILD) $(ECO_BUILD) $(G12_BUILD) $(R13_BUILD)
 
 FORCE:

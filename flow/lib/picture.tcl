@@ -16,6 +16,19 @@ foreach layer $hidden {
   lappend options [list "Layers/$layer" false]
 }
 lappend options {Nets/Power false} {Nets/Ground false}
+# instances to mark, as a name pattern: each is drawn with a blockage 2 um
+# beyond it, in this session only
+if {[info exists ::env(MARK)]} {
+  set block [ord::get_db_block]
+  set grow [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {![string match $::env(MARK) [$inst getName]]} continue
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+      [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+  }
+}
+
 set words {}
 foreach option $options {
   lappend words -display_option $option

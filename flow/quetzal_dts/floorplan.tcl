@@ -135,4 +135,9 @@ report_failures grid [check_grid]
 set swapped [replace_scan_flops [get_ports scan_en]]
 puts "scan: $swapped flops replaced"
 
+# spare cells, fixed ahead of global placement
+if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
+  source $::env(FLOW_SPARES)
+}
+
 save_stage floorplan

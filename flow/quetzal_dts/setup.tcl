@@ -37,7 +37,7 @@ set scan_out_gate AND2x2_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL* ICGx*DC*}
 
 # constraints
-set sdc_func $root/constraints/func.sdc
+set sdc_func [file normalize [expr {[info exists ::env(FLOW_FUNC_SDC)] ? $::env(FLOW_FUNC_SDC) : "$root/constraints/func.sdc"}]]
 set sdc_scan $root/constraints/func_scan.sdc
 set sdc_shift $root/constraints/shift.sdc
 

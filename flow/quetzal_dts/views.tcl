@@ -1,7 +1,7 @@
 source [file dirname [info script]]/setup.tcl
 
 set view $::env(VIEW)
-set views $build_dir/views
+set views [expr {[info exists ::env(VIEW_OUT)] ? $::env(VIEW_OUT) : "$build_dir/views"}]
 set typical_libs [lmap lib $slow_libs { string map {_SS_ _TT_} $lib }]
 set ::clock_tree_built 1
 
@@ -27,7 +27,7 @@ if {$view eq "abstract"} {
   read_spef $build_dir/final.spef
   read_sdc $::env(MODEL_SDC)
   set_propagated_clock [all_clocks]
-  set model_dir $build_dir/timing_model
+  set model_dir [expr {[info exists ::env(MODEL_OUT)] ? $::env(MODEL_OUT) : "$build_dir/timing_model"}]
   write_timing_model -library_name ${design}_$view $model_dir/${design}_$view.lib
 
   # The writer times AXI against core_clk and gives cfg_clk_out no arc. The
