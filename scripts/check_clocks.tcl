@@ -34,6 +34,11 @@ foreach pin $clock_generators {
   note "clock generator $pin (part of a tree, not judged)"
 }
 
+# spare flops, which no clock reaches (corner_session.tcl leaves them out of the domains)
+if {[llength $spare_clock_pins]} {
+  note "spare flops left out [llength $spare_clock_pins] (clock pins tied)"
+}
+
 # cfg_clk_out is a port clock and should reach no register.
 set forwarded [domain_clock_pins cfg_clk_out]
 note "domain cfg_clk_out registers [llength $forwarded] (a port clock, not judged)"

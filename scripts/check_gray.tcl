@@ -26,6 +26,9 @@ foreach cell [get_cells -quiet *.meta*] {
   dict lappend synchronizers $owner $cell
 }
 note "synchronizers [dict size $synchronizers]"
+if {[llength $spare_clock_pins]} {
+  note "spare flops left out [llength $spare_clock_pins] (clock pins tied, no crossing)"
+}
 
 # Each bit of a pointer bus must come straight from one register of the other clock.
 set failures {}

@@ -86,10 +86,18 @@ set clock_generators [lsort -unique $clock_generators]
 # Register clock pins, the SRAMs included and the clock gates left out, keyed by
 # the clocks that reach each pin. all_registers -clock is not used for this,
 # because it also follows arcs that case analysis has blocked.
+# Spare flops (instances named spare_*, release 1.3 on) have their clock pins
+# tied, so those that no clock reaches belong to no domain; they are listed in
+# spare_clock_pins. Any other register without a clock stays in the domain {}.
 set clock_domains {}
+set spare_clock_pins {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[get_full_name $pin] in $clock_generators} continue
   set clocks [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
+  if {![llength $clocks] && [string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend spare_clock_pins $pin
+    continue
+  }
   dict lappend clock_domains $clocks $pin
 }
 

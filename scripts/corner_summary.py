@@ -6,6 +6,7 @@ name = sys.argv[1]
 reports = [Path(item) for item in sys.argv[2:]]
 problems = []
 unchecked = []
+spares = []
 worst = (-1.0, "no figure")
 
 for report in reports:
@@ -26,6 +27,9 @@ for report in reports:
     for line in lines:
         if line.startswith("not checked") and line not in unchecked:
             unchecked.append(line)
+        # spare flops (release 1.3 on) that a check leaves out, with their count
+        if line.startswith("spare ") and line not in spares:
+            spares.append(line)
         if line.startswith("failure "):
             problems.append(f"{corner}: {line[len('failure '):]}")
     if fields[1] == "FAIL" and not any(p.startswith(f"{corner}:") for p in problems):
@@ -35,8 +39,11 @@ for report in reports:
 
 for line in unchecked:
     print(f"{name}: {line}")
+for line in spares:
+    print(f"{name}: {line}")
 for problem in problems:
     print(f"{name}: {problem}")
 verdict = "FAIL" if problems or not reports else "PASS"
-print(f"{name}: {verdict} (nearest its limit: {worst[1]})")
+spare_note = "".join(f"; {line}" for line in spares)
+print(f"{name}: {verdict} (nearest its limit: {worst[1]}{spare_note})")
 sys.exit(1 if verdict == "FAIL" else 0)

@@ -61,6 +61,10 @@ def read_netlist(path, outputs):
     return cells, loads
 
 
+def is_spare(name):
+    return name.lstrip("\\").startswith("spare_")
+
+
 def is_buffer(master):
     return re.match(r"(BUF|HB)\w*_ASAP7", master) is not None
 
@@ -128,6 +132,13 @@ def prepare(arguments):
     out.mkdir(parents=True, exist_ok=True)
     chains = [trace(cells, loads, chain) for chain in range(CHAINS)]
     scan_flops = sum(1 for master, _ in cells.values() if master.startswith("SDF"))
+    # spare flops (instances named spare_*, release 1.3 on): plain flops with D and
+    # CLK tied, on no chain
+    spare_flops = sorted(name for name, (master, _) in cells.items()
+                         if is_spare(name) and master.startswith("DFF"))
+    made_scan = sorted(name for name, (master, _) in cells.items() if is_spare(name) and master.startswith("SDF"))
+    if made_scan:
+        fail(f"{len(made_scan)} spare flops were made scan flops, {made_scan[0]} among them")
     chained = sum(len(flops) for flops, _ in chains)
     longest = max(len(flops) for flops, _ in chains)
     stimuli = [pattern(chain, longest) for chain in range(CHAINS)]
@@ -136,6 +147,8 @@ def prepare(arguments):
     with open(out / "chains.txt", "w") as table:
         table.write(f"netlist {arguments.netlist}\n")
         table.write(f"scan_flops {scan_flops} chained {chained} cycles {cycles}\n")
+        if spare_flops:
+            table.write(f"spare_flops {len(spare_flops)} plain, on no chain, first {spare_flops[0]}\n")
         for chain, (flops, parity) in enumerate(chains):
             table.write(f"chain {chain} length {len(flops)} inverting {parity} first {flops[0]} last {flops[-1]}\n")
     with open(out / "stimulus.txt", "w") as stimulus:
@@ -145,6 +158,8 @@ def prepare(arguments):
     (out / "cycles.txt").write_text(f"{cycles}\n")
     if chained != scan_flops:
         print(f"scan chains: {scan_flops - chained} scan flops are on no chain")
+    if spare_flops:
+        print(f"scan chains: {len(spare_flops)} spare flops are plain flops on no chain")
     print(f"scan chains: {CHAINS} traced, {chained} flops, longest {longest}, {cycles} shift cycles")
 
 
@@ -152,10 +167,13 @@ def compare(arguments):
     out = Path(arguments.out)
     table = (out / "chains.txt").read_text().splitlines()
     chains = {}
+    spare_flops = 0
     for line in table:
         words = line.split()
         if words[0] == "chain":
             chains[int(words[1])] = (int(words[3]), int(words[5]))
+        elif words[0] == "spare_flops":
+            spare_flops = int(words[1])
     if len(chains) != CHAINS:
         fail(f"chains.txt lists {len(chains)} chains")
     stimulus = [line.strip() for line in (out / "stimulus.txt").read_text().splitlines()]
@@ -187,7 +205,8 @@ def compare(arguments):
     if failures:
         print(f"check-scan: FAIL ({len(failures)} of {CHAINS} chains wrong)")
         sys.exit(1)
-    print(f"check-scan: PASS ({CHAINS} chains, longest {longest} flops, {len(observed)} shift cycles compared)")
+    spare_note = f"; {spare_flops} spare flops plain, on no chain" if spare_flops else ""
+    print(f"check-scan: PASS ({CHAINS} chains, longest {longest} flops, {len(observed)} shift cycles compared{spare_note})")
 
 
 parser = argparse.ArgumentParser()

@@ -39,12 +39,37 @@ proc check_constraints {sdcs} {
       lappend forwarded [get_full_name $source]
     }
   }
+  # Spare cells (instances named spare_*, release 1.3 on) have every input tied, so
+  # their flops are unclocked and their pins unconstrained: a line that names only
+  # pins of spare cells is left out and counted.
+  set spare_lines 0
   foreach line [split $text "\n"] {
     set line [string trim $line]
     if {$line eq "" || $line in $forwarded || [string match "Warning: There*" $line]} continue
+    if {[spare_pins_only $line]} {
+      incr spare_lines
+      continue
+    }
     lappend failures "unconstrained: $line"
   }
+  if {$spare_lines} {
+    puts "constraints: spare cell pins left out $spare_lines (unclocked or unconstrained, inputs tied)"
+  }
   return $failures
+}
+
+# True where every word of a line of check_setup is a pin of a spare cell
+proc spare_pins_only {line} {
+  set words [split [regsub -all {\s+} $line " "] " "]
+  if {![llength $words]} {
+    return 0
+  }
+  foreach word $words {
+    if {![string match {spare_*/*} $word] || [string first / $word] != [string last / $word]} {
+      return 0
+    }
+  }
+  return 1
 }
 
 proc check_macros {} {
