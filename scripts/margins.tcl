@@ -2,8 +2,11 @@ set ::clock_tree_built 1
 source [file dirname [info script]]/corner_session.tcl
 
 # worst path of each clock and each port group, setup at the slow corner and
-# hold at the fast one as the caller picks them
+# hold at the fast one as the caller picks them. A negative slack on any of
+# these paths fails the session's verdict; a group with no path does not.
 set side $::env(CHECK_SIDE)
+set timed 0
+set negative {}
 set path_delay [expr {$side eq "setup" ? "max" : "min"}]
 set detail [open $::env(CHECK_PATHS) w]
 
@@ -21,8 +24,13 @@ proc worst {label args} {
   }
   set start [get_full_name [$best startpoint]]
   set end [get_full_name [$best endpoint]]
-  note [format "margin %s %s slack %.1f from %s to %s" $label $::side \
+  set line [format "margin %s %s slack %.1f from %s to %s" $label $::side \
     [sta::time_sta_ui [$best slack]] $start $end]
+  note $line
+  incr ::timed
+  if {[$best slack] < 0} {
+    lappend ::negative [string range $line [string length "margin "] end]
+  }
   puts $::detail "== $label"
   close $::detail
   report_checks -path_delay $::path_delay -from [$best startpoint] -to [$best endpoint] \
@@ -63,5 +71,9 @@ foreach {label direction patterns} $port_groups {
   }
 }
 close $detail
+foreach line $negative {
+  note "negative $line"
+}
+note [format "verdict %s timed %d negative %d" [expr {[llength $negative] ? "FAIL" : "PASS"}] $timed [llength $negative]]
 note "end of margins"
 close $report
