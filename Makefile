@@ -318,14 +318,15 @@ $(G12_BUILD)/final.gds: $(G12_BUILD)/final.def flow/merge_gds.py
 grade1200: $(G12_BUILD)/final.gds
 
 # the routed layout of 1.1 under the 1200 constraints, timed by sign-off and by
-# make margins, before the round
+# make margins, before the round; both report the paths that miss, so neither
+# failure stops the target
 .PHONY: grade1200-before
 grade1200-before: $(G12_SRC)/patched
 	@sha256sum --quiet -c grade1200/start.sha256 \
 	  || { echo "grade1200-before: $(ECO_BUILD)/final.def is not the routed layout of release 1.1"; exit 1; }
 	-signoff run signoff/$(DESIGN)_1200.toml --only timing -D layout=$(ECO_BUILD) -j $(THREADS) \
 	  --out build/signoff/grade1200-before
-	$(MAKE) CHECK_DB=$(ECO_BUILD)/final.odb CHECKS=$(G12_BUILD)/before MARGIN_SPEF=build/signoff/grade1200-before/parasitics \
+	-$(MAKE) CHECK_DB=$(ECO_BUILD)/final.odb CHECKS=$(G12_BUILD)/before MARGIN_SPEF=build/signoff/grade1200-before/parasitics \
 	  MARGIN_SDC=build/signoff/grade1200-before/timing margins
 
 # Hand-off views of the final layout as it stands (make final first), which they
@@ -484,7 +485,8 @@ check-clocks check-gray: check-%:
 
 # the worst path of each clock and port group: setup at the slow corner in
 # function, hold at the fast corner in both modes, on sign-off's extraction and
-# with the constraints as sign-off resolved them at that corner
+# with the constraints as sign-off resolved them at that corner. It fails on a
+# negative slack on any of those paths (a group with no path is no failure).
 MARGIN_SPEF ?= build/signoff/full/parasitics
 MARGIN_SDC ?= build/signoff/full/timing
 .PHONY: margins
@@ -502,6 +504,7 @@ margins:
 	    || { echo "margins: FAIL (could not run $$mode $$side, see $(CHECKS)/margins.$$mode.$$side.log)"; exit 1; }; \
 	done
 	@grep -h "^margin" $(CHECKS)/margins.*.rpt
+	@python3 scripts/margins_summary.py $(foreach run,func.setup func.hold shift.hold shift.setup,$(CHECKS)/margins.$(run).rpt)
 
 # the hold and setup slack of every AXI output and irq at the slow and fast
 # corners, on the layout and function SDC of the views and on sign-off's
@@ -588,6 +591,45 @@ check-sram-markers:
 	@python3 scripts/check_sram_markers.py --violations $(SIGNOFF_RUN)/drc/violations.txt \
 	  --def $(CHECK_DEF) --lef $(PLATFORM)/lef/fakeram7_2048x39.lef > $(CHECKS)/sram_markers.txt; \
 	  status=$$?; tail -1 $(CHECKS)/sram_markers.txt; exit $$status
+
+# Spare cells (release 1.3 on): check-clocks must leave out spare flops, whose
+# clock pins are tied, and still fail on any other register without a clock.
+# tests/cases/spare_cells.tcl writes two scratch copies of CHECK_DB with
+# SPARE_GROUPS spare groups added (two flops each, after any that it has), the second with the CLK pin
+# of the functional register SPARE_CUT disconnected as well. check-clocks must
+# pass on the first and count the spare flops, and fail on the second, at every
+# corner, on that register alone. The copies are timed with CHECK_SPEF.
+SPARE_FAULTS = $(CHECKS)/spare_faults
+SPARE_GROUPS ?= 2
+SPARE_CUT ?= interpolate.frame_limited$$_DFFE_PP_
+# $(call spare_database,NAME,CUT)
+spare_database = SPARE_IN=$(CHECK_DB) SPARE_OUT=$(SPARE_FAULTS)/$(1).odb SPARE_GROUPS=$(SPARE_GROUPS) SPARE_CUT=$(2) \
+  $(call layout,tests/cases/spare_cells.tcl,$(SPARE_FAULTS)/$(1).log)
+spare_clocks = $(MAKE) --no-print-directory CHECK_DB=$(SPARE_FAULTS)/$(1).odb CHECK_SPEF=$(CHECK_SPEF) \
+  CHECKS=$(SPARE_FAULTS)/$(1) check-clocks > $(SPARE_FAULTS)/$(1).txt 2>&1
+
+.PHONY: check-clocks-faults
+check-clocks-faults:
+	@rm -rf $(SPARE_FAULTS) && mkdir -p $(SPARE_FAULTS)
+	@for name in spare cut; do \
+	  if [ $$name = cut ]; then cut='$(SPARE_CUT)'; else cut=; fi; \
+	  ( $(call spare_database,$$name,"$$cut") ) \
+	    || { echo "check-clocks-faults: FAIL (no $$name database, see $(SPARE_FAULTS)/$$name.log)"; exit 1; }; \
+	done
+	@flops=$$(sed -n 's/^spare_cells: spare flops in the database //p' $(SPARE_FAULTS)/spare.log); \
+	  $(call spare_clocks,spare); spare=$$?; $(call spare_clocks,cut); cut=$$?; \
+	  pin='$(SPARE_CUT)/CLK'; expected="1 registers have no clock, $$pin among them"; \
+	  failures=$$(grep -c "^check-clocks: [a-z]*: " $(SPARE_FAULTS)/cut/clocks.txt); \
+	  named=$$(grep -cxF $(foreach corner,$(CHECK_CORNERS),-e "check-clocks: $(corner): $$expected") \
+	    $(SPARE_FAULTS)/cut/clocks.txt); \
+	  if [ $$spare -eq 0 ] && tail -1 $(SPARE_FAULTS)/spare/clocks.txt | grep -qF "spare flops left out $$flops (clock pins tied)" \
+	    && [ $$cut -ne 0 ] && [ $$failures -eq $(words $(CHECK_CORNERS)) ] && [ $$named -eq $(words $(CHECK_CORNERS)) ] \
+	    && tail -1 $(SPARE_FAULTS)/cut/clocks.txt | grep -q "^check-clocks: FAIL "; then \
+	    echo "check-clocks-faults: PASS (check-clocks passes with $$flops spare flops left out, and fails at each corner on $$pin alone once it is cut)"; \
+	  else \
+	    echo "check-clocks-faults: FAIL (exit $$spare with spares and $$cut with the cut; $$named of $$failures failures name $$pin, see $(SPARE_FAULTS))"; \
+	    exit 1; \
+	  fi
 
 # the lane reset assertions: the designs of 1.0 and 1.1 pass the runs that reset lanes,
 # and each case, RELEASE:ITEM[+ITEM...]=ASSERTIONS, fails on the named assertions, or on
