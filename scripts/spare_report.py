@@ -1,0 +1,605 @@
+#!/usr/bin/env python3
+"""Spare-cell groups of a placed DEF: coverage check, hand-off map, and a copy
+without one group (to show that the coverage check fails).
+
+  coverage --def F --lef L [L ...] --limit UM [--expect-groups MIN:MAX]
+  map      --def F --out FILE
+  remove   --def F --group gNN --out F2
+
+A spare instance is named spare_g<NN>_<role>_<k>. A group's center is the center
+of the bounding box of its cells (origins from the DEF, widths and heights from
+the LEF SIZE). The coverage is the largest L1 distance from the center of any
+site of any ROW to its nearest group center. It is exact over every site: all
+arithmetic is on integers in half DEF units, and each row is solved
+analytically (the lower envelope of the groups' V shapes along the row has its
+maxima at the row's ends and at the sites flanking the crossings of
+neighbouring envelope members). Plain Python 3, no packages.
+"""
+import argparse
+import hashlib
+import re
+import sys
+
+TAG = "check-spares"
+
+# role -> (minimum count in a group, master prefix)
+ROLES = {
+    "dff": (2, "DFF"),
+    "inv": (1, "INV"),
+    "buf": (1, "BUF"),
+    "nand2": (1, "NAND2"),
+    "nor2": (1, "NOR2"),
+    "aoi22": (1, "AOI22"),
+    "oai22": (1, "OAI22"),
+    "xor2": (1, "XOR2"),
+    "xnor2": (1, "XNOR2"),
+    "tiehi": (1, "TIEHI"),
+    "tielo": (1, "TIELO"),
+}
+ROLE_ORDER = {role: n for n, role in enumerate(ROLES)}
+SPARE_NAME = re.compile(r"spare_g(\d\d)_(" + "|".join(ROLES) + r")_([1-9]\d*)")
+
+DEFAULT_SITE_UM = (0.054, 0.27)  # asap7sc7p5t, when no LEF names the site
+ROTATED = ("E", "W", "FE", "FW")
+
+
+class DefError(Exception):
+    pass
+
+
+class Row:
+    __slots__ = ("name", "site", "x", "y", "orient", "nx", "ny", "sx", "sy")
+
+    def __init__(self, name, site, x, y, orient, nx, ny, sx, sy):
+        self.name, self.site, self.x, self.y, self.orient = name, site, x, y, orient
+        self.nx, self.ny, self.sx, self.sy = nx, ny, sx, sy
+
+
+class Component:
+    __slots__ = ("name", "master", "status", "x", "y", "orient")
+
+    def __init__(self, name, master, status, x, y, orient):
+        self.name, self.master, self.status = name, master, status
+        self.x, self.y, self.orient = x, y, orient
+
+
+class Spare:
+    __slots__ = ("comp", "group", "role", "index")
+
+    def __init__(self, comp, group, role, index):
+        self.comp, self.group, self.role, self.index = comp, group, role, index
+
+
+class Design:
+    def __init__(self):
+        self.scale = None
+        self.rows = []
+        self.components_declared = None
+        self.component_count = 0
+        self.spares = []       # Spare, parsed names
+        self.bad_names = []    # spare_* instances whose name does not parse
+        self.unplaced = []     # spare instances without a placement
+
+
+def parse_int(token, what):
+    try:
+        return int(token)
+    except ValueError:
+        raise DefError(f"{what}: '{token}' is not an integer")
+
+
+def parse_row(statement):
+    t = statement.replace(";", " ; ").split()
+    if t[-1] == ";":
+        t.pop()
+    # ROW name site x y orient [DO nx BY ny [STEP sx sy]] [+ PROPERTY ...]
+    if len(t) < 6:
+        raise DefError(f"short ROW statement: {statement.strip()}")
+    name, site = t[1], t[2]
+    x, y = parse_int(t[3], f"ROW {name} x"), parse_int(t[4], f"ROW {name} y")
+    orient = t[5]
+    nx = ny = 1
+    sx = sy = None
+    rest = t[6:]
+    if rest and rest[0] == "DO":
+        if len(rest) < 4 or rest[2] != "BY":
+            raise DefError(f"ROW {name}: bad DO ... BY ... ({statement.strip()})")
+        nx, ny = parse_int(rest[1], f"ROW {name} DO"), parse_int(rest[3], f"ROW {name} BY")
+        rest = rest[4:]
+        if rest and rest[0] == "STEP":
+            if len(rest) < 3:
+                raise DefError(f"ROW {name}: bad STEP ({statement.strip()})")
+            sx, sy = parse_int(rest[1], f"ROW {name} STEP"), parse_int(rest[2], f"ROW {name} STEP")
+            rest = rest[3:]
+    if rest and rest[0] != "+":
+        raise DefError(f"ROW {name}: unexpected '{rest[0]}' ({statement.strip()})")
+    if nx < 1 or ny < 1:
+        raise DefError(f"ROW {name}: empty row")
+    return Row(name, site, x, y, orient, nx, ny, sx, sy)
+
+
+def parse_component(statement):
+    t = statement.split()
+    if len(t) < 3 or t[0] != "-":
+        raise DefError(f"bad component statement: {statement.strip()[:120]}")
+    name, master = t[1], t[2]
+    status, x, y, orient = "UNPLACED", None, None, None
+    for n in range(3, len(t)):
+        if t[n] in ("PLACED", "FIXED", "COVER") and t[n - 1] == "+":
+            if n + 5 >= len(t) or t[n + 1] != "(" or t[n + 4] != ")" or t[n + 5] in (";", "+"):
+                raise DefError(f"component {name}: bad placement ({statement.strip()[:120]})")
+            status = t[n]
+            x = parse_int(t[n + 2], f"component {name} x")
+            y = parse_int(t[n + 3], f"component {name} y")
+            orient = t[n + 5]
+            break
+    return Component(name, master, status, x, y, orient)
+
+
+def read_def(path, spares_only=True):
+    """Rows, units and the spare instances of a DEF. Stops after END COMPONENTS."""
+    design = Design()
+    try:
+        handle = open(path, errors="replace")
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error}")
+    names = set()
+    with handle:
+        lines = iter(handle)
+        pending = ""
+        in_components = False
+        ended = False
+        for line in lines:
+            if in_components:
+                stripped = line.strip()
+                if not pending:
+                    if not stripped:
+                        continue
+                    if stripped.startswith("END COMPONENTS"):
+                        in_components = False
+                        ended = True
+                        break
+                    if stripped[0] != "-":
+                        raise DefError(f"unexpected line in COMPONENTS: {stripped[:120]}")
+                pending += " " + stripped
+                if not stripped.endswith(";"):
+                    continue
+                statement, pending = pending, ""
+                design.component_count += 1
+                # cheap filter: the name is the second token
+                head = statement[:200].split(None, 2)
+                if len(head) < 2:
+                    raise DefError(f"bad component statement: {statement.strip()[:120]}")
+                name = head[1]
+                if name in names:
+                    raise DefError(f"component {name} appears twice")
+                if not name.startswith("spare_"):
+                    continue
+                names.add(name)
+                comp = parse_component(statement)
+                match = SPARE_NAME.fullmatch(name)
+                if not match:
+                    design.bad_names.append(name)
+                    continue
+                if comp.status == "UNPLACED":
+                    design.unplaced.append(name)
+                    continue
+                design.spares.append(Spare(comp, int(match.group(1)), match.group(2), int(match.group(3))))
+                continue
+            if pending:
+                pending += " " + line.strip()
+                if not line.rstrip().endswith(";"):
+                    continue
+                statement, pending = pending, ""
+                design.rows.append(parse_row(statement))
+                continue
+            stripped = line.lstrip()
+            if stripped.startswith("UNITS DISTANCE MICRONS"):
+                words = stripped.split()
+                if len(words) < 4:
+                    raise DefError(f"bad UNITS line: {stripped.strip()}")
+                design.scale = parse_int(words[3], "UNITS")
+            elif stripped.startswith("ROW "):
+                if stripped.rstrip().endswith(";"):
+                    design.rows.append(parse_row(stripped))
+                else:
+                    pending = stripped.strip()
+            elif stripped.startswith("COMPONENTS "):
+                words = stripped.split()
+                if len(words) < 2:
+                    raise DefError(f"bad COMPONENTS line: {stripped.strip()}")
+                design.components_declared = parse_int(words[1], "COMPONENTS")
+                in_components = True
+    if design.scale is None:
+        raise DefError(f"no UNITS DISTANCE MICRONS line in {path}")
+    if not design.rows:
+        raise DefError(f"no ROW statement in {path}")
+    if design.components_declared is None:
+        raise DefError(f"no COMPONENTS section in {path}")
+    if not ended:
+        raise DefError(f"no END COMPONENTS in {path}")
+    if design.components_declared != design.component_count:
+        raise DefError(f"COMPONENTS says {design.components_declared} but the section holds "
+                       f"{design.component_count}")
+    return design
+
+
+def read_lefs(paths):
+    """MACRO and SITE sizes (um) from LEF files: {name: (w, h)}, {site: (w, h)}."""
+    macros, sites = {}, {}
+    pattern = re.compile(r"^\s*(MACRO|SITE)\s+(\S+)\s*$|^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", re.M)
+    for path in paths:
+        try:
+            text = open(path, errors="replace").read()
+        except OSError as error:
+            raise DefError(f"cannot read {path}: {error}")
+        current = None
+        for match in pattern.finditer(text):
+            if match.group(1):
+                current = (match.group(1), match.group(2))
+            elif current is not None:
+                size = (float(match.group(3)), float(match.group(4)))
+                (macros if current[0] == "MACRO" else sites).setdefault(current[1], size)
+                current = None
+    return macros, sites
+
+
+def to_units(value_um, scale):
+    return int(round(value_um * scale))
+
+
+def site_size(row, sites, scale):
+    w, h = sites.get(row.site, DEFAULT_SITE_UM)
+    w, h = to_units(w, scale), to_units(h, scale)
+    if row.orient in ROTATED:
+        w, h = h, w
+    return w, h
+
+
+def site_lines(rows, sites, scale):
+    """Each horizontal line of sites as (row, y2, x2_first, step2, count), in half units."""
+    out = []
+    for row in rows:
+        w, h = site_size(row, sites, scale)
+        sx = row.sx if row.sx else w
+        sy = row.sy if row.sy else h
+        for j in range(row.ny):
+            y2 = 2 * (row.y + j * sy) + h
+            out.append((row, y2, 2 * row.x + w, 2 * sx, row.nx))
+    return out
+
+
+def line_worst(y2, x0, step, count, centers_by_x):
+    """Largest min-L1 distance over sites x0 + i*step (i < count) at height y2,
+    to centers (cx, cy) sorted by cx; all integers. Returns (distance, x)."""
+    # lower envelope of V shapes |x - cx| + c, c = |y2 - cy|
+    env = []
+    for cx, cy in centers_by_x:
+        c = abs(y2 - cy)
+        while env:
+            tx, tc = env[-1]
+            if cx - tx + c <= tc:      # the new V lies under the top one everywhere
+                env.pop()
+                continue
+            break
+        if env and cx - env[-1][0] + env[-1][1] <= c:
+            continue                   # the top V lies under the new one everywhere
+        env.append((cx, c))
+    last = x0 + (count - 1) * step
+
+    def general(x):
+        return min(abs(x - ex) + ec for ex, ec in env)
+
+    best = general(x0)
+    best_x = x0
+    for x in ((last,) if count > 1 else ()):
+        d = general(x)
+        if d > best:
+            best, best_x = d, x
+    for k in range(len(env) - 1):
+        ax, ac = env[k]
+        bx, bc = env[k + 1]
+        # crossing at x* = (ax + bx + bc - ac) / 2; sites i and i+1 flank it
+        i = (ax + bx + bc - ac - 2 * x0) // (2 * step)
+        for n in (i, i + 1):
+            if n < 0 or n >= count:
+                continue
+            x = x0 + n * step
+            if ax <= x <= bx:
+                d = min(x - ax + ac, bx - x + bc)
+            else:
+                d = general(x)
+            if d > best or (d == best and x < best_x):
+                best, best_x = d, x
+    return best, best_x
+
+
+def worst_distance(lines, centers):
+    """Exact worst case over all site lines. centers: [(cx2, cy2)] in half units.
+    Returns (distance2, x2, y2, row, per-line list of (row, distance2))."""
+    ordered = sorted(centers)
+    worst = (-1, None, None, None)
+    per_line = []
+    for row, y2, x0, step, count in lines:
+        d, x = line_worst(y2, x0, step, count, ordered)
+        per_line.append((row, y2, d))
+        if d > worst[0]:
+            worst = (d, x, y2, row)
+    return worst[0], worst[1], worst[2], worst[3], per_line
+
+
+def nearest(x2, y2, centers):
+    return min(range(len(centers)), key=lambda n: (abs(x2 - centers[n][0]) + abs(y2 - centers[n][1]), n))
+
+
+def regions(lines, per_line):
+    """Rows grouped by their x extent and runs of adjacent y: [(x0, x1, y0, y1, sites, worst)]."""
+    by_extent = {}
+    for (row, y2, x0, step, count), (_, _, d) in zip(lines, per_line):
+        key = (x0 - step // 2, x0 + (count - 1) * step + step // 2)
+        by_extent.setdefault(key, []).append((y2, count, d))
+    out = []
+    for (left, right), items in sorted(by_extent.items()):
+        items.sort()
+        run = [items[0]]
+        pitch = min((b[0] - a[0] for a, b in zip(items, items[1:]) if b[0] > a[0]), default=0)
+        for item in items[1:]:
+            if item[0] - run[-1][0] > pitch:
+                out.append((left, right, run))
+                run = []
+            run.append(item)
+        out.append((left, right, run))
+    result = []
+    for left, right, run in out:
+        half = (run[1][0] - run[0][0]) // 2 if len(run) > 1 else 0
+        result.append((left, right, run[0][0] - half, run[-1][0] + half,
+                       sum(r[1] for r in run), max(r[2] for r in run)))
+    result.sort(key=lambda r: (r[2], r[0]))
+    return result
+
+
+def um(value2, scale):
+    return f"{value2 / (2 * scale):.3f}"
+
+
+def fail(message):
+    print(f"{TAG}: FAIL ({message})")
+    sys.exit(1)
+
+
+def parse_expect(text):
+    match = re.fullmatch(r"(\d+)(?::(\d+))?", text or "")
+    if not match:
+        raise argparse.ArgumentTypeError(f"'{text}' is not MIN:MAX")
+    low = int(match.group(1))
+    high = int(match.group(2)) if match.group(2) else low
+    if high < low:
+        raise argparse.ArgumentTypeError(f"'{text}': MAX is below MIN")
+    return low, high
+
+
+def group_boxes(spares, macros, scale):
+    """{group: (x0, y0, x1, y1)} in DEF units; raises on an unknown master."""
+    boxes = {}
+    for spare in spares:
+        c = spare.comp
+        if c.master not in macros:
+            raise DefError(f"no LEF SIZE for {c.master} ({c.name})")
+        w, h = (to_units(v, scale) for v in macros[c.master])
+        if c.orient in ROTATED:
+            w, h = h, w
+        box = (c.x, c.y, c.x + w, c.y + h)
+        old = boxes.get(spare.group)
+        boxes[spare.group] = box if old is None else (
+            min(old[0], box[0]), min(old[1], box[1]), max(old[2], box[2]), max(old[3], box[3]))
+    return boxes
+
+
+def coverage(arguments):
+    try:
+        design = read_def(arguments.def_file)
+        macros, sites = read_lefs(arguments.lef or [])
+    except DefError as error:
+        fail(f"unparsable input: {error}")
+    scale = design.scale
+    problems = []
+    if design.bad_names:
+        problems.append(f"{len(design.bad_names)} spare instance names do not parse "
+                        f"(first {design.bad_names[0]})")
+        for name in design.bad_names:
+            print(f"unparsed spare name: {name}")
+    if design.unplaced:
+        problems.append(f"{len(design.unplaced)} spare instances unplaced (first {design.unplaced[0]})")
+    spares = design.spares
+    if not spares:
+        fail("no spare instance (spare_g<NN>_<role>_<k>) in " + arguments.def_file
+             + ("; " + "; ".join(problems) if problems else ""))
+
+    # masters must fit their role
+    wrong = [s for s in spares if not s.comp.master.startswith(ROLES[s.role][1])]
+    for s in wrong:
+        print(f"master does not fit role: {s.comp.name} is {s.comp.master}")
+    if wrong:
+        problems.append(f"{len(wrong)} spares with a master that does not fit the role "
+                        f"(first {wrong[0].comp.name} {wrong[0].comp.master})")
+
+    groups = {}
+    for s in spares:
+        groups.setdefault(s.group, []).append(s)
+    try:
+        boxes = group_boxes(spares, macros, scale)
+    except DefError as error:
+        fail(f"unparsable input: {error}")
+
+    print(f"spares: {len(spares)} cells in {len(groups)} groups, from {arguments.def_file}")
+    by_role, by_master = {}, {}
+    for s in spares:
+        by_role[s.role] = by_role.get(s.role, 0) + 1
+        by_master[s.comp.master] = by_master.get(s.comp.master, 0) + 1
+    print("by role: " + ", ".join(f"{role} {by_role.get(role, 0)}" for role in ROLES))
+    print("by master: " + ", ".join(f"{m} {n}" for m, n in sorted(by_master.items())))
+
+    incomplete = []
+    centers, labels = [], []
+    print("group  cells  center_x_um  center_y_um  box_w_um  box_h_um  mix")
+    for g in sorted(groups):
+        members = groups[g]
+        count = {}
+        for s in members:
+            count[s.role] = count.get(s.role, 0) + 1
+        missing = [f"{role} {count.get(role, 0)}/{need}" for role, (need, _) in ROLES.items()
+                   if count.get(role, 0) < need]
+        x0, y0, x1, y1 = boxes[g]
+        centers.append((x0 + x1, y0 + y1))
+        labels.append(f"g{g:02d}")
+        mix = " ".join(f"{role}:{count[role]}" for role in ROLES if role in count)
+        note = f"  INCOMPLETE (short of {', '.join(missing)})" if missing else ""
+        print(f"g{g:02d}  {len(members):5d}  {(x0 + x1) / (2 * scale):11.3f}  {(y0 + y1) / (2 * scale):11.3f}"
+              f"  {(x1 - x0) / scale:8.3f}  {(y1 - y0) / scale:8.3f}  {mix}{note}")
+        if missing:
+            incomplete.append(f"g{g:02d}")
+    if incomplete:
+        problems.append(f"{len(incomplete)} groups with an incomplete mix ({', '.join(incomplete[:8])}"
+                        f"{', ...' if len(incomplete) > 8 else ''})")
+
+    if arguments.expect_groups:
+        low, high = arguments.expect_groups
+        if not low <= len(groups) <= high:
+            problems.append(f"{len(groups)} groups, outside the expected {low}..{high}")
+
+    lines = site_lines(design.rows, sites, scale)
+    total_sites = sum(count for _, _, _, _, count in lines)
+    d2, x2, y2, row, per_line = worst_distance(lines, centers)
+    near = nearest(x2, y2, centers)
+    limit2 = int(round(arguments.limit * scale * 2))
+    print(f"sites: {total_sites} in {len(design.rows)} rows")
+    print("region (x_um, y_um)                          sites     worst_um")
+    for left, right, bottom, top, count, worst in regions(lines, per_line):
+        print(f"x {um(left, scale)}..{um(right, scale)}, y {um(bottom, scale)}..{um(top, scale)}"
+              f"  {count:9d}  {um(worst, scale):>9}")
+    where = (f"site ({um(x2, scale)}, {um(y2, scale)}) of {row.name}, nearest group {labels[near]} "
+             f"at ({um(centers[near][0], scale)}, {um(centers[near][1], scale)})")
+    print(f"worst: {um(d2, scale)} um (L1) from {where}")
+    if d2 > limit2:
+        problems.append(f"a site {um(d2, scale)} um from the nearest group, over {arguments.limit:g} um: {where}")
+    if problems:
+        fail("; ".join(problems))
+    print(f"{TAG}: PASS (every one of {total_sites} sites within {um(d2, scale)} um (L1) of a group center, "
+          f"limit {arguments.limit:g} um, worst at {where}; {len(groups)} groups of {len(spares)} cells, "
+          f"each with a complete mix)")
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def spare_map(arguments):
+    try:
+        design = read_def(arguments.def_file)
+    except DefError as error:
+        print(f"spare-map: FAIL (unparsable DEF: {error})")
+        sys.exit(1)
+    if design.bad_names or design.unplaced or not design.spares:
+        print(f"spare-map: FAIL ({len(design.spares)} spares, {len(design.bad_names)} unparsed names, "
+              f"{len(design.unplaced)} unplaced)")
+        sys.exit(1)
+    scale = design.scale
+    spares = sorted(design.spares, key=lambda s: (s.group, ROLE_ORDER[s.role], s.index))
+    command = " ".join(["scripts/spare_report.py", "map", "--def", arguments.def_file, "--out", arguments.out])
+    lines = [f"# generated by `{command}` from {arguments.def_file} (sha256 {sha256(arguments.def_file)[:16]}); "
+             "do not edit. x_um, y_um: lower-left origin of the instance as placed in the DEF",
+             "instance,master,group,role,index,x_um,y_um,orientation,status"]
+    for s in spares:
+        c = s.comp
+        lines.append(f"{c.name},{c.master},g{s.group:02d},{s.role},{s.index},"
+                     f"{c.x / scale:.3f},{c.y / scale:.3f},{c.orient},{c.status}")
+    with open(arguments.out, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    groups = len({s.group for s in spares})
+    print(f"spare-map: {len(spares)} spares of {groups} groups written to {arguments.out}")
+
+
+def remove(arguments):
+    match = re.fullmatch(r"g?(\d\d)", arguments.group)
+    if not match:
+        print(f"spare-remove: FAIL (group '{arguments.group}' is not gNN)")
+        sys.exit(1)
+    prefix = f"spare_g{match.group(1)}_"
+    removed = set()
+    out = []
+    section = None
+    count_line = None
+    term = re.compile(r"\(\s*(\S+)\s+\S+\s*\)")
+    try:
+        handle = open(arguments.def_file, errors="replace")
+    except OSError as error:
+        print(f"spare-remove: FAIL (cannot read {arguments.def_file}: {error})")
+        sys.exit(1)
+    with handle:
+        skipping = False
+        for line in handle:
+            stripped = line.strip()
+            if section is None:
+                if stripped.startswith("COMPONENTS "):
+                    section = "COMPONENTS"
+                    count_line = len(out)
+                elif stripped.startswith(("NETS ", "SPECIALNETS ")):
+                    section = "NETS"
+                out.append(line)
+                continue
+            if stripped.startswith("END "):
+                section = None
+                out.append(line)
+                continue
+            if section == "COMPONENTS":
+                if skipping or stripped.startswith("- " + prefix):
+                    if not skipping:
+                        removed.add(stripped.split()[1])
+                    skipping = not stripped.endswith(";")
+                    continue
+                out.append(line)
+            else:
+                if removed and prefix in line:
+                    line = term.sub(lambda m: "" if m.group(1) in removed else m.group(0), line)
+                out.append(line)
+    if count_line is None or not removed:
+        print(f"spare-remove: FAIL (no instance {prefix}* in {arguments.def_file})")
+        sys.exit(1)
+    words = out[count_line].split()
+    declared = int(words[1])
+    out[count_line] = f"COMPONENTS {declared - len(removed)} ;\n"
+    with open(arguments.out, "w") as handle:
+        handle.writelines(out)
+    print(f"spare-remove: {len(removed)} instances of group g{match.group(1)} removed, "
+          f"{arguments.out} written (their net terms dropped; wires left as they were)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    sub = parser.add_subparsers(dest="command", required=True)
+    p = sub.add_parser("coverage", help="check the spare groups' mix and their coverage of every site")
+    p.add_argument("--def", dest="def_file", required=True)
+    p.add_argument("--lef", action="extend", nargs="+", required=True,
+                   help="cell LEFs (SIZE of the spare masters; the SITE size where given)")
+    p.add_argument("--limit", type=float, required=True, help="largest allowed L1 distance, um")
+    p.add_argument("--expect-groups", type=parse_expect, metavar="MIN:MAX")
+    p.set_defaults(run=coverage)
+    p = sub.add_parser("map", help="write the spare map (CSV)")
+    p.add_argument("--def", dest="def_file", required=True)
+    p.add_argument("--out", required=True)
+    p.set_defaults(run=spare_map)
+    p = sub.add_parser("remove", help="write a copy of the DEF without one group")
+    p.add_argument("--def", dest="def_file", required=True)
+    p.add_argument("--group", required=True, help="gNN")
+    p.add_argument("--out", required=True)
+    p.set_defaults(run=remove)
+    arguments = parser.parse_args()
+    arguments.run(arguments)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,181 @@
+import pathlib
+import random
+import subprocess
+import sys
+
+import pytest
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+SCRIPT = ROOT / "scripts" / "spare_report.py"
+CASE = ROOT / "tests" / "cases" / "spares"
+GOOD = CASE / "good.def"
+LEF = CASE / "cells.lef"
+
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import spare_report as sr  # noqa: E402
+
+
+def run(*arguments):
+    result = subprocess.run([sys.executable, str(SCRIPT), *map(str, arguments)],
+                            capture_output=True, text=True)
+    return result.returncode, result.stdout
+
+
+def coverage(def_file, limit=6, *extra):
+    return run("coverage", "--def", def_file, "--lef", LEF, "--limit", limit, *extra)
+
+
+def last_line(text):
+    return text.strip().splitlines()[-1]
+
+
+def variant(tmp_path, old, new, count=1):
+    text = GOOD.read_text()
+    assert text.count(old) == count
+    path = tmp_path / "variant.def"
+    path.write_text(text.replace(old, new))
+    return path
+
+
+# good.def: rows 0..5 are 400 sites (0..21.6 um) at y 0..1.62, rows 6..9 are 60
+# sites (0..3.24 um) at y 1.62..2.7. Site centers: x = 0.027 + 0.054 i, y = row y
+# + 0.135. Group boxes (from the cells' origins and LEF widths):
+#   g01 x 1.080..3.672,  y 0..0.54    center (2.376, 0.270)
+#   g03 x 9.720..12.312, y 0.54..1.08 center (11.016, 0.810)
+#   g02 x 17.280..20.574 (its inv_2 ends at 20.574), y 0..0.54 center (18.927, 0.270)
+# The largest distance is on the top full row (y 1.485), between g01 and g03:
+# |x - 2.376| + 1.215 = |x - 11.016| + 0.675 at x = 6.426, which is no site
+# center; the flanking sites 6.399 and 6.453 give 4.023 + 1.215 = 5.238 (g01)
+# and 4.563 + 0.675 = 5.238 (g03), the first is reported. The other local maxima
+# are lower: between g03 and g02 on that row 4.887 (site 15.255); the row ends
+# 3.564 and 3.861; the short rows at most 4.644 (site (0.027, 2.565) to g01).
+# Without g03 the top row's crossing of g01 and g02 at x = 10.6515 gives 9.477
+# at site 10.665 (to g02: 8.262 + 1.215).
+def test_good_case_passes_with_hand_computed_worst():
+    status, out = coverage(GOOD, 6, "--expect-groups", "2:3")
+    assert status == 0, out
+    assert last_line(out).startswith("check-spares: PASS (")
+    assert "worst: 5.238 um (L1) from site (6.399, 1.485) of ROW_5, nearest group g01 at (2.376, 0.270)" in out
+    assert "2640 sites" in last_line(out)
+    assert "g02     13       18.927        0.270" in out
+    assert "by role: dff 6, inv 4, buf 3," in out
+
+
+def test_limit_below_worst_fails():
+    status, out = coverage(GOOD, 5.2)
+    assert status == 1
+    assert last_line(out).startswith("check-spares: FAIL (a site 5.238 um from the nearest group, over 5.2 um")
+    status, out = coverage(GOOD, 5.238)
+    assert status == 0, out
+
+
+def test_group_removed_fails(tmp_path):
+    cut = tmp_path / "without_g03.def"
+    status, out = run("remove", "--def", GOOD, "--group", "g03", "--out", cut)
+    assert status == 0, out
+    text = cut.read_text()
+    assert "spare_g03" not in text
+    assert "COMPONENTS 27 ;" in text
+    assert "( spare_g01_tielo_1 L )" in text
+    status, out = coverage(cut, 6)
+    assert status == 1
+    assert "worst: 9.477 um (L1) from site (10.665, 1.485) of ROW_5, nearest group g02" in out
+    assert last_line(out).startswith("check-spares: FAIL (a site 9.477 um")
+    status, out = coverage(cut, 6, "--expect-groups", "3:3")
+    assert status == 1 and "2 groups, outside the expected 3..3" in last_line(out)
+
+
+def test_incomplete_mix_fails(tmp_path):
+    path = variant(tmp_path, "    - spare_g02_xor2_1 XOR2xp5_ASAP7_75t_R + SOURCE DIST + PLACED ( 18360 270 ) FS ;\n", "")
+    path.write_text(path.read_text().replace("COMPONENTS 39 ;", "COMPONENTS 38 ;"))
+    status, out = coverage(path, 6)
+    assert status == 1
+    assert "INCOMPLETE (short of xor2 0/1)" in out
+    assert last_line(out) == "check-spares: FAIL (1 groups with an incomplete mix (g02))"
+    # one dff alone is short too
+    path = variant(tmp_path, "spare_g01_dff_2 ", "spare_g01_inv_3 ")
+    status, out = coverage(path, 6)
+    assert status == 1 and "short of dff 1/2" in out
+    assert "master does not fit role: spare_g01_inv_3 is DFFHQNx1_ASAP7_75t_R" in out
+
+
+@pytest.mark.parametrize("bad", ["spare_g3_nand2_1", "spare_g03_mux2_1", "spare_g03_nand2_0", "spare_g03_nand2"])
+def test_unparsable_spare_name_fails(tmp_path, bad):
+    path = variant(tmp_path, "spare_g03_nand2_1 NAND2", f"{bad} NAND2")
+    status, out = coverage(path, 6)
+    assert status == 1
+    assert f"unparsed spare name: {bad}" in out
+    assert "spare instance names do not parse" in last_line(out)
+
+
+def test_no_spares_and_broken_def_fail(tmp_path):
+    text = GOOD.read_text()
+    path = tmp_path / "none.def"
+    path.write_text(text.replace("spare_", "kept_"))
+    status, out = coverage(path, 6)
+    assert status == 1 and last_line(out).startswith("check-spares: FAIL (no spare instance")
+    path.write_text(text.replace("COMPONENTS 39 ;", "COMPONENTS 40 ;"))
+    status, out = coverage(path, 6)
+    assert status == 1 and "unparsable input: COMPONENTS says 40" in last_line(out)
+    path.write_text(text.replace("END COMPONENTS", ""))
+    status, out = coverage(path, 6)
+    assert status == 1 and "unparsable input" in last_line(out)
+    path.write_text(text.replace("( 9720 540 ) N", "( 9720 5x40 ) N"))
+    status, out = coverage(path, 6)
+    assert status == 1 and "unparsable input" in last_line(out)
+
+
+def test_map(tmp_path):
+    out_file = tmp_path / "map.csv"
+    status, out = run("map", "--def", GOOD, "--out", out_file)
+    assert status == 0, out
+    lines = out_file.read_text().splitlines()
+    assert lines[0].startswith("# generated by `scripts/spare_report.py map --def ")
+    assert lines[1] == "instance,master,group,role,index,x_um,y_um,orientation,status"
+    assert len(lines) == 2 + 37
+    assert lines[2] == "spare_g01_dff_1,DFFHQNx1_ASAP7_75t_R,g01,dff,1,1.080,0.000,N,PLACED"
+    names = [line.split(",")[0] for line in lines[2:]]
+    assert names[12:16] == ["spare_g02_dff_1", "spare_g02_dff_2", "spare_g02_inv_1", "spare_g02_inv_2"]
+    assert names[-1] == "spare_g03_tielo_1"
+    assert "spare_g03_xnor2_1,XNOR2xp5_ASAP7_75t_R,g03,xnor2,1,11.286,0.810,FS,PLACED" in lines
+
+
+def brute(lines, centers):
+    worst = -1
+    for _, y2, x0, step, count in lines:
+        for i in range(count):
+            x = x0 + i * step
+            worst = max(worst, min(abs(x - cx) + abs(y2 - cy) for cx, cy in centers))
+    return worst
+
+
+def test_analytic_equals_brute_force_on_the_case():
+    design = sr.read_def(str(GOOD))
+    macros, sites = sr.read_lefs([str(LEF)])
+    boxes = sr.group_boxes(design.spares, macros, design.scale)
+    centers = [(x0 + x1, y0 + y1) for x0, y0, x1, y1 in boxes.values()]
+    lines = sr.site_lines(design.rows, sites, design.scale)
+    assert sum(line[4] for line in lines) == 2640
+    worst = sr.worst_distance(lines, centers)[0]
+    assert worst == brute(lines, centers) == 2 * 5238
+    for drop in range(len(centers)):
+        rest = centers[:drop] + centers[drop + 1:]
+        assert sr.worst_distance(lines, rest)[0] == brute(lines, rest)
+
+
+def test_analytic_equals_brute_force_on_random_centers():
+    design = sr.read_def(str(GOOD))
+    _, sites = sr.read_lefs([str(LEF)])
+    lines = sr.site_lines(design.rows, sites, design.scale)
+    rng = random.Random(7)
+    for trial in range(300):
+        count = rng.randint(1, 9)
+        # off-grid, tied and coincident centers, some outside the rows
+        centers = [(rng.randint(-4000, 48000), rng.randint(-2000, 7000)) for _ in range(count)]
+        if trial % 3 == 0:
+            centers.append(centers[0])
+            centers.append((centers[0][0], centers[0][1] + rng.randint(0, 300)))
+        d2, x2, y2, _, _ = sr.worst_distance(lines, centers)
+        assert d2 == brute(lines, centers)
+        assert min(abs(x2 - cx) + abs(y2 - cy) for cx, cy in centers) == d2
