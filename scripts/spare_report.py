@@ -473,10 +473,10 @@ def coverage(arguments):
     near = nearest(x2, y2, centers)
     limit2 = int(round(arguments.limit * scale * 2))
     print(f"sites: {total_sites} in {len(design.rows)} rows")
-    print("region (x_um, y_um)                          sites     worst_um")
+    print(f"{'region (rows by x extent and adjacent y), um':46s}  {'sites':>9}  {'worst_um':>9}")
     for left, right, bottom, top, count, worst in regions(lines, per_line):
-        print(f"x {um(left, scale)}..{um(right, scale)}, y {um(bottom, scale)}..{um(top, scale)}"
-              f"  {count:9d}  {um(worst, scale):>9}")
+        label = f"x {um(left, scale)}..{um(right, scale)}, y {um(bottom, scale)}..{um(top, scale)}"
+        print(f"{label:46s}  {count:9d}  {um(worst, scale):>9}")
     where = (f"site ({um(x2, scale)}, {um(y2, scale)}) of {row.name}, nearest group {labels[near]} "
              f"at ({um(centers[near][0], scale)}, {um(centers[near][1], scale)})")
     print(f"worst: {um(d2, scale)} um (L1) from {where}")

@@ -179,3 +179,20 @@ def test_analytic_equals_brute_force_on_random_centers():
         d2, x2, y2, _, _ = sr.worst_distance(lines, centers)
         assert d2 == brute(lines, centers)
         assert min(abs(x2 - cx) + abs(y2 - cy) for cx, cy in centers) == d2
+
+
+def test_analytic_equals_brute_force_on_random_rows():
+    # rows of other steps, column rows (DO 1 BY n) and odd origins
+    rng = random.Random(11)
+    for trial in range(60):
+        rows = []
+        for n in range(rng.randint(1, 5)):
+            if rng.random() < 0.3:
+                rows.append(sr.Row(f"R{n}", "s", rng.randint(0, 3000), rng.randint(0, 3000), "N",
+                                   1, rng.randint(1, 20), 0, rng.choice([270, 300])))
+            else:
+                rows.append(sr.Row(f"R{n}", "s", rng.randint(0, 3000), rng.randint(0, 3000), "FS",
+                                   rng.randint(1, 150), 1, rng.choice([54, 37, 100]), 0))
+        lines = sr.site_lines(rows, {"s": (0.054, 0.27)}, 1000)
+        centers = [(rng.randint(-2000, 20000), rng.randint(-2000, 8000)) for _ in range(rng.randint(1, 12))]
+        assert sr.worst_distance(lines, centers)[0] == brute(lines, centers)
