@@ -375,7 +375,8 @@ R13_VIEWS_1200 = VIEW_BUILD=$(R13_BUILD) VIEW_SDC=$(G12_SDC) VIEW_TAG=_1200 AXI_
 
 .PHONY: r13-checks
 r13-checks: r13
-	$(MAKE) $(R13_CHECK_VARS) $(R13_AT_1125) RTL="$(ECO_RTL)" checks check-sram-markers margins
+	$(MAKE) $(R13_CHECK_VARS) $(R13_AT_1125) RTL="$(ECO_RTL)" checks check-sram-markers margins \
+	  check-spares check-spares-faults check-clocks-faults
 	$(MAKE) $(R13_VIEWS_1125) views check-views check-views-faults check-axi-model
 	$(MAKE) CHECKS=$(R13_BUILD)/checks check-reset-assertions
 	$(MAKE) $(R13_CHECK_VARS) $(R13_AT_1200) RTL="$(ECO_RTL)" checks check-sram-markers margins
@@ -689,6 +690,41 @@ check-clocks-faults:
 	    echo "check-clocks-faults: FAIL (exit $$spare with spares and $$cut with the cut; $$named of $$failures failures name $$pin, see $(SPARE_FAULTS))"; \
 	    exit 1; \
 	  fi
+
+# spare groups: every site of every row within SPARE_LIMIT um (x plus y) of a
+# group's center, each group's mix complete, and a group count in SPARE_RANGE
+SPARE_DEF ?= $(CHECK_DEF)
+SPARE_LIMIT ?= 30
+SPARE_RANGE ?= 45:70
+SPARE_FAULT_GROUP ?= g01
+SPARE_LEF := $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+spare_coverage = python3 scripts/spare_report.py coverage --def $(1) $(foreach lef,$(SPARE_LEF),--lef $(lef)) \
+  --limit $(SPARE_LIMIT) --expect-groups $(SPARE_RANGE)
+
+.PHONY: check-spares check-spares-faults spare-map
+check-spares:
+	@mkdir -p $(CHECKS)/spares
+	@$(call spare_coverage,$(SPARE_DEF)) > $(CHECKS)/spares/coverage.txt; \
+	  status=$$?; tail -1 $(CHECKS)/spares/coverage.txt; exit $$status
+
+# check-spares must fail on distance with one group removed from a copy of the DEF
+check-spares-faults:
+	@rm -rf $(CHECKS)/spares/faults && mkdir -p $(CHECKS)/spares/faults
+	@python3 scripts/spare_report.py remove --def $(SPARE_DEF) --group $(SPARE_FAULT_GROUP) \
+	  --out $(CHECKS)/spares/faults/without.def > $(CHECKS)/spares/faults/remove.txt \
+	  || { echo "check-spares-faults: FAIL (no group $(SPARE_FAULT_GROUP) in $(SPARE_DEF))"; exit 1; }
+	@$(call spare_coverage,$(CHECKS)/spares/faults/without.def) > $(CHECKS)/spares/faults/coverage.txt; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^check-spares: FAIL (.*um from the nearest group, over " $(CHECKS)/spares/faults/coverage.txt; then \
+	    echo "check-spares-faults: PASS (check-spares fails at $(SPARE_LIMIT) um with $(SPARE_FAULT_GROUP) removed from a copy of $(SPARE_DEF): $$(tail -1 $(CHECKS)/spares/faults/coverage.txt | sed 's/^check-spares: FAIL (//; s/)$$//'))"; \
+	  else \
+	    echo "check-spares-faults: FAIL (exit $$status with $(SPARE_FAULT_GROUP) removed, see $(CHECKS)/spares/faults)"; exit 1; \
+	  fi
+
+# the spare map of release 1.3, a hand-off view, from its routed DEF
+spare-map:
+	@test -f $(R13_BUILD)/final.def || { echo "spare-map: $(R13_BUILD)/final.def is missing, run make r13"; exit 1; }
+	python3 scripts/spare_report.py map --def $(R13_BUILD)/final.def --out doc/spare_map.csv
 
 # the lane reset assertions: the designs of 1.0 and 1.1 pass the runs that reset lanes,
 # and each case, RELEASE:ITEM[+ITEM...]=ASSERTIONS, fails on the named assertions, or on

@@ -41,11 +41,9 @@ foreach inst [$block getInsts] {
     dict incr counts tap
     continue
   }
-  # Spare cells (instances named spare_*, release 1.3 on) are RVT by design and
-  # no part of the logic: they count as area and not in the threshold share.
+  # spare cells count in the threshold share, as the limit asks
   if {[string match spare_* [$inst getName]]} {
     dict incr counts spare
-    continue
   }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
     error "[$inst getName]: [$master getName] has no threshold suffix"
@@ -69,16 +67,17 @@ set verdict [expr {$slvt <= $slvt_limit ? "PASS" : "FAIL"}]
 set report [open $::env(CHECK_OUT) w]
 puts $report "database $database"
 puts $report [format "cells %d rvt %d lvt %d slvt %d" $logic [dict get $counts R] [dict get $counts L] [dict get $counts SL]]
-set spare_note [expr {[dict get $counts spare] ? " spare_cells [dict get $counts spare]" : ""}]
-puts $report [format "excluded taps %d fill_and_decap %d macros %d%s" [dict get $counts tap] [dict get $counts fill] \
-  [dict get $counts macro] $spare_note]
+puts $report [format "excluded taps %d fill_and_decap %d macros %d" [dict get $counts tap] [dict get $counts fill] [dict get $counts macro]]
+if {[dict get $counts spare]} {
+  puts $report "spare cells counted [dict get $counts spare]"
+}
 puts $report [format "area cells_and_taps %.1f macros %.1f core %.1f um2" $cell_area $macro_area $core_area]
 puts $report [format "slvt %.2f%% limit %.0f%% %s" $slvt $slvt_limit $verdict]
 puts $report [format "utilization %.2f%% (reported, no limit)" $utilization]
 puts $report "not checked: the share of SLVT area or leakage, and macros, fill and taps"
 close $report
 
-set spare_note [expr {[dict get $counts spare] ? "; spare cells left out [dict get $counts spare]" : ""}]
+set spare_note [expr {[dict get $counts spare] ? "; [dict get $counts spare] spare cells counted" : ""}]
 puts [format "check-cells: %s (SLVT %.2f%% of %d cells, limit %.0f%%; utilization %.1f%%%s)" \
   $verdict $slvt $logic $slvt_limit $utilization $spare_note]
 if {$verdict ne "PASS"} {
