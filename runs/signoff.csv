@@ -35,6 +35,42 @@ quetzal_dts_1200,setup_slack_ns,0.010171
 quetzal_dts_1200,synth_cells,43656
 quetzal_dts_1200,timed_endpoints,49281
 quetzal_dts_1200,wire_length_um,369016
+quetzal_dts_13,bench_cycles,13942
+quetzal_dts_13,bench_latency_cycles,28
+quetzal_dts_13,bench_latency_spread_cycles,0
+quetzal_dts_13,bench_samples_per_cycle,3.9961
+quetzal_dts_13,bench_stall_cycles,0
+quetzal_dts_13,cell_area_um2,8594.04
+quetzal_dts_13,core_area_um2,65932.4
+quetzal_dts_13,die_area_um2,68513.4
+quetzal_dts_13,excepted_endpoints,1224
+quetzal_dts_13,exceptions,15
+quetzal_dts_13,hold_slack_ns,0.008991
+quetzal_dts_13,max_delays_ns,1.6389
+quetzal_dts_13,period_ns,0.8889
+quetzal_dts_13,power_mw,81.0082
+quetzal_dts_13,setup_slack_ns,0.084932
+quetzal_dts_13,synth_cells,43958
+quetzal_dts_13,timed_endpoints,49281
+quetzal_dts_13,wire_length_um,401456
+quetzal_dts_13_1200,bench_cycles,13942
+quetzal_dts_13_1200,bench_latency_cycles,28
+quetzal_dts_13_1200,bench_latency_spread_cycles,0
+quetzal_dts_13_1200,bench_samples_per_cycle,3.9961
+quetzal_dts_13_1200,bench_stall_cycles,0
+quetzal_dts_13_1200,cell_area_um2,8594.04
+quetzal_dts_13_1200,core_area_um2,65932.4
+quetzal_dts_13_1200,die_area_um2,68513.4
+quetzal_dts_13_1200,excepted_endpoints,1224
+quetzal_dts_13_1200,exceptions,15
+quetzal_dts_13_1200,hold_slack_ns,0.008991
+quetzal_dts_13_1200,max_delays_ns,1.56333
+quetzal_dts_13_1200,period_ns,0.83333
+quetzal_dts_13_1200,power_mw,86.3365
+quetzal_dts_13_1200,setup_slack_ns,0.031062
+quetzal_dts_13_1200,synth_cells,43958
+quetzal_dts_13_1200,timed_endpoints,49281
+quetzal_dts_13_1200,wire_length_um,401456
 quetzal_dts_eco,bench_cycles,13942
 quetzal_dts_eco,bench_latency_cycles,28
 quetzal_dts_eco,bench_latency_spread_cycles,0
