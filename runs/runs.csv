@@ -51,3 +51,5 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 024,12,signoff,10.2,0.0,5.4,0,130,35911,signoff --record of the 1200 config at 833.33 ps: 28 passed; drc failed as its pending row came after the run read the list
 025,12,signoff,10.2,0.0,5.4,0,130,35911,make signoff on a clean checkout of ca1cacf (release 1.2): 1.0 and 1.1 rebuilt byte for byte and OPEN; speed grade 1200 OPEN with frozen passing; 56 threshold swaps
 026,12,release,10.2,0.0,5.4,0,130,35911,signoff --release of speed grade 1200 on the build of 025: SIGNOFF FAIL on the pending drc row alone
+027,12,signoff,31.1,0.0,9.0,0,142,35690,first 1.3 layout (1.1 RTL and 1200 constraints, 59 spare groups) and its whole sign-off at 1.2 GHz with --record: FAIL on drc alone (142 M4.S.2 markers in the SRAM abstract) before its pending row
+028,12,signoff,84.9,0.0,9.0,0,142,35690,whole sign-off of the same 1.3 layout at 1.125 GHz with --record: OPEN on the pending drc row alone
