@@ -147,6 +147,15 @@ runs ``check-views``, ``check-views-faults`` and ``check-axi-model`` with the
 test top at 833.33 ps and 25 and 50 ps of setup uncertainty, and runs
 ``check-reset-assertions`` at ``RESET_PERIOD_NS=0.83333``.
 
+``make r13-checks`` runs the same on the build of release 1.3
+(``build/r13``) at both clocks: with the 1.1 function constraints, its
+sign-off run ``build/signoff/r13`` and ``build/r13/checks``, and with the 1200
+constraints, ``GRAY_PERIOD=833.33``, its sign-off run
+``build/signoff/r13_1200`` and ``build/r13/checks_1200``. ``CHECK_SDC`` names
+the function constraints of each. The views of each clock go to their own
+folder (``VIEW_TAG`` of ``_1125`` and ``_1200``). At 1.125 GHz it also runs
+the spare checks below.
+
 An empty ``CHECK_SPEF`` makes the timing checks estimate the wires from
 placement, which serves to develop a check on a clock-tree database and
 never to judge a layout. The report then says so on its third line.
@@ -173,7 +182,9 @@ reaches no register and is only listed.
 
 The check also fails when a register is reached by two clocks or by none,
 and when a clock net drives more than 200 sinks, which means that no tree
-was built.
+was built. The flops of the spare cells (``spare_*``, release 1.3), whose
+clock pins are tied low, belong to no domain and are counted on a line of
+their own. Any other register without a clock fails.
 
 .. list-table::
    :header-rows: 1
@@ -397,6 +408,30 @@ check does not look at other rules or at the macro's own layout.
      - 8
      - ``build/quetzal_dts/final.def``
 
+Spare cells
+===========
+
+``make check-spares`` reads ``SPARE_DEF`` (the routed DEF by default) and
+the cell LEFs. It groups the ``spare_*`` instances by their group number,
+checks each group's mix (two ``dff``, and at least one each of ``inv``,
+``buf``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``,
+``tiehi`` and ``tielo``), and takes each group's center as that of its
+cells' bounding box. It then finds, over every site of every row of the DEF,
+the largest distance along x plus y to the nearest center. Along one row that
+distance is the lower envelope of V shapes, so its largest value lies at the
+row's first or last site or beside the crossing of two neighbours, and the
+check is exact without visiting every site. It fails above ``SPARE_LIMIT``
+(30 um), on an incomplete mix, a spare name that does not parse, no spare at
+all, or a group count outside ``SPARE_RANGE`` (45 to 70).
+
+``make check-spares-faults`` writes a copy of the DEF without group
+``SPARE_FAULT_GROUP`` (``g01``) and passes only if ``check-spares`` fails on
+it for distance. ``make check-clocks-faults`` adds two spare groups to a
+copy of ``CHECK_DB`` (``tests/cases/spare_cells.tcl``) and passes only if
+``check-clocks`` passes there with the spare flops counted, and fails at
+every corner on ``SPARE_CUT`` alone once that register's clock pin is
+disconnected in a second copy.
+
 Reports
 =======
 
@@ -434,6 +469,9 @@ The margins are timed by the project's own session on sign-off's files. On
 the build of run 014 they agree with sign-off's worst slacks to 0.4 ps. The
 one path that sign-off's reports do not show is ``cfg_clk_out`` as data in
 shift mode, which the session reads at +2.1 ps of hold at the fast corner.
+The session ends in ``margins: PASS`` or ``FAIL`` and fails on a negative
+slack on any path that it times, so that such a path is held and not only
+read. A group with no path is listed and does not fail.
 
 Failing inputs
 ==============
@@ -488,6 +526,24 @@ current build, kept outside the project.
      - one ``M4.S.2`` marker added at (30.000, 100.000) in a copy of the
        violations file
      - FAIL, 1 of 131 markers away from every pin, exit 1
+
+   * - ``check-clocks``
+     - clock pin of ``interpolate.frame_limited`` disconnected in a copy of
+       the database with two spare groups added (``make
+       check-clocks-faults``)
+     - FAIL at every corner on that register alone
+   * - ``check-spares``
+     - group ``g01`` removed from a copy of the 1.3 DEF (``make
+       check-spares-faults``)
+     - FAIL, a site 37.9 um from the nearest group
+   * - ``check-scan``
+     - ``spare_g00_dff_1`` made an ``SDFHx1`` in a copy of a netlist with
+       spare groups
+     - FAIL, 1 spare flop made a scan flop
+   * - ``margins``
+     - ``core_clk`` at 0.7 ns in a copy of sign-off's function constraints
+       of release 1.1 at SS
+     - FAIL, 5 of 45 worst paths negative, -144.2 ps worst
 
 Missing inputs fail with the name of the file: without ``final.spef`` the
 timing checks stop at their first corner, and without the violations file

@@ -182,3 +182,67 @@ Second review
        ``rst_n``.
      - resets and axi_reset, and the pulse widths of ``cfg_clk_out``
        measured in every run
+
+Base layers with spare cells (release 1.3)
+==========================================
+
+A reader with the statement of work, the plan with its release 1.3
+section, the draft work order, both sets of locked limits and the released
+project looked for faults in ordinary operation, at mode changes and
+rebuilds, and against the budgets. Each fix is in *Quetzal-DTS release 1.3:
+base layers*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 38 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B13-1
+     - About a hundred spare flops with tied clock pins fail the project's
+       clock check, which fails any register clock pin without a clock, on
+       the 1.3 build at both clocks.
+     - serious
+     - The clock and constraint checks leave out ``spare_*`` flops and
+       report how many. Any other register without a clock still fails.
+     - ``make check-clocks`` on the 1.3 build at both clocks (118 left
+       out), and ``make check-clocks-faults`` with a functional clock cut
+   * - B13-2
+     - Spares placed before scan replacement are rebuilt as scan flops,
+       which drops their fixed place and ties their scan enable, and
+       stitching then stops on a flop with no clock.
+     - serious
+     - The groups go in after scan replacement and before global
+       placement, and replacement, stitching and the chain check pass over
+       ``spare_*`` by name.
+     - ``make check-scan`` on the 1.3 netlist (16 chains, 118 plain spare
+       flops) and the spare map (every ``dff`` a fixed ``DFFHQNx1``)
+   * - B13-3
+     - ``cfg_clk_out`` in shift reads +2.1 ps of hold in 1.0 and 1.2 and
+       sign-off's shift reports leave it out, so a new clock tree could make
+       it negative unseen.
+     - serious
+     - The project's margins session fails on a negative slack on any path
+       that it times.
+     - ``make margins`` at both clocks on the 1.3 build: +4.0 ps on
+       ``cfg_clk_out`` in shift, none negative
+   * - B13-4
+     - Groups at the edges of the west strip (36 um wide) and the south band
+       (81 um tall) leave their middle or far side beyond 30 um.
+     - serious
+     - Edge groups in the channels and the north strip only, a middle
+       column at 24 um pitch or less in the west strip and an inner grid in
+       the south band, 59 groups.
+     - ``make check-spares`` (27.9 um worst) and ``make
+       check-spares-faults`` (37.9 um with ``g01`` removed)
+   * - B13-5
+     - One SRAM power for both configurations fails to load, since the
+       1.125 GHz limits lock each SRAM at 3.0 mW.
+     - serious
+     - Each configuration takes its own locked SRAM power, 3.0 mW at
+       1.125 GHz and 3.2 mW at 1.2 GHz.
+     - ``signoff validate`` of both configurations, and ``ir`` in runs 027
+       (1.98%) and 028 (1.85%)
