@@ -254,6 +254,16 @@ views through the layout alone, as later early arcs of the AXI outputs,
 because their figures are taken with the AXI budgets at zero. The SDC view
 carries the budget itself.
 
+Release 1.3 is one layout with two sets of views, one for each clock. They
+are written from ``build/r13`` into ``build/r13/views_1125`` with the 1.1
+function constraints and into ``build/r13/views_1200`` with the 1200 ones
+(``make r13-checks`` writes and checks both). Its outline, pins and pin
+order are those of 1.1, so the LEF and the pin map do not change, and its
+Liberty views carry its own timing. The spare map
+(``doc/spare_map.csv``) gives every spare cell's instance, master, group and
+place, for metal-only ECOs on the base layers of 1.3 (*Quetzal-DTS release
+1.3: base layers*, Metal-only ECOs).
+
 Timing model
 ------------
 
