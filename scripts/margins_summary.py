@@ -1,8 +1,4 @@
 #!/usr/bin/env python3
-"""The verdict of make margins from the reports of its sessions
-(margins.MODE.SIDE.rpt): FAIL on a negative slack on any path that a session
-timed, or on a report that ends before its verdict; a group with no path is
-no failure."""
 import re
 import sys
 from pathlib import Path

@@ -1,20 +1,4 @@
 #!/usr/bin/env python3
-"""Spare-cell groups of a placed DEF: coverage check, hand-off map, and a copy
-without one group (to show that the coverage check fails).
-
-  coverage --def F --lef L [L ...] --limit UM [--expect-groups MIN:MAX]
-  map      --def F --out FILE
-  remove   --def F --group gNN --out F2
-
-A spare instance is named spare_g<NN>_<role>_<k>. A group's center is the center
-of the bounding box of its cells (origins from the DEF, widths and heights from
-the LEF SIZE). The coverage is the largest L1 distance from the center of any
-site of any ROW to its nearest group center. It is exact over every site: all
-arithmetic is on integers in half DEF units, and each row is solved
-analytically (the lower envelope of the groups' V shapes along the row has its
-maxima at the row's ends and at the sites flanking the crossings of
-neighbouring envelope members). Plain Python 3, no packages.
-"""
 import argparse
 import hashlib
 import re

@@ -1,18 +1,5 @@
-# A scratch copy of a routed database with spare-cell groups added as release 1.3
-# has them, for the checks' own tests (make check-clocks-faults). Each group
-# spare_g<NN> holds 14 RVT cells named spare_g<NN>_<role>_<k>, with every input
-# tied to the group's TIELO or TIEHI and every output open; its two flops have D
-# and CLK tied low. The cells sit at a corner of the core, PLACED but not legal,
-# which the timing checks do not need.
-#
-#   SPARE_IN       the database read (.odb)
-#   SPARE_OUT      the database written (.odb)
-#   SPARE_GROUPS   how many groups (default 2), numbered from SPARE_FIRST, by
-#                  default the first number after the groups that the database
-#                  has already
-#   SPARE_CUT      if given, the instance whose CLK pin is also disconnected, a
-#                  functional register that check-clocks must then name
-#   SPARE_NETLIST  if given, the netlist written as well (for check-scan)
+# spare groups on a scratch copy of a routed database, placed at a corner of the
+# core and not legal, which the timing checks don't need
 
 set groups [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : 2}]
 set cut [expr {[info exists ::env(SPARE_CUT)] ? $::env(SPARE_CUT) : ""}]
