@@ -532,6 +532,10 @@ current build, kept outside the project.
        the database with two spare groups added (``make
        check-clocks-faults``)
      - FAIL at every corner on that register alone
+   * - ``ci-place`` constraint check
+     - the same cut clock, on a copy of the 1.3 build's database
+     - FAIL, 4 failures on that register's pins, where the spare flops'
+       pins alone are left out and counted
    * - ``check-spares``
      - group ``g01`` removed from a copy of the 1.3 DEF (``make
        check-spares-faults``)
