@@ -533,9 +533,10 @@ current build, kept outside the project.
        check-clocks-faults``)
      - FAIL at every corner on that register alone
    * - ``ci-place`` constraint check
-     - the same cut clock, on a copy of the 1.3 build's database
-     - FAIL, 4 failures on that register's pins, where the spare flops'
-       pins alone are left out and counted
+     - the same cut clock, on the same copy of the 1.1 database with two
+       spare groups
+     - FAIL, 4 failures on that register's pins; without the cut the spare
+       flops' 4 clock pins are left out and counted, and nothing fails
    * - ``check-spares``
      - group ``g01`` removed from a copy of the 1.3 DEF (``make
        check-spares-faults``)
