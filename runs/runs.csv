@@ -53,3 +53,5 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 026,12,release,10.2,0.0,5.4,0,130,35911,signoff --release of speed grade 1200 on the build of 025: SIGNOFF FAIL on the pending drc row alone
 027,12,signoff,31.1,0.0,9.0,0,142,35690,first 1.3 layout (1.1 RTL and 1200 constraints, 59 spare groups) and its whole sign-off at 1.2 GHz with --record: FAIL on drc alone (142 M4.S.2 markers in the SRAM abstract) before its pending row
 028,12,signoff,84.9,0.0,9.0,0,142,35690,whole sign-off of the same 1.3 layout at 1.125 GHz with --record: OPEN on the pending drc row alone
+029,12,signoff,31.1,0.0,9.0,0,142,35690,make signoff on a clean checkout of a61d19a (release 1.3): 1.0 1.1 and 1.2 rebuilt byte for byte and OPEN; 1.3 built and OPEN at 1.125 GHz (setup +84.9) and 1.2 GHz (+31.1) on its drc row alone
+030,12,release,84.9,0.0,9.0,0,142,35690,signoff --release of quetzal_dts_13 on the build of 029: SIGNOFF FAIL on the pending drc row alone

@@ -12,23 +12,85 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 (`core_clk` divided by two). The core clock is 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-The block is **not signed off**. Release 1.2 is commit `ca1cacf`, speed
-grade 1200: release 1.1 with `core_clk` at 1.2 GHz, an ECO of threshold swaps
-on the routed layout of 1.1. Release 1.1 is commit `5d8c4af`, an ECO on the
-routed layout of release 1.0 (commit `a68a781`). The whole sign-off run on a
-clean checkout of `ca1cacf` (run 025) rebuilt the 1.0 and 1.1 layouts byte
-for byte, signed both off again, applied the 1200 round and signed off the
-grade. All three configurations end SIGNOFF OPEN: 28 checks pass for 1.0,
-and 29 for 1.1 and for the grade with `frozen` among them, and `drc` stays open
-on one row of `signoff/pending` each, whose reason is a fault of the check
-itself (see Open). The release run of the grade on the same build (run 026,
-`--release`, at which nothing may be open) ends SIGNOFF FAIL on that row
-alone, as that of 1.1 did (run 021).
+The block is **not signed off**. Release 1.3 is commit `a61d19a`: a new
+layout of the 1.1 RTL on the floorplan of 1.1, optimized with the speed grade
+1200 constraints, with 59 groups of spare cells for metal-only ECOs, and
+signed off at 1.125 GHz and at 1.2 GHz. Release 1.2 is commit `ca1cacf`,
+speed grade 1200, release 1.1 with `core_clk` at 1.2 GHz as an ECO of
+threshold swaps on the routed layout of 1.1. Release 1.1 is commit
+`5d8c4af`, an ECO on the routed layout of release 1.0 (commit `a68a781`).
+`make signoff` on a clean checkout of `a61d19a` (run 029) rebuilt the 1.0,
+1.1 and 1.2 layouts byte for byte, signed them off again, built the 1.3
+layout and signed it off at both clocks. All five configurations end SIGNOFF
+OPEN, each on one row of `signoff/pending`, `drc` rule `M4.S.2`, whose reason
+is a fault of the check itself (see Open). The release run of 1.3 at
+1.125 GHz on the same build (run 030, `--release`, at which nothing may be
+open) ends SIGNOFF FAIL on that row alone, as those of 1.1 and 1.2 did.
 
-![routed block of release 1.1 (run 020), north up, macros in two rows of four columns against the east edge](doc/layout.png)
+![routed block of release 1.3 (run 029), north up, macros in two rows of four columns against the east edge](doc/layout_13.png)
 
-The picture is the layout of 1.1, which speed grade 1200 keeps cell for cell
-and wire for wire.
+![spare groups of release 1.3 (run 029), each cell drawn 2 um larger, over the macros and the core outline](doc/spares_13.png)
+
+The first picture is the routed layout of 1.3, the second its 59 spare
+groups. `doc/layout.png` is that of 1.1, which speed grade 1200 keeps cell
+for cell and wire for wire.
+
+## Release 1.3: base layers with spare cells
+
+Release 1.3 is commit `a61d19a`. It is a new layout of the 1.1 RTL
+(`eco/rtl.patch`, no further RTL change), synthesized and repaired with the
+1200 constraints, on the outline, pins, pin order, macro places, halos and
+grid of 1.1, with spare cells in every region of logic, so that a later fix
+can be made in metal alone (*Quetzal-DTS release 1.3: base layers* has the layout, the groups, their coverage, how a
+metal-only ECO uses them and what they can serve). `make r13` builds it in
+`build/r13`. Its sign-off configurations read the same DEF, GDS and netlist:
+`signoff/quetzal_dts_13.toml` with the 1.125 GHz limits and the 1.1
+constraints (SRAMs at 3.0 mW), and `signoff/quetzal_dts_13_1200.toml` with
+the 1200 limits and constraints (SRAMs at 3.2 mW). Both start `[frozen]`
+from the routed DEF of 1.1 and keep its ports, pins, pin order and outline,
+which pass. The first layout met every target at both clocks, so no second
+attempt was made (runs 027 and 028).
+
+Each of the 59 groups holds 14 RVT cells named `spare_gNN_<role>_<k>`: two
+`DFFHQNx1` flops, two inverters, two buffers, a NAND2, a NOR2, an AOI22, an
+OAI22, an XOR2, an XNOR2 and a tie-high and a tie-low cell of its own. Inputs
+are tied, outputs open and the flops' clocks tied low. The groups are fixed
+after scan replacement and before global placement, at the edges of the two
+vertical channels, the crossbar channel and the north strip, in a middle
+column of the west strip and on an inner grid in the south band. The spare
+map `doc/spare_map.csv` (`make spare-map`) gives each instance, master,
+group and place.
+
+| Target, run 029 | Limit | 1.125 GHz (`quetzal_dts_13`) | 1.2 GHz (`quetzal_dts_13_1200`) | Source |
+|---|---|---|---|---|
+| setup, function, SS / TT / FF | slack >= 0 | +84.9 / +208.9 / +247.0 ps | +31.1 / +167.8 / +211.6 ps | sign-off `slack` |
+| hold, every mode and corner | slack >= 0 | +9.0 ps (FF, function and shift) | +9.0 ps | sign-off `slack` |
+| scan shift setup at 200 MHz | slack >= 0 | +1280.5 ps | +1280.5 ps | sign-off `slack` |
+| `cfg_clk_out` in shift, hold at FF | slack >= 0 | +4.0 ps | +4.0 ps | `make margins`, which fails on a negative slack |
+| Insertion, core_clk / lane clocks / cfg_clk (SS) | 350 / 350 / 420 ps | 286.2 / 174.9 / 272.4 ps | the same | `make check-clocks` |
+| Skew in each domain | at most 80 ps | 33.6 ps (core_clk) | the same | `make check-clocks` |
+| Gray pointer bus, launch to first synchronizer flop | 400 ps (330 by constraint) | 198.8 ps | the same | `make check-gray` |
+| Overflow and acknowledge flags | 400 ps | 163.7 ps (lane 3 overflow) | the same | `make check-gray` |
+| Gray bus, between its bits | 150 ps | 21.6 ps | the same | `make check-gray` |
+| A lane's two crossings with both skews | one core period | 417.6 of 888.9 ps | 417.6 of 833.3 ps | `make check-gray` |
+| Test top's AXI master | met, flat and with the views | +47.3 ps worst (hold, fast) | +47.3 ps | `make check-axi-model` |
+| Latency, spread, samples per cycle, stalls | 40, 1, 3.995, 0 | 28, 0, 3.9961, 0 | the same at 0.83333 ns | bench, `make check-reset-assertions` |
+| SLVT share, spare cells counted | at most 28% | 7.30% of 52,175 cells | the same | `make check-cells` |
+| Static IR drop | at most 3% per rail | 1.85% (SRAMs at 3.0 mW) | 1.98% (SRAMs at 3.2 mW) | sign-off `ir` |
+| Power, workload, TT | none | 81.0 mW | 86.3 mW | sign-off `power` |
+| Outline | die at most 68,514 um2 | that of 1.1 (68,513 um2) | the same | sign-off `goals`, `frozen` |
+| Spare coverage, every site to a group's center (x plus y) | at most 30 um | 27.9 um; 37.9 um with `g01` removed, which fails | | `make check-spares`, `check-spares-faults` |
+| Scan chains | 16, none mixing domains | 16 chains, 2680 shift cycles; 118 spare flops plain, on no chain | | `make check-scan` |
+| DRC | no marker beyond a stock block's | 142 `M4.S.2` markers inside the SRAM abstract | the same | sign-off `drc`, open |
+
+Against 1.2, the new layout gains 20.9 ps of setup at 1.2 GHz and 3.6 ps of
+hold, and uses fewer SLVT cells (7.30% against 13.26%), for 8.8% more wire
+(the record of run 029 has the table). `make r13-checks` runs the
+project's checks, margins, views and view checks at both clocks, and the
+spare checks. The views of each clock go to `build/r13/views_1125` and
+`build/r13/views_1200`. The commits after `a61d19a` change documents, the
+tools' table, and the header comments of three new scripts, which changes
+none of their results.
 
 ## Targets and results of release 1.1
 
@@ -126,10 +188,12 @@ the round, `runs/025-signoff-excerpt.txt` has the sign-off report's lines and
 `runs/025-margins.rst` the worst path of each clock and port group. The
 views of the grade are built by `make grade1200-checks` into
 `build/grade1200/views/`, which also runs the view checks with them. The
-commits after `ca1cacf` change only documents: the records of runs 022 to
-026, *Quetzal-DTS speed grade 1200* and the passages on the grade in the
-other documents, the Gray table of the grade from the build of run 025, this
-README and the reason text of the grade's row in `signoff/pending`.
+commits after `ca1cacf` up to `9a9720a` change only documents: the records
+of runs 022 to 026, *Quetzal-DTS speed grade 1200* and the passages on the
+grade in the other documents, the Gray table of the grade from the build of
+run 025, this README and the reason text of the grade's row in
+`signoff/pending`. The later commits add release 1.3, and run 029 rebuilt the
+1.2 layout from them byte for byte.
 
 ## Release 1.1
 
@@ -166,8 +230,8 @@ the same files and omissions as those of 1.0 below. The commits after
 `5d8c4af` up to `c2e6646` change only documents: the records of runs 016 to
 021, the tables and picture generated from the 1.1 build of run 020, this
 README and the reason text of the rows in `signoff/pending`. The later
-commits add speed grade 1200 and change no input of the 1.1 layout, which
-run 025 rebuilt byte for byte.
+commits add speed grade 1200 and release 1.3, and runs 025 and 029 rebuilt
+the 1.1 layout from them byte for byte.
 
 ## Release 1.0
 
@@ -187,8 +251,8 @@ The chip team's reference is *Quetzal-DTS integration notes*. The commits
 from `a68a781` to `24578e3` change only documents: the records of runs 014
 and 015, the tables and picture generated from run 014's build, this README
 and the reason text of the row in `signoff/pending`. The later commits add
-releases 1.1 and 1.2 and change no input of the 1.0 layout, which runs 020
-and 025 rebuilt byte for byte.
+releases 1.1 to 1.3, and runs 020, 025 and 029 rebuilt the 1.0 layout from
+them byte for byte.
 
 ## Status
 
@@ -227,6 +291,11 @@ Closed:
   whole sign-off with every check but `drc` passing, `frozen` included, and
   the project's checks, views and view checks at its own periods, the lane
   reset cases at 0.83333 ns among them (`make grade1200-checks`).
+- Release 1.3: the new layout with 59 spare groups (`make r13`), its whole
+  sign-off at 1.125 GHz and at 1.2 GHz with every check but `drc` passing,
+  and the project's checks, margins, views and view checks at both clocks,
+  with the spare coverage check and its fault (`make r13-checks`), and the
+  spare map.
 - Timing views that carry the AXI interface from `cfg_clk_out` at its pin,
   within 5 ps of flat timing, and a test top whose master meets setup and
   hold with them and flat (`make check-axi-model`), and the views held to
@@ -234,7 +303,7 @@ Closed:
 
 Open:
 
-- `drc` rule `M4.S.2`, in all three configurations: all 130 markers stand in
+- `drc` rule `M4.S.2`, in all five configurations: all 130 markers stand in
   the kit's `fakeram7_2048x39` abstract, between a 24 nm signal pin and the M4 supply
   stripe in line with it (24 nm apart against 40 nm), which sign-off draws
   from the LEF into its windows. No layout of the macro exists, and none
@@ -244,7 +313,11 @@ Open:
   and the builds of 1.1 and of speed grade 1200 give the same 130. The DRC
   runs on 144 of the die's 720 windows, drawn at random. Four more draws on the 1.0 build (seeds 2 to 5)
   found `M4.S.2` alone, every marker beside an SRAM pin
-  (`runs/014-release.rst`).
+  (`runs/014-release.rst`). The 1.3 layout gives 142 at both clocks, each
+  beside an SRAM pin: 102 at the places that 1.2 marked and 40 in windows
+  that the runs of 1.0 to 1.2 did not draw, while 28 of 1.2's lie in windows
+  that 1.3's runs did not draw. The markers are therefore the same kind, not
+  the same set, and the 1.3 rows say so.
 - The cell count is about 6,000 short of the planned 50,000 at the largest
   accepted buffer depth. No logic is added to reach the size.
 - Seeds 2 and 3 of the 1.0 mutant draw catch 25 of 30 each, one short of 26
@@ -294,6 +367,32 @@ Open:
   parasitics it reads were extracted from that DEF. The 1200 round has the
   same gap for the 1.1 DEF and the parasitics of the 1.1 sign-off.
 
+Open in release 1.3:
+
+- No metal-only ECO has been run on the spare cells. The procedure in
+  *Quetzal-DTS release 1.3: base layers* (Metal-only ECOs) is written from
+  the flow's incremental routing, and its first use will be its first test.
+- Sign-off names no spare cell in its reports. `equiv` and `rtl` compare the
+  design's 11,953 registers, so the 118 spare flops are outside their
+  compare points. Sign-off 1.6d has no check named `scan`, so the chains are
+  judged by `make check-scan` alone.
+- The coverage is 27.9 um against 30. A group that moves by about 2 um
+  toward the west edge of the west strip would break it.
+- The margins session reads +1.4 ps of hold at FF on a `core_clk` path of the
+  detector where sign-off reads +18.4 ps on the same extraction. The
+  router's timer gives the full adder's sum arc on it -4.1 ps and sign-off's
+  +11.4 ps. The difference was not traced.
+- Synthesis adds its 20 ps scan allowance to the 1.0 uncertainty of 26.7 ps
+  (46.7 ps in its script), not to the grade's 25 ps, so it aimed 1.7 ps
+  beyond the 1200 constraints.
+- The mutant draw of 1.3 leaves the two survivors of 1.1 and 1.2 alive,
+  `resets.acknowledge_sync.stable[3]` stuck at 1 and, in control logic,
+  `accumulate.banks[0].bank.rst` stuck at 0 in the logic of
+  `accumulate.gather.delay_first`. Both configurations pass the bar (29 of
+  30, 19 of 20).
+- Power is reported at TT alone, and the SRAM's model is typical only, as in
+  1.2.
+
 ## RTL freeze
 
 The RTL is frozen at commit `bdab04c`, with `BUFFER_DEPTH` 12. Synthesis gives
@@ -310,7 +409,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, the reset assertions on planted faults, the flow through placement, equivalence, the early sign-off check and the floorplan check (10 minutes) |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 configurations, the reset assertions on planted faults, the flow through placement, equivalence, the early sign-off check and the floorplan check (10 minutes) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
@@ -331,7 +430,14 @@ report, a review or a failing test.
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
 | `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
 | `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
-| `make signoff` | the whole sign-off of 1.0 (`build/signoff/full`), the 1.1 ECO round, the whole sign-off of 1.1 (`build/signoff/eco`), the 1200 round and the whole sign-off of speed grade 1200 (`build/signoff/grade1200`), about 60 minutes and up to 36 GB |
+| `make signoff` | the whole sign-off of 1.0 (`build/signoff/full`), the 1.1 ECO round, the whole sign-off of 1.1 (`build/signoff/eco`), the 1200 round and the whole sign-off of speed grade 1200 (`build/signoff/grade1200`), the 1.3 layout and its whole sign-offs at 1.125 GHz (`build/signoff/r13`) and 1.2 GHz (`build/signoff/r13_1200`), about 95 minutes and up to 36 GB |
+| `make r13` | the 1.3 layout in `build/r13`: synthesis of the 1.1 RTL with the 1200 constraints, the stages of 1.0 with the spare groups, and the GDS |
+| `make r13-checks` | the project's checks, margins, views and view checks on the 1.3 build at both clocks, the spare checks, and the lane reset cases at both periods |
+| `make check-spares` | every site within 30 um (x plus y) of a spare group's center and every group's mix complete, on `SPARE_DEF` |
+| `make check-spares-faults` | `check-spares` on a copy of the DEF without one group, which it must fail |
+| `make check-clocks-faults` | `check-clocks` on copies of the database with spare groups added, which it must pass, and with a functional clock cut, which it must fail |
+| `make spare-map` | `doc/spare_map.csv` from the routed 1.3 DEF |
+| `make r13-pictures` | `doc/layout_13.png` and `doc/spares_13.png` |
 | `make checks` | the project's checks on the routed build |
 | `make check-sram-markers` | the stand-in for the open DRC rule, on the last sign-off run |
 | `make check-reset-assertions` | the lane reset assertions, on the designs of releases 1.0 and 1.1 and on copies with planted faults in `tests/cases/reset` |
