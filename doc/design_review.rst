@@ -187,9 +187,9 @@ Base layers with spare cells (release 1.3)
 ==========================================
 
 A reader with the statement of work, the plan with its release 1.3
-section, both sets of locked limits and the released project looked for faults in ordinary operation, at mode changes and
-rebuilds, and against the budgets. Each fix is in *Quetzal-DTS release 1.3:
-base layers*.
+section, both sets of locked limits and the released project looked for
+faults in ordinary operation, at mode changes and rebuilds, and against the
+budgets. Each fix is in *Quetzal-DTS release 1.3: base layers*.
 
 .. list-table::
    :header-rows: 1
