@@ -349,6 +349,40 @@ r13-synth r13-place r13-cts r13-route: r13-%: $(G12_SRC)/patched
 r13: $(G12_SRC)/patched
 	$(MAKE) $(R13_VARS) final
 
+# Release 1.4 is a metal-only ECO on the routed layout of 1.3. Its RTL and bench
+# are copies of the 1.1 RTL and of the testbench with the patches in eco/r14
+# applied, so that the files of 1.0 to 1.3 stay as they are.
+R14_BUILD := build/r14
+R14_SRC := $(R14_BUILD)/src
+R14_PATCHES := eco/r14/rtl.patch
+R14_RTL = $(addprefix $(R14_SRC)/,$(RTL))
+TB_FILES := $(sort $(wildcard tb/*.sv tb/models/*.sv))
+
+$(R14_BUILD)/stamps/src: FORCE
+	$(call content_stamp,$(RTL) $(SDC) $(ECO_PATCHES) $(TB_FILES) $(R14_PATCHES))
+
+$(R14_SRC)/patched: $(R14_BUILD)/stamps/src $(ECO_SRC)/patched
+	rm -rf $(R14_SRC) && mkdir -p $(R14_SRC)
+	cp -r $(ECO_SRC)/rtl tb $(R14_SRC)/
+	for patch in $(R14_PATCHES); do patch -s -p1 -d $(R14_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: r14-src
+r14-src: $(R14_SRC)/patched
+
+# the 1.4 RTL, synthesized as 1.3 was; the reference of the round's equivalence
+$(R14_BUILD)/synth/synth.v: $(R14_SRC)/patched $(G12_SRC)/patched tools/synth.tcl tools/tools.mk
+	@mkdir -p $(R14_BUILD)/synth
+	$(call synthesize,$(R14_BUILD)/synth,$(G12_SDC),$(R14_RTL))
+	@python3 flow/cell_count.py $(R14_BUILD)/synth/cells.rpt > $(R14_BUILD)/synth/count.txt; \
+	  status=$$?; cat $(R14_BUILD)/synth/count.txt; exit $$status
+
+$(R14_BUILD)/synth.v: $(R14_BUILD)/synth/synth.v
+	cp $< $@
+
+.PHONY: r14-synth
+r14-synth: $(R14_BUILD)/synth.v
+
 # the routed layout, and the same with every spare cell drawn 2 um larger as a
 # blockage over the bare floorplan
 R13_PICTURE = DEF=$(R13_BUILD)/final.def WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl
