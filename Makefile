@@ -383,6 +383,76 @@ $(R14_BUILD)/synth.v: $(R14_BUILD)/synth/synth.v
 .PHONY: r14-synth
 r14-synth: $(R14_BUILD)/synth.v
 
+# The 1.4 round on the routed layout of 1.3: the spare cells that the assignment
+# names are rewired, and the nets whose pins changed are routed again. It starts
+# only from the routed DEF of release 1.3. Routing does not depend on the
+# constraints, which serve the round's own report.
+R14_ASSIGN := eco/r14/assignment.csv
+
+$(R14_BUILD)/stamps/eco: FORCE
+	@test -f $(R13_BUILD)/final.odb || { echo "r14: $(R13_BUILD)/final.odb is missing, run make r13"; exit 1; }
+	@sha256sum --quiet -c eco/r14/start.sha256 \
+	  || { echo "r14: $(R13_BUILD)/final.def is not the routed layout of release 1.3 (eco/r14/start.sha256)"; exit 1; }
+	$(call content_stamp,$(R13_BUILD)/final.def $(R14_ASSIGN) $(G12_SDC) $(SDC) $(FLOW_LIB) $(FLOW)/setup.tcl \
+	  $(FLOW)/spare_eco.tcl)
+
+$(R14_BUILD)/eco.def: $(R14_BUILD)/stamps/eco $(G12_SRC)/patched
+	@mkdir -p $(R14_BUILD)/logs
+	BUILD_DIR=$(R14_BUILD) FLOW_FUNC_SDC=$(G12_SDC) ECO_START=$(R13_BUILD)/final.odb ECO_ASSIGN=$(R14_ASSIGN) \
+	  ECO_OUT=$(R14_BUILD) $(call layout,$(FLOW)/spare_eco.tcl,$(R14_BUILD)/logs/eco.log)
+	@grep -E "^(slack eco|spare_eco:)" $(R14_BUILD)/logs/eco.log
+
+$(R14_BUILD)/final.def: $(R14_BUILD)/eco.def
+	cp $(R14_BUILD)/eco.odb $(R14_BUILD)/final.odb
+	cp $(R14_BUILD)/eco.v $(R14_BUILD)/final.v
+	cp $(R14_BUILD)/eco.spef $(R14_BUILD)/final.spef
+	cp $(R14_BUILD)/eco.def $@
+
+$(R14_BUILD)/final.gds: $(R14_BUILD)/final.def flow/merge_gds.py
+	@$(call merge_gds,$<,$@,$(R14_BUILD)/logs/gds.log)
+
+.PHONY: r14
+r14: $(R14_BUILD)/final.gds $(R14_BUILD)/synth.v
+
+# the 1.4 layout, and the used spare cells marked around the register file with
+# the wires of the nets that the round routed again
+R14_USED = $(shell awk -F, '$$1 ~ /^spare_/ { print $$1 }' $(R14_ASSIGN) | sort -u)
+R14_PICTURE = DEF=$(R14_BUILD)/final.def QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl
+.PHONY: r14-pictures
+r14-pictures:
+	@test -f $(R14_BUILD)/final.def || { echo "r14-pictures: $(R14_BUILD)/final.def is missing, run make r14"; exit 1; }
+	IMAGE=doc/layout_14.png WIDTH=600 HIDDEN="M8 M9 V7 V8" $(R14_PICTURE) > $(R14_BUILD)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(R14_BUILD)/logs/picture_final.log; exit 1; }
+	IMAGE=doc/eco_14.png WIDTH=600 AREA="0 0 80 180" HIDDEN="M8 M9 V7 V8" WIRES_OF=$(R14_BUILD)/reports/rerouted.txt \
+	  NO_CELLS=1 MARK="$(R14_USED)" $(R14_PICTURE) \
+	  > $(R14_BUILD)/logs/picture_eco.log 2>&1 || { tail -20 $(R14_BUILD)/logs/picture_eco.log; exit 1; }
+
+# Every path launched or captured on a clock leaf that the round touched, and
+# every path through a net that it added, before (1.3) and after (1.4), on each
+# layout's own extraction: setup at SS and hold at FF, in function at both clocks
+# and in shift. It fails on a negative slack, a sink that lost its paths, or a
+# report that is missing or cut short.
+R14_LEAVES = $(shell awk -F, '$$2 == "CLK" { print $$3 }' $(R14_ASSIGN) | sort -u)
+R14_LEAF_RUNS := func_1125:$(ECO_SRC)/constraints/func.sdc func_1200:$(G12_SDC) shift:constraints/shift.sdc
+.PHONY: r14-leaves
+r14-leaves: $(R14_BUILD)/final.def
+	@rm -rf $(R14_BUILD)/leaves && mkdir -p $(R14_BUILD)/leaves
+	@for release in 13:$(R13_BUILD) 14:$(R14_BUILD); do \
+	  tag=$${release%%:*}; build=$${release#*:}; \
+	  for run in $(R14_LEAF_RUNS); do \
+	    mode=$${run%%:*}; sdc=$${run#*:}; \
+	    for side in slow:setup fast:hold; do \
+	      corner=$${side%%:*}; check=$${side#*:}; out=$(R14_BUILD)/leaves/$$tag.$$mode.$$check; \
+	      ( CHECK_DB=$$build/final.odb CHECK_SPEF=$$build/final.spef CHECK_CORNER=$$corner CHECK_SIDE=$$check \
+	        CHECK_SDC=$$sdc CHECK_OUT=$$out.rpt ECO_LEAVES="$(R14_LEAVES)" \
+	        $(call layout,scripts/eco_leaves.tcl,$$out.log) ) \
+	        || { echo "r14-leaves: FAIL (could not run $$tag $$mode $$check, see $$out.log)"; exit 1; }; \
+	    done; \
+	  done; \
+	done
+	@python3 scripts/eco_leaves.py --before-tag 13 --after-tag 14 $(R14_BUILD)/leaves > $(R14_BUILD)/leaves/table.txt; \
+	  status=$$?; cat $(R14_BUILD)/leaves/table.txt; exit $$status
+
 # the routed layout, and the same with every spare cell drawn 2 um larger as a
 # blockage over the bare floorplan
 R13_PICTURE = DEF=$(R13_BUILD)/final.def WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl
