@@ -444,7 +444,7 @@ r14-leaves: $(R14_BUILD)/final.def
 	    for side in slow:setup fast:hold; do \
 	      corner=$${side%%:*}; check=$${side#*:}; out=$(R14_BUILD)/leaves/$$tag.$$mode.$$check; \
 	      ( CHECK_DB=$$build/final.odb CHECK_SPEF=$$build/final.spef CHECK_CORNER=$$corner CHECK_SIDE=$$check \
-	        CHECK_SDC=$$sdc CHECK_OUT=$$out.rpt ECO_LEAVES="$(R14_LEAVES)" \
+	        CHECK_SDC=$$sdc CHECK_OUT=$$out.rpt CHECK_PATHS=$$out.paths ECO_LEAVES="$(R14_LEAVES)" \
 	        $(call layout,scripts/eco_leaves.tcl,$$out.log) ) \
 	        || { echo "r14-leaves: FAIL (could not run $$tag $$mode $$check, see $$out.log)"; exit 1; }; \
 	    done; \

@@ -58,6 +58,9 @@ if {[file tail $sdc_file] eq "effective.sdc"} {
 }
 set_propagated_clock [all_clocks]
 
+# the layout program's timer settings that make it time as sign-off does
+source $root/tools/timing.tcl
+
 set report [open $report_file w]
 puts $report "corner $corner"
 puts $report "database $database"

@@ -49,6 +49,20 @@ foreach leaf $leaves {
   }
 }
 
+# the worst path into each spare register on a leaf, in full
+if {[info exists ::env(CHECK_PATHS)]} {
+  set paths [open $::env(CHECK_PATHS) w]
+  close $paths
+  foreach leaf $leaves {
+    foreach pin [get_pins -quiet -of_objects [get_nets $leaf] -filter "direction == input"] {
+      set cell [get_cells -of_objects $pin]
+      if {![string match spare_* [get_full_name $cell]]} continue
+      report_checks -path_delay $path_delay -to [get_pins -of_objects $cell -filter "direction == input && is_clock == 0"] \
+        -format full_clock_expanded -fields {slew cap} -digits 1 >> $::env(CHECK_PATHS)
+    }
+  }
+}
+
 # nets that the round added
 foreach net [get_nets -quiet eco14_*] {
   note "through [get_full_name $net] [worst_slack -through $net]"

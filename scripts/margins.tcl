@@ -1,12 +1,6 @@
 set ::clock_tree_built 1
 source [file dirname [info script]]/corner_session.tcl
 
-# the layout program's own timer settings, where tools/ has them
-set timer_settings $root/tools/timing.tcl
-if {[file exists $timer_settings]} {
-  source $timer_settings
-}
-
 # worst path of each clock and each port group, setup at the slow corner and
 # hold at the fast one as the caller picks them. A negative slack on any of
 # these paths fails the session's verdict; a group with no path does not.
