@@ -1,3 +1,4 @@
+source [file normalize [file dirname [info script]]/../flow/lib/spares.tcl]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set database $::env(CHECK_DB)
 set slvt_limit 28.0
@@ -41,16 +42,19 @@ foreach inst [$block getInsts] {
     dict incr counts tap
     continue
   }
-  # spare cells count in the threshold share, as the limit asks
-  if {[string match spare_* [$inst getName]]} {
+  # spare cells count in the threshold share, as the limit asks, and those in use
+  # are functional cells
+  if {[spare_free $inst]} {
     dict incr counts spare
+  } elseif {[string match spare_* [$inst getName]]} {
+    dict incr counts spare_used
   }
   if {![regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {
     error "[$inst getName]: [$master getName] has no threshold suffix"
   }
   dict incr counts $flavour
 }
-foreach key {R L SL tap fill macro spare} {
+foreach key {R L SL tap fill macro spare spare_used} {
   if {![dict exists $counts $key]} {
     dict set counts $key 0
   }
@@ -71,6 +75,9 @@ puts $report [format "excluded taps %d fill_and_decap %d macros %d" [dict get $c
 if {[dict get $counts spare]} {
   puts $report "spare cells counted [dict get $counts spare]"
 }
+if {[dict get $counts spare_used]} {
+  puts $report "spare cells in use [dict get $counts spare_used] (counted as functional cells)"
+}
 puts $report [format "area cells_and_taps %.1f macros %.1f core %.1f um2" $cell_area $macro_area $core_area]
 puts $report [format "slvt %.2f%% limit %.0f%% %s" $slvt $slvt_limit $verdict]
 puts $report [format "utilization %.2f%% (reported, no limit)" $utilization]
@@ -78,6 +85,9 @@ puts $report "not checked: the share of SLVT area or leakage, and macros, fill a
 close $report
 
 set spare_note [expr {[dict get $counts spare] ? "; [dict get $counts spare] spare cells counted" : ""}]
+if {[dict get $counts spare_used]} {
+  append spare_note "; [dict get $counts spare_used] spare cells in use"
+}
 puts [format "check-cells: %s (SLVT %.2f%% of %d cells, limit %.0f%%; utilization %.1f%%%s)" \
   $verdict $slvt $logic $slvt_limit $utilization $spare_note]
 if {$verdict ne "PASS"} {

@@ -34,9 +34,22 @@ foreach pin $clock_generators {
   note "clock generator $pin (part of a tree, not judged)"
 }
 
-# spare flops, which no clock reaches (corner_session.tcl leaves them out of the domains)
+# free spare flops, left out of the domains, and spare flops in use, kept in them
 if {[llength $spare_clock_pins]} {
   note "spare flops left out [llength $spare_clock_pins] (clock pins tied)"
+}
+if {[llength $used_spare_clock_pins]} {
+  note "spare flops in use [llength $used_spare_clock_pins] (in their domains), [get_full_name [lindex $used_spare_clock_pins 0]] among them"
+  foreach pin $used_spare_clock_pins {
+    note "  in use [get_full_name $pin] [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]"
+  }
+}
+
+# A spare flop that a clock reaches is in use, so leaving it out would hide a
+# register from insertion and skew.
+set clocked_spares [lmap pin $spare_clock_pins { if {[llength [get_property $pin clocks]]} { set pin } else continue }]
+if {[llength $clocked_spares]} {
+  lappend failures "[llength $clocked_spares] spare flops left out that a clock reaches, [get_full_name [lindex $clocked_spares 0]] among them"
 }
 
 # cfg_clk_out is a port clock and should reach no register.

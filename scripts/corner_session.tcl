@@ -1,4 +1,5 @@
 set root [file normalize [file dirname [info script]]/..]
+source $root/flow/lib/spares.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 set database $::env(CHECK_DB)
@@ -86,17 +87,25 @@ set clock_generators [lsort -unique $clock_generators]
 # Register clock pins, the SRAMs included and the clock gates left out, keyed by
 # the clocks that reach each pin. all_registers -clock is not used for this,
 # because it also follows arcs that case analysis has blocked.
-# Spare flops (instances named spare_*, release 1.3 on) have their clock pins
-# tied, so those that no clock reaches belong to no domain; they are listed in
-# spare_clock_pins. Any other register without a clock stays in the domain {}.
+# Free spare flops have their clock pins tied, so they belong to no domain and
+# are listed in spare_clock_pins. A spare flop in use is a register like any other
+# and is listed in used_spare_clock_pins as well. Any other register without a
+# clock stays in the domain {}.
 set clock_domains {}
 set spare_clock_pins {}
+set used_spare_clock_pins {}
+set block [ord::get_db_block]
 foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[get_full_name $pin] in $clock_generators} continue
   set clocks [lsort [lmap clock [get_property $pin clocks] { get_name $clock }]]
-  if {![llength $clocks] && [string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
-    lappend spare_clock_pins $pin
-    continue
+  set cell_name [get_full_name [get_cells -of_objects $pin]]
+  if {[string match spare_* $cell_name]} {
+    set inst [$block findInst $cell_name]
+    if {$inst ne "NULL" && [spare_free $inst]} {
+      lappend spare_clock_pins $pin
+      continue
+    }
+    lappend used_spare_clock_pins $pin
   }
   dict lappend clock_domains $clocks $pin
 }

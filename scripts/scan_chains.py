@@ -7,6 +7,8 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
+from spare_report import DefError, spare_free, tie_groups
+
 CHAINS = 16
 PSEUDO_RANDOM_BITS = 64
 
@@ -16,23 +18,26 @@ def fail(text):
     sys.exit(1)
 
 
-def output_pins():
-    """Output pins of every kit cell, from the kit's own models."""
+def cell_pins():
+    """Output and input pins of every kit cell, from the kit's own models."""
     source = Path(os.environ["FLOW_HOME"]) / "platforms/asap7/verilog/stdcell"
-    outputs = {}
+    outputs, inputs = {}, {}
     for model in source.glob("asap7sc7p5t_*_RVT_*.v"):
         text = model.read_text()
         for body in re.findall(r"\bmodule\s+(.*?)\bendmodule", text, re.S):
             name = body.split("(")[0].strip()
-            pins = set()
-            for declared in re.findall(r"\boutput\s+([^;]+);", body):
-                pins.update(item.strip() for item in declared.split(","))
+            pins = {}
+            for direction in ("output", "input"):
+                pins[direction] = set()
+                for declared in re.findall(rf"\b{direction}\s+([^;]+);", body):
+                    pins[direction].update(item.strip() for item in declared.split(","))
             base = name[: -len("_R")]
             for flavour in ("R", "L", "SL"):
-                outputs[f"{base}_{flavour}"] = pins
+                outputs[f"{base}_{flavour}"] = pins["output"]
+                inputs[f"{base}_{flavour}"] = pins["input"]
     if not outputs:
         fail(f"no cell models in {source}")
-    return outputs
+    return outputs, inputs
 
 
 def read_netlist(path, outputs):
@@ -63,6 +68,23 @@ def read_netlist(path, outputs):
 
 def is_spare(name):
     return name.lstrip("\\").startswith("spare_")
+
+
+def free_spares(cells, inputs):
+    """Names of the spare cells whose every input is on a tie net of their own group."""
+    ties = tie_groups((name, net) for name, (_, connections) in cells.items() for net in connections.values())
+    free = set()
+    for name, (master, connections) in cells.items():
+        if not is_spare(name):
+            continue
+        if master not in inputs:
+            fail(f"no model of {master}, the master of {name}")
+        try:
+            if spare_free(name, [connections.get(pin) or None for pin in sorted(inputs[master])], ties):
+                free.add(name)
+        except DefError as error:
+            fail(str(error))
+    return free
 
 
 def is_buffer(master):
@@ -127,15 +149,18 @@ def pattern(chain, longest):
 
 
 def prepare(arguments):
-    cells, loads = read_netlist(arguments.netlist, output_pins())
+    outputs, inputs = cell_pins()
+    cells, loads = read_netlist(arguments.netlist, outputs)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     chains = [trace(cells, loads, chain) for chain in range(CHAINS)]
     scan_flops = sum(1 for master, _ in cells.values() if master.startswith("SDF"))
-    # spare flops (instances named spare_*, release 1.3 on): plain flops with D and
-    # CLK tied, on no chain
-    spare_flops = sorted(name for name, (master, _) in cells.items()
-                         if is_spare(name) and master.startswith("DFF"))
+    # Free spare flops have D and CLK tied and stay off the chains. A spare flop in
+    # use is a functional flop on no chain, which scan coverage loses.
+    free = free_spares(cells, inputs)
+    spare_flops = sorted(name for name, (master, _) in cells.items() if name in free and master.startswith("DFF"))
+    used_flops = sorted(name for name, (master, _) in cells.items()
+                        if is_spare(name) and name not in free and master.startswith("DFF"))
     made_scan = sorted(name for name, (master, _) in cells.items() if is_spare(name) and master.startswith("SDF"))
     if made_scan:
         fail(f"{len(made_scan)} spare flops were made scan flops, {made_scan[0]} among them")
@@ -149,6 +174,8 @@ def prepare(arguments):
         table.write(f"scan_flops {scan_flops} chained {chained} cycles {cycles}\n")
         if spare_flops:
             table.write(f"spare_flops {len(spare_flops)} plain, on no chain, first {spare_flops[0]}\n")
+        for name in used_flops:
+            table.write(f"functional_off_chain {name} spare flop in use\n")
         for chain, (flops, parity) in enumerate(chains):
             table.write(f"chain {chain} length {len(flops)} inverting {parity} first {flops[0]} last {flops[-1]}\n")
     with open(out / "stimulus.txt", "w") as stimulus:
@@ -160,6 +187,9 @@ def prepare(arguments):
         print(f"scan chains: {scan_flops - chained} scan flops are on no chain")
     if spare_flops:
         print(f"scan chains: {len(spare_flops)} spare flops are plain flops on no chain")
+    if used_flops:
+        print(f"scan chains: {len(used_flops)} spare flops in use are functional flops on no chain, "
+              f"{', '.join(used_flops)}")
     print(f"scan chains: {CHAINS} traced, {chained} flops, longest {longest}, {cycles} shift cycles")
 
 
@@ -168,12 +198,15 @@ def compare(arguments):
     table = (out / "chains.txt").read_text().splitlines()
     chains = {}
     spare_flops = 0
+    off_chain = []
     for line in table:
         words = line.split()
         if words[0] == "chain":
             chains[int(words[1])] = (int(words[3]), int(words[5]))
         elif words[0] == "spare_flops":
             spare_flops = int(words[1])
+        elif words[0] == "functional_off_chain":
+            off_chain.append(words[1])
     if len(chains) != CHAINS:
         fail(f"chains.txt lists {len(chains)} chains")
     stimulus = [line.strip() for line in (out / "stimulus.txt").read_text().splitlines()]
@@ -206,6 +239,11 @@ def compare(arguments):
         print(f"check-scan: FAIL ({len(failures)} of {CHAINS} chains wrong)")
         sys.exit(1)
     spare_note = f"; {spare_flops} spare flops plain, on no chain" if spare_flops else ""
+    if off_chain:
+        chained = sum(length for length, _ in chains.values())
+        share = 100.0 * chained / (chained + len(off_chain))
+        spare_note += (f"; {len(off_chain)} functional flops on no chain (spare flops in use), so {chained} of "
+                       f"{chained + len(off_chain)} flops are on a chain ({share:.2f}%): {', '.join(off_chain)}")
     print(f"check-scan: PASS ({CHAINS} chains, longest {longest} flops, {len(observed)} shift cycles compared{spare_note})")
 
 

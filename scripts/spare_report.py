@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import hashlib
+import os
 import re
 import sys
 
@@ -22,6 +23,8 @@ ROLES = {
 }
 ROLE_ORDER = {role: n for n, role in enumerate(ROLES)}
 SPARE_NAME = re.compile(r"spare_g(\d\d)_(" + "|".join(ROLES) + r")_([1-9]\d*)")
+ANY_SPARE = re.compile(r"spare_g(\d\d)_[a-z0-9]+_[1-9]\d*")
+TIE_CELL = re.compile(r"spare_g(\d\d)_tie(?:hi|lo)_[1-9]\d*")
 
 DEFAULT_SITE_UM = (0.054, 0.27)  # asap7sc7p5t, when no LEF names the site
 ROTATED = ("E", "W", "FE", "FW")
@@ -29,6 +32,39 @@ ROTATED = ("E", "W", "FE", "FW")
 
 class DefError(Exception):
     pass
+
+
+def spare_rule():
+    rule = os.environ.get("SPARE_RULE") or "inputs"
+    if rule not in ("inputs", "name"):
+        raise DefError(f"SPARE_RULE '{rule}' is neither inputs nor name")
+    return rule
+
+
+def tie_groups(terminals):
+    """{net: group} of the nets that hold the pin of a spare group's tie cell,
+    from (instance, net) pairs."""
+    groups = {}
+    for instance, net in terminals:
+        match = TIE_CELL.fullmatch(instance.lstrip("\\"))
+        if match and net:
+            groups[net] = match.group(1)
+    return groups
+
+
+def spare_free(name, input_nets, ties):
+    """True while every input of the spare cell is on a tie net of its own group.
+    input_nets holds the net of each input pin, None where it is open; ties is
+    the map of tie_groups. Under SPARE_RULE=name every spare_* name is free."""
+    name = name.lstrip("\\")
+    if not name.startswith("spare_"):
+        return False
+    if spare_rule() == "name":
+        return True
+    match = ANY_SPARE.fullmatch(name)
+    if not match:
+        return False
+    return all(net is not None and ties.get(net) == match.group(1) for net in input_nets)
 
 
 class Row:

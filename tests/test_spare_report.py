@@ -196,3 +196,34 @@ def test_analytic_equals_brute_force_on_random_rows():
         lines = sr.site_lines(rows, {"s": (0.054, 0.27)}, 1000)
         centers = [(rng.randint(-2000, 20000), rng.randint(-2000, 8000)) for _ in range(rng.randint(1, 12))]
         assert sr.worst_distance(lines, centers)[0] == brute(lines, centers)
+
+
+TIES = sr.tie_groups([("spare_g01_tielo_1", "spare_g01_tielo"), ("spare_g01_tiehi_1", "spare_g01_tiehi"),
+                      ("spare_g02_tielo_1", "spare_g02_tielo"), ("u_core.stage$_DFF_P_", "core_d")])
+
+
+def test_tie_nets_are_those_of_tie_cells():
+    assert TIES == {"spare_g01_tielo": "01", "spare_g01_tiehi": "01", "spare_g02_tielo": "02"}
+
+
+@pytest.mark.parametrize("name, nets, free", [
+    ("spare_g01_nand2_1", ["spare_g01_tielo", "spare_g01_tiehi"], True),
+    ("spare_g01_tielo_1", [], True),
+    ("spare_g01_nand2_1", ["spare_g01_tielo", "core_d"], False),
+    ("spare_g01_dff_1", ["spare_g02_tielo", "spare_g02_tielo"], False),
+    ("spare_g01_dff_1", ["spare_g01_tielo", None], False),
+    ("spare_g1_dff_1", ["spare_g01_tielo"], False),
+    ("u_core.stage$_DFF_P_", ["spare_g01_tielo"], False),
+])
+def test_spare_free_reads_the_inputs(monkeypatch, name, nets, free):
+    monkeypatch.delenv("SPARE_RULE", raising=False)
+    assert sr.spare_free(name, nets, TIES) is free
+
+
+def test_rule_by_name(monkeypatch):
+    monkeypatch.setenv("SPARE_RULE", "name")
+    assert sr.spare_free("spare_g01_nand2_1", ["core_d"], TIES)
+    assert not sr.spare_free("u_core.stage$_DFF_P_", [], TIES)
+    monkeypatch.setenv("SPARE_RULE", "names")
+    with pytest.raises(sr.DefError):
+        sr.spare_free("spare_g01_nand2_1", [], TIES)

@@ -39,9 +39,9 @@ proc check_constraints {sdcs} {
       lappend forwarded [get_full_name $source]
     }
   }
-  # Spare cells (instances named spare_*, release 1.3 on) have every input tied, so
-  # their flops are unclocked and their pins unconstrained: a line that names only
-  # pins of spare cells is left out and counted.
+  # Free spare cells have every input tied, so their flops are unclocked and their
+  # pins unconstrained: a line that names only pins of free spares is left out and
+  # counted.
   set spare_lines 0
   foreach line [split $text "\n"] {
     set line [string trim $line]
@@ -58,14 +58,19 @@ proc check_constraints {sdcs} {
   return $failures
 }
 
-# True where every word of a line of check_setup is a pin of a spare cell
+# True where every word of a line of check_setup is a pin of a free spare
 proc spare_pins_only {line} {
+  set block [ord::get_db_block]
   set words [split [regsub -all {\s+} $line " "] " "]
   if {![llength $words]} {
     return 0
   }
   foreach word $words {
     if {![string match {spare_*/*} $word] || [string first / $word] != [string last / $word]} {
+      return 0
+    }
+    set inst [$block findInst [lindex [split $word /] 0]]
+    if {$inst eq "NULL" || ![spare_free $inst]} {
       return 0
     }
   }

@@ -14,14 +14,9 @@ proc iterm_net {inst name} {
   return [$iterm getNet]
 }
 
-# Spare cells (release 1.3 on) are named spare_g<NN>_<role>_<k>. Their flops have D
-# and CLK tied, so they are neither scan flops nor on a chain.
-proc spare_cell {inst} {
-  return [string match spare_* [$inst getName]]
-}
-
 # Each plain flop is rebuilt as its scan twin under the same name. Both have D, CLK and
-# QN alike, and the twin's SE goes to the scan enable. Spare flops stay plain.
+# QN alike, and the twin's SE goes to the scan enable. Free spare flops, whose D and
+# CLK are tied, stay plain.
 proc replace_scan_flops {scan_enable} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -31,7 +26,7 @@ proc replace_scan_flops {scan_enable} {
   foreach inst [$block getInsts] {
     set twin [scan_twin [[$inst getMaster] getName]]
     if {$twin eq ""} continue
-    if {[spare_cell $inst]} {
+    if {[spare_free $inst]} {
       incr spares
       continue
     }
@@ -104,14 +99,14 @@ proc first_stage {inst clock} {
 # Flops of each clock are ordered along horizontal bands, alternating in direction,
 # and cut into the given number of chains. A chain may not end on the first stage
 # of a synchronizer, because that stage would then drive a port in function.
-# Spare cells are passed over by name, whatever their master.
+# Free spare cells are passed over, whatever their master.
 proc stitch_scan_chains {chains band report} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set flops {}
   set spares 0
   foreach inst [$block getInsts] {
-    if {[spare_cell $inst]} {
+    if {[spare_free $inst]} {
       if {[[$inst getMaster] isSequential]} {
         incr spares
       }

@@ -5,6 +5,7 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
 source $root/flow/lib/stage.tcl
+source $root/flow/lib/spares.tcl
 source $root/flow/lib/scan.tcl
 source $root/flow/lib/checks.tcl
 source $root/flow/lib/tree.tcl

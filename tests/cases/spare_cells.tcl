@@ -1,5 +1,6 @@
 # spare groups on a scratch copy of a routed database, placed at a corner of the
 # core and not legal, which the timing checks don't need
+source [file normalize [file dirname [info script]]/../../flow/lib/spares.tcl]
 
 set groups [expr {[info exists ::env(SPARE_GROUPS)] ? $::env(SPARE_GROUPS) : 2}]
 set cut [expr {[info exists ::env(SPARE_CUT)] ? $::env(SPARE_CUT) : ""}]
@@ -94,7 +95,7 @@ for {set group $first} {$group < $first + $groups} {incr group} {
 puts "spare_cells: $groups groups, $cells cells, $flops flops added"
 set all 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+  if {[[$inst getMaster] isSequential] && [spare_free $inst]} {
     incr all
   }
 }
