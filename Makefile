@@ -417,6 +417,58 @@ r13-checks: r13
 	$(MAKE) $(R13_VIEWS_1200) views check-views check-views-faults check-axi-model
 	$(MAKE) CHECKS=$(R13_BUILD)/checks_1200 RESET_PERIOD_NS=0.83333 check-reset-assertions
 
+# Release 1.4 puts spare cells to use. A spare is left out of a check only while
+# every input of it is on a tie net of its own group (flow/lib/spares.tcl and
+# spare_free in scripts/spare_report.py). Any other spare is checked as a
+# functional cell. SPARE_RULE=name brings back the rule of 1.3, which leaves out
+# every spare_* instance by name.
+#
+# check-spare-use-faults: on SPARE_USE_DB, a database with spare flops in use,
+# check-clocks must keep every used spare flop in its domain, and under
+# SPARE_RULE=name must fail at every corner on one of them. Without
+# SPARE_USE_DB, tests/cases/spare_use.tcl puts the free spare flop nearest
+# SPARE_USE_REGISTER to use in a copy of CHECK_DB, clocked from that register's
+# leaf net and fed from its D net.
+SPARE_USE_FAULTS = $(CHECKS)/spare_use_faults
+SPARE_USE_DB ?=
+SPARE_USE_REGISTER ?= registers.irq_reg$$_DFF_P_
+SPARE_USE_FLOP ?=
+# a DEF and a netlist of the database that the target builds, where named
+SPARE_USE_FAULT_DEF ?=
+SPARE_USE_FAULT_NETLIST ?=
+spare_use_database = SPARE_USE_IN=$(CHECK_DB) SPARE_USE_OUT=$(SPARE_USE_FAULTS)/used.odb \
+  SPARE_USE_REGISTER='$(SPARE_USE_REGISTER)' SPARE_USE_FLOP='$(SPARE_USE_FLOP)' SPARE_USE_DEF='$(SPARE_USE_FAULT_DEF)' \
+  SPARE_USE_NETLIST='$(SPARE_USE_FAULT_NETLIST)' $(call layout,tests/cases/spare_use.tcl,$(SPARE_USE_FAULTS)/used.log)
+spare_use_clocks = $(MAKE) --no-print-directory CHECK_DB=$(or $(SPARE_USE_DB),$(SPARE_USE_FAULTS)/used.odb) \
+  CHECK_SPEF=$(CHECK_SPEF) CHECKS=$(SPARE_USE_FAULTS)/$(1) SPARE_RULE=$(1) check-clocks > $(SPARE_USE_FAULTS)/$(1).txt 2>&1
+
+.PHONY: check-spare-use-faults
+check-spare-use-faults:
+	@rm -rf $(SPARE_USE_FAULTS) && mkdir -p $(SPARE_USE_FAULTS)
+	@if [ -n "$(SPARE_USE_DB)" ]; then \
+	  test -f $(SPARE_USE_DB) || { echo "check-spare-use-faults: FAIL ($(SPARE_USE_DB) is missing)"; exit 1; }; \
+	else \
+	  ( $(spare_use_database) ) || { echo "check-spare-use-faults: FAIL (no database, see $(SPARE_USE_FAULTS)/used.log)"; exit 1; }; \
+	fi
+	@$(call spare_use_clocks,inputs); inputs=$$?; $(call spare_use_clocks,name); name=$$?; \
+	  used=$$(sed -n 's/^  in use \([^ ]*\) .*/\1/p' $(SPARE_USE_FAULTS)/inputs/clocks.*.rpt | sort -u); \
+	  built=$$(sed -n 's/^spare_use: used flop \(.*\)/\1\/CLK/p' $(SPARE_USE_FAULTS)/used.log 2>/dev/null); \
+	  named=0; \
+	  for corner in $(CHECK_CORNERS); do \
+	    pin=$$(sed -n "s/^check-clocks: $$corner: [0-9]* spare flops left out that a clock reaches, \(.*\) among them$$/\1/p" \
+	      $(SPARE_USE_FAULTS)/name/clocks.txt); \
+	    if [ -n "$$pin" ] && echo "$$used" | grep -qxF "$$pin"; then named=$$((named + 1)); fi; \
+	  done; \
+	  kept=$$(grep -c "spare flops left out that a clock reaches" $(SPARE_USE_FAULTS)/inputs/clocks.txt); \
+	  verdict=$$(tail -1 $(SPARE_USE_FAULTS)/inputs/clocks.txt | cut -d' ' -f2); \
+	  if [ -n "$$used" ] && [ $$kept -eq 0 ] && { [ -z "$$built" ] || echo "$$used" | grep -qxF "$$built"; } \
+	    && [ $$name -ne 0 ] && [ $$named -eq $(words $(CHECK_CORNERS)) ]; then \
+	    echo "check-spare-use-faults: PASS (check-clocks keeps $$(echo "$$used" | wc -l) used spare flops in their domains, $$(echo "$$used" | head -1) among them, and ends in $$verdict; with SPARE_RULE=name it fails at every corner on a used spare flop left out)"; \
+	  else \
+	    echo "check-spare-use-faults: FAIL (used spare flops '$$(echo $$used)', exit $$inputs with the inputs rule and $$name by name, $$named of $(words $(CHECK_CORNERS)) corners name a used flop, see $(SPARE_USE_FAULTS))"; \
+	    exit 1; \
+	  fi
+
 # Hand-off views of the final layout as it stands (make final first), which they
 # never rebuild. One session writes the abstract and each mode's SDC, and each
 # corner's Liberty takes a session of its own, since with several corners loaded
