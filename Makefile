@@ -469,6 +469,55 @@ check-spare-use-faults:
 	    exit 1; \
 	  fi
 
+# coverage of the spares still free, judged as check-spares is, and its fault: a
+# copy of the DEF without group SPARE_FAULT_GROUP
+free_coverage = $(call spare_coverage,$(1)) --free
+
+.PHONY: check-free-spares check-free-spares-faults
+check-free-spares:
+	@mkdir -p $(CHECKS)/spares
+	@$(call free_coverage,$(SPARE_DEF)) > $(CHECKS)/spares/free.txt; \
+	  status=$$?; tail -1 $(CHECKS)/spares/free.txt; exit $$status
+
+check-free-spares-faults:
+	@rm -rf $(CHECKS)/spares/free_faults && mkdir -p $(CHECKS)/spares/free_faults
+	@python3 scripts/spare_report.py remove --def $(SPARE_DEF) --group $(SPARE_FAULT_GROUP) \
+	  --out $(CHECKS)/spares/free_faults/without.def > $(CHECKS)/spares/free_faults/remove.txt \
+	  || { echo "check-free-spares-faults: FAIL (no group $(SPARE_FAULT_GROUP) in $(SPARE_DEF))"; exit 1; }
+	@$(call free_coverage,$(CHECKS)/spares/free_faults/without.def) > $(CHECKS)/spares/free_faults/coverage.txt; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^check-free-spares: FAIL (.*um from the nearest group, over " $(CHECKS)/spares/free_faults/coverage.txt; then \
+	    echo "check-free-spares-faults: PASS (check-free-spares fails at $(SPARE_LIMIT) um with $(SPARE_FAULT_GROUP) removed from a copy of $(SPARE_DEF): $$(tail -1 $(CHECKS)/spares/free_faults/coverage.txt | sed 's/^check-free-spares: FAIL (//; s/)$$//'))"; \
+	  else \
+	    echo "check-free-spares-faults: FAIL (exit $$status with $(SPARE_FAULT_GROUP) removed, see $(CHECKS)/spares/free_faults)"; exit 1; \
+	  fi
+
+# The spare reports of release 1.4, each from a routed DEF: the spare map with the
+# use of every spare, the pins whose net the round changed (which fails unless
+# every component kept its place, orientation and master), and the coverage of
+# the spares still free. doc/spare_map.csv stays the map of 1.3.
+R13_DEF ?= $(R13_BUILD)/final.def
+R14_DEF ?= $(R14_BUILD)/final.def
+SPARE_MAP_14 ?= doc/spare_map_14.csv
+ECO_CHANGES_14 ?= doc/eco_changes_14.csv
+SPARE_COVERAGE_14 ?= doc/spare_coverage_14.txt
+need_def = test -f $(1) || { echo "$(2): $(1) is missing"; exit 1; }
+
+.PHONY: spare-map-14 eco-changes-14 spare-coverage-14
+spare-map-14:
+	@$(call need_def,$(R14_DEF),spare-map-14)
+	python3 scripts/spare_report.py use --def $(R14_DEF) --lef $(SPARE_LEF) --out $(SPARE_MAP_14)
+
+eco-changes-14:
+	@$(call need_def,$(R13_DEF),eco-changes-14)
+	@$(call need_def,$(R14_DEF),eco-changes-14)
+	python3 scripts/spare_report.py changes --before $(R13_DEF) --after $(R14_DEF) --out $(ECO_CHANGES_14)
+
+spare-coverage-14:
+	@$(call need_def,$(R14_DEF),spare-coverage-14)
+	@$(call free_coverage,$(R14_DEF)) > $(SPARE_COVERAGE_14).new; \
+	  status=$$?; tail -1 $(SPARE_COVERAGE_14).new; mv $(SPARE_COVERAGE_14).new $(SPARE_COVERAGE_14); exit $$status
+
 # Hand-off views of the final layout as it stands (make final first), which they
 # never rebuild. One session writes the abstract and each mode's SDC, and each
 # corner's Liberty takes a session of its own, since with several corners loaded

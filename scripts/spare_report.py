@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import csv
 import hashlib
 import os
 import re
@@ -264,6 +265,156 @@ def read_lefs(paths):
     return macros, sites
 
 
+def read_lef_pins(paths):
+    """{macro: {pin: direction}} of the signal pins in LEF files (supplies left out)."""
+    pins = {}
+    for path in paths:
+        try:
+            handle = open(path, errors="replace")
+        except OSError as error:
+            raise DefError(f"cannot read {path}: {error}")
+        macro = pin = direction = use = None
+        with handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO" and len(words) > 1:
+                    macro, pin = words[1], None
+                    pins.setdefault(macro, {})
+                elif macro and words[0] == "PIN" and len(words) > 1:
+                    pin, direction, use = words[1], None, "SIGNAL"
+                elif pin and words[0] == "DIRECTION" and len(words) > 1:
+                    direction = words[1]
+                elif pin and words[0] == "USE" and len(words) > 1:
+                    use = words[1]
+                elif words[0] == "END" and len(words) > 1:
+                    if pin and words[1] == pin:
+                        if use not in ("POWER", "GROUND"):
+                            if direction is None:
+                                raise DefError(f"{path}: pin {pin} of {macro} has no DIRECTION")
+                            pins[macro][pin] = direction
+                        pin = None
+                    elif words[1] == macro:
+                        macro = None
+    return pins
+
+
+def read_components(path):
+    """Every component of a DEF: {name: Component}."""
+    components = {}
+    declared = None
+    try:
+        handle = open(path, errors="replace")
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error}")
+    with handle:
+        pending = ""
+        inside = False
+        for line in handle:
+            if not inside:
+                if line.startswith("COMPONENTS "):
+                    declared = parse_int(line.split()[1], "COMPONENTS")
+                    inside = True
+                continue
+            stripped = line.strip()
+            if not pending:
+                if not stripped:
+                    continue
+                if stripped.startswith("END COMPONENTS"):
+                    break
+                if stripped[0] != "-":
+                    raise DefError(f"unexpected line in COMPONENTS: {stripped[:120]}")
+            pending += " " + stripped
+            if not stripped.endswith(";"):
+                continue
+            comp = parse_component(pending)
+            pending = ""
+            if comp.name in components:
+                raise DefError(f"component {comp.name} appears twice")
+            components[comp.name] = comp
+        else:
+            raise DefError(f"no COMPONENTS section ending in END COMPONENTS in {path}")
+    if declared != len(components):
+        raise DefError(f"COMPONENTS says {declared} but the section holds {len(components)}")
+    return components
+
+
+PIN_TERM = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+
+
+def read_connections(path):
+    """The nets of a DEF: {(instance, pin): net} from NETS (a port is instance
+    PIN), and a digest of the wiring of each net of NETS and SPECIALNETS."""
+    pins, wiring, special = {}, {}, {}
+    found = set()
+    try:
+        handle = open(path, errors="replace")
+    except OSError as error:
+        raise DefError(f"cannot read {path}: {error}")
+    with handle:
+        section = None
+        pending = []
+        for line in handle:
+            if section is None:
+                words = line.split(None, 1)
+                if words and words[0] in ("NETS", "SPECIALNETS"):
+                    section = words[0]
+                    found.add(section)
+                continue
+            stripped = line.strip()
+            if not pending:
+                if not stripped:
+                    continue
+                if stripped.startswith("END "):
+                    if stripped.split()[1] != section:
+                        raise DefError(f"{stripped} ends {section}")
+                    section = None
+                    continue
+                if not stripped.startswith("- "):
+                    raise DefError(f"unexpected line in {section}: {stripped[:120]}")
+            pending.append(stripped)
+            if not stripped.endswith(";"):
+                continue
+            text = " ".join(pending)
+            pending = []
+            name = text.split(None, 2)[1]
+            cut = text.find(" + ")
+            head = text[:cut] if cut >= 0 else text[:-1]
+            tail = " ".join(text[cut:].split()) if cut >= 0 else ""
+            digest = hashlib.blake2b(tail.encode(), digest_size=16).digest()
+            if section == "SPECIALNETS":
+                special[name] = digest
+                continue
+            if name in wiring:
+                raise DefError(f"net {name} appears twice")
+            wiring[name] = digest
+            for instance, pin in PIN_TERM.findall(head):
+                if (instance, pin) in pins:
+                    raise DefError(f"pin {instance} {pin} is on {pins[instance, pin]} and {name}")
+                pins[instance, pin] = name
+    if section is not None or pending:
+        raise DefError(f"{path} ends inside {section}")
+    if "NETS" not in found:
+        raise DefError(f"no NETS section in {path}")
+    return pins, wiring, special
+
+
+def spare_use(spares, pins, lef_pins):
+    """{name: (free, {pin: net})} of spare components, from the nets of
+    read_connections and the pins of read_lef_pins."""
+    ties = tie_groups((instance, net) for (instance, _), net in pins.items())
+    use = {}
+    for spare in spares:
+        comp = spare.comp
+        if not lef_pins.get(comp.master):
+            raise DefError(f"no LEF pins for {comp.master} ({comp.name})")
+        nets = {pin: pins.get((comp.name, pin)) for pin in lef_pins[comp.master]}
+        inputs = [nets[pin] for pin, direction in lef_pins[comp.master].items() if direction == "INPUT"]
+        use[comp.name] = (spare_free(comp.name, inputs, ties), nets)
+    return use
+
+
 def to_units(value_um, scale):
     return int(round(value_um * scale))
 
@@ -382,8 +533,8 @@ def um(value2, scale):
     return f"{value2 / (2 * scale):.3f}"
 
 
-def fail(message):
-    print(f"{TAG}: FAIL ({message})")
+def fail(message, tag=None):
+    print(f"{tag or TAG}: FAIL ({message})")
     sys.exit(1)
 
 
@@ -416,6 +567,9 @@ def group_boxes(spares, macros, scale):
 
 
 def coverage(arguments):
+    global TAG
+    if arguments.free:
+        TAG = "check-free-spares"
     try:
         design = read_def(arguments.def_file)
         macros, sites = read_lefs(arguments.lef or [])
@@ -443,6 +597,25 @@ def coverage(arguments):
         problems.append(f"{len(wrong)} spares with a master that does not fit the role "
                         f"(first {wrong[0].comp.name} {wrong[0].comp.master})")
 
+    # Spares in use leave the count, and a group whose cells are all in use but
+    # its ties is no group any more.
+    used = []
+    if arguments.free:
+        try:
+            pins = read_connections(arguments.def_file)[0]
+            use = spare_use(spares, pins, read_lef_pins(arguments.lef))
+        except DefError as error:
+            fail(f"unparsable input: {error}")
+        used = [s for s in spares if not use[s.comp.name][0]]
+        for s in used:
+            nets = " ".join(f"{pin}={net or 'open'}" for pin, net in sorted(use[s.comp.name][1].items()))
+            print(f"in use: {s.comp.name} {nets}")
+        spares = [s for s in spares if use[s.comp.name][0]]
+        live = {s.group for s in spares if not s.role.startswith("tie")}
+        spares = [s for s in spares if s.group in live]
+        if not spares:
+            fail(f"no free spare left in {arguments.def_file} ({len(used)} in use)")
+
     groups = {}
     for s in spares:
         groups.setdefault(s.group, []).append(s)
@@ -451,7 +624,9 @@ def coverage(arguments):
     except DefError as error:
         fail(f"unparsable input: {error}")
 
-    print(f"spares: {len(spares)} cells in {len(groups)} groups, from {arguments.def_file}")
+    state = "free " if arguments.free else ""
+    print(f"spares: {len(spares)} {state}cells in {len(groups)} groups, from {arguments.def_file}"
+          + (f", {len(used)} in use" if arguments.free else ""))
     by_role, by_master = {}, {}
     for s in spares:
         by_role[s.role] = by_role.get(s.role, 0) + 1
@@ -473,12 +648,13 @@ def coverage(arguments):
         centers.append((x0 + x1, y0 + y1))
         labels.append(f"g{g:02d}")
         mix = " ".join(f"{role}:{count[role]}" for role in ROLES if role in count)
-        note = f"  INCOMPLETE (short of {', '.join(missing)})" if missing else ""
+        short = "SHORT" if arguments.free else "INCOMPLETE"
+        note = f"  {short} (short of {', '.join(missing)})" if missing else ""
         print(f"g{g:02d}  {len(members):5d}  {(x0 + x1) / (2 * scale):11.3f}  {(y0 + y1) / (2 * scale):11.3f}"
               f"  {(x1 - x0) / scale:8.3f}  {(y1 - y0) / scale:8.3f}  {mix}{note}")
         if missing:
             incomplete.append(f"g{g:02d}")
-    if incomplete:
+    if incomplete and not arguments.free:
         problems.append(f"{len(incomplete)} groups with an incomplete mix ({', '.join(incomplete[:8])}"
                         f"{', ...' if len(incomplete) > 8 else ''})")
 
@@ -504,9 +680,13 @@ def coverage(arguments):
         problems.append(f"a site {um(d2, scale)} um from the nearest group, over {arguments.limit:g} um: {where}")
     if problems:
         fail("; ".join(problems))
+    if arguments.free:
+        mix = (f"{len(groups)} groups of {len(spares)} free cells, {len(groups) - len(incomplete)} with a complete mix; "
+               f"{len(used)} spare cells in use")
+    else:
+        mix = f"{len(groups)} groups of {len(spares)} cells, each with a complete mix"
     print(f"{TAG}: PASS (every one of {total_sites} sites within {um(d2, scale)} um (L1) of a group center, "
-          f"limit {arguments.limit:g} um, worst at {where}; {len(groups)} groups of {len(spares)} cells, "
-          f"each with a complete mix)")
+          f"limit {arguments.limit:g} um, worst at {where}; {mix})")
 
 
 def sha256(path):
@@ -541,6 +721,111 @@ def spare_map(arguments):
         handle.write("\n".join(lines) + "\n")
     groups = len({s.group for s in spares})
     print(f"spare-map: {len(spares)} spares of {groups} groups written to {arguments.out}")
+
+
+def use_map(arguments):
+    try:
+        design = read_def(arguments.def_file)
+        pins = read_connections(arguments.def_file)[0]
+        use = spare_use(design.spares, pins, read_lef_pins(arguments.lef))
+    except DefError as error:
+        print(f"spare-use: FAIL (unparsable input: {error})")
+        sys.exit(1)
+    if design.bad_names or design.unplaced or not design.spares:
+        print(f"spare-use: FAIL ({len(design.spares)} spares, {len(design.bad_names)} unparsed names, "
+              f"{len(design.unplaced)} unplaced)")
+        sys.exit(1)
+    scale = design.scale
+    spares = sorted(design.spares, key=lambda s: (s.group, ROLE_ORDER[s.role], s.index))
+    command = " ".join(["scripts/spare_report.py", "use", "--def", arguments.def_file, "--lef", "(cell LEFs)",
+                        "--out", arguments.out])
+    with open(arguments.out, "w", newline="") as handle:
+        handle.write(f"# generated by `{command}` from {arguments.def_file} (sha256 {sha256(arguments.def_file)[:16]}); "
+                     "do not edit. x_um, y_um: lower-left origin of the instance as placed in the DEF. use: free, "
+                     "or pin=net for every signal pin\n")
+        table = csv.writer(handle, lineterminator="\n")
+        table.writerow(["instance", "master", "group", "role", "index", "x_um", "y_um", "orientation", "status", "use"])
+        for s in spares:
+            c = s.comp
+            free, nets = use[c.name]
+            state = "free" if free else " ".join(f"{pin}={net or 'open'}" for pin, net in sorted(nets.items()))
+            table.writerow([c.name, c.master, f"g{s.group:02d}", s.role, s.index, f"{c.x / scale:.3f}",
+                            f"{c.y / scale:.3f}", c.orient, c.status, state])
+    used = [s for s in spares if not use[s.comp.name][0]]
+    groups = sorted({s.group for s in used})
+    print(f"spare-use: {len(spares)} spares, {len(used)} in use in {len(groups)} groups"
+          f"{' (' + ', '.join(f'g{g:02d}' for g in groups) + ')' if groups else ''}, written to {arguments.out}")
+
+
+def changes(arguments):
+    tag = "eco-changes"
+    try:
+        before = read_components(arguments.before)
+        after = read_components(arguments.after)
+    except DefError as error:
+        fail(f"unparsable input: {error}", tag)
+
+    # a metal-only change keeps every cell where it was
+    kinds = {"added": [], "removed": [], "moved": [], "re-oriented": [], "changed master": []}
+    for name in sorted(before.keys() - after.keys()):
+        kinds["removed"].append(name)
+    for name in sorted(after.keys() - before.keys()):
+        kinds["added"].append(name)
+    status = []
+    for name in sorted(before.keys() & after.keys()):
+        old, new = before[name], after[name]
+        if old.master != new.master:
+            kinds["changed master"].append(f"{name} {old.master} to {new.master}")
+        if (old.x, old.y) != (new.x, new.y):
+            kinds["moved"].append(f"{name} from ({old.x}, {old.y}) to ({new.x}, {new.y})")
+        if old.orient != new.orient:
+            kinds["re-oriented"].append(f"{name} {old.orient} to {new.orient}")
+        if old.status != new.status:
+            status.append(f"{name} {old.status} to {new.status}")
+    for line in status:
+        print(f"status: {line}")
+    broken = []
+    for kind, items in kinds.items():
+        for item in items:
+            print(f"{kind}: {item}")
+        if items:
+            broken.append(f"{len(items)} {kind} (first {items[0]})")
+    if broken:
+        fail("not a metal-only change: " + "; ".join(broken), tag)
+
+    try:
+        pins_before, wiring_before, special_before = read_connections(arguments.before)
+        pins_after, wiring_after, special_after = read_connections(arguments.after)
+    except DefError as error:
+        fail(f"unparsable input: {error}", tag)
+    rows = []
+    for key in sorted(pins_before.keys() | pins_after.keys()):
+        old, new = pins_before.get(key), pins_after.get(key)
+        if old != new:
+            rows.append((key[0], key[1], old or "", new or ""))
+    rerouted = sum(1 for net in wiring_before.keys() & wiring_after.keys() if wiring_before[net] != wiring_after[net])
+    nets_added = len(wiring_after.keys() - wiring_before.keys())
+    nets_removed = len(wiring_before.keys() - wiring_after.keys())
+    special = sum(1 for net in special_before.keys() | special_after.keys()
+                  if special_before.get(net) != special_after.get(net))
+
+    command = " ".join(["scripts/spare_report.py", "changes", "--before", arguments.before, "--after",
+                        arguments.after, "--out", arguments.out])
+    with open(arguments.out, "w", newline="") as handle:
+        handle.write(f"# generated by `{command}` from {arguments.before} (sha256 {sha256(arguments.before)[:16]}) "
+                     f"and {arguments.after} (sha256 {sha256(arguments.after)[:16]}); do not edit. "
+                     "An empty net is an open pin; instance PIN is a port\n")
+        table = csv.writer(handle, lineterminator="\n")
+        table.writerow(["instance", "pin", "net_before", "net_after"])
+        table.writerows(rows)
+    instances = {row[0] for row in rows}
+    spares = {name for name in instances if ANY_SPARE.fullmatch(name)}
+    print(f"routing: {rerouted} of {len(wiring_before.keys() & wiring_after.keys())} nets differ, "
+          f"{nets_added} nets added, {nets_removed} removed, {special} special nets differ")
+    print(f"{tag}: PASS ({len(rows)} pins changed on {len(instances)} instances, {len(spares)} of them spare cells; "
+          f"{rerouted} nets routed differently, {nets_added} added, {nets_removed} removed; "
+          f"{len(after)} components, none added, removed, moved, re-oriented or of another master"
+          f"{f'; {len(status)} changed status' if status else ''}; written to {arguments.out})")
 
 
 def remove(arguments):
@@ -608,10 +893,21 @@ def main():
     p.add_argument("--limit", type=float, required=True, help="largest allowed L1 distance, um")
     p.add_argument("--expect-groups", type=parse_expect, metavar="MIN:MAX")
     p.set_defaults(run=coverage)
+    p.add_argument("--free", action="store_true", help="count only the spares that are not in use")
     p = sub.add_parser("map", help="write the spare map (CSV)")
     p.add_argument("--def", dest="def_file", required=True)
     p.add_argument("--out", required=True)
     p.set_defaults(run=spare_map)
+    p = sub.add_parser("use", help="write the spare map with each spare's use (CSV)")
+    p.add_argument("--def", dest="def_file", required=True)
+    p.add_argument("--lef", action="extend", nargs="+", required=True, help="cell LEFs (the pins of the spare masters)")
+    p.add_argument("--out", required=True)
+    p.set_defaults(run=use_map)
+    p = sub.add_parser("changes", help="list the pins whose net changed between two DEFs of one placement (CSV)")
+    p.add_argument("--before", required=True)
+    p.add_argument("--after", required=True)
+    p.add_argument("--out", required=True)
+    p.set_defaults(run=changes)
     p = sub.add_parser("remove", help="write a copy of the DEF without one group")
     p.add_argument("--def", dest="def_file", required=True)
     p.add_argument("--group", required=True, help="gNN")
