@@ -518,6 +518,36 @@ spare-coverage-14:
 	@$(call free_coverage,$(R14_DEF)) > $(SPARE_COVERAGE_14).new; \
 	  status=$$?; tail -1 $(SPARE_COVERAGE_14).new; mv $(SPARE_COVERAGE_14).new $(SPARE_COVERAGE_14); exit $$status
 
+# The checks beside sign-off on the 1.4 build at both clocks, as on 1.3, against
+# the sign-off runs of quetzal_dts_14 and quetzal_dts_14_1200. The four-state
+# simulation runs on the routed netlist, since the round changes it without a
+# new synthesis. At 1.125 GHz the spare checks judge the free spares, show the
+# used-spare fault on the build itself, and list the round's changes against 1.3.
+R14_CHECK_VARS = CHECK_DB=$(R14_BUILD)/final.odb CHECK_SPEF=$(R14_BUILD)/final.spef CHECK_SYNTH=$(R14_BUILD)/final.v \
+  CHECK_NETLIST=$(R14_BUILD)/final.v CHECK_DEF=$(R14_BUILD)/final.def
+R14_AT_1125 = CHECKS=$(R14_BUILD)/checks_1125 CHECK_SDC=$(ECO_SRC)/constraints/func.sdc SIGNOFF_RUN=build/signoff/r14 \
+  MARGIN_SPEF=build/signoff/r14/parasitics MARGIN_SDC=build/signoff/r14/timing
+R14_AT_1200 = CHECKS=$(R14_BUILD)/checks_1200 CHECK_SDC=$(G12_SDC) SIGNOFF_RUN=build/signoff/r14_1200 \
+  MARGIN_SPEF=build/signoff/r14_1200/parasitics MARGIN_SDC=build/signoff/r14_1200/timing GRAY_PERIOD=833.33
+R14_VIEWS_1125 = VIEW_BUILD=$(R14_BUILD) VIEW_SDC=$(ECO_SRC)/constraints/func.sdc VIEW_TAG=_1125
+R14_VIEWS_1200 = VIEW_BUILD=$(R14_BUILD) VIEW_SDC=$(G12_SDC) VIEW_TAG=_1200 AXI_PERIOD=833.33 AXI_CORE_UNCERTAINTY=25 \
+  AXI_CFG_UNCERTAINTY=50
+
+.PHONY: r14-checks
+r14-checks: $(R14_SRC)/patched $(G12_SRC)/patched
+	@for file in final.odb final.def final.v final.spef final.gds; do \
+	  test -f $(R14_BUILD)/$$file || { echo "r14-checks: $(R14_BUILD)/$$file is missing, run the 1.4 round first"; exit 1; }; \
+	done
+	$(MAKE) $(R14_CHECK_VARS) $(R14_AT_1125) RTL="$(R14_RTL)" checks check-sram-markers margins \
+	  check-free-spares check-free-spares-faults check-spare-use-faults check-clocks-faults \
+	  SPARE_USE_DB=$(R14_BUILD)/final.odb
+	$(MAKE) R14_DEF=$(R14_BUILD)/final.def ECO_CHANGES_14=$(R14_BUILD)/checks_1125/eco_changes.csv eco-changes-14
+	$(MAKE) $(R14_VIEWS_1125) views check-views check-views-faults check-axi-model
+	$(MAKE) CHECKS=$(R14_BUILD)/checks_1125 check-reset-assertions
+	$(MAKE) $(R14_CHECK_VARS) $(R14_AT_1200) RTL="$(R14_RTL)" checks check-sram-markers margins
+	$(MAKE) $(R14_VIEWS_1200) views check-views check-views-faults check-axi-model
+	$(MAKE) CHECKS=$(R14_BUILD)/checks_1200 RESET_PERIOD_NS=0.83333 check-reset-assertions
+
 # Hand-off views of the final layout as it stands (make final first), which they
 # never rebuild. One session writes the abstract and each mode's SDC, and each
 # corner's Liberty takes a session of its own, since with several corners loaded
