@@ -156,6 +156,17 @@ the function constraints of each. The views of each clock go to their own
 folder (``VIEW_TAG`` of ``_1125`` and ``_1200``). At 1.125 GHz it also runs
 the spare checks below.
 
+``make r14-checks`` runs the same on the build of release 1.4
+(``build/r14``), a metal-only change of the 1.3 layout, with the 1.4 RTL.
+The reports go to ``build/r14/checks_1125`` and ``build/r14/checks_1200``,
+against the sign-off runs ``build/signoff/r14`` and
+``build/signoff/r14_1200``. The four-state simulation reads the routed
+netlist, because the change was made without a new synthesis. At 1.125 GHz
+``check-free-spares`` and its fault take the place of ``check-spares``, and
+``check-spare-use-faults`` runs on the 1.4 database itself. The pin changes
+against 1.3 are written to ``build/r14/checks_1125/eco_changes.csv``. The
+target stops at once while a file of the build is missing.
+
 An empty ``CHECK_SPEF`` makes the timing checks estimate the wires from
 placement, which serves to develop a check on a clock-tree database and
 never to judge a layout. The report then says so on its third line.
@@ -182,9 +193,11 @@ reaches no register and is only listed.
 
 The check also fails when a register is reached by two clocks or by none,
 and when a clock net drives more than 200 sinks, which means that no tree
-was built. The flops of the spare cells (``spare_*``, release 1.3), whose
-clock pins are tied low, belong to no domain and are counted on a line of
-their own. Any other register without a clock fails.
+was built. Free spare flops (see `Spare cells in use`_), whose clock pins
+are tied low, belong to no domain and are counted on a line of their own. A
+spare flop in use belongs to the domain of its clock like any other register
+and is listed by name. Any other register without a clock fails, and so does
+a left-out spare flop that a clock reaches.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +310,8 @@ CORE SPACER) and well taps (CORE WELLTAP) are left out of the count.
 Utilization is the area of the standard cells, taps included and fill
 excluded, and of the macros, over the core area. It is reported without a
 limit, because the floorplan gives only its starting value.
+Spare cells count in the SLVT share like any other cell. The free ones are
+counted on a line of their own, and those in use on another.
 
 Unknown outputs after reset
 ===========================
@@ -368,6 +383,12 @@ unknown.
 All 11,933 scan flops are on a chain. The placed netlist
 (``build/quetzal_dts/placed.v``) passes as well.
 
+Free spare flops are plain flops on no chain and are counted. A spare flop in
+use is a functional flop on no chain, which a metal-only change cannot make
+a scan flop. ``check-scan`` names each one and gives the share of flops on a
+chain (11,933 of 11,934 with one in use), and it does not fail on them. Any
+spare that is a scan flop fails.
+
 SRAM markers
 ============
 
@@ -431,6 +452,109 @@ copy of ``CHECK_DB`` (``tests/cases/spare_cells.tcl``) and passes only if
 ``check-clocks`` passes there with the spare flops counted, and fails at
 every corner on ``SPARE_CUT`` alone once that register's clock pin is
 disconnected in a second copy.
+
+Spare cells in use
+------------------
+
+A spare cell is free while every input pin of it is on a tie net of its own
+group, that is a net driven by ``spare_gNN_tiehi_k`` or ``spare_gNN_tielo_k``
+of the same ``NN`` (``spare_gNN_tiehi`` and ``spare_gNN_tielo`` in the
+layout). A spare with any input elsewhere, or open, is in use. The checks
+leave out free spares alone and treat a spare in use as a functional cell.
+The rule is written once for Tcl, as ``spare_free`` in
+``flow/lib/spares.tcl``, and once for Python, as ``spare_free`` in
+``scripts/spare_report.py``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Check
+     - Free spare
+     - Spare in use
+   * - ``check-clocks``
+     - flop in no domain, counted
+     - flop in the domain of its clock, in insertion and skew, listed by name
+   * - ``check-gray``
+     - flop in no domain, counted
+     - flop in the domain of its clock
+   * - ``check-cells``
+     - counted in the SLVT share, on the spare line
+     - counted in the SLVT share, on the line of spares in use
+   * - ``check-scan``
+     - plain flop on no chain, counted
+     - functional flop on no chain, named, with the share of flops on a chain
+   * - ``ci-place`` constraint check
+     - unclocked and unconstrained pins left out, counted
+     - judged like any other pin
+   * - scan replacement and stitching
+     - left plain and on no chain
+     - treated as a functional flop
+
+On the 1.3 build every spare is free, and the rule leaves out the same 826
+cells as the name did in the floorplan, global placement and routed
+databases. Every
+figure and verdict of the checks above reads as before on that build at
+both clocks. ``SPARE_RULE=name``, given to make or in the environment, leaves
+out every ``spare_*`` instance by its name as the checks of 1.3 did, and
+serves only to show what that misses.
+
+``make check-spare-use-faults`` runs ``check-clocks`` twice on
+``SPARE_USE_DB``, a database with spare flops in use. It passes only if
+``check-clocks`` keeps every used spare flop in its domain, and fails at
+every corner on a used spare flop under ``SPARE_RULE=name``. Without
+``SPARE_USE_DB``, ``tests/cases/spare_use.tcl`` builds the database from a
+copy of ``CHECK_DB``. It connects the CLK pin of the free spare flop nearest
+``SPARE_USE_REGISTER`` (``registers.irq_reg``) to that register's
+``cfg_clk`` leaf net and its D pin to the register's D net, as a metal-only
+change would, and leaves the wires unrouted. ``SPARE_USE_FAULT_DEF`` and
+``SPARE_USE_FAULT_NETLIST`` write that database as DEF and Verilog as well.
+
+Free spares
+-----------
+
+``make check-free-spares`` judges the free spares of ``SPARE_DEF`` as
+``check-spares`` judges all, with the same limit and group count. A group
+counts while a cell of it other than its ties is free, and its center is
+that of its free cells. A group short of its mix is listed and does not
+fail, since a change takes cells out of it. ``make check-free-spares-faults``
+removes ``SPARE_FAULT_GROUP`` from a copy of the DEF and passes only if
+``check-free-spares`` fails on it for distance.
+
+Reports of release 1.4
+----------------------
+
+These targets read routed DEFs, ``R13_DEF`` (``build/r13/final.def``) and
+``R14_DEF`` (``build/r14/final.def``), and write files of their own.
+``doc/spare_map.csv`` stays the map of 1.3, which ``make spare-map`` writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Target
+     - Input
+     - Output
+   * - ``spare-map-14``
+     - ``R14_DEF`` and the cell LEFs
+     - ``doc/spare_map_14.csv``, every spare with its place, master, group
+       and use, either ``free`` or the net of each signal pin
+       (``CLK=clknet_leaf_11_net4832 D=_046933_ QN=open``)
+   * - ``eco-changes-14``
+     - ``R13_DEF`` and ``R14_DEF``
+     - ``doc/eco_changes_14.csv``, every instance pin whose net changed,
+       with the net before and after, and the number of nets whose routing
+       differs. It fails if a component was added, removed, moved,
+       re-oriented or given another master.
+   * - ``spare-coverage-14``
+     - ``R14_DEF`` and the cell LEFs
+     - ``doc/spare_coverage_14.txt``, the report of ``check-free-spares``
+
+``SPARE_MAP_14``, ``ECO_CHANGES_14`` and ``SPARE_COVERAGE_14`` name other
+outputs. On the 1.3 DEF and a copy with one spare flop in use, the change
+list holds the two pins of that flop and no net routed differently, and the
+free spares of 825 cells in 59 groups cover every site within 27.9 um, as
+all of them do.
 
 Reports
 =======
@@ -549,6 +673,32 @@ current build, kept outside the project.
      - ``core_clk`` at 0.7 ns in a copy of sign-off's function constraints
        of release 1.1 at SS
      - FAIL, 5 of 45 worst paths negative, -144.2 ps worst
+   * - ``check-clocks``
+     - ``spare_g54_dff_2`` clocked from the ``cfg_clk`` leaf of
+       ``registers.irq_reg`` and fed from its D net, in a copy of the 1.3
+       database, with ``SPARE_RULE=name`` (``make check-spare-use-faults``)
+     - FAIL at every corner on ``spare_g54_dff_2/CLK``, a spare flop left
+       out that a clock reaches. By the inputs rule it passes with 434
+       ``cfg_clk`` registers.
+   * - ``check-spare-use-faults``
+     - the 1.3 database as ``SPARE_USE_DB``, with no spare in use
+     - FAIL, no used spare flop
+   * - ``check-free-spares``
+     - group ``g01`` removed from a copy of the 1.3 DEF (``make
+       check-free-spares-faults``)
+     - FAIL, a site 37.9 um from the nearest group
+   * - ``check-free-spares``
+     - the tie cells of ``g03`` cut off their nets in a copy of
+       ``tests/cases/spares/eco_14.def``, so that no cell of the group is
+       free
+     - FAIL, a site 9.477 um from the nearest group
+   * - ``eco-changes-14``
+     - in copies of ``tests/cases/spares/eco_14.def``, a cell moved by one
+       site, given another master, re-oriented, added or removed
+     - FAIL, not a metal-only change, naming the cell
+   * - ``spare-map-14``
+     - a copy of the case LEF without pins, and a DEF without nets
+     - FAIL, no LEF pins for the master, no NETS section
 
 Missing inputs fail with the name of the file: without ``final.spef`` the
 timing checks stop at their first corner, and without the violations file
