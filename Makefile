@@ -487,6 +487,137 @@ r13-checks: r13
 	$(MAKE) $(R13_VIEWS_1200) views check-views check-views-faults check-axi-model
 	$(MAKE) CHECKS=$(R13_BUILD)/checks_1200 RESET_PERIOD_NS=0.83333 check-reset-assertions
 
+# Release 1.4 puts spare cells to use. A spare is left out of a check only while
+# every input of it is on a tie net of its own group (flow/lib/spares.tcl and
+# spare_free in scripts/spare_report.py). Any other spare is checked as a
+# functional cell. SPARE_RULE=name brings back the rule of 1.3, which leaves out
+# every spare_* instance by name.
+#
+# check-spare-use-faults: on SPARE_USE_DB, a database with spare flops in use,
+# check-clocks must keep every used spare flop in its domain, and under
+# SPARE_RULE=name must fail at every corner on one of them. Without
+# SPARE_USE_DB, tests/cases/spare_use.tcl puts the free spare flop nearest
+# SPARE_USE_REGISTER to use in a copy of CHECK_DB, clocked from that register's
+# leaf net and fed from its D net.
+SPARE_USE_FAULTS = $(CHECKS)/spare_use_faults
+SPARE_USE_DB ?=
+SPARE_USE_REGISTER ?= registers.irq_reg$$_DFF_P_
+SPARE_USE_FLOP ?=
+# a DEF and a netlist of the database that the target builds, where named
+SPARE_USE_FAULT_DEF ?=
+SPARE_USE_FAULT_NETLIST ?=
+spare_use_database = SPARE_USE_IN=$(CHECK_DB) SPARE_USE_OUT=$(SPARE_USE_FAULTS)/used.odb \
+  SPARE_USE_REGISTER='$(SPARE_USE_REGISTER)' SPARE_USE_FLOP='$(SPARE_USE_FLOP)' SPARE_USE_DEF='$(SPARE_USE_FAULT_DEF)' \
+  SPARE_USE_NETLIST='$(SPARE_USE_FAULT_NETLIST)' $(call layout,tests/cases/spare_use.tcl,$(SPARE_USE_FAULTS)/used.log)
+spare_use_clocks = $(MAKE) --no-print-directory CHECK_DB=$(or $(SPARE_USE_DB),$(SPARE_USE_FAULTS)/used.odb) \
+  CHECK_SPEF=$(CHECK_SPEF) CHECKS=$(SPARE_USE_FAULTS)/$(1) SPARE_RULE=$(1) check-clocks > $(SPARE_USE_FAULTS)/$(1).txt 2>&1
+
+.PHONY: check-spare-use-faults
+check-spare-use-faults:
+	@rm -rf $(SPARE_USE_FAULTS) && mkdir -p $(SPARE_USE_FAULTS)
+	@if [ -n "$(SPARE_USE_DB)" ]; then \
+	  test -f $(SPARE_USE_DB) || { echo "check-spare-use-faults: FAIL ($(SPARE_USE_DB) is missing)"; exit 1; }; \
+	else \
+	  ( $(spare_use_database) ) || { echo "check-spare-use-faults: FAIL (no database, see $(SPARE_USE_FAULTS)/used.log)"; exit 1; }; \
+	fi
+	@$(call spare_use_clocks,inputs); inputs=$$?; $(call spare_use_clocks,name); name=$$?; \
+	  used=$$(sed -n 's/^  in use \([^ ]*\) .*/\1/p' $(SPARE_USE_FAULTS)/inputs/clocks.*.rpt | sort -u); \
+	  built=$$(sed -n 's/^spare_use: used flop \(.*\)/\1\/CLK/p' $(SPARE_USE_FAULTS)/used.log 2>/dev/null); \
+	  named=0; \
+	  for corner in $(CHECK_CORNERS); do \
+	    pin=$$(sed -n "s/^check-clocks: $$corner: [0-9]* spare flops left out that a clock reaches, \(.*\) among them$$/\1/p" \
+	      $(SPARE_USE_FAULTS)/name/clocks.txt); \
+	    if [ -n "$$pin" ] && echo "$$used" | grep -qxF "$$pin"; then named=$$((named + 1)); fi; \
+	  done; \
+	  kept=$$(grep -c "spare flops left out that a clock reaches" $(SPARE_USE_FAULTS)/inputs/clocks.txt); \
+	  verdict=$$(tail -1 $(SPARE_USE_FAULTS)/inputs/clocks.txt | cut -d' ' -f2); \
+	  if [ -n "$$used" ] && [ $$kept -eq 0 ] && { [ -z "$$built" ] || echo "$$used" | grep -qxF "$$built"; } \
+	    && [ $$name -ne 0 ] && [ $$named -eq $(words $(CHECK_CORNERS)) ]; then \
+	    echo "check-spare-use-faults: PASS (check-clocks keeps $$(echo "$$used" | wc -l) used spare flops in their domains, $$(echo "$$used" | head -1) among them, and ends in $$verdict; with SPARE_RULE=name it fails at every corner on a used spare flop left out)"; \
+	  else \
+	    echo "check-spare-use-faults: FAIL (used spare flops '$$(echo $$used)', exit $$inputs with the inputs rule and $$name by name, $$named of $(words $(CHECK_CORNERS)) corners name a used flop, see $(SPARE_USE_FAULTS))"; \
+	    exit 1; \
+	  fi
+
+# coverage of the spares still free, judged as check-spares is, and its fault: a
+# copy of the DEF without group SPARE_FAULT_GROUP
+free_coverage = $(call spare_coverage,$(1)) --free
+
+.PHONY: check-free-spares check-free-spares-faults
+check-free-spares:
+	@mkdir -p $(CHECKS)/spares
+	@$(call free_coverage,$(SPARE_DEF)) > $(CHECKS)/spares/free.txt; \
+	  status=$$?; tail -1 $(CHECKS)/spares/free.txt; exit $$status
+
+check-free-spares-faults:
+	@rm -rf $(CHECKS)/spares/free_faults && mkdir -p $(CHECKS)/spares/free_faults
+	@python3 scripts/spare_report.py remove --def $(SPARE_DEF) --group $(SPARE_FAULT_GROUP) \
+	  --out $(CHECKS)/spares/free_faults/without.def > $(CHECKS)/spares/free_faults/remove.txt \
+	  || { echo "check-free-spares-faults: FAIL (no group $(SPARE_FAULT_GROUP) in $(SPARE_DEF))"; exit 1; }
+	@$(call free_coverage,$(CHECKS)/spares/free_faults/without.def) > $(CHECKS)/spares/free_faults/coverage.txt; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^check-free-spares: FAIL (.*um from the nearest group, over " $(CHECKS)/spares/free_faults/coverage.txt; then \
+	    echo "check-free-spares-faults: PASS (check-free-spares fails at $(SPARE_LIMIT) um with $(SPARE_FAULT_GROUP) removed from a copy of $(SPARE_DEF): $$(tail -1 $(CHECKS)/spares/free_faults/coverage.txt | sed 's/^check-free-spares: FAIL (//; s/)$$//'))"; \
+	  else \
+	    echo "check-free-spares-faults: FAIL (exit $$status with $(SPARE_FAULT_GROUP) removed, see $(CHECKS)/spares/free_faults)"; exit 1; \
+	  fi
+
+# The spare reports of release 1.4, each from a routed DEF: the spare map with the
+# use of every spare, the pins whose net the round changed (which fails unless
+# every component kept its place, orientation and master), and the coverage of
+# the spares still free. doc/spare_map.csv stays the map of 1.3.
+R13_DEF ?= $(R13_BUILD)/final.def
+R14_DEF ?= $(R14_BUILD)/final.def
+SPARE_MAP_14 ?= doc/spare_map_14.csv
+ECO_CHANGES_14 ?= doc/eco_changes_14.csv
+SPARE_COVERAGE_14 ?= doc/spare_coverage_14.txt
+need_def = test -f $(1) || { echo "$(2): $(1) is missing"; exit 1; }
+
+.PHONY: spare-map-14 eco-changes-14 spare-coverage-14
+spare-map-14:
+	@$(call need_def,$(R14_DEF),spare-map-14)
+	python3 scripts/spare_report.py use --def $(R14_DEF) --lef $(SPARE_LEF) --out $(SPARE_MAP_14)
+
+eco-changes-14:
+	@$(call need_def,$(R13_DEF),eco-changes-14)
+	@$(call need_def,$(R14_DEF),eco-changes-14)
+	python3 scripts/spare_report.py changes --before $(R13_DEF) --after $(R14_DEF) --out $(ECO_CHANGES_14)
+
+spare-coverage-14:
+	@$(call need_def,$(R14_DEF),spare-coverage-14)
+	@$(call free_coverage,$(R14_DEF)) > $(SPARE_COVERAGE_14).new; \
+	  status=$$?; tail -1 $(SPARE_COVERAGE_14).new; mv $(SPARE_COVERAGE_14).new $(SPARE_COVERAGE_14); exit $$status
+
+# The checks beside sign-off on the 1.4 build at both clocks, as on 1.3, against
+# the sign-off runs of quetzal_dts_14 and quetzal_dts_14_1200. The four-state
+# simulation runs on the routed netlist, since the round changes it without a
+# new synthesis. At 1.125 GHz the spare checks judge the free spares, show the
+# used-spare fault on the build itself, and list the round's changes against 1.3.
+R14_CHECK_VARS = CHECK_DB=$(R14_BUILD)/final.odb CHECK_SPEF=$(R14_BUILD)/final.spef CHECK_SYNTH=$(R14_BUILD)/final.v \
+  CHECK_NETLIST=$(R14_BUILD)/final.v CHECK_DEF=$(R14_BUILD)/final.def
+R14_AT_1125 = CHECKS=$(R14_BUILD)/checks_1125 CHECK_SDC=$(ECO_SRC)/constraints/func.sdc SIGNOFF_RUN=build/signoff/r14 \
+  MARGIN_SPEF=build/signoff/r14/parasitics MARGIN_SDC=build/signoff/r14/timing
+R14_AT_1200 = CHECKS=$(R14_BUILD)/checks_1200 CHECK_SDC=$(G12_SDC) SIGNOFF_RUN=build/signoff/r14_1200 \
+  MARGIN_SPEF=build/signoff/r14_1200/parasitics MARGIN_SDC=build/signoff/r14_1200/timing GRAY_PERIOD=833.33
+R14_VIEWS_1125 = VIEW_BUILD=$(R14_BUILD) VIEW_SDC=$(ECO_SRC)/constraints/func.sdc VIEW_TAG=_1125
+R14_VIEWS_1200 = VIEW_BUILD=$(R14_BUILD) VIEW_SDC=$(G12_SDC) VIEW_TAG=_1200 AXI_PERIOD=833.33 AXI_CORE_UNCERTAINTY=25 \
+  AXI_CFG_UNCERTAINTY=50
+
+.PHONY: r14-checks
+r14-checks: $(R14_SRC)/patched $(G12_SRC)/patched
+	@for file in final.odb final.def final.v final.spef final.gds; do \
+	  test -f $(R14_BUILD)/$$file || { echo "r14-checks: $(R14_BUILD)/$$file is missing, run the 1.4 round first"; exit 1; }; \
+	done
+	$(MAKE) $(R14_CHECK_VARS) $(R14_AT_1125) RTL="$(R14_RTL)" checks check-sram-markers margins \
+	  check-free-spares check-free-spares-faults check-spare-use-faults check-clocks-faults \
+	  SPARE_USE_DB=$(R14_BUILD)/final.odb
+	$(MAKE) R14_DEF=$(R14_BUILD)/final.def ECO_CHANGES_14=$(R14_BUILD)/checks_1125/eco_changes.csv eco-changes-14
+	$(MAKE) $(R14_VIEWS_1125) views check-views check-views-faults check-axi-model
+	$(MAKE) CHECKS=$(R14_BUILD)/checks_1125 check-reset-assertions
+	$(MAKE) $(R14_CHECK_VARS) $(R14_AT_1200) RTL="$(R14_RTL)" checks check-sram-markers margins
+	$(MAKE) $(R14_VIEWS_1200) views check-views check-views-faults check-axi-model
+	$(MAKE) CHECKS=$(R14_BUILD)/checks_1200 RESET_PERIOD_NS=0.83333 check-reset-assertions
+
 # Hand-off views of the final layout as it stands (make final first), which they
 # never rebuild. One session writes the abstract and each mode's SDC, and each
 # corner's Liberty takes a session of its own, since with several corners loaded
