@@ -608,13 +608,13 @@ r14-checks: $(R14_SRC)/patched $(G12_SRC)/patched
 	@for file in final.odb final.def final.v final.spef final.gds; do \
 	  test -f $(R14_BUILD)/$$file || { echo "r14-checks: $(R14_BUILD)/$$file is missing, run the 1.4 round first"; exit 1; }; \
 	done
-	$(MAKE) $(R14_CHECK_VARS) $(R14_AT_1125) RTL="$(R14_RTL)" checks check-sram-markers margins \
+	$(MAKE) $(R14_CHECK_VARS) $(R14_AT_1125) RTL="$(R14_RTL)" XPROP_ID=51445402 checks check-sram-markers margins \
 	  check-free-spares check-free-spares-faults check-spare-use-faults check-clocks-faults \
 	  SPARE_USE_DB=$(R14_BUILD)/final.odb
 	$(MAKE) R14_DEF=$(R14_BUILD)/final.def ECO_CHANGES_14=$(R14_BUILD)/checks_1125/eco_changes.csv eco-changes-14
 	$(MAKE) $(R14_VIEWS_1125) views check-views check-views-faults check-axi-model
 	$(MAKE) CHECKS=$(R14_BUILD)/checks_1125 check-reset-assertions
-	$(MAKE) $(R14_CHECK_VARS) $(R14_AT_1200) RTL="$(R14_RTL)" checks check-sram-markers margins
+	$(MAKE) $(R14_CHECK_VARS) $(R14_AT_1200) RTL="$(R14_RTL)" XPROP_ID=51445402 checks check-sram-markers margins
 	$(MAKE) $(R14_VIEWS_1200) views check-views check-views-faults check-axi-model
 	$(MAKE) CHECKS=$(R14_BUILD)/checks_1200 RESET_PERIOD_NS=0.83333 check-reset-assertions
 
@@ -752,6 +752,9 @@ signoff: final
 	$(MAKE) r13
 	signoff run signoff/$(DESIGN)_13.toml -j $(THREADS) --out build/signoff/r13
 	signoff run signoff/$(DESIGN)_13_1200.toml -j $(THREADS) --out build/signoff/r13_1200
+	$(MAKE) r14
+	signoff run signoff/$(DESIGN)_14.toml -j $(THREADS) --out build/signoff/r14
+	signoff run signoff/$(DESIGN)_14_1200.toml -j $(THREADS) --out build/signoff/r14_1200
 
 # checks beside sign-off, each of which ends in one PASS or FAIL line
 CHECKS ?= $(BUILD)/checks
@@ -854,6 +857,8 @@ check-cells:
 	  || { grep "^check-cells" $(CHECKS)/cells.log || echo "check-cells: FAIL (could not run, see $(CHECKS)/cells.log)"; exit 1; }
 	@grep "^check-cells" $(CHECKS)/cells.log
 
+# the ID that the four-state simulation reads, that of 1.0 to 1.3 by default
+XPROP_ID ?= 51445401
 check-xprop:
 	@rm -rf $(CHECKS)/xprop && mkdir -p $(CHECKS)/xprop
 	@test -f $(CHECK_SYNTH) || { echo "check-xprop: FAIL, $(CHECK_SYNTH) is missing"; exit 1; }
@@ -861,7 +866,7 @@ check-xprop:
 	@{ python3 scripts/cell_models.py $(CHECKS)/xprop/cells && \
 	  printf '%s\n' $(abspath $(CHECK_SYNTH) tb/models/fakeram7_2048x39.sv tests/xprop/xprop_tb.sv); } > $(CHECKS)/xprop/netlist.f
 	@for view in rtl netlist; do \
-	  ( $(call simulate,$(CHECKS)/xprop/$$view.f,xprop_tb,$(CHECKS)/xprop/$$view.log) ) && \
+	  ( $(call simulate,$(CHECKS)/xprop/$$view.f,xprop_tb,$(CHECKS)/xprop/$$view.log,+expected_id=$(XPROP_ID)) ) && \
 	  grep -q "^xprop: PASS" $(CHECKS)/xprop/$$view.log || { echo "check-xprop: FAIL ($$view, see $(CHECKS)/xprop/$$view.log)"; exit 1; }; \
 	done
 	@echo "check-xprop: PASS (RTL and $(notdir $(CHECK_SYNTH)): $$(sed -n 's/^xprop: PASS, //p' $(CHECKS)/xprop/netlist.log))"

@@ -224,8 +224,13 @@ module xprop_tb;
 
   // Registers and memories start unknown, and rst_n is held for its minimum of
   // four core periods from time zero.
+  // the ID of the release under test, 1.0 to 1.3 by default
   logic [31:0] identity;
+  logic [31:0] expected_id;
   initial begin
+    if (!$value$plusargs("expected_id=%h", expected_id)) begin
+      expected_id = 32'h5144_5401;
+    end
     #(8.0 * CORE_HALF);
     rst_n = 1'b1;
     released = 1'b1;
@@ -240,8 +245,8 @@ module xprop_tb;
     while (cycle < RUN_CYCLES) @(posedge core_clk);
 
     $display("xprop: not checked: data outputs (smp_data, spec_data, spec_channel, axi_rdata, axi_bresp, axi_rresp), values between samples, and the outputs during reset");
-    if (identity !== 32'h5144_5401) begin
-      $error("xprop: FAIL, ID read %h, expected 51445401, so the AXI port did not answer", identity);
+    if (identity !== expected_id) begin
+      $error("xprop: FAIL, ID read %h, expected %h, so the AXI port did not answer", identity, expected_id);
     end else if (first_valid < 0) begin
       $error("xprop: FAIL, the lanes did not lock within %0d cycles (smp_valid never rose)", RUN_CYCLES);
     end else if (unknowns) begin
