@@ -354,7 +354,7 @@ r13: $(G12_SRC)/patched
 # applied, so that the files of 1.0 to 1.3 stay as they are.
 R14_BUILD := build/r14
 R14_SRC := $(R14_BUILD)/src
-R14_PATCHES := eco/r14/rtl.patch
+R14_PATCHES := eco/r14/rtl.patch eco/r14/bench.patch
 R14_RTL = $(addprefix $(R14_SRC)/,$(RTL))
 TB_FILES := $(sort $(wildcard tb/*.sv tb/models/*.sv))
 
