@@ -478,21 +478,26 @@ class Start:
         return self.grp_start + GROUP_TO_OUTPUT - max(self.marker_captures)
 
 
-def lane_streams(groups, lead, phase, filler_seed=1):
+def lane_streams(groups, lead, phase, filler_seed=1, fast=()):
     """Lane words (capture edge, data, marker) carrying a group stream after each lane's lead words.
 
-    Times are in core cycles, and a lane edge at a whole number coincides with a core edge.
+    Times are in core cycles, and a lane edge at a whole number coincides with a core edge. Each
+    (lane, word, count) in fast gives that lane count words at half the lane period from the
+    word on, as a PHY clock running at twice its rate would, and leaves the lane count / 2 words
+    ahead.
     """
     rng = np.random.default_rng(filler_seed)
     lanes = []
     for lane in range(LANES):
         own = groups[lane::LANES]
         words = [int(x) for x in rng.integers(0, 1 << 63, size=lead[lane], dtype=np.int64)] + list(own)
+        bursts = [(first, count) for number, first, count in fast if number == lane]
         stream = []
         for k, data in enumerate(words):
             marker = k >= lead[lane] and (k - lead[lane]) % MARKER_PERIOD == 0
             marker = marker or (k < lead[lane] and (lead[lane] - k) % MARKER_PERIOD == 0)
-            stream.append((phase[lane] + LANE_PERIOD * k, data, marker))
+            gained = sum(min(max(k - first, 0), count) for first, count in bursts) * LANE_PERIOD // 2
+            stream.append((phase[lane] + LANE_PERIOD * k - gained, data, marker))
         lanes.append(stream)
     return lanes
 
@@ -617,6 +622,81 @@ def deskew(lanes, depth=8, release=0, horizon=None):
     if run is not None and run.stop is None:
         run.stop, run.stop_cycle = "end", horizon
     return starts, overflows
+
+
+# register side
+
+REVISIONS = ("1.0", "1.1", "1.2", "1.3", "1.4")
+ADDR_ID = 0x000
+ADDR_STATUS = 0x008
+ADDR_IRQ_ENABLE = 0x00C
+STICKY_BITS = {"align_err": 8, "overflow": 9, "ramp_limit": 10, "queue_err": 11}
+LANE_OVERFLOW_SHIFT = 12
+
+
+class Registers:
+    """ID, the sticky STATUS bits, IRQ_ENABLE and irq, one cfg_clk cycle at a time.
+
+    Release 1.4 adds LANE_OVERFLOW in STATUS[15:12] and reads ID 0x51445402. Releases 1.0 to 1.3
+    have neither and read ID 0x51445401.
+    """
+
+    def __init__(self, revision="1.3"):
+        if revision not in REVISIONS:
+            raise ValueError(f"revision {revision} is not one of {', '.join(REVISIONS)}")
+        self.revision = revision
+        self.lane_bits = revision == "1.4"
+        self.id = 0x51445402 if self.lane_bits else 0x51445401
+        self.reset()
+
+    def reset(self):
+        self.sticky = 0
+        self.lane_overflow = 0
+        self.irq_enable = 0
+        self.irq = False
+
+    def cycle(self, events=(), overflow_lanes=(), write=None):
+        """One cfg_clk cycle: sticky events by name, lanes whose overflow event falls in it, and
+        a write (address, data, strobe) handled in it. A new event wins over a clear."""
+        sets = 0
+        for name in events:
+            sets |= 1 << STICKY_BITS[name]
+        lane_sets = 0
+        for lane in overflow_lanes:
+            sets |= 1 << STICKY_BITS["overflow"]
+            lane_sets |= 1 << lane
+        clears = 0
+        lane_clears = 0
+        enable = self.irq_enable
+        if write is not None:
+            address, data, strobe = write
+            if address == ADDR_STATUS and strobe & 0x2:
+                clears = data & 0xF00
+                lane_clears = (data >> LANE_OVERFLOW_SHIFT) & 0xF
+            if address == ADDR_IRQ_ENABLE and strobe & 0x2:
+                enable = data & 0xF00
+
+        # irq is a register on the bits as they were at the start of the cycle
+        self.irq = bool(self.sticky & self.irq_enable)
+        self.sticky = (self.sticky & ~clears) | sets
+        if self.lane_bits:
+            self.lane_overflow = (self.lane_overflow & ~lane_clears) | lane_sets
+        self.irq_enable = enable
+
+    def status(self, locked=False, lane_up=(False,) * LANES, pending=False):
+        word = int(locked) | self.sticky | int(pending) << 16
+        for lane, level in enumerate(lane_up):
+            word |= int(level) << (4 + lane)
+        return word | self.lane_overflow << LANE_OVERFLOW_SHIFT
+
+    def read(self, address, **levels):
+        if address == ADDR_ID:
+            return self.id
+        if address == ADDR_STATUS:
+            return self.status(**levels)
+        if address == ADDR_IRQ_ENABLE:
+            return self.irq_enable
+        raise ValueError(f"address 0x{address:03x} is not modelled")
 
 
 # latency and throughput
@@ -817,14 +897,15 @@ def random_bins(rng):
 
 # command line
 
-def run_case(path):
+def run_case(path, revision=None):
     with open(path) as handle:
         case = json.load(handle)
     rng = np.random.default_rng(case.get("seed", 1))
     frames = case.get("frames", 2)
     groups = [int(x) for x in rng.integers(0, 1 << 63, size=frames * FRAME_STEPS + 64, dtype=np.int64)]
     groups = [g | (int(rng.integers(0, 2)) << 63) for g in groups]
-    lanes = lane_streams(groups, case.get("lead", [0, 0, 0, 0]), case.get("phase", [0, 1, 2, 3]))
+    lanes = lane_streams(groups, case.get("lead", [0, 0, 0, 0]), case.get("phase", [0, 1, 2, 3]),
+                         fast=[tuple(burst) for burst in case.get("fast", [])])
     starts, overflows = deskew(lanes, case.get("depth", 8))
     core = Core(case.get("int_length", 1))
     commits = [(c["step"], DopplerSet.from_dict(c)) for c in case.get("commits", [])]
@@ -843,6 +924,13 @@ def run_case(path):
             "commits": [(c.step, c.accepted, c.frame) for c in segment.commits],
             "records": segment.records,
         })
+
+    # each lane's overflow flag rises once, at its first dropped word
+    if revision is not None:
+        registers = Registers(revision)
+        for lane in sorted({lane for lane, _ in overflows}):
+            registers.cycle(overflow_lanes=[lane])
+        summary["registers"] = {"id": registers.id, "status": registers.status()}
     return summary
 
 
@@ -880,14 +968,19 @@ def main(argv=None):
     parser.add_argument("--steps", type=int, default=1 << 18, help="resampler steps for the throughput run")
     parser.add_argument("--depth", type=int, default=8, help="BUFFER_DEPTH")
     parser.add_argument("--case", help="JSON case (lanes, commits) to run and summarize")
+    parser.add_argument("--revision", choices=REVISIONS,
+                        help="release whose register map gives ID and the STATUS bits of the case")
     args = parser.parse_args(argv)
 
     if args.case:
-        summary = run_case(args.case)
+        summary = run_case(args.case, args.revision)
         print(f"overflows               {summary['overflows']}")
         for number, start in enumerate(summary["starts"]):
             for key, value in start.items():
                 print(f"start {number} {key:<16}{json.dumps(value)}")
+        if args.revision:
+            print(f"ID                      0x{summary['registers']['id']:08X}")
+            print(f"STATUS                  0x{summary['registers']['status']:08X}")
     if args.figures or not args.case:
         print_figures(args.step, args.ramp, args.steps, args.depth)
     return 0

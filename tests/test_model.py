@@ -643,6 +643,79 @@ def test_case_file():
     assert start["slips"] >= 3
 
 
+# register side
+
+def test_id_and_lane_overflow_bits_by_revision():
+    for revision in ("1.0", "1.1", "1.2", "1.3"):
+        registers = qm.Registers(revision)
+        assert registers.read(qm.ADDR_ID) == 0x51445401
+        registers.cycle(overflow_lanes=[2])
+        assert registers.read(qm.ADDR_STATUS) == 0x200
+    registers = qm.Registers("1.4")
+    assert registers.read(qm.ADDR_ID) == 0x51445402
+    registers.cycle(overflow_lanes=[2])
+    assert registers.read(qm.ADDR_STATUS) == 0x4200
+    registers.cycle(overflow_lanes=[0])
+    assert registers.read(qm.ADDR_STATUS, locked=True, lane_up=[True] * 4, pending=True) == 0x152F1
+    with pytest.raises(ValueError):
+        qm.Registers("1.5")
+
+
+def test_lane_overflow_clears_and_event_wins():
+    registers = qm.Registers("1.4")
+    registers.cycle(overflow_lanes=[1, 3])
+    registers.cycle(write=(qm.ADDR_STATUS, 0xF200, 0xD))
+    registers.cycle(write=(qm.ADDR_STATUS, 0x0000, 0xF))
+    assert registers.status() == 0xA200
+    registers.cycle(write=(qm.ADDR_STATUS, 0x2000, 0x2))
+    assert registers.status() == 0x8200
+    registers.cycle(overflow_lanes=[3], write=(qm.ADDR_STATUS, 0x8200, 0x2))
+    assert registers.status() == 0x8200
+    registers.cycle(write=(qm.ADDR_STATUS, 0x8200, 0x2))
+    assert registers.status() == 0
+    registers.cycle(overflow_lanes=[0])
+    registers.reset()
+    assert registers.status() == 0
+
+
+def test_lane_overflow_raises_no_irq():
+    registers = qm.Registers("1.4")
+    registers.cycle(write=(qm.ADDR_IRQ_ENABLE, 0xFFFF_FD00, 0xF))
+    assert registers.read(qm.ADDR_IRQ_ENABLE) == 0xD00
+    registers.cycle(overflow_lanes=[2])
+    registers.cycle()
+    assert not registers.irq
+    registers.cycle(write=(qm.ADDR_STATUS, 0x200, 0x2))
+    registers.cycle(write=(qm.ADDR_IRQ_ENABLE, 0xF00, 0x2))
+    registers.cycle()
+    registers.cycle()
+    assert registers.status() == 0x4000 and not registers.irq
+    registers.cycle(events=["overflow"])
+    registers.cycle()
+    assert registers.irq
+
+
+def test_case_overflow_by_revision():
+    path = pathlib.Path(__file__).parent / "cases" / "lane_overflow.json"
+    assert "registers" not in qm.run_case(path)
+    summary = qm.run_case(path, "1.4")
+    assert {lane for lane, _ in summary["overflows"]} == {2}
+    assert summary["starts"][0]["stop"] == "overflow"
+    assert summary["registers"] == {"id": 0x51445402, "status": 0x4200}
+    assert qm.run_case(path, "1.3")["registers"] == {"id": 0x51445401, "status": 0x200}
+
+
+def test_revision_option(capsys):
+    path = str(pathlib.Path(__file__).parent / "cases" / "commit_switch.json")
+    qm.main(["--case", path])
+    default = capsys.readouterr().out
+    assert "ID " not in default and "STATUS " not in default
+    qm.main(["--case", path, "--revision", "1.4"])
+    assert capsys.readouterr().out == default + f"{'ID':<24}0x51445402\n{'STATUS':<24}0x00000000\n"
+    with pytest.raises(SystemExit):
+        qm.main(["--case", path, "--revision", "2.0"])
+
+
 # testbench vectors
 
 VECTOR_FILES = ("model_config.hex", "model_groups.hex", "model_smp.hex")
