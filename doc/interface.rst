@@ -343,7 +343,12 @@ domain. The Doppler registers are shadows, which take effect only through
      - ``ID``
      - RO
      - 0x51445401
-     -
+     - releases 1.0 to 1.3, [7:0] the revision
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x51445402
+     - release 1.4, [7:0] the revision
    * - 0x004
      - ``CTRL``
      - RW
@@ -408,50 +413,73 @@ domain. The Doppler registers are shadows, which take effect only through
 
 .. list-table:: STATUS fields
    :header-rows: 1
-   :widths: 10 22 12 56
+   :widths: 10 20 10 12 48
 
    * - Bit
      - Name
      - Access
+     - Releases
      - Set by
    * - 0
      - ``LOCKED``
      - RO
+     - all
      - level, the deskew is in RUN
    * - 7:4
      - ``LANE_UP``
      - RO
+     - all
      - level, the synchronized ``laneN_up`` in bit 4 + N
    * - 8
      - ``ALIGN_ERR``
      - W1C
+     - all
      - an empty read or a marker bit that differs from lane 0's, while the
        stream runs
    * - 9
      - ``OVERFLOW``
      - W1C
+     - all
      - a lane's overflow flag rising (a word dropped at a full buffer), one
        event per lane between resets of that lane
    * - 10
      - ``RAMP_LIMIT``
      - W1C
+     - all
      - a frame start at which the resampler ramp was zeroed
    * - 11
      - ``QUEUE_ERR``
      - W1C
+     - all
      - a pop that finds the frame queue empty, or a record dropped at a
        full queue
+   * - 15:12
+     - reserved
+     - RO
+     - 1.0 to 1.3
+     - reads 0
+   * - 15:12
+     - ``LANE_OVERFLOW``
+     - W1C
+     - 1.4
+     - bit 12 + N by lane N's overflow event, the event that sets bit 9
    * - 16
      - ``COMMIT_PENDING``
      - RO
+     - all
      - a commit not yet applied
 
-Bits 8 to 11 are sticky, and the events that set them are specified in
-*Quetzal-DTS specification* (Marker check and stops, Frames, Spectra and the
-frame queue). ``irq`` is a register, high one ``cfg_clk`` cycle after any
-sticky bit is set with its enable in ``IRQ_ENABLE``. Status events from the
-core and lane domains reach the register as levels or toggles, so none is
-lost to the half-rate clock.
+Bits 8 to 11 are sticky, and so are bits 12 to 15 in release 1.4. The events
+that set them are specified in *Quetzal-DTS specification* (Marker check and
+stops, Frames, Spectra and the frame queue). ``irq`` is a register, high one
+``cfg_clk`` cycle after any of bits 8 to 11 is set with its enable in
+``IRQ_ENABLE``. ``LANE_OVERFLOW`` has no enable of its own, and an overflow
+raises ``irq`` through bit 9 and its enable as in the earlier releases. Each
+bit of ``LANE_OVERFLOW`` is cleared like bit 9, by a write of 1 with
+``axi_wstrb[1]`` set or by the reset of the ``cfg_clk`` domain, and an event
+in the cycle of its clear leaves it set. Status events from the core and
+lane domains reach the register as levels or toggles, so none is lost to the
+half-rate clock.
 
 AXI4-Lite behaviour
 ===================

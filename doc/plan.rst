@@ -356,8 +356,9 @@ that a reader already holds.
 ``ALIGN_ERR`` is set by an empty read or a differing marker bit in RUN,
 except in a cycle in which a lane is in reset. ``OVERFLOW`` is set when a
 lane's synchronized overflow flag rises, which happens at most once per lane
-between two resets of that lane. A rising flag in HUNT blocks the start in
-that cycle.
+between two resets of that lane. In release 1.4 the same event of lane N also
+sets ``LANE_OVERFLOW`` bit N (*Quetzal-DTS ports and registers*, Registers).
+A rising flag in HUNT blocks the start in that cycle.
 
 NCO and mixer
 =============
@@ -838,7 +839,8 @@ The core and ``cfg_clk`` domains are only ever reset together, by ``rst_n``.
 A lane domain can be reset alone, by its own ``laneN_up``, its
 ``LANE_RESET`` bit or its settle counter. Such a reset clears both halves of
 that lane's buffer and the lane's own overflow flag (the ``OVERFLOW``
-status bit stays set until software clears it). It stops the stream (see
+status bit, and in release 1.4 the lane's ``LANE_OVERFLOW`` bit, stay set
+until software clears them). It stops the stream (see
 Marker check and stops), so ``LOCKED`` falls, and the resampler ends as
 described in Stops. The registers, the shadow, committed and active sets, a
 pending commit, the integration counter, the frame queue and the banks keep
