@@ -172,7 +172,7 @@
      // resets while spec_first and while smp_first are high
      @(posedge spec_first);
      #(0.3 * period_ns);
-@@ -1951,6 +1993,155 @@
+@@ -1951,6 +1993,159 @@
      final_checks();
    endtask
  
@@ -269,6 +269,10 @@
 +      peek(ADDR_STATUS);
 +      reg_write_strobe(ADDR_STATUS, 32'h0000_0000, 4'hF, 0, 0, 0, resp, ok);
 +      peek(ADDR_STATUS);
++
++      // nor by a write to an unmapped address that has STATUS's word address in its low bits
++      for (int b = 6; b < 12; b++) reg_write_strobe(ADDR_STATUS | 12'(1 << b), 32'h0000_FF00, 4'hF, 0, 0, 0, resp, ok);
++      peek(ADDR_STATUS);
 +      reg_write_strobe(ADDR_STATUS, 32'(1 << (LANE_OVERFLOW + n)), 4'h2, 0, 0, 0, resp, ok);
 +      peek(ADDR_STATUS);
 +      poke(ADDR_IRQ_ENABLE, 32'h0000_0D00);
@@ -328,7 +332,7 @@
    task automatic run_relink();
      int order[4];
      int swap;
-@@ -2057,6 +2248,8 @@
+@@ -2057,6 +2252,8 @@
        if (irq !== 1'b0) fail("irq high after clearing ALIGN_ERR");
        cycles(200);
      end
@@ -337,7 +341,7 @@
      final_checks();
    endtask
  
-@@ -2499,10 +2692,19 @@
+@@ -2499,10 +2696,19 @@
              forever begin
                lane_clk[lane] = 1;
                pin_clk[lane] = !test_mode;
@@ -361,7 +365,7 @@
              end
            end
          join_none
-@@ -2527,7 +2729,7 @@
+@@ -2527,7 +2733,7 @@
          run_resets();
        end
        "relink": begin
