@@ -639,7 +639,9 @@ and then to the assertions alone. With the pulse slave and the assertions,
 the mutant failed ``edge_before_release``, ``empty_until_write`` and
 ``release_empty`` of both halves on lane 3 in the resets run, while the
 testbench's one error was still the CTRL read. The mutant is therefore no
-check of the testbench, and its copies are not in ``tests/cases``.
+check of the testbench of 1.0 to 1.3, and its copies are not in
+``tests/cases``. The testbench of 1.4 catches it with a lane clock that
+misses edges (Release 1.4 testbench, Mutants caught).
 
 Latency around resets
 ---------------------
@@ -828,6 +830,198 @@ items passed``). Its Verilator logs of resets, relink and midframe,
 ``build/signoff/eco-bench/bench/run.test=NAME.log``, hold the same 32 lines
 as the simulator's.
 
+Release 1.4 testbench
+=====================
+
+Release 1.4 adds ``LANE_OVERFLOW`` in ``STATUS[15:12]`` and reads ``ID``
+0x51445402 (*Quetzal-DTS ports and registers*, Registers). The testbench of
+releases 1.0 to 1.3 stays as it is in ``tb/``. ``make r14-src`` writes the
+testbench of 1.4 to ``build/r14/src/tb/`` by applying ``eco/r14/bench.patch``,
+and the two design files of 1.4 name that copy. Sign-off takes at most twelve
+runs, so the new checks are added to the relink and resets runs, and the
+plusargs stay as they are.
+
+The 1.4 testbench expects 0x51445402 wherever it reads ``ID``. It keeps a
+sticky log for each lane's ``LANE_OVERFLOW`` bit, as it does for bits 8 to
+11, so every ``STATUS`` read of every run is compared on bits 15:12 too.
+
+PHY clock faults
+----------------
+
+With the lane clocks at a quarter of the core rate no buffer fills
+(*Quetzal-DTS specification*, Lanes and deskew), so the testbench overflows
+a lane by running its clock fast. A fast period is two core periods, and a
+stretched low phase adds whole lane periods, so the lane edges keep their
+phase to ``core_clk``. A burst of 32 fast periods while the stream runs
+writes 16 more words than the deskew reads, which fills the lane's buffer and
+sets its overflow flag. The lane is then 16 words ahead, beyond the tolerated
+skew, and the stream stays stopped until a low phase stretched by 16 lane
+periods brings the lane back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Check
+     - Run
+     - Method
+   * - overflow of each lane
+     - relink
+     - A burst on each lane in turn sets bit 9 and bit 12 + N and no other
+       lane's bit. ``irq`` stays low with ``IRQ_ENABLE`` at 0xD00, and again
+       after bit 9 is cleared and every enable is set. A write of 0xF000
+       with ``axi_wstrb`` 0xD, a write of 0, and writes of 0xFF00 to the six
+       unmapped addresses that have the word address of ``STATUS`` in their
+       low bits (0x048 to 0x808) leave the bit set. A W1C of the bit with
+       ``axi_wstrb[1]`` set clears it alone.
+   * - lane reset in a slow clock period
+     - relink
+     - After each lane's overflow, the lane's ``LANE_RESET`` bit is written
+       and cleared inside the stretched low phase that brings the lane back.
+       The lane's own overflow flag is still set, and the lane reset must
+       clear it before the read half leaves reset, so no second overflow
+       event may show in ``STATUS``.
+   * - W1C in the cycle of the event
+     - relink
+     - Seven bursts on lane 1, each with a W1C of bit 13 handled one
+       ``cfg_clk`` cycle later than the one before, across the cycle of the
+       event. The bit must read 1 after a W1C handled in the event's cycle
+       or before it, and 0 after one handled later.
+   * - register reset
+     - relink
+     - ``rst_n`` after an overflow of lane 2 clears bits 9 and 14.
+   * - ``rst_n`` glitch
+     - resets
+     - ``rst_n`` low for one core period at the first beat of a read-out.
+       Nothing of that read-out may leave ``spec_``, and the stream must
+       start again with the same latency.
+
+``irq``, with ``IRQ_ENABLE[9]`` alone set, times the event. ``axi_bvalid``
+rises at the ``cfg_clk`` edge that ends the cycle in which the write is
+handled, and ``irq`` one edge after the edge that ends the event's cycle, so
+a W1C handled in the event's cycle shows ``irq`` 2 core cycles after
+``axi_bvalid``. A burst without a W1C and a write alone give the delay of
+each from the lane edge before the burst, and the seven W1Cs are placed
+around the cycle where they meet. The run fails unless one of them meets the
+event. In the relink run of quetzal_dts_14 (seed 1) the event comes
+47 core cycles after the lane edge and a write's ``axi_bvalid`` 7 cycles
+after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - ``axi_bvalid`` after the lane edge
+     - ``irq`` after the lane edge
+     - Bit 13 read
+   * - 39, 41, 43
+     - 47
+     - 1
+   * - 45, the event's cycle
+     - 47
+     - 1
+   * - 47, 49, 51
+     - 47
+     - 0
+
+The glitch is shorter than the minimum of 4 core periods (*Quetzal-DTS
+specification*, Minimum lengths). It falls half a core period before the
+third core edge after the one that takes in ``bin_first``, the edge at which
+the first beat of a read-out enters the control delay of ``spectrum_out``,
+and ends half a period after that edge. The core reset then lasts three
+edges, that one and the two of its synchronizer's release. The ``cfg_clk``
+divider also sees the short reset, and the ready outputs were high at the
+eighth core edge after it, so the check that holds them low to the ninth
+edge is left out for this reset.
+The check that ``spec_`` is zero while ``spec_valid`` is low now counts core
+edges from the fall of ``rst_n`` rather than while it is low, which is the
+same for every reset of the minimum length.
+
+Mutants caught
+--------------
+
+The two survivors of sign-off's default draw on releases 1.0 to 1.3, and the
+one survivor of the first run of the draw on 1.4, are caught on 1.4
+(quetzal_dts_14, ``--only mutants``). The third is the one drawn mutant in
+the logic that 1.4 adds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Mutant
+     - Caught by
+     - Why
+   * - ``resets.acknowledge_sync.stable[3]`` stuck at 1
+     - relink
+     - With the acknowledge stuck, lane 3's read half leaves reset at the
+       first core edge after its ``LANE_RESET`` bit clears, inside the
+       stretched low phase and before any lane edge has cleared the write
+       half. The read half then synchronizes the overflow flag that the
+       burst left set, and its rise is a second overflow event. ``STATUS``
+       reads 0x000082F1 where 0x000000F1 is expected. At the lane clock's
+       own rate every source of a lane reset lasts longer than a lane
+       period, so the write half is cleared first (Lane resets, Acknowledge
+       mutant).
+   * - ``accumulate.banks[0].bank.rst`` stuck at 0 in the logic of
+       ``gather.delay_first``
+     - resets
+     - The glitch's one core edge inside ``rst_n`` takes the first beat of
+       the read-out into ``delay_first``, and the two edges after it only
+       shift it along the three stages, so ``spec_first`` rises with
+       ``spec_valid`` low. A reset with two or more core edges inside flushes
+       ``delay_first``, so no reset of the minimum length shows this mutant.
+   * - ``registers.aw_addr[9]`` stuck at 0 in the decode of the
+       ``LANE_OVERFLOW`` clear
+     - relink
+     - A write to 0x808, which is unmapped, clears the lane bits. The
+       writes to the unmapped aliases of ``STATUS`` were added for it.
+
+Results
+-------
+
+On commit ``17bbe03``, ``signoff run signoff/quetzal_dts_14.toml --only
+bench -j 4`` and the same on ``signoff/quetzal_dts_14_1200.toml`` passed
+with 19 of 19 items each, and ``--only lock,design`` passed on both. The
+testbench of ``tb/`` still passes ``--only bench`` on
+``signoff/quetzal_dts_13.toml``. The mutant runs are ``--only mutants -j 4``
+on quetzal_dts_13 with the testbench of ``tb/`` and on quetzal_dts_14 with
+that of 1.4, before and after the alias writes (commits ``d57d368`` and
+``17bbe03``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.3, ``tb/``
+     - 1.4, ``d57d368``
+     - 1.4, ``17bbe03``
+   * - mutants caught, all (bar 26 of 30)
+     - 29 of 30
+     - 29 of 30
+     - 30 of 30
+   * - mutants caught, control logic (bar 14 of 20)
+     - 19 of 20
+     - 20 of 20
+     - 20 of 20
+   * - relink run, core cycles
+     - 24,693
+     - 38,665
+     - 38,665
+   * - resets run, core cycles
+     - 65,029
+     - 74,501
+     - 74,501
+   * - twelve runs together in ``bench``
+     - 16.2 s
+     - 21.1 s
+     - 13.8 s
+
+The times depend on the machine's load. The new checks have not yet run on
+the synthesized or final netlists of 1.4, since ``gatesim`` needs the 1.4
+layout.
+
 Reference model
 ===============
 
@@ -838,9 +1032,15 @@ at the resolution of the lane clock phases, the NCO and mixer, the
 resampler with its slips, frames, ramp limit, carried step and frame
 advance, the commits and the switch sample, the frame records and
 integration counter, and the accumulation with its frame queue, banks,
-write buffer and readout. Run with ``--figures`` it prints the throughput,
-slip and latency figures, and with ``--case`` it runs a case file of
-``tests/cases/``.
+write buffer and readout. Its register side holds ``ID``, the sticky
+``STATUS`` bits, ``IRQ_ENABLE`` and ``irq`` for the release given, so that
+release 1.4 reads ``ID`` 0x51445402 and keeps ``LANE_OVERFLOW``. Run with
+``--figures`` it prints the throughput, slip and latency figures, and with
+``--case`` it runs a case file of ``tests/cases/``. A case can give a lane
+bursts of words at half the lane period, as a PHY clock at twice its rate
+would. With ``--revision`` the case also prints ``ID`` and the ``STATUS``
+bits that its overflows set in that release. Without it the output is the
+same as before the option was added.
 
 Its self-tests, ``tests/test_model.py``, run under pytest and check:
 
@@ -876,6 +1076,12 @@ Its self-tests, ``tests/test_model.py``, run under pytest and check:
   early ``bin_first``, and the banks holding sums only after a whole start
   spectrum, with ``spec_`` 8 cycles after ``bin_first``,
 * the case ``tests/cases/commit_switch.json``,
+* the register side of each release, ``ID`` and the ``STATUS`` bits by
+  release, the ``LANE_OVERFLOW`` clears (none without ``axi_wstrb[1]`` or by
+  a write of 0, an event winning over a clear in its cycle, the reset), no
+  ``irq`` from ``LANE_OVERFLOW`` alone, the case
+  ``tests/cases/lane_overflow.json`` in releases 1.3 and 1.4, and the
+  ``--revision`` option, whose absence leaves the output as it was,
 * the testbench vectors, which ``make_vectors.py`` must reproduce line for
   line and which must read back as the testbench reads them.
 
@@ -961,7 +1167,8 @@ source of a lane reset lasts longer than that. The testbench does not catch
 the same mutant on release 1.1 either (Lane resets, Acknowledge mutant).
 The second is the reset of
 ``delay_first`` in ``spectrum_out`` lost. Its input is zero from the first
-reset edge, and the shortest core reset flushes it.
+reset edge, and the shortest core reset flushes it. The testbench of 1.4
+catches both, with inputs outside these bounds (Release 1.4 testbench).
 
 The survivors of seeds 2 and 3 are listed below with the shortest input
 that would show each one. Sums grow by at most 2^15 a channel per
