@@ -603,17 +603,25 @@ R14_VIEWS_1125 = VIEW_BUILD=$(R14_BUILD) VIEW_SDC=$(ECO_SRC)/constraints/func.sd
 R14_VIEWS_1200 = VIEW_BUILD=$(R14_BUILD) VIEW_SDC=$(G12_SDC) VIEW_TAG=_1200 AXI_PERIOD=833.33 AXI_CORE_UNCERTAINTY=25 \
   AXI_CFG_UNCERTAINTY=50
 
-.PHONY: r14-checks
-r14-checks: $(R14_SRC)/patched $(G12_SRC)/patched
+.PHONY: r14-checks r14-checks-1125 r14-checks-1200
+r14-checks: r14-checks-1125 r14-checks-1200
+
+r14-checks-1125 r14-checks-1200: $(R14_SRC)/patched $(G12_SRC)/patched
 	@for file in final.odb final.def final.v final.spef final.gds; do \
 	  test -f $(R14_BUILD)/$$file || { echo "r14-checks: $(R14_BUILD)/$$file is missing, run the 1.4 round first"; exit 1; }; \
 	done
+	$(MAKE) r14-checks-at$(subst r14-checks,,$@)
+
+.PHONY: r14-checks-at-1125 r14-checks-at-1200
+r14-checks-at-1125:
 	$(MAKE) $(R14_CHECK_VARS) $(R14_AT_1125) RTL="$(R14_RTL)" XPROP_ID=51445402 checks check-sram-markers margins \
 	  check-free-spares check-free-spares-faults check-spare-use-faults check-clocks-faults \
 	  SPARE_USE_DB=$(R14_BUILD)/final.odb
 	$(MAKE) R14_DEF=$(R14_BUILD)/final.def ECO_CHANGES_14=$(R14_BUILD)/checks_1125/eco_changes.csv eco-changes-14
 	$(MAKE) $(R14_VIEWS_1125) views check-views check-views-faults check-axi-model
 	$(MAKE) CHECKS=$(R14_BUILD)/checks_1125 check-reset-assertions
+
+r14-checks-at-1200:
 	$(MAKE) $(R14_CHECK_VARS) $(R14_AT_1200) RTL="$(R14_RTL)" XPROP_ID=51445402 checks check-sram-markers margins
 	$(MAKE) $(R14_VIEWS_1200) views check-views check-views-faults check-axi-model
 	$(MAKE) CHECKS=$(R14_BUILD)/checks_1200 RESET_PERIOD_NS=0.83333 check-reset-assertions

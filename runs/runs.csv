@@ -55,3 +55,6 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 028,12,signoff,84.9,0.0,9.0,0,142,35690,whole sign-off of the same 1.3 layout at 1.125 GHz with --record: OPEN on the pending drc row alone
 029,12,signoff,31.1,0.0,9.0,0,142,35690,make signoff on a clean checkout of a61d19a (release 1.3): 1.0 1.1 and 1.2 rebuilt byte for byte and OPEN; 1.3 built and OPEN at 1.125 GHz (setup +84.9) and 1.2 GHz (+31.1) on its drc row alone
 030,12,release,84.9,0.0,9.0,0,142,35690,signoff --release of quetzal_dts_13 on the build of 029: SIGNOFF FAIL on the pending drc row alone
+031,12,timing,84.9,0.0,9.0,0,,35690,margins session on the 1.3 build against sign-off's timer: the router timer's joint inputs read the detector's full-adder sum arcs 15.9 ps fast at FF; every corner session now turns them off (+18.46 against sign-off's +18.41)
+032,12,signoff,31.1,0.0,9.0,0,142,35690,release 1.4 metal-only round on the 1.3 DEF (27 spares, 97 pins, 56 nets) and its whole sign-off at 1.2 GHz with --record: FAIL on drc alone before its pending row
+033,12,signoff,84.9,0.0,9.0,0,142,35690,whole sign-off of the same 1.4 build at 1.125 GHz with --record: FAIL on drc alone before its pending row

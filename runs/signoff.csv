@@ -71,6 +71,42 @@ quetzal_dts_13_1200,setup_slack_ns,0.031062
 quetzal_dts_13_1200,synth_cells,43958
 quetzal_dts_13_1200,timed_endpoints,49281
 quetzal_dts_13_1200,wire_length_um,401456
+quetzal_dts_14,bench_cycles,13942
+quetzal_dts_14,bench_latency_cycles,28
+quetzal_dts_14,bench_latency_spread_cycles,0
+quetzal_dts_14,bench_samples_per_cycle,3.9961
+quetzal_dts_14,bench_stall_cycles,0
+quetzal_dts_14,cell_area_um2,8594.04
+quetzal_dts_14,core_area_um2,65932.4
+quetzal_dts_14,die_area_um2,68513.4
+quetzal_dts_14,excepted_endpoints,1224
+quetzal_dts_14,exceptions,15
+quetzal_dts_14,hold_slack_ns,0.008991
+quetzal_dts_14,max_delays_ns,1.6389
+quetzal_dts_14,period_ns,0.8889
+quetzal_dts_14,power_mw,81.014
+quetzal_dts_14,setup_slack_ns,0.084932
+quetzal_dts_14,synth_cells,43492
+quetzal_dts_14,timed_endpoints,49289
+quetzal_dts_14,wire_length_um,402652
+quetzal_dts_14_1200,bench_cycles,13942
+quetzal_dts_14_1200,bench_latency_cycles,28
+quetzal_dts_14_1200,bench_latency_spread_cycles,0
+quetzal_dts_14_1200,bench_samples_per_cycle,3.9961
+quetzal_dts_14_1200,bench_stall_cycles,0
+quetzal_dts_14_1200,cell_area_um2,8594.04
+quetzal_dts_14_1200,core_area_um2,65932.4
+quetzal_dts_14_1200,die_area_um2,68513.4
+quetzal_dts_14_1200,excepted_endpoints,1224
+quetzal_dts_14_1200,exceptions,15
+quetzal_dts_14_1200,hold_slack_ns,0.008991
+quetzal_dts_14_1200,max_delays_ns,1.56333
+quetzal_dts_14_1200,period_ns,0.83333
+quetzal_dts_14_1200,power_mw,86.3426
+quetzal_dts_14_1200,setup_slack_ns,0.031062
+quetzal_dts_14_1200,synth_cells,43492
+quetzal_dts_14_1200,timed_endpoints,49289
+quetzal_dts_14_1200,wire_length_um,402652
 quetzal_dts_eco,bench_cycles,13942
 quetzal_dts_eco,bench_latency_cycles,28
 quetzal_dts_eco,bench_latency_spread_cycles,0
