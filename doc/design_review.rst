@@ -245,3 +245,78 @@ budgets. Each fix is in *Quetzal-DTS release 1.3: base layers*.
        1.125 GHz and 3.2 mW at 1.2 GHz.
      - ``signoff validate`` of both configurations, and ``ir`` in runs 027
        (1.98%) and 028 (1.85%)
+
+Per-lane overflow status as a metal-only ECO (release 1.4)
+==========================================================
+
+A reader with the statement of work, the plan with its release 1.4 section
+and the released project looked for faults in ordinary operation, at mode
+changes, resets and rebuilds, and against the budgets. Each fix is in
+*Quetzal-DTS release 1.4: per-lane overflow status*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 38 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B14-1
+     - Every older configuration names the one testbench, so a bench that
+       expects ID 0x51445402 and bits 15:12 fails their bench, gate
+       simulation and mutant checks, and a bench that reads the ID and skips
+       the new tests passes a 1.4 netlist whose rewiring failed.
+     - serious
+     - ``tb/`` and its lock stay as they are. The 1.4 bench is
+       ``eco/r14/bench.patch`` applied to a copy, named only by the two 1.4
+       design files.
+     - ``make signoff`` in run 034 (1.0 to 1.3 with their verdicts and
+       figures, the patched bench on the 1.4 netlist at both clocks)
+   * - B14-2
+     - One 1.4 design file made from that of 1.1 runs the bench, the gate
+       simulations and the power workload of the 1.2 GHz configuration at
+       1.125 GHz, which leaves its power and IR about 6% low.
+     - serious
+     - Two design files, ``eco/r14/design.json`` from that of 1.1 and
+       ``eco/r14/design_1200.json`` from that of the grade, each named by its
+       own configuration.
+     - the bench and ``power`` of ``quetzal_dts_14_1200`` at 0.83333 ns in
+       runs 032 and 034
+   * - B14-3
+     - The 1.3 checks leave spares out by the ``spare_`` prefix and the
+       round keeps the names, so the four new ``cfg_clk`` flops would be
+       counted as spares, their scan cost unreported and the free-spare
+       coverage overstated.
+     - serious
+     - A spare is left out only while every input of it is on its own
+       group's tie nets. A used spare flop is a functional ``cfg_clk``
+       register in ``check-clocks`` and is named with its scan cost in
+       ``check-scan``, and the coverage counts free spares alone.
+     - ``make r14-checks`` (check-clocks, check-scan, check-free-spares) and
+       ``make check-spare-use-faults``, which fails with the rule by name
+   * - B14-4
+     - An added sink loads its ``cfg_clk`` leaf and the reroute redraws the
+       whole leaf, so the clock at the other sinks moves by a few ps, against
+       +9.0 ps of hold and +4.0 ps on ``cfg_clk_out`` in shift, with no hold
+       cell to add afterwards.
+     - serious
+     - The flops take leaves 2, 6 and 8, which drive no AXI port register
+       and lie off the ``cfg_clk_out`` branch. Every path on a touched leaf
+       is timed at SS and FF in both modes before the round is accepted, and
+       no spare buffer is used.
+     - ``make r14-leaves`` (arrival moved 4.9 ps at most, hold on the
+       touched leaves +16.3 to +15.9 ps) and both sign-offs in runs 032 to
+       034
+   * - B14-5
+     - A round that picks its cells from ``doc/spare_map.csv`` and marks
+       their use in the same file makes a clean rebuild pick other cells, or
+       stops ``make spare-map`` from reproducing the 1.3 view.
+     - serious
+     - The 1.3 map stays as generated. The round reads the committed
+       ``eco/r14/assignment.csv``, and the 1.4 map, the change list and the
+       free-spare coverage are generated from the 1.4 DEF into files of
+       their own.
+     - ``make signoff`` on a clean checkout in run 034, which rebuilt the
+       1.4 DEF with the SHA-256 of the development build

@@ -264,6 +264,16 @@ Liberty views carry its own timing. The spare map
 place, for metal-only ECOs on the base layers of 1.3 (*Quetzal-DTS release
 1.3: base layers*, Metal-only ECOs).
 
+Release 1.4 changes the metal layers of 1.3 alone, so its LEF, pins and pin
+order are those of 1.3 and 1.1. Its views are written the same way from
+``build/r14`` into ``build/r14/views_1125`` and ``build/r14/views_1200``
+(``make r14-checks``). The netlist and SPEF differ from those of 1.3 in the
+27 used spare cells and the nets of the round, and the Liberty views carry
+the 1.4 timing. ``ID`` reads 0x51445402, which tells software the 1.4
+function from that of 1.0 to 1.3. ``doc/spare_map_14.csv`` marks each spare
+cell free or names the nets on its pins, and ``doc/eco_changes_14.csv``
+lists every pin that the round connected anew.
+
 Timing model
 ------------
 

@@ -35,6 +35,62 @@ The first picture is the routed layout of 1.3, the second its 59 spare
 groups. `doc/layout.png` is that of 1.1, which speed grade 1200 keeps cell
 for cell and wire for wire.
 
+## Release 1.4: per-lane overflow status, a metal-only ECO
+
+Release 1.4 adds `STATUS[15:12]` (`LANE_OVERFLOW`), one sticky bit per lane
+set by that lane's overflow event, cleared by a write of 1 with
+`axi_wstrb[1]` set, and without an interrupt enable of its own, and `ID`
+reads 0x51445402. The RTL change is `eco/r14/rtl.patch` on the 1.1 RTL, in
+`axi_regs` alone, and the bench change is `eco/r14/bench.patch` on a copy of
+`tb/`, so releases 1.0 to 1.3 keep their bench. The change is made in the
+metal layers of the routed 1.3 database: `make r14` runs the round of
+`flow/quetzal_dts/spare_eco.tcl` in `build/r14`, which starts only from the
+1.3 DEF of run 029 and connects the pins that `eco/r14/assignment.csv`
+lists. 27 spare cells of groups `g00`, `g01`, `g54` and `g55` are used (four
+`DFFHQNx1` on three `cfg_clk` leaves that drive no AXI port register and lie
+off the `cfg_clk_out` branch), 97 pins change net, 55 nets are routed again
+and the router detours one more, with no violation and no antenna fault. No
+cell is added, removed, moved or resized, and no spare buffer is used
+(*Quetzal-DTS release 1.4: per-lane overflow status* has the logic, the
+round and its timing).
+
+![spare cells used by release 1.4 (marked) and the wires that its round routed, west strip and south band, x 0 to 80 um, y 0 to 180 um](doc/eco_14.png)
+
+Both sign-off configurations judge the same DEF, GDS and netlist of
+`build/r14`: `signoff/quetzal_dts_14.toml` (1.125 GHz limits, 1.1
+constraints, SRAMs at 3.0 mW) and `signoff/quetzal_dts_14_1200.toml` (1200
+limits and constraints, SRAMs at 3.2 mW), each with its own design file, so
+that the bench, the gate simulations and power run at its own period. Their
+`[frozen]` tables start from the routed 1.3 DEF and keep ports, pins, pin
+order, outline, placement and base layers, which pass with 0 cells added,
+removed, moved or resized and 56 nets rerouted. Both end on the `drc` row
+of 1.3 alone: the same 142 `M4.S.2` markers inside the SRAM abstract.
+
+| Target, runs 032 and 033 | Limit | 1.125 GHz (`quetzal_dts_14`) | 1.2 GHz (`quetzal_dts_14_1200`) | Source |
+|---|---|---|---|---|
+| setup, function, SS / TT / FF | slack >= 0 | +84.9 / +208.9 / +247.0 ps | +31.1 / +169.9 / +227.0 ps | sign-off `slack` |
+| hold, every mode and corner | slack >= 0 | +9.0 ps (FF) | +9.0 ps (FF) | sign-off `slack` |
+| Equivalence with the synthesized 1.4 RTL | every point | 11,957 registers, 297 outputs | the same | sign-off `equiv` |
+| Base layers against 1.3 | unchanged | 0 cells added, removed, moved or resized | the same | sign-off `frozen` |
+| Bench, patched copy | pass | 12 runs, ID and bits 15:12 lane by lane | the same at 0.83333 ns | sign-off `bench`, `gatesim` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Touched leaves, hold at FF, before and after | slack >= 0 | +16.3 to +15.9 ps; other sinks' clock moved 3.5 ps at most | the same | `make r14-leaves` |
+| Set path, `core_clk` to `cfg_clk` | one core period | +386.8 ps | +334.6 ps | `make r14-leaves` |
+| `cfg_clk_out` in shift, hold at FF | slack >= 0 | +4.0 ps | +4.0 ps | `make margins` |
+| Spare flops in use | on no chain, counted | 4 `cfg_clk` flops, 11,933 of 11,937 flops on a chain | | `make check-scan`, `check-clocks` |
+| Free-spare coverage | at most 30 um | 27.9 um, 799 cells free | | `make check-free-spares` |
+| Static IR drop | at most 3% per rail | 1.85% | 1.98% | sign-off `ir` |
+| Power, workload, TT | none | 81.0 mW | 86.3 mW | sign-off `power` |
+| DRC | no marker beyond a stock block's | 142 `M4.S.2` markers inside the SRAM abstract | the same | sign-off `drc`, open |
+
+The 1.4 spare map with each cell's use (`doc/spare_map_14.csv`), the change
+list against 1.3 (`doc/eco_changes_14.csv`) and the free-spare coverage
+(`doc/spare_coverage_14.txt`) are generated from the 1.4 DEF by
+`make spare-map-14 eco-changes-14 spare-coverage-14`; `doc/spare_map.csv`
+stays the view of 1.3. `make r14-checks` runs the project's checks, margins
+and views at both clocks (views in `build/r14/views_1125` and
+`build/r14/views_1200`). `doc/layout_14.png` is the routed 1.4 layout.
+
 ## Release 1.3: base layers with spare cells
 
 Release 1.3 is commit `a61d19a`. It is a new layout of the 1.1 RTL
