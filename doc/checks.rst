@@ -632,6 +632,14 @@ current build, kept outside the project.
        synthesized netlist
      - FAIL, outputs unknown from the first cycle, and the AXI read stuck
        until the watchdog
+   * - ``check-xprop``
+     - the 1.4 RTL and routed netlist with the ID of 1.0 to 1.3 expected
+       (``XPROP_ID`` left at its default)
+     - FAIL, ID read 51445402, expected 51445401
+   * - ``r14-leaves``
+     - a report cut short (its last line missing) and a negative slack,
+       each in a copy of one session's report
+     - FAIL on each
    * - ``check-scan``
      - scan enable of one ``lane_clk2`` buffer word flop tied low in a copy
        of the final netlist

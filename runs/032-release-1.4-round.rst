@@ -160,3 +160,64 @@ Checks
    check-reset-assertions: PASS (the 1.0 and 1.1 designs pass resets, relink,
         midframe at a core period of 0.83333 ns, and each of 11 cases fails
         on the assertions named for it or, where none are, on none)
+
+``make r14-checks-1125`` on the build, against run 033::
+
+   check-clocks: PASS (nearest its limit: core_clk insertion 286.2 ps of 350
+        at slow; spare flops left out 114 (clock pins tied); spare flops in
+        use 4 (in their domains), spare_g00_dff_1/CLK among them)
+   check-gray: PASS (nearest its limit: lane 3 read pointer delay 198.8 ps of
+        400.0 at slow; spare flops left out 114 (clock pins tied, no
+        crossing))
+   check-cells: PASS (SLVT 7.30% of 52175 cells, limit 28%; utilization
+        54.6%; 799 spare cells counted; 27 spare cells in use)
+   check-xprop: PASS (RTL and final.v: 64819 samples of 27 control outputs
+        known over 2400 cycles after release, smp_valid first high at cycle
+        1637)
+   check-scan: PASS (16 chains, longest 871 flops, 2680 shift cycles
+        compared; 114 spare flops plain, on no chain; 4 functional flops on
+        no chain (spare flops in use), so 11933 of 11937 flops are on a chain
+        (99.97%): spare_g00_dff_1, spare_g01_dff_1, spare_g54_dff_1,
+        spare_g54_dff_2)
+   check-sram-markers: PASS (142 M4.S.2 markers, each within 50 nm of a
+        signal pin of one of 8 fakeram7_2048x39 on that pin's row)
+   margins: PASS (45 worst paths timed, none negative; smallest 4.0 ps, shift
+        hold cfg_clk_out)
+   check-free-spares: PASS (every one of 2460068 sites within 27.918 um (L1)
+        of a group center, limit 30 um, worst at site (2.187, 123.795) of
+        ROW_450_1, nearest group g01 at (19.980, 113.670); 59 groups of 799
+        free cells, 55 with a complete mix; 27 spare cells in use)
+   check-free-spares-faults: PASS (check-free-spares fails at 30 um with g01
+        removed from a copy of build/r14/final.def: a site 37.773 um from the
+        nearest group, over 30 um: site (2.187, 113.805) of ROW_413_1,
+        nearest group g00 at (19.575, 93.420))
+   check-spare-use-faults: PASS (check-clocks keeps 4 used spare flops in
+        their domains, spare_g00_dff_1/CLK among them, and ends in PASS; with
+        SPARE_RULE=name it fails at every corner on a used spare flop left
+        out)
+   check-clocks-faults: PASS (check-clocks passes with 118 spare flops left
+        out, and fails at each corner on
+        interpolate.frame_limited$_DFFE_PP_/CLK alone once it is cut)
+   eco-changes: PASS (97 pins changed on 33 instances, 27 of them spare
+        cells; 29 nets routed differently, 27 added, 0 removed; 397016
+        components, none added, removed, moved, re-oriented or of another
+        master; written to build/r14/checks_1125/eco_changes.csv)
+   check-views: PASS (742 port bits of 57 ports in the netlist, the LEF and 3
+        Liberty views, on their planned edges at or below M7, VDD and VSS on
+        M9)
+   check-views-faults: PASS (check-views fails without irq in the LEF and
+        without axi_wvalid in the slow Liberty)
+   check-axi-model: PASS (worst master slack +47.3 ps, hold from
+        block/axi_rdata[13] to capture_axi_rdata_13/D, model, fast; largest
+        difference from flat +4.7 ps (launch_axi_wvalid hold, model, slow),
+        tolerance 5 ps)
+   check-reset-assertions: PASS (the 1.0 and 1.1 designs pass resets, relink,
+        midframe, and each of 11 cases fails on the assertions named for it
+        or, where none are, on none)
+
+Every check passed at both clocks. ``check-scan`` names the four used spare
+flops as functional ``cfg_clk`` flops on no chain, 11,933 of 11,937 flops on
+a chain, and ``check-clocks`` keeps them in their domain's insertion and
+skew. ``check-spare-use-faults`` fails ``check-clocks`` at every corner on a
+used spare flop once the rule by name leaves it out. The insertion, skew,
+Gray and AXI model figures are those of 1.3.
