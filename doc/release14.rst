@@ -278,3 +278,99 @@ together by a model of its own, which sign-off's timer does not, and read the
 detector's full-adder sum arcs about 15 ps faster at FF (run 031). Every
 corner session of the project's checks, this one included, now turns that
 off, and agrees with sign-off within 0.3 ps on paths that end at a register.
+
+Testbench
+=========
+
+``eco/r14/bench.patch`` expects ``ID`` 0x51445402 and compares bits 15:12 in
+every ``STATUS`` read. Overflows cannot happen with the lane clocks at their
+own rate, so the relink run drives each lane's clock fast in a burst, which
+sets that lane's bit and bit 9 alone, and checks the clear with and without
+``axi_wstrb[1]``, writes of 0, the unmapped aliases of ``STATUS``, a clear
+stepped across the cycle of the event, the register reset and the absence of
+``irq`` from the new bits. The same patch kills the two mutant survivors of
+1.1 to 1.3 (*Quetzal-DTS verification plan*, Release 1.4 testbench).
+
+Results
+=======
+
+Runs 032 (1.2 GHz) and 033 (1.125 GHz) are the whole sign-offs of the
+development build, and ``make signoff`` on a clean checkout of the release
+commit (run 034) rebuilt 1.0 to 1.3 and the same 1.4 DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Limit
+     - 1.125 GHz
+     - 1.2 GHz
+   * - setup, function, SS / TT / FF
+     - slack >= 0
+     - +84.9 / +208.9 / +247.0 ps
+     - +31.1 / +169.9 / +227.0 ps
+   * - hold, every mode and corner
+     - slack >= 0
+     - +9.0 ps (FF)
+     - +9.0 ps (FF)
+   * - ``equiv`` against the synthesized 1.4 RTL
+     - every point
+     - 11,957 registers, 297 outputs
+     - the same
+   * - ``frozen``: ports, pins, pin order, outline, placement, base layers
+     - unchanged
+     - unchanged; 0 cells added, removed, moved or resized, 56 nets
+       rerouted
+     - the same
+   * - mutants, all and control
+     - 26 of 30, 14 of 20
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+   * - coverage, lines and branches
+     - 90%
+     - 99.5%, 99.5%
+     - 99.5%, 99.5%
+   * - port skew at port registers, ``cfg_clk`` (SS)
+     - 88.9 and 83.3 ps
+     - 4.3 ps
+     - 4.3 ps
+   * - static IR drop
+     - 3% per rail
+     - 1.85%
+     - 1.98%
+   * - power at TT, workload
+     - none
+     - 81.0 mW
+     - 86.3 mW
+   * - DRC
+     - no marker beyond a stock block's
+     - 142 ``M4.S.2`` in the SRAM abstract
+     - the same
+
+Every figure that does not depend on the change is that of 1.3: the
+insertion (286.2 ps for ``core_clk``), skew, Gray bus and crossing figures,
+the SLVT share (7.30% of 52,175 cells) and the test top's AXI margin
+(+47.3 ps), all from ``make r14-checks``. The margins session reads +4.0 ps
+on ``cfg_clk_out`` in shift at FF, its smallest slack, at both clocks.
+``check-clocks`` keeps the four used spare flops in ``cfg_clk``, and
+``check-scan`` names them as functional flops on no chain, so 11,933 of
+11,937 flops are on a chain. The free spares, 799 cells, still reach every
+site within 27.9 um.
+
+Both configurations end on one row of ``signoff/pending``: the ``drc``
+markers of 1.3, 142 ``M4.S.2`` markers with the same first coordinates, each
+inside the SRAM abstract beside a pin (``make check-sram-markers``).
+
+Open
+====
+
+- The ``drc`` row, so release 1.4 is not signed off.
+- The relink run overflows a lane with a clock burst, and the resets run
+  kills the ``banks[0].bank.rst`` survivor with an ``rst_n`` pulse of one
+  core period, below the minimum of four; both stimuli lie outside the
+  specification.
+- A spare counts as free while its inputs are on its own ties, whatever its
+  output drives, and ``check-scan`` reports the used spare flops without a
+  limit to fail on.
+- The round's branch for a pin without an access point has not run.

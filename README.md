@@ -352,6 +352,14 @@ Closed:
   and the project's checks, margins, views and view checks at both clocks,
   with the spare coverage check and its fault (`make r13-checks`), and the
   spare map.
+- Release 1.4: the per-lane overflow bits and the new `ID` as an RTL and a
+  bench patch, made in the metal layers of the routed 1.3 database by a
+  scripted round from a committed assignment (`make r14`), timed on every
+  touched leaf before and after (`make r14-leaves`), and its whole sign-off
+  at both clocks with every check but `drc` passing, `equiv` and `frozen`
+  with base layers unchanged included; the project's checks at both clocks
+  with the used-spare rule and its fault (`make r14-checks`), and the 1.4
+  spare map, change list and free-spare coverage.
 - Timing views that carry the AXI interface from `cfg_clk_out` at its pin,
   within 5 ps of flat timing, and a test top whose master meets setup and
   hold with them and flat (`make check-axi-model`), and the views held to
@@ -381,7 +389,9 @@ Open:
   leaves `resets.acknowledge_sync.stable[3]` stuck at 1 alive: every source
   in the testbench is longer than the lane period, so the read half still
   sees two lane edges in reset, and only the assertions, which mutants do
-  not run, would catch it.
+  not run, would catch it. The 1.4 bench kills it and the
+  `banks[0].bank.rst` survivor (30 of 30, 20 of 20), with stimuli that lie
+  outside the specification (Open in release 1.4).
 - The SRAM has a typical-only abstract model, so the paths that touch it,
   its power and the IR figure are estimates. At 1.2 GHz the worst setup path
   runs from an SRAM's `rd_out` to its own `wd_in`, so the grade's +10.2 ps
@@ -425,19 +435,20 @@ Open:
 
 Open in release 1.3:
 
-- No metal-only ECO has been run on the spare cells. The procedure in
-  *Quetzal-DTS release 1.3: base layers* (Metal-only ECOs) is written from
-  the flow's incremental routing, and its first use will be its first test.
+- Release 1.4 is the first metal-only ECO on the spare cells, and used 27
+  of them. The round's branch for a pin without an access point (DRT-1231)
+  has still not run.
 - Sign-off names no spare cell in its reports. `equiv` and `rtl` compare the
   design's 11,953 registers, so the 118 spare flops are outside their
   compare points. Sign-off 1.6d has no check named `scan`, so the chains are
   judged by `make check-scan` alone.
 - The coverage is 27.9 um against 30. A group that moves by about 2 um
   toward the west edge of the west strip would break it.
-- The margins session reads +1.4 ps of hold at FF on a `core_clk` path of the
-  detector where sign-off reads +18.4 ps on the same extraction. The
-  router's timer gives the full adder's sum arc on it -4.1 ps and sign-off's
-  +11.4 ps. The difference was not traced.
+- The margins session read +1.4 ps of hold at FF on a `core_clk` path of the
+  detector where sign-off reads +18.4 ps on the same extraction. Run 031
+  traced it to the router's timer, which takes gate inputs that switch
+  together by a model of its own; every corner session of the checks now
+  turns that off and reads +18.46 ps there.
 - Synthesis adds its 20 ps scan allowance to the 1.0 uncertainty of 26.7 ps
   (46.7 ps in its script), not to the grade's 25 ps, so it aimed 1.7 ps
   beyond the 1200 constraints.
@@ -448,6 +459,29 @@ Open in release 1.3:
   30, 19 of 20).
 - Power is reported at TT alone, and the SRAM's model is typical only, as in
   1.2.
+
+Open in release 1.4:
+
+- Both configurations end on the `drc` row of 1.3 (142 `M4.S.2` markers in
+  the SRAM abstract, each placed beside an SRAM pin by
+  `make check-sram-markers`), so release 1.4 is not signed off.
+- Two of the 1.4 bench's tests drive inputs outside the specification: a
+  lane clock run fast in bursts, to overflow a lane, and an `rst_n` pulse of
+  one core period, below the minimum of four, which alone kills the
+  `banks[0].bank.rst` survivor; no reset of legal length shows that mutant.
+  The same-cycle clear is swept on lane 1 only.
+- A spare counts as free while its inputs are on its own ties, whatever its
+  output drives. `check-scan` names the four used spare flops and their
+  scan cost (11,933 of 11,937 flops on a chain) but has no limit to fail on.
+- The round's own timing report uses the flow's timer with its default
+  joint inputs, and serves as a first look only; `make r14-leaves` and
+  sign-off judge the round. The margins session still reads output-port
+  paths up to 27.4 ps below sign-off, where the router's timer takes a
+  reference pin's late clock arrival (run 031); not traced further.
+- At 1.2 GHz the 1.3 records give setup +167.8 and +211.6 ps at TT and FF,
+  where sign-off 1.6d reads +169.9 and +227.0 ps on the rebuilt 1.3 DEF and
+  on 1.4. The difference lies in the 1.3 records and was not traced.
+- Power at TT alone and the typical-only SRAM model, as in 1.3.
 
 ## RTL freeze
 
