@@ -58,3 +58,6 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 031,12,timing,84.9,0.0,9.0,0,,35690,margins session on the 1.3 build against sign-off's timer: the router timer's joint inputs read the detector's full-adder sum arcs 15.9 ps fast at FF; every corner session now turns them off (+18.46 against sign-off's +18.41)
 032,12,signoff,31.1,0.0,9.0,0,142,35690,release 1.4 metal-only round on the 1.3 DEF (27 spares, 97 pins, 56 nets) and its whole sign-off at 1.2 GHz with --record: FAIL on drc alone before its pending row
 033,12,signoff,84.9,0.0,9.0,0,142,35690,whole sign-off of the same 1.4 build at 1.125 GHz with --record: FAIL on drc alone before its pending row
+034,12,signoff,84.9,0.0,9.0,0,130,35690,make signoff on a clean checkout of 4cb0735: 1.0 to 1.4 DEFs rebuilt byte for byte (1.3 and 1.4 by make r13 and r14 beside it); 1.0 and 1.1 OPEN on drc; stopped during 1.2's sign-off for time
+035,12,signoff,84.9,0.0,9.0,0,142,35690,both 1.4 sign-offs by hand on the build of 034: quetzal_dts_14 ERROR in routing (a tile killed when memory ran out) and OPEN drc otherwise; quetzal_dts_14_1200 killed the same way and run again alone: OPEN on drc alone
+036,12,release,84.9,0.0,9.0,0,142,35690,signoff --release of quetzal_dts_14 on the build of 034: SIGNOFF FAIL on the pending drc row alone, 29 passed

@@ -12,28 +12,34 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 (`core_clk` divided by two). The core clock is 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-The block is **not signed off**. Release 1.3 is commit `a61d19a`: a new
-layout of the 1.1 RTL on the floorplan of 1.1, optimized with the speed grade
-1200 constraints, with 59 groups of spare cells for metal-only ECOs, and
-signed off at 1.125 GHz and at 1.2 GHz. Release 1.2 is commit `ca1cacf`,
-speed grade 1200, release 1.1 with `core_clk` at 1.2 GHz as an ECO of
-threshold swaps on the routed layout of 1.1. Release 1.1 is commit
-`5d8c4af`, an ECO on the routed layout of release 1.0 (commit `a68a781`).
-`make signoff` on a clean checkout of `a61d19a` (run 029) rebuilt the 1.0,
-1.1 and 1.2 layouts byte for byte, signed them off again, built the 1.3
-layout and signed it off at both clocks. All five configurations end SIGNOFF
-OPEN, each on one row of `signoff/pending`, `drc` rule `M4.S.2`, whose reason
-is a fault of the check itself (see Open). The release run of 1.3 at
-1.125 GHz on the same build (run 030, `--release`, at which nothing may be
-open) ends SIGNOFF FAIL on that row alone, as those of 1.1 and 1.2 did.
+The block is **not signed off**. Release 1.4 is commit `4cb0735`: the
+per-lane overflow bits in `STATUS[15:12]` and `ID` 0x51445402, made in the
+metal layers of the routed 1.3 layout by rewiring 27 of its spare cells, and
+signed off at 1.125 GHz and at 1.2 GHz. Release 1.3 is commit `a61d19a`: a
+new layout of the 1.1 RTL on the floorplan of 1.1, optimized with the speed
+grade 1200 constraints, with 59 groups of spare cells for metal-only ECOs.
+Release 1.2 is commit `ca1cacf`, speed grade 1200, release 1.1 with
+`core_clk` at 1.2 GHz as an ECO of threshold swaps on the routed layout of
+1.1. Release 1.1 is commit `5d8c4af`, an ECO on the routed layout of release
+1.0 (commit `a68a781`). Every configuration ends on one row of
+`signoff/pending`, `drc` rule `M4.S.2`, whose reason is a fault of the check
+itself (see Status). On a clean checkout of
+`4cb0735`, all five layouts rebuilt byte for byte; `quetzal_dts_14_1200`
+ends SIGNOFF OPEN on its `drc` row, and the release run of `quetzal_dts_14`
+(`--release`, run 036) ends SIGNOFF FAIL on that row alone, 29 checks
+passing. `make signoff` itself did not finish in this session: it signed off
+1.0 and 1.1 again (OPEN) and was stopped during 1.2, and the 1.4 sign-offs
+ran by hand beside it (`runs/034-release-1.4.rst` says what ran and what did
+not).
 
-![routed block of release 1.3 (run 029), north up, macros in two rows of four columns against the east edge](doc/layout_13.png)
+![routed block of release 1.4 (run 034), north up, macros in two rows of four columns against the east edge](doc/layout_14.png)
 
 ![spare groups of release 1.3 (run 029), each cell drawn 2 um larger, over the macros and the core outline](doc/spares_13.png)
 
-The first picture is the routed layout of 1.3, the second its 59 spare
-groups. `doc/layout.png` is that of 1.1, which speed grade 1200 keeps cell
-for cell and wire for wire.
+The first picture is the routed layout of 1.4, whose cells and places are
+those of 1.3, the second the 59 spare groups of 1.3. `doc/layout_13.png` is
+the layout of 1.3 and `doc/layout.png` that of 1.1, which speed grade 1200
+keeps cell for cell and wire for wire.
 
 ## Release 1.4: per-lane overflow status, a metal-only ECO
 
