@@ -272,7 +272,7 @@ changes, resets and rebuilds, and against the budgets. Each fix is in
      - ``tb/`` and its lock stay as they are. The 1.4 bench is
        ``eco/r14/bench.patch`` applied to a copy, named only by the two 1.4
        design files.
-     - ``make signoff`` in run 034 (1.0 to 1.3 with their verdicts and
+     - ``make signoff`` in run 037 (1.0 to 1.3 with their verdicts and
        figures, the patched bench on the 1.4 netlist at both clocks)
    * - B14-2
      - One 1.4 design file made from that of 1.1 runs the bench, the gate
@@ -283,7 +283,7 @@ changes, resets and rebuilds, and against the budgets. Each fix is in
        ``eco/r14/design_1200.json`` from that of the grade, each named by its
        own configuration.
      - the bench and ``power`` of ``quetzal_dts_14_1200`` at 0.83333 ns in
-       runs 032 and 034
+       runs 032 and 037
    * - B14-3
      - The 1.3 checks leave spares out by the ``spare_`` prefix and the
        round keeps the names, so the four new ``cfg_clk`` flops would be
@@ -307,8 +307,8 @@ changes, resets and rebuilds, and against the budgets. Each fix is in
        is timed at SS and FF in both modes before the round is accepted, and
        no spare buffer is used.
      - ``make r14-leaves`` (arrival moved 4.9 ps at most, hold on the
-       touched leaves +16.3 to +15.9 ps) and both sign-offs in runs 032 to
-       034
+       touched leaves +16.3 to +15.9 ps) and both sign-offs in runs 032,
+       033 and 037
    * - B14-5
      - A round that picks its cells from ``doc/spare_map.csv`` and marks
        their use in the same file makes a clean rebuild pick other cells, or
@@ -318,5 +318,5 @@ changes, resets and rebuilds, and against the budgets. Each fix is in
        ``eco/r14/assignment.csv``, and the 1.4 map, the change list and the
        free-spare coverage are generated from the 1.4 DEF into files of
        their own.
-     - ``make signoff`` on a clean checkout in run 034, which rebuilt the
-       1.4 DEF with the SHA-256 of the development build
+     - ``make signoff`` on clean checkouts in runs 034 and 037, which
+       rebuilt the 1.4 DEF with the SHA-256 of the development build

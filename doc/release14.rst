@@ -295,8 +295,10 @@ Results
 =======
 
 Runs 032 (1.2 GHz) and 033 (1.125 GHz) are the whole sign-offs of the
-development build, and ``make signoff`` on a clean checkout of the release
-commit (run 034) rebuilt 1.0 to 1.3 and the same 1.4 DEF.
+development build. ``make signoff`` on a clean checkout of the release
+commit (run 037) rebuilt 1.0 to 1.3 and the same 1.4 DEF, and signed off
+all seven configurations again with the same verdicts and figures; run 036
+is the release run of ``quetzal_dts_14``.
 
 .. list-table::
    :header-rows: 1
@@ -309,7 +311,7 @@ commit (run 034) rebuilt 1.0 to 1.3 and the same 1.4 DEF.
    * - setup, function, SS / TT / FF
      - slack >= 0
      - +84.9 / +208.9 / +247.0 ps
-     - +31.1 / +169.9 / +227.0 ps
+     - +31.1 / +167.7 / +211.4 ps
    * - hold, every mode and corner
      - slack >= 0
      - +9.0 ps (FF)

@@ -91,7 +91,7 @@ alone, with the same 142 markers::
    * - setup SS / TT / FF, ps
      - +84.9 / +208.9 / +247.0 and +31.1 / +167.8 / +211.6
      - +84.9 / +208.9 / +247.0
-     - +31.1 / +169.9 / +227.0
+     - +31.1 / +167.7 / +211.4
    * - hold, ps
      - +9.0
      - +9.0
@@ -117,12 +117,14 @@ alone, with the same 142 markers::
      - 11,957
      - 11,957
 
-At 1.2 GHz the 1.3 records give +167.8 and +211.6 ps at TT and FF, where
-sign-off 1.6d on the rebuilt 1.3 DEF (``--only timing``, this session) reads
-+169.9 and +227.0 ps, the figures of 1.4, on the same worst paths
-(an SRAM's read data to its write data at TT, a lane's read pointer into its
-synchronizer at FF). The difference lies in the 1.3 records and was not
-traced; the 1.4 change does not move those paths.
+The setup figures are sign-off's ``setup_slack_func_*`` figures, the least
+of the register and output-port setup slacks of each corner. This record
+first gave +169.9 and +227.0 ps at TT and FF for 1.4 at 1.2 GHz, read off
+the register-to-register items (``setup/func/TT`` and ``setup/func/FF``),
+and took the 1.3 figures for a difference. Run 037 traced it: at 1.2 GHz the
+least slack at TT and FF is an output port (``spec_data[48]``, +167.7 and
++211.4 ps on 1.4, +167.8 and +211.6 on 1.3), and the register items read
++169.9 and +227.0 ps on both layouts. The table above gives the figures.
 
 Checks
 ======

@@ -61,3 +61,4 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 034,12,signoff,84.9,0.0,9.0,0,130,35690,make signoff on a clean checkout of 4cb0735: 1.0 to 1.4 DEFs rebuilt byte for byte (1.3 and 1.4 by make r13 and r14 beside it); 1.0 and 1.1 OPEN on drc; stopped during 1.2's sign-off for time
 035,12,signoff,84.9,0.0,9.0,0,142,35690,both 1.4 sign-offs by hand on the build of 034: quetzal_dts_14 ERROR in routing (a tile killed when memory ran out) and OPEN drc otherwise; quetzal_dts_14_1200 killed the same way and run again alone: OPEN on drc alone
 036,12,release,84.9,0.0,9.0,0,142,35690,signoff --release of quetzal_dts_14 on the build of 034: SIGNOFF FAIL on the pending drc row alone, 29 passed
+037,12,signoff,84.9,0.0,9.0,0,142,35690,make signoff on a clean checkout of 4cb0735 as one command (5 h at 8 threads): 1.0 to 1.4 DEFs byte for byte; all seven configurations OPEN on the pending drc row alone; every recorded figure unchanged

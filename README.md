@@ -23,14 +23,12 @@ Release 1.2 is commit `ca1cacf`, speed grade 1200, release 1.1 with
 1.1. Release 1.1 is commit `5d8c4af`, an ECO on the routed layout of release
 1.0 (commit `a68a781`). Every configuration ends on one row of
 `signoff/pending`, `drc` rule `M4.S.2`, whose reason is a fault of the check
-itself (see Status). On a clean checkout of
-`4cb0735`, all five layouts rebuilt byte for byte; `quetzal_dts_14_1200`
-ends SIGNOFF OPEN on its `drc` row, and the release run of `quetzal_dts_14`
-(`--release`, run 036) ends SIGNOFF FAIL on that row alone, 29 checks
-passing. `make signoff` itself did not finish in this session: it signed off
-1.0 and 1.1 again (OPEN) and was stopped during 1.2, and the 1.4 sign-offs
-ran by hand beside it (`runs/034-release-1.4.rst` says what ran and what did
-not).
+itself (see Status). `make signoff` on a clean checkout of `4cb0735` (run
+037, 5 hours at 8 threads) rebuilt all five layouts byte for byte and ended
+SIGNOFF OPEN on that row alone in each of the seven configurations, with
+every figure that `runs/signoff.csv` records unchanged. The release run of
+`quetzal_dts_14` (`--release`, run 036, on a build with the same DEF) ends
+SIGNOFF FAIL on that row alone, 29 checks passing.
 
 ![routed block of release 1.4 (run 034), north up, macros in two rows of four columns against the east edge](doc/layout_14.png)
 
@@ -72,9 +70,9 @@ order, outline, placement and base layers, which pass with 0 cells added,
 removed, moved or resized and 56 nets rerouted. Both end on the `drc` row
 of 1.3 alone: the same 142 `M4.S.2` markers inside the SRAM abstract.
 
-| Target, runs 032 and 033 | Limit | 1.125 GHz (`quetzal_dts_14`) | 1.2 GHz (`quetzal_dts_14_1200`) | Source |
+| Target, runs 032 and 033 (run 037 the same) | Limit | 1.125 GHz (`quetzal_dts_14`) | 1.2 GHz (`quetzal_dts_14_1200`) | Source |
 |---|---|---|---|---|
-| setup, function, SS / TT / FF | slack >= 0 | +84.9 / +208.9 / +247.0 ps | +31.1 / +169.9 / +227.0 ps | sign-off `slack` |
+| setup, function, SS / TT / FF | slack >= 0 | +84.9 / +208.9 / +247.0 ps | +31.1 / +167.7 / +211.4 ps | sign-off `slack` |
 | hold, every mode and corner | slack >= 0 | +9.0 ps (FF) | +9.0 ps (FF) | sign-off `slack` |
 | Equivalence with the synthesized 1.4 RTL | every point | 11,957 registers, 297 outputs | the same | sign-off `equiv` |
 | Base layers against 1.3 | unchanged | 0 cells added, removed, moved or resized | the same | sign-off `frozen` |
@@ -88,6 +86,12 @@ of 1.3 alone: the same 142 `M4.S.2` markers inside the SRAM abstract.
 | Static IR drop | at most 3% per rail | 1.85% | 1.98% | sign-off `ir` |
 | Power, workload, TT | none | 81.0 mW | 86.3 mW | sign-off `power` |
 | DRC | no marker beyond a stock block's | 142 `M4.S.2` markers inside the SRAM abstract | the same | sign-off `drc`, open |
+
+The setup figures are sign-off's, the least of the register and output-port
+slacks of each corner. At 1.2 GHz the least at TT and FF is an output port
+(`spec_data[48]`); this table first gave the register items there (+169.9
+and +227.0 ps), and run 037 traced the difference that they made against
+1.3's +167.8 and +211.6 ps.
 
 The 1.4 spare map with each cell's use (`doc/spare_map_14.csv`), the change
 list against 1.3 (`doc/eco_changes_14.csv`) and the free-spare coverage
@@ -373,7 +377,7 @@ Closed:
 
 Open:
 
-- `drc` rule `M4.S.2`, in all five configurations: all 130 markers stand in
+- `drc` rule `M4.S.2`, in all seven configurations: all 130 markers stand in
   the kit's `fakeram7_2048x39` abstract, between a 24 nm signal pin and the M4 supply
   stripe in line with it (24 nm apart against 40 nm), which sign-off draws
   from the LEF into its windows. No layout of the macro exists, and none
@@ -381,7 +385,8 @@ Open:
   the check (`tool:`), and `make check-sram-markers` stands in for it. Tried
   again with sign-off 1.6d on the build of run 014, it gave the same markers,
   and the builds of 1.1 and of speed grade 1200 give the same 130. The DRC
-  runs on 144 of the die's 720 windows, drawn at random. Four more draws on the 1.0 build (seeds 2 to 5)
+  runs on 144 of the die's 720 windows, drawn at random. Run 037 drew the
+  same markers again in all seven configurations. Four more draws on the 1.0 build (seeds 2 to 5)
   found `M4.S.2` alone, every marker beside an SRAM pin
   (`runs/014-release.rst`). The 1.3 layout gives 142 at both clocks, each
   beside an SRAM pin: 102 at the places that 1.2 marked and 40 in windows
@@ -484,9 +489,6 @@ Open in release 1.4:
   sign-off judge the round. The margins session still reads output-port
   paths up to 27.4 ps below sign-off, where the router's timer takes a
   reference pin's late clock arrival (run 031); not traced further.
-- At 1.2 GHz the 1.3 records give setup +167.8 and +211.6 ps at TT and FF,
-  where sign-off 1.6d reads +169.9 and +227.0 ps on the rebuilt 1.3 DEF and
-  on 1.4. The difference lies in the 1.3 records and was not traced.
 - Power at TT alone and the typical-only SRAM model, as in 1.3.
 
 ## RTL freeze
