@@ -11,7 +11,7 @@ export FLOW_FUNC_SDC
 export FLOW_SPARES := $(SPARES)
 SDC := $(FLOW_FUNC_SDC) constraints/func_scan.sdc constraints/shift.sdc
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
-FLOW := flow/$(DESIGN)
+FLOW ?= flow/$(DESIGN)
 PYTHON_EXE ?= python3
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach kind,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
@@ -114,8 +114,9 @@ early: $(BUILD)/placed.odb
 	@test -f signoff/$(DESIGN).toml || { echo "early: signoff/$(DESIGN).toml is missing"; exit 1; }
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def
 
+FLOORPLAN_CHECK ?= $(if $(wildcard $(FLOW)/check_floorplan.tcl),$(FLOW)/check_floorplan.tcl,flow/check_floorplan.tcl)
 check-floorplan: $(BUILD)/placed.odb
-	DEF=$(BUILD)/placed.def openroad -exit -no_splash flow/check_floorplan.tcl \
+	DEF=$(BUILD)/placed.def openroad -exit -no_splash $(FLOORPLAN_CHECK) \
 	  > $(BUILD)/logs/check_floorplan.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/check_floorplan.log; exit 1; }
 	@grep "^check" $(BUILD)/logs/check_floorplan.log
@@ -587,6 +588,32 @@ spare-coverage-14:
 	@$(call need_def,$(R14_DEF),spare-coverage-14)
 	@$(call free_coverage,$(R14_DEF)) > $(SPARE_COVERAGE_14).new; \
 	  status=$$?; tail -1 $(SPARE_COVERAGE_14).new; mv $(SPARE_COVERAGE_14).new $(SPARE_COVERAGE_14); exit $$status
+
+# Release 2.0 is a new layout of the 1.4 RTL in the compact outline, synthesized
+# natively and optimized with the 1.1 constraints. Its floorplan, clock, ECO and
+# floorplan check scripts are in a folder of their own, flow/quetzal_dts_c, and it
+# runs the stage rules above in build/c, which leaves 1.0 to 1.4 as they are.
+C_BUILD := build/c
+C_FLOW := flow/quetzal_dts_c
+C_SDC := $(ECO_SRC)/constraints/func.sdc
+C_VARS = BUILD=$(C_BUILD) FLOW=$(C_FLOW) RTL="$(R14_RTL)" FLOW_FUNC_SDC=$(C_SDC) SPARES=$(C_FLOW)/spares.tcl
+LEF_DIR := $(PLATFORM)/lef
+UNIT_LEFS := $(foreach vt,R L SL,--lef $(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(LEF_DIR)/fakeram7_2048x39.lef
+
+.PHONY: c c-synth c-floorplan c-global-place c-place c-cts c-route c-final c-check-floorplan c-ci-place
+c-synth c-floorplan c-global-place c-place c-cts c-route c-check-floorplan c-ci-place: c-%: $(R14_SRC)/patched $(ECO_SRC)/patched
+	$(MAKE) $(C_VARS) $*
+
+c: $(R14_SRC)/patched $(ECO_SRC)/patched
+	$(MAKE) $(C_VARS) final
+
+# placed area by unit in the routed 1.4 layout, the basis of the 2.0 regions
+.PHONY: unit-area-14
+unit-area-14:
+	@$(call need_def,$(R14_BUILD)/final.def,unit-area-14)
+	python3 scripts/unit_area.py --def $(R14_BUILD)/final.def $(UNIT_LEFS) \
+	  --run "make unit-area-14 on the routed 1.4 layout" > doc/unit_area_14.txt
+	@cat doc/unit_area_14.txt
 
 # The checks beside sign-off on the 1.4 build at both clocks, as on 1.3, against
 # the sign-off runs of quetzal_dts_14 and quetzal_dts_14_1200. The four-state
