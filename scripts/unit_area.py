@@ -98,17 +98,108 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--fanout", type=int, default=16)
     parser.add_argument("--run", default="")
+    parser.add_argument("--regions", help="region table: name|units|boxes")
+    parser.add_argument("--members", help="write each assigned cell and its region here")
+    parser.add_argument("--plan-def", help="with --regions, the DEF whose unit areas plan each region")
     args = parser.parse_args()
 
     sizes = read_sizes(args.lef)
-    comps, nets = read_def(args.def_file)
-    if not comps or not nets:
-        print("unit-area: FAIL, no components or nets read from %s" % args.def_file)
+    try:
+        comps, nets, kind, unit, rounds = attribute(args.def_file, sizes, args.fanout)
+    except ValueError as error:
+        print("unit-area: FAIL, %s" % error)
         return 1
+    regions = read_regions(args.regions) if args.regions else []
+    if args.members:
+        by_unit = {name: region for region, units, _ in regions for name in units}
+        with open(args.members, "w") as out:
+            for name in sorted(unit):
+                if unit[name] in by_unit:
+                    out.write("%s %s\n" % (name, by_unit[unit[name]]))
+        return 0
+    if regions:
+        return density(args, sizes, comps, regions)
+    print_table(args, sizes, comps, kind, unit, rounds)
+    return 0
+
+
+def read_regions(path):
+    regions = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.strip()
+            if not line or line.startswith("#"):
+                continue
+            name, units, boxes = line.split("|")
+            boxes = [tuple(float(value) for value in box.split()) for box in boxes.split(";")]
+            if any(len(box) != 4 for box in boxes):
+                raise SystemExit("unit-area: FAIL, region %s has a box without four corners" % name)
+            regions.append((name, units.split(","), boxes))
+    return regions
+
+
+def read_places(path):
+    places = {}
+    with open(path) as handle:
+        inside = False
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["COMPONENTS"]:
+                inside = True
+            elif words[:2] == ["END", "COMPONENTS"]:
+                break
+            elif inside and words[:1] == ["-"] and ("PLACED" in words or "FIXED" in words):
+                index = words.index("(")
+                places[words[1]] = (words[2], int(words[index + 1]), int(words[index + 2]))
+    return places
+
+
+def density(args, sizes, comps, regions):
+    plan = collections.Counter()
+    if args.plan_def:
+        plan_comps, _, plan_kind, plan_unit, _ = attribute(args.plan_def, sizes, args.fanout)
+        for name, master in plan_comps.items():
+            if name in plan_unit and plan_unit[name]:
+                plan[plan_unit[name]] += sizes[master]
+    places = read_places(args.def_file)
+    if not places:
+        print("unit-area: FAIL, no placed components in %s" % args.def_file)
+        return 1
+    dbu = 1000.0
+    print("Density by region%s" % (", " + args.run if args.run else ""))
+    print()
+    rule = "=" * 14 + "  " + "=" * 10 + "  " + "=" * 10 + "  " + "=" * 10 + "  " + "=" * 10
+    print(rule)
+    print("%-14s  %10s  %10s  %10s  %10s" % ("Region", "Area (um2)", "Planned", "Placed", "Cells"))
+    print(rule)
+    for name, units, boxes in regions:
+        area = sum((x2 - x1) * (y2 - y1) for x1, y1, x2, y2 in boxes)
+        cells = 0.0
+        count = 0
+        for inst, (master, x, y) in places.items():
+            if master.startswith("FILLER") or master.startswith("DECAP") or master.startswith("fakeram"):
+                continue
+            centre_x = x / dbu
+            centre_y = y / dbu
+            for x1, y1, x2, y2 in boxes:
+                if x1 <= centre_x < x2 and y1 <= centre_y < y2:
+                    cells += sizes[master]
+                    count += 1
+                    break
+        planned = sum(plan[unit] for unit in units) / area if args.plan_def else None
+        print("%-14s  %10.1f  %10s  %9.1f%%  %10d" % (name, area, "%.1f%%" % (100 * planned) if planned is not None else "-",
+                                                     100 * cells / area, count))
+    print(rule)
+    return 0
+
+
+def attribute(path, sizes, fanout):
+    comps, nets = read_def(path)
+    if not comps or not nets:
+        raise ValueError("no components or nets read from %s" % path)
     missing = sorted({master for master in comps.values() if master not in sizes})
     if missing:
-        print("unit-area: FAIL, no size for %s" % ", ".join(missing[:5]))
-        return 1
+        raise ValueError("no size for %s" % ", ".join(missing[:5]))
 
     kind = {}
     for name, master in comps.items():
@@ -123,7 +214,7 @@ def main():
     neighbours = collections.defaultdict(list)
     for _, pins in nets:
         cells = [pin for pin in pins if pin in unit]
-        if 2 <= len(cells) <= args.fanout:
+        if 2 <= len(cells) <= fanout:
             for cell in cells:
                 neighbours[cell].extend(other for other in cells if other != cell)
 
@@ -139,7 +230,10 @@ def main():
             if votes:
                 unit[name] = votes.most_common(1)[0][0]
                 changed = True
+    return comps, nets, kind, unit, rounds
 
+
+def print_table(args, sizes, comps, kind, unit, rounds):
     area = collections.Counter()
     count = collections.Counter()
     for name, master in comps.items():
@@ -163,7 +257,6 @@ def main():
     print("=" * 26 + "  " + "=" * 9 + "  " + "=" * 11 + "  " + "=" * 8)
     print()
     print("standard cells without fill and taps: %.1f um2 in %d rounds of assignment" % (cells_total, rounds))
-    return 0
 
 
 if __name__ == "__main__":
