@@ -34,8 +34,8 @@ all: synth place
 # an input changes and not when it is merely touched or rebuilt alike.
 define content_stamp
 @mkdir -p $(dir $@)
-@{ echo $(2); cat $(1); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.$$$$.new; { echo $(2); cat $(1); } | sha256sum > $$new; \
+  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # synthesis
@@ -615,6 +615,73 @@ unit-area-14:
 	  --run "make unit-area-14 on the routed 1.4 layout" > doc/unit_area_14.txt
 	@cat doc/unit_area_14.txt
 
+# The checks beside sign-off on the 2.0 build at 1.125 GHz, against the whole
+# sign-off run of quetzal_dts_c: clocks, Gray buses, cells, the four-state
+# simulation of the synthesized netlist, scan, SRAM markers, margins, spare
+# coverage with its faults, and the views with their checks.
+C_CHECK_VARS = CHECK_DB=$(C_BUILD)/final.odb CHECK_SPEF=$(C_BUILD)/final.spef CHECK_SYNTH=$(C_BUILD)/synth.v \
+  CHECK_NETLIST=$(C_BUILD)/final.v CHECK_DEF=$(C_BUILD)/final.def CHECKS=$(C_BUILD)/checks CHECK_SDC=$(C_SDC) \
+  SIGNOFF_RUN=build/signoff/c MARGIN_SPEF=build/signoff/c/parasitics MARGIN_SDC=build/signoff/c/timing
+C_VIEWS = VIEW_BUILD=$(C_BUILD) VIEW_SDC=$(C_SDC) FLOW=$(C_FLOW)
+
+.PHONY: c-checks
+c-checks: $(R14_SRC)/patched $(ECO_SRC)/patched
+	@for file in final.odb final.def final.v final.spef final.gds synth.v; do \
+	  test -f $(C_BUILD)/$$file || { echo "c-checks: $(C_BUILD)/$$file is missing, run make c"; exit 1; }; \
+	done
+	$(MAKE) $(C_CHECK_VARS) RTL="$(R14_RTL)" XPROP_ID=51445402 checks check-sram-markers margins \
+	  check-spares check-spares-faults check-free-spares check-free-spares-faults check-clocks-faults
+	$(MAKE) $(C_VIEWS) views check-views check-views-faults check-axi-model
+
+# The 2.0 floorplan check must fail on a copy of the placed DEF with the die of
+# 1.4, on the outline, and on the placed DEF read with a floorplan log whose cell
+# area gives a start of 66%, on utilization.
+C_FLOORPLAN_FAULTS := $(C_BUILD)/checks/floorplan_faults
+.PHONY: c-check-floorplan-faults
+c-check-floorplan-faults:
+	@$(call need_def,$(C_BUILD)/placed.def,c-check-floorplan-faults)
+	@rm -rf $(C_FLOORPLAN_FAULTS) && mkdir -p $(C_FLOORPLAN_FAULTS)/die/logs $(C_FLOORPLAN_FAULTS)/start/logs
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 152496 449280 ) ;/' $(C_BUILD)/placed.def > $(C_FLOORPLAN_FAULTS)/die/placed.def
+	@cp $(C_BUILD)/logs/floorplan.log $(C_FLOORPLAN_FAULTS)/die/logs/
+	@ln -s $(abspath $(C_BUILD)/placed.def) $(C_FLOORPLAN_FAULTS)/start/placed.def
+	@awk '/^floorplan: cells/ { $$3 = sprintf("%.1f", $$3 + 0.017 * 54246.931) } { print }' $(C_BUILD)/logs/floorplan.log \
+	  > $(C_FLOORPLAN_FAULTS)/start/logs/floorplan.log
+	@for fault in die start; do \
+	  DEF=$(C_FLOORPLAN_FAULTS)/$$fault/placed.def openroad -exit -no_splash $(C_FLOW)/check_floorplan.tcl \
+	    > $(C_FLOORPLAN_FAULTS)/$$fault.log 2>&1; echo $$? > $(C_FLOORPLAN_FAULTS)/$$fault.rc; \
+	done
+	@if [ $$(cat $(C_FLOORPLAN_FAULTS)/die.rc) -eq 1 ] && grep -q "^check failed: outline: die is" $(C_FLOORPLAN_FAULTS)/die.log \
+	  && [ $$(cat $(C_FLOORPLAN_FAULTS)/start.rc) -eq 1 ] \
+	  && grep -q "^check failed: utilization: 6[0-9.]*% at the start, over 65%" $(C_FLOORPLAN_FAULTS)/start.log; then \
+	  echo "c-check-floorplan-faults: PASS (the check fails on the 1.4 die and on a start of $$(sed -n 's/^check failed: utilization: \([0-9.]*%\).*/\1/p' $(C_FLOORPLAN_FAULTS)/start.log))"; \
+	else \
+	  echo "c-check-floorplan-faults: FAIL (see $(C_FLOORPLAN_FAULTS))"; exit 1; \
+	fi
+
+# the placed density of each region of the 2.0 floorplan beside the plan, which
+# takes each unit's placed area in the routed 1.4 layout
+C_DENSITY_DEF ?= $(C_BUILD)/placed.def
+.PHONY: c-density
+c-density:
+	@$(call need_def,$(C_DENSITY_DEF),c-density)
+	@$(call need_def,$(R14_BUILD)/final.def,c-density)
+	@python3 scripts/unit_area.py --def $(C_DENSITY_DEF) $(UNIT_LEFS) --regions $(C_FLOW)/regions.txt \
+	  --plan-def $(R14_BUILD)/final.def --run "$(C_DENSITY_DEF)"
+
+# the 2.0 layout, its spare groups, and the spare map from its routed DEF
+C_PICTURE = DEF=$(C_BUILD)/final.def WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl
+.PHONY: c-pictures c-spare-map
+c-pictures:
+	@$(call need_def,$(C_BUILD)/final.def,c-pictures)
+	IMAGE=doc/layout_c.png HIDDEN="M8 M9 V7 V8" $(C_PICTURE) > $(C_BUILD)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(C_BUILD)/logs/picture_final.log; exit 1; }
+	IMAGE=doc/spares_c.png HIDDEN="$(foreach n,1 2 3 4 5 6 7 8 9,M$(n)) $(foreach n,0 1 2 3 4 5 6 7 8,V$(n))" MARK="spare_*" \
+	  $(C_PICTURE) > $(C_BUILD)/logs/picture_spares.log 2>&1 || { tail -20 $(C_BUILD)/logs/picture_spares.log; exit 1; }
+
+c-spare-map:
+	@$(call need_def,$(C_BUILD)/final.def,c-spare-map)
+	python3 scripts/spare_report.py use --def $(C_BUILD)/final.def --lef $(SPARE_LEF) --out doc/spare_map_c.csv
+
 # The checks beside sign-off on the 1.4 build at both clocks, as on 1.3, against
 # the sign-off runs of quetzal_dts_14 and quetzal_dts_14_1200. The four-state
 # simulation runs on the routed netlist, since the round changes it without a
@@ -774,16 +841,27 @@ check-axi-model:
 	    $(AXI_CHECKS)/$(corner)_model.txt $(AXI_CHECKS)/$(corner)_opensta.txt) > $(AXI_CHECKS)/compare.txt; \
 	  status=$$?; cat $(AXI_CHECKS)/compare.txt; exit $$status
 
-# The whole sign-off of release 1.0, then the 1.1 ECO on its routed layout and the
-# whole sign-off of that, then the 1200 round on the routed layout of 1.1 and its
-# sign-off, then the 1.3 layout and its sign-offs at both clocks, one run at a
-# time: about 20 minutes and 36 GB each.
-signoff: final
+# The whole sign-off of every release, in two chains side by side, each with one
+# sign-off at a time: 1.0, the 1.1 ECO on its routed layout, the 1200 round on
+# that of 1.1, and release 2.0 with its checks in one; the 1.3 layout at both
+# clocks and the 1.4 round at both clocks in the other. The sources that both
+# chains read are patched first. One sign-off takes about 40 minutes and up to
+# SIGNOFF_PEAK of memory (run record of the 2.0 sign-off).
+.PHONY: signoff signoff-chain-old signoff-chain-spares
+signoff: $(ECO_SRC)/patched $(G12_SRC)/patched $(R14_SRC)/patched
+	$(MAKE) -j 2 signoff-chain-old signoff-chain-spares
+
+signoff-chain-old: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
 	$(MAKE) eco
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco
 	$(MAKE) grade1200
 	signoff run signoff/$(DESIGN)_1200.toml -j $(THREADS) --out build/signoff/grade1200
+	$(MAKE) c
+	signoff run signoff/$(DESIGN)_c.toml -j $(THREADS) --out build/signoff/c
+	$(MAKE) c-checks
+
+signoff-chain-spares:
 	$(MAKE) r13
 	signoff run signoff/$(DESIGN)_13.toml -j $(THREADS) --out build/signoff/r13
 	signoff run signoff/$(DESIGN)_13_1200.toml -j $(THREADS) --out build/signoff/r13_1200
