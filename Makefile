@@ -489,10 +489,12 @@ r13-checks: r13
 	$(MAKE) CHECKS=$(R13_BUILD)/checks_1200 RESET_PERIOD_NS=0.83333 check-reset-assertions
 
 # Release 1.4 puts spare cells to use. A spare is left out of a check only while
-# every input of it is on a tie net of its own group (flow/lib/spares.tcl and
-# spare_free in scripts/spare_report.py). Any other spare is checked as a
-# functional cell. SPARE_RULE=name brings back the rule of 1.3, which leaves out
-# every spare_* instance by name.
+# every input of it is on a tie net of its own group and its output reaches no
+# other pin, and a tie cell only while its net reaches inputs of free spares of
+# its own group alone (flow/lib/spares.tcl and spare_free in
+# scripts/spare_report.py). Any other spare is checked as a functional cell.
+# SPARE_RULE=name brings back the rule of 1.3, which leaves out every spare_*
+# instance by name.
 #
 # check-spare-use-faults: on SPARE_USE_DB, a database with spare flops in use,
 # check-clocks must keep every used spare flop in its domain, and under
@@ -521,8 +523,8 @@ check-spare-use-faults:
 	else \
 	  ( $(spare_use_database) ) || { echo "check-spare-use-faults: FAIL (no database, see $(SPARE_USE_FAULTS)/used.log)"; exit 1; }; \
 	fi
-	@$(call spare_use_clocks,inputs); inputs=$$?; $(call spare_use_clocks,name); name=$$?; \
-	  used=$$(sed -n 's/^  in use \([^ ]*\) .*/\1/p' $(SPARE_USE_FAULTS)/inputs/clocks.*.rpt | sort -u); \
+	@$(call spare_use_clocks,pins); pins=$$?; $(call spare_use_clocks,name); name=$$?; \
+	  used=$$(sed -n 's/^  in use \([^ ]*\) .*/\1/p' $(SPARE_USE_FAULTS)/pins/clocks.*.rpt | sort -u); \
 	  built=$$(sed -n 's/^spare_use: used flop \(.*\)/\1\/CLK/p' $(SPARE_USE_FAULTS)/used.log 2>/dev/null); \
 	  named=0; \
 	  for corner in $(CHECK_CORNERS); do \
@@ -530,13 +532,13 @@ check-spare-use-faults:
 	      $(SPARE_USE_FAULTS)/name/clocks.txt); \
 	    if [ -n "$$pin" ] && echo "$$used" | grep -qxF "$$pin"; then named=$$((named + 1)); fi; \
 	  done; \
-	  kept=$$(grep -c "spare flops left out that a clock reaches" $(SPARE_USE_FAULTS)/inputs/clocks.txt); \
-	  verdict=$$(tail -1 $(SPARE_USE_FAULTS)/inputs/clocks.txt | cut -d' ' -f2); \
+	  kept=$$(grep -c "spare flops left out that a clock reaches" $(SPARE_USE_FAULTS)/pins/clocks.txt); \
+	  verdict=$$(tail -1 $(SPARE_USE_FAULTS)/pins/clocks.txt | cut -d' ' -f2); \
 	  if [ -n "$$used" ] && [ $$kept -eq 0 ] && { [ -z "$$built" ] || echo "$$used" | grep -qxF "$$built"; } \
 	    && [ $$name -ne 0 ] && [ $$named -eq $(words $(CHECK_CORNERS)) ]; then \
 	    echo "check-spare-use-faults: PASS (check-clocks keeps $$(echo "$$used" | wc -l) used spare flops in their domains, $$(echo "$$used" | head -1) among them, and ends in $$verdict; with SPARE_RULE=name it fails at every corner on a used spare flop left out)"; \
 	  else \
-	    echo "check-spare-use-faults: FAIL (used spare flops '$$(echo $$used)', exit $$inputs with the inputs rule and $$name by name, $$named of $(words $(CHECK_CORNERS)) corners name a used flop, see $(SPARE_USE_FAULTS))"; \
+	    echo "check-spare-use-faults: FAIL (used spare flops '$$(echo $$used)', exit $$pins with the pins rule and $$name by name, $$named of $(words $(CHECK_CORNERS)) corners name a used flop, see $(SPARE_USE_FAULTS))"; \
 	    exit 1; \
 	  fi
 

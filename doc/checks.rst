@@ -459,11 +459,14 @@ Spare cells in use
 A spare cell is free while every input pin of it is on a tie net of its own
 group, that is a net driven by ``spare_gNN_tiehi_k`` or ``spare_gNN_tielo_k``
 of the same ``NN`` (``spare_gNN_tiehi`` and ``spare_gNN_tielo`` in the
-layout). A spare with any input elsewhere, or open, is in use. The checks
-leave out free spares alone and treat a spare in use as a functional cell.
-The rule is written once for Tcl, as ``spare_free`` in
-``flow/lib/spares.tcl``, and once for Python, as ``spare_free`` in
-``scripts/spare_report.py``.
+layout), and its output is open or alone on its net. A tie cell is free while
+every other pin on its net is an input of a free spare of its own group. A
+spare with any input elsewhere or open, an output that reaches another pin or
+a port, or a tie that holds a functional pin, a pin of another group or an
+input of a spare in use, is in use. The checks leave out free spares alone and
+treat a spare in use as a functional cell. The rule is written once for Tcl,
+as ``spare_free`` in ``flow/lib/spares.tcl``, and once for Python, as
+``spare_free`` in ``scripts/spare_report.py``.
 
 .. list-table::
    :header-rows: 1
@@ -495,9 +498,10 @@ On the 1.3 build every spare is free, and the rule leaves out the same 826
 cells as the name did in the floorplan, global placement and routed
 databases. Every
 figure and verdict of the checks above reads as before on that build at
-both clocks. ``SPARE_RULE=name``, given to make or in the environment, leaves
-out every ``spare_*`` instance by its name as the checks of 1.3 did, and
-serves only to show what that misses.
+both clocks. The rule above is ``SPARE_RULE=pins``, the default.
+``SPARE_RULE=name``, given to make or in the environment, leaves out every
+``spare_*`` instance by its name as the checks of 1.3 did, and serves only to
+show what that misses.
 
 ``make check-spare-use-faults`` runs ``check-clocks`` twice on
 ``SPARE_USE_DB``, a database with spare flops in use. It passes only if
@@ -686,7 +690,7 @@ current build, kept outside the project.
        ``registers.irq_reg`` and fed from its D net, in a copy of the 1.3
        database, with ``SPARE_RULE=name`` (``make check-spare-use-faults``)
      - FAIL at every corner on ``spare_g54_dff_2/CLK``, a spare flop left
-       out that a clock reaches. By the inputs rule it passes with 434
+       out that a clock reaches. By the pins rule it passes with 434
        ``cfg_clk`` registers.
    * - ``check-spare-use-faults``
      - the 1.3 database as ``SPARE_USE_DB``, with no spare in use

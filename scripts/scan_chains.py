@@ -7,7 +7,7 @@ import sys
 from collections import defaultdict
 from pathlib import Path
 
-from spare_report import DefError, spare_free, tie_groups
+from spare_report import Connections, DefError, spare_free
 
 CHAINS = 16
 PSEUDO_RANDOM_BITS = 64
@@ -46,10 +46,14 @@ def read_netlist(path, outputs):
     connection = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^()]*?)\s*\)")
     cells = {}
     loads = defaultdict(list)
+    ports = set()
     body = text[text.index(";") + 1:]
     for statement in body.split(";"):
         statement = statement.strip()
-        if not statement or statement.split()[0] in ("input", "output", "wire", "endmodule"):
+        if statement.split()[:1] in (["input"], ["output"]):
+            ports.add(statement.split()[-1])
+            continue
+        if not statement or statement.split()[0] in ("wire", "endmodule"):
             continue
         match = instance.match(statement)
         if not match:
@@ -63,28 +67,31 @@ def read_netlist(path, outputs):
         for pin, net in connections.items():
             if net and not (master in outputs and pin in outputs[master]):
                 loads[net].append((name, pin))
-    return cells, loads
+    return cells, loads, ports
 
 
 def is_spare(name):
     return name.lstrip("\\").startswith("spare_")
 
 
-def free_spares(cells, inputs):
-    """Names of the spare cells whose every input is on a tie net of their own group."""
-    ties = tie_groups((name, net) for name, (_, connections) in cells.items() for net in connections.values())
-    free = set()
+def free_spares(cells, ports, outputs, inputs):
+    """Names of the spare cells that spare_free counts as free."""
+    pins, directions = {}, {}
     for name, (master, connections) in cells.items():
-        if not is_spare(name):
-            continue
-        if master not in inputs:
-            fail(f"no model of {master}, the master of {name}")
-        try:
-            if spare_free(name, [connections.get(pin) or None for pin in sorted(inputs[master])], ties):
-                free.add(name)
-        except DefError as error:
-            fail(str(error))
-    return free
+        for pin, net in connections.items():
+            pins[name, pin] = net or None
+            # a bus port's bits are nets of its name and an index
+            if net and re.sub(r"\[\d+\]$", "", net) in ports:
+                pins["PIN", net] = net
+        if is_spare(name):
+            if master not in inputs:
+                fail(f"no model of {master}, the master of {name}")
+            directions[name] = {**{pin: "OUTPUT" for pin in outputs[master]}, **{pin: "INPUT" for pin in inputs[master]}}
+    connections = Connections(pins, directions)
+    try:
+        return {name for name in directions if spare_free(name, connections)}
+    except DefError as error:
+        fail(str(error))
 
 
 def is_buffer(master):
@@ -150,14 +157,14 @@ def pattern(chain, longest):
 
 def prepare(arguments):
     outputs, inputs = cell_pins()
-    cells, loads = read_netlist(arguments.netlist, outputs)
+    cells, loads, ports = read_netlist(arguments.netlist, outputs)
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     chains = [trace(cells, loads, chain) for chain in range(CHAINS)]
     scan_flops = sum(1 for master, _ in cells.values() if master.startswith("SDF"))
     # Free spare flops have D and CLK tied and stay off the chains. A spare flop in
     # use is a functional flop on no chain, which scan coverage loses.
-    free = free_spares(cells, inputs)
+    free = free_spares(cells, ports, outputs, inputs)
     spare_flops = sorted(name for name, (master, _) in cells.items() if name in free and master.startswith("DFF"))
     used_flops = sorted(name for name, (master, _) in cells.items()
                         if is_spare(name) and name not in free and master.startswith("DFF"))

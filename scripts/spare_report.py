@@ -36,9 +36,9 @@ class DefError(Exception):
 
 
 def spare_rule():
-    rule = os.environ.get("SPARE_RULE") or "inputs"
-    if rule not in ("inputs", "name"):
-        raise DefError(f"SPARE_RULE '{rule}' is neither inputs nor name")
+    rule = os.environ.get("SPARE_RULE") or "pins"
+    if rule not in ("pins", "name"):
+        raise DefError(f"SPARE_RULE '{rule}' is neither pins nor name")
     return rule
 
 
@@ -53,19 +53,60 @@ def tie_groups(terminals):
     return groups
 
 
-def spare_free(name, input_nets, ties):
-    """True while every input of the spare cell is on a tie net of its own group.
-    input_nets holds the net of each input pin, None where it is open; ties is
-    the map of tie_groups. Under SPARE_RULE=name every spare_* name is free."""
-    name = name.lstrip("\\")
-    if not name.startswith("spare_"):
+class Connections:
+    """The nets as the spare rule reads them. pins maps (instance, pin) to a net,
+    None where the pin is open, and a port is instance PIN. directions maps every
+    spare cell to {pin: INPUT or OUTPUT}."""
+
+    def __init__(self, pins, directions):
+        self.pins = pins
+        self.directions = directions
+        self.on_net = {}
+        for terminal, net in pins.items():
+            if net:
+                self.on_net.setdefault(net, []).append(terminal)
+        self.ties = tie_groups((instance, net) for (instance, _), net in pins.items())
+
+    def others(self, instance, pin):
+        net = self.pins.get((instance, pin))
+        if not net:
+            return []
+        return [terminal for terminal in self.on_net[net] if terminal != (instance, pin)]
+
+
+def spare_free(name, connections):
+    """True while the spare cell is free. Under SPARE_RULE=name every spare_* name is."""
+    bare = name.lstrip("\\")
+    if not bare.startswith("spare_"):
         return False
     if spare_rule() == "name":
         return True
-    match = ANY_SPARE.fullmatch(name)
-    if not match:
+    match = ANY_SPARE.fullmatch(bare)
+    if not match or name not in connections.directions:
         return False
-    return all(net is not None and ties.get(net) == match.group(1) for net in input_nets)
+    group = match.group(1)
+    pins = connections.directions[name]
+
+    # A tie cell is used once its net reaches anything but an input of a free
+    # spare of its own group. Any other spare reads its own ties and drives nothing.
+    if TIE_CELL.fullmatch(bare):
+        return all(tie_load(instance, pin, group, connections)
+                   for output, direction in pins.items() if direction == "OUTPUT"
+                   for instance, pin in connections.others(name, output))
+    for pin, direction in pins.items():
+        net = connections.pins.get((name, pin))
+        if direction == "INPUT" and (net is None or connections.ties.get(net) != group):
+            return False
+        if direction == "OUTPUT" and connections.others(name, pin):
+            return False
+    return True
+
+
+def tie_load(instance, pin, group, connections):
+    match = ANY_SPARE.fullmatch(instance.lstrip("\\"))
+    return (match is not None and match.group(1) == group
+            and connections.directions.get(instance, {}).get(pin) == "INPUT"
+            and spare_free(instance, connections))
 
 
 class Row:
@@ -403,15 +444,18 @@ def read_connections(path):
 def spare_use(spares, pins, lef_pins):
     """{name: (free, {pin: net})} of spare components, from the nets of
     read_connections and the pins of read_lef_pins."""
-    ties = tie_groups((instance, net) for (instance, _), net in pins.items())
-    use = {}
+    directions = {}
     for spare in spares:
         comp = spare.comp
         if not lef_pins.get(comp.master):
             raise DefError(f"no LEF pins for {comp.master} ({comp.name})")
-        nets = {pin: pins.get((comp.name, pin)) for pin in lef_pins[comp.master]}
-        inputs = [nets[pin] for pin, direction in lef_pins[comp.master].items() if direction == "INPUT"]
-        use[comp.name] = (spare_free(comp.name, inputs, ties), nets)
+        directions[comp.name] = lef_pins[comp.master]
+    connections = Connections(pins, directions)
+    use = {}
+    for spare in spares:
+        name = spare.comp.name
+        nets = {pin: pins.get((name, pin)) for pin in directions[name]}
+        use[name] = (spare_free(name, connections), nets)
     return use
 
 

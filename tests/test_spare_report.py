@@ -207,27 +207,66 @@ def test_tie_nets_are_those_of_tie_cells():
     assert TIES == {"spare_g01_tielo": "01", "spare_g01_tiehi": "01", "spare_g02_tielo": "02"}
 
 
-@pytest.mark.parametrize("name, nets, free", [
-    ("spare_g01_nand2_1", ["spare_g01_tielo", "spare_g01_tiehi"], True),
-    ("spare_g01_tielo_1", [], True),
-    ("spare_g01_nand2_1", ["spare_g01_tielo", "core_d"], False),
-    ("spare_g01_dff_1", ["spare_g02_tielo", "spare_g02_tielo"], False),
-    ("spare_g01_dff_1", ["spare_g01_tielo", None], False),
-    ("spare_g1_dff_1", ["spare_g01_tielo"], False),
-    ("u_core.stage$_DFF_P_", ["spare_g01_tielo"], False),
+# group 01 with its ties, a NAND2 and a buffer, a flop of group 02 and a functional flop
+DIRECTIONS = {
+    "spare_g01_tielo_1": {"L": "OUTPUT"},
+    "spare_g01_tiehi_1": {"H": "OUTPUT"},
+    "spare_g01_nand2_1": {"A": "INPUT", "B": "INPUT", "Y": "OUTPUT"},
+    "spare_g01_buf_1": {"A": "INPUT", "Y": "OUTPUT"},
+    "spare_g1_buf_1": {"A": "INPUT", "Y": "OUTPUT"},
+    "spare_g02_tielo_1": {"L": "OUTPUT"},
+    "spare_g02_dff_1": {"CLK": "INPUT", "D": "INPUT", "QN": "OUTPUT"},
+}
+PINS = {
+    ("spare_g01_tielo_1", "L"): "spare_g01_tielo",
+    ("spare_g01_tiehi_1", "H"): "spare_g01_tiehi",
+    ("spare_g01_nand2_1", "A"): "spare_g01_tielo",
+    ("spare_g01_nand2_1", "B"): "spare_g01_tiehi",
+    ("spare_g01_buf_1", "A"): "spare_g01_tielo",
+    ("spare_g1_buf_1", "A"): None,
+    ("spare_g02_tielo_1", "L"): "spare_g02_tielo",
+    ("spare_g02_dff_1", "CLK"): "spare_g02_tielo",
+    ("spare_g02_dff_1", "D"): "spare_g02_tielo",
+    ("u_core.stage$_DFF_P_", "D"): "core_d",
+    ("u_core.stage$_DFF_P_", "QN"): "core_q",
+}
+
+
+def free_cells(changes):
+    pins = {**PINS, **changes}
+    connections = sr.Connections(pins, DIRECTIONS)
+    return {name for name in [*DIRECTIONS, "u_core.stage$_DFF_P_"] if sr.spare_free(name, connections)}
+
+
+EVERY_SPARE = {"spare_g01_tielo_1", "spare_g01_tiehi_1", "spare_g01_nand2_1", "spare_g01_buf_1",
+               "spare_g02_tielo_1", "spare_g02_dff_1"}
+
+
+# A spare in use leaves the tie that still holds one of its inputs in use as well.
+@pytest.mark.parametrize("changes, used", [
+    ({}, set()),
+    ({("spare_g01_nand2_1", "B"): "core_d"}, {"spare_g01_nand2_1", "spare_g01_tielo_1"}),
+    ({("spare_g01_nand2_1", "A"): None}, {"spare_g01_nand2_1", "spare_g01_tiehi_1"}),
+    ({("spare_g01_buf_1", "Y"): "spare_out"}, set()),
+    ({("spare_g01_buf_1", "Y"): "core_d"}, {"spare_g01_buf_1", "spare_g01_tielo_1"}),
+    ({("spare_g01_buf_1", "Y"): "irq", ("PIN", "irq"): "irq"}, {"spare_g01_buf_1", "spare_g01_tielo_1"}),
+    ({("u_core.stage$_DFF_P_", "D"): "spare_g01_tielo"}, {"spare_g01_tielo_1"}),
+    ({("u_core.stage$_DFF_P_", "D"): "spare_g01_tiehi"}, {"spare_g01_tiehi_1"}),
+    ({("spare_g01_tiehi_1", "H"): None}, {"spare_g01_nand2_1", "spare_g01_tielo_1"}),
+    ({("spare_g02_dff_1", "D"): "spare_g01_tielo"}, {"spare_g02_dff_1", "spare_g01_tielo_1", "spare_g02_tielo_1"}),
+    ({("PIN", "tie"): "spare_g02_tielo"}, {"spare_g02_tielo_1"}),
 ])
-def test_spare_free_reads_the_inputs(monkeypatch, name, nets, free):
+def test_spare_free_reads_every_pin(monkeypatch, changes, used):
     monkeypatch.delenv("SPARE_RULE", raising=False)
-    assert sr.spare_free(name, nets, TIES) is free
+    assert free_cells(changes) == EVERY_SPARE - used
 
 
 def test_rule_by_name(monkeypatch):
     monkeypatch.setenv("SPARE_RULE", "name")
-    assert sr.spare_free("spare_g01_nand2_1", ["core_d"], TIES)
-    assert not sr.spare_free("u_core.stage$_DFF_P_", [], TIES)
-    monkeypatch.setenv("SPARE_RULE", "names")
+    assert free_cells({("spare_g01_nand2_1", "B"): "core_d"}) == EVERY_SPARE | {"spare_g1_buf_1"}
+    monkeypatch.setenv("SPARE_RULE", "inputs")
     with pytest.raises(sr.DefError):
-        sr.spare_free("spare_g01_nand2_1", [], TIES)
+        free_cells({})
 
 
 # eco_13.def holds the cells of good.def with every spare input on its group's tie
@@ -365,3 +404,4 @@ def test_free_coverage_fails_once_a_group_is_used_up(tmp_path):
     assert last_line(out).startswith("check-free-spares: FAIL (a site 9.477 um from the nearest group, over 6 um")
     status, out = free_coverage(without_nets(tmp_path))
     assert status == 1 and last_line(out).startswith("check-free-spares: FAIL (unparsable input: no NETS section")
+
