@@ -546,7 +546,7 @@ check-spare-use-faults:
 # copy of the DEF without group SPARE_FAULT_GROUP
 free_coverage = $(call spare_coverage,$(1)) --free
 
-.PHONY: check-free-spares check-free-spares-faults
+.PHONY: check-free-spares check-free-spares-faults check-free-spares-tie-faults
 check-free-spares:
 	@mkdir -p $(CHECKS)/spares
 	@$(call free_coverage,$(SPARE_DEF)) > $(CHECKS)/spares/free.txt; \
@@ -563,6 +563,32 @@ check-free-spares-faults:
 	    echo "check-free-spares-faults: PASS (check-free-spares fails at $(SPARE_LIMIT) um with $(SPARE_FAULT_GROUP) removed from a copy of $(SPARE_DEF): $$(tail -1 $(CHECKS)/spares/free_faults/coverage.txt | sed 's/^check-free-spares: FAIL (//; s/)$$//'))"; \
 	  else \
 	    echo "check-free-spares-faults: FAIL (exit $$status with $(SPARE_FAULT_GROUP) removed, see $(CHECKS)/spares/free_faults)"; exit 1; \
+	  fi
+
+# Two copies of the DEF in which functional input pins take constants from
+# SPARE_FAULT_GROUP (tests/cases/spare_constants.py). In the first one pin joins
+# the group's tie-low net, which puts the tie cell in use while the group still
+# counts. In the second the output of every other free cell of the group drives
+# a pin as well, so no cell of it is free and check-free-spares must fail for
+# distance.
+SPARE_TIE_FAULTS = $(CHECKS)/spares/tie_faults
+spare_constants = python3 tests/cases/spare_constants.py --def $(SPARE_DEF) --lef $(SPARE_LEF) \
+  --group $(SPARE_FAULT_GROUP) --out $(SPARE_TIE_FAULTS)/$(1).def $(2) > $(SPARE_TIE_FAULTS)/$(1).txt
+
+check-free-spares-tie-faults:
+	@rm -rf $(SPARE_TIE_FAULTS) && mkdir -p $(SPARE_TIE_FAULTS)
+	@$(call spare_constants,tie) && $(call spare_constants,outputs,--outputs) \
+	  || { echo "check-free-spares-tie-faults: FAIL (no copy of $(SPARE_DEF) written, see $(SPARE_TIE_FAULTS))"; exit 1; }
+	@$(call free_coverage,$(SPARE_TIE_FAULTS)/tie.def) > $(SPARE_TIE_FAULTS)/tie_coverage.txt; \
+	  $(call free_coverage,$(SPARE_TIE_FAULTS)/outputs.def) > $(SPARE_TIE_FAULTS)/outputs_coverage.txt; status=$$?; \
+	  cells=$$(grep -c "driven by spare_$(SPARE_FAULT_GROUP)_" $(SPARE_TIE_FAULTS)/outputs.txt); \
+	  if grep -q "^in use: spare_$(SPARE_FAULT_GROUP)_tielo_" $(SPARE_TIE_FAULTS)/tie_coverage.txt \
+	    && grep -q "^$(SPARE_FAULT_GROUP) " $(SPARE_TIE_FAULTS)/tie_coverage.txt \
+	    && ! grep -q "^$(SPARE_FAULT_GROUP) " $(SPARE_TIE_FAULTS)/outputs_coverage.txt && [ $$status -eq 1 ] \
+	    && grep -q "^check-free-spares: FAIL (a site .*um from the nearest group, over " $(SPARE_TIE_FAULTS)/outputs_coverage.txt; then \
+	    echo "check-free-spares-tie-faults: PASS (in a copy of $(SPARE_DEF), a functional pin on the tie-low net of $(SPARE_FAULT_GROUP) puts its tie cell in use and the group still counts; with $$cells more driven by its other free cells no cell of it is free and check-free-spares fails at $(SPARE_LIMIT) um: $$(tail -1 $(SPARE_TIE_FAULTS)/outputs_coverage.txt | sed 's/^check-free-spares: FAIL (//; s/)$$//'))"; \
+	  else \
+	    echo "check-free-spares-tie-faults: FAIL (exit $$status with the outputs of $(SPARE_FAULT_GROUP) in use, see $(SPARE_TIE_FAULTS))"; exit 1; \
 	  fi
 
 # The spare reports of release 1.4, each from a routed DEF: the spare map with the

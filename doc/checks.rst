@@ -525,6 +525,18 @@ fail, since a change takes cells out of it. ``make check-free-spares-faults``
 removes ``SPARE_FAULT_GROUP`` from a copy of the DEF and passes only if
 ``check-free-spares`` fails on it for distance.
 
+``make check-free-spares-tie-faults`` writes two copies of ``SPARE_DEF`` with
+``tests/cases/spare_constants.py``, in which functional input pins take
+constants from ``SPARE_FAULT_GROUP``. Each pin is the first input of one of
+the functional cells nearest the group, and clock pins and nets that a spare
+reaches are left alone. In the first copy one pin joins the group's tie-low
+net. In the second the output of every other free cell of the group drives
+one more pin, on a net of its own, while its inputs stay tied. The target
+passes only if ``check-free-spares`` lists the tie-low cell in use and still
+counts the group on the first copy, and fails for distance on the second with
+no cell of the group free. A group whose tie is in use still counts, because
+its other cells can be rewired.
+
 Reports of release 1.4
 ----------------------
 
@@ -704,6 +716,12 @@ current build, kept outside the project.
        ``tests/cases/spares/eco_14.def``, so that no cell of the group is
        free
      - FAIL, a site 9.477 um from the nearest group
+   * - ``check-free-spares``
+     - in a copy of the 1.4 DEF, one functional pin on the tie-low net of
+       ``g01`` and six driven by its other free cells (``make
+       check-free-spares-tie-faults``)
+     - FAIL, a site 37.638 um from the nearest group. By inputs alone, the
+       rule before ``SPARE_RULE=pins``, the copy passes with 799 free cells.
    * - ``eco-changes-14``
      - in copies of ``tests/cases/spares/eco_14.def``, a cell moved by one
        site, given another master, re-oriented, added or removed

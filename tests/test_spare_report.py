@@ -405,3 +405,30 @@ def test_free_coverage_fails_once_a_group_is_used_up(tmp_path):
     status, out = free_coverage(without_nets(tmp_path))
     assert status == 1 and last_line(out).startswith("check-free-spares: FAIL (unparsable input: no NETS section")
 
+
+CONSTANTS = ROOT / "tests" / "cases" / "spare_constants.py"
+
+
+def constants(tmp_path, *extra):
+    out_file = tmp_path / "constants.def"
+    result = subprocess.run([sys.executable, str(CONSTANTS), "--def", str(BEFORE), "--lef", str(LEF),
+                             "--group", "g03", "--out", str(out_file), *extra], capture_output=True, text=True)
+    return result.returncode, result.stdout, out_file
+
+
+def test_a_functional_pin_on_a_tie_net_puts_the_tie_in_use(tmp_path):
+    status, out, out_file = constants(tmp_path)
+    assert status == 0, out
+    assert "u_core\\[0\\].stage\\[1\\]$_DFF_P_ D from core_in to spare_g03_tielo" in out
+    status, out = free_coverage(out_file)
+    assert status == 0, out
+    assert "in use: spare_g03_tielo_1 L=spare_g03_tielo" in out
+    assert "SHORT (short of tielo 0/1)" in out
+    assert last_line(out).endswith("3 groups of 36 free cells, 2 with a complete mix; 1 spare cells in use)")
+
+
+def test_constants_need_a_functional_pin_for_every_output(tmp_path):
+    status, out, out_file = constants(tmp_path, "--outputs")
+    assert status == 1
+    assert last_line(out) == "spare-constants: FAIL (11 functional input pins wanted, 1 found)"
+    assert not out_file.exists()
