@@ -489,10 +489,12 @@ r13-checks: r13
 	$(MAKE) CHECKS=$(R13_BUILD)/checks_1200 RESET_PERIOD_NS=0.83333 check-reset-assertions
 
 # Release 1.4 puts spare cells to use. A spare is left out of a check only while
-# every input of it is on a tie net of its own group (flow/lib/spares.tcl and
-# spare_free in scripts/spare_report.py). Any other spare is checked as a
-# functional cell. SPARE_RULE=name brings back the rule of 1.3, which leaves out
-# every spare_* instance by name.
+# every input of it is on a tie net of its own group and its output reaches no
+# other pin, and a tie cell only while its net reaches inputs of free spares of
+# its own group alone (flow/lib/spares.tcl and spare_free in
+# scripts/spare_report.py). Any other spare is checked as a functional cell.
+# SPARE_RULE=name brings back the rule of 1.3, which leaves out every spare_*
+# instance by name.
 #
 # check-spare-use-faults: on SPARE_USE_DB, a database with spare flops in use,
 # check-clocks must keep every used spare flop in its domain, and under
@@ -521,8 +523,8 @@ check-spare-use-faults:
 	else \
 	  ( $(spare_use_database) ) || { echo "check-spare-use-faults: FAIL (no database, see $(SPARE_USE_FAULTS)/used.log)"; exit 1; }; \
 	fi
-	@$(call spare_use_clocks,inputs); inputs=$$?; $(call spare_use_clocks,name); name=$$?; \
-	  used=$$(sed -n 's/^  in use \([^ ]*\) .*/\1/p' $(SPARE_USE_FAULTS)/inputs/clocks.*.rpt | sort -u); \
+	@$(call spare_use_clocks,pins); pins=$$?; $(call spare_use_clocks,name); name=$$?; \
+	  used=$$(sed -n 's/^  in use \([^ ]*\) .*/\1/p' $(SPARE_USE_FAULTS)/pins/clocks.*.rpt | sort -u); \
 	  built=$$(sed -n 's/^spare_use: used flop \(.*\)/\1\/CLK/p' $(SPARE_USE_FAULTS)/used.log 2>/dev/null); \
 	  named=0; \
 	  for corner in $(CHECK_CORNERS); do \
@@ -530,13 +532,13 @@ check-spare-use-faults:
 	      $(SPARE_USE_FAULTS)/name/clocks.txt); \
 	    if [ -n "$$pin" ] && echo "$$used" | grep -qxF "$$pin"; then named=$$((named + 1)); fi; \
 	  done; \
-	  kept=$$(grep -c "spare flops left out that a clock reaches" $(SPARE_USE_FAULTS)/inputs/clocks.txt); \
-	  verdict=$$(tail -1 $(SPARE_USE_FAULTS)/inputs/clocks.txt | cut -d' ' -f2); \
+	  kept=$$(grep -c "spare flops left out that a clock reaches" $(SPARE_USE_FAULTS)/pins/clocks.txt); \
+	  verdict=$$(tail -1 $(SPARE_USE_FAULTS)/pins/clocks.txt | cut -d' ' -f2); \
 	  if [ -n "$$used" ] && [ $$kept -eq 0 ] && { [ -z "$$built" ] || echo "$$used" | grep -qxF "$$built"; } \
 	    && [ $$name -ne 0 ] && [ $$named -eq $(words $(CHECK_CORNERS)) ]; then \
 	    echo "check-spare-use-faults: PASS (check-clocks keeps $$(echo "$$used" | wc -l) used spare flops in their domains, $$(echo "$$used" | head -1) among them, and ends in $$verdict; with SPARE_RULE=name it fails at every corner on a used spare flop left out)"; \
 	  else \
-	    echo "check-spare-use-faults: FAIL (used spare flops '$$(echo $$used)', exit $$inputs with the inputs rule and $$name by name, $$named of $(words $(CHECK_CORNERS)) corners name a used flop, see $(SPARE_USE_FAULTS))"; \
+	    echo "check-spare-use-faults: FAIL (used spare flops '$$(echo $$used)', exit $$pins with the pins rule and $$name by name, $$named of $(words $(CHECK_CORNERS)) corners name a used flop, see $(SPARE_USE_FAULTS))"; \
 	    exit 1; \
 	  fi
 
@@ -544,7 +546,7 @@ check-spare-use-faults:
 # copy of the DEF without group SPARE_FAULT_GROUP
 free_coverage = $(call spare_coverage,$(1)) --free
 
-.PHONY: check-free-spares check-free-spares-faults
+.PHONY: check-free-spares check-free-spares-faults check-free-spares-tie-faults
 check-free-spares:
 	@mkdir -p $(CHECKS)/spares
 	@$(call free_coverage,$(SPARE_DEF)) > $(CHECKS)/spares/free.txt; \
@@ -561,6 +563,32 @@ check-free-spares-faults:
 	    echo "check-free-spares-faults: PASS (check-free-spares fails at $(SPARE_LIMIT) um with $(SPARE_FAULT_GROUP) removed from a copy of $(SPARE_DEF): $$(tail -1 $(CHECKS)/spares/free_faults/coverage.txt | sed 's/^check-free-spares: FAIL (//; s/)$$//'))"; \
 	  else \
 	    echo "check-free-spares-faults: FAIL (exit $$status with $(SPARE_FAULT_GROUP) removed, see $(CHECKS)/spares/free_faults)"; exit 1; \
+	  fi
+
+# Two copies of the DEF in which functional input pins take constants from
+# SPARE_FAULT_GROUP (tests/cases/spare_constants.py). In the first one pin joins
+# the group's tie-low net, which puts the tie cell in use while the group still
+# counts. In the second the output of every other free cell of the group drives
+# a pin as well, so no cell of it is free and check-free-spares must fail for
+# distance.
+SPARE_TIE_FAULTS = $(CHECKS)/spares/tie_faults
+spare_constants = python3 tests/cases/spare_constants.py --def $(SPARE_DEF) --lef $(SPARE_LEF) \
+  --group $(SPARE_FAULT_GROUP) --out $(SPARE_TIE_FAULTS)/$(1).def $(2) > $(SPARE_TIE_FAULTS)/$(1).txt
+
+check-free-spares-tie-faults:
+	@rm -rf $(SPARE_TIE_FAULTS) && mkdir -p $(SPARE_TIE_FAULTS)
+	@$(call spare_constants,tie) && $(call spare_constants,outputs,--outputs) \
+	  || { echo "check-free-spares-tie-faults: FAIL (no copy of $(SPARE_DEF) written, see $(SPARE_TIE_FAULTS))"; exit 1; }
+	@$(call free_coverage,$(SPARE_TIE_FAULTS)/tie.def) > $(SPARE_TIE_FAULTS)/tie_coverage.txt; \
+	  $(call free_coverage,$(SPARE_TIE_FAULTS)/outputs.def) > $(SPARE_TIE_FAULTS)/outputs_coverage.txt; status=$$?; \
+	  cells=$$(grep -c "driven by spare_$(SPARE_FAULT_GROUP)_" $(SPARE_TIE_FAULTS)/outputs.txt); \
+	  if grep -q "^in use: spare_$(SPARE_FAULT_GROUP)_tielo_" $(SPARE_TIE_FAULTS)/tie_coverage.txt \
+	    && grep -q "^$(SPARE_FAULT_GROUP) " $(SPARE_TIE_FAULTS)/tie_coverage.txt \
+	    && ! grep -q "^$(SPARE_FAULT_GROUP) " $(SPARE_TIE_FAULTS)/outputs_coverage.txt && [ $$status -eq 1 ] \
+	    && grep -q "^check-free-spares: FAIL (a site .*um from the nearest group, over " $(SPARE_TIE_FAULTS)/outputs_coverage.txt; then \
+	    echo "check-free-spares-tie-faults: PASS (in a copy of $(SPARE_DEF), a functional pin on the tie-low net of $(SPARE_FAULT_GROUP) puts its tie cell in use and the group still counts; with $$cells more driven by its other free cells no cell of it is free and check-free-spares fails at $(SPARE_LIMIT) um: $$(tail -1 $(SPARE_TIE_FAULTS)/outputs_coverage.txt | sed 's/^check-free-spares: FAIL (//; s/)$$//'))"; \
+	  else \
+	    echo "check-free-spares-tie-faults: FAIL (exit $$status with the outputs of $(SPARE_FAULT_GROUP) in use, see $(SPARE_TIE_FAULTS))"; exit 1; \
 	  fi
 
 # The spare reports of release 1.4, each from a routed DEF: the spare map with the

@@ -459,11 +459,14 @@ Spare cells in use
 A spare cell is free while every input pin of it is on a tie net of its own
 group, that is a net driven by ``spare_gNN_tiehi_k`` or ``spare_gNN_tielo_k``
 of the same ``NN`` (``spare_gNN_tiehi`` and ``spare_gNN_tielo`` in the
-layout). A spare with any input elsewhere, or open, is in use. The checks
-leave out free spares alone and treat a spare in use as a functional cell.
-The rule is written once for Tcl, as ``spare_free`` in
-``flow/lib/spares.tcl``, and once for Python, as ``spare_free`` in
-``scripts/spare_report.py``.
+layout), and its output is open or alone on its net. A tie cell is free while
+every other pin on its net is an input of a free spare of its own group. A
+spare with any input elsewhere or open, an output that reaches another pin or
+a port, or a tie that holds a functional pin, a pin of another group or an
+input of a spare in use, is in use. The checks leave out free spares alone and
+treat a spare in use as a functional cell. The rule is written once for Tcl,
+as ``spare_free`` in ``flow/lib/spares.tcl``, and once for Python, as
+``spare_free`` in ``scripts/spare_report.py``.
 
 .. list-table::
    :header-rows: 1
@@ -495,9 +498,10 @@ On the 1.3 build every spare is free, and the rule leaves out the same 826
 cells as the name did in the floorplan, global placement and routed
 databases. Every
 figure and verdict of the checks above reads as before on that build at
-both clocks. ``SPARE_RULE=name``, given to make or in the environment, leaves
-out every ``spare_*`` instance by its name as the checks of 1.3 did, and
-serves only to show what that misses.
+both clocks. The rule above is ``SPARE_RULE=pins``, the default.
+``SPARE_RULE=name``, given to make or in the environment, leaves out every
+``spare_*`` instance by its name as the checks of 1.3 did, and serves only to
+show what that misses.
 
 ``make check-spare-use-faults`` runs ``check-clocks`` twice on
 ``SPARE_USE_DB``, a database with spare flops in use. It passes only if
@@ -520,6 +524,18 @@ that of its free cells. A group short of its mix is listed and does not
 fail, since a change takes cells out of it. ``make check-free-spares-faults``
 removes ``SPARE_FAULT_GROUP`` from a copy of the DEF and passes only if
 ``check-free-spares`` fails on it for distance.
+
+``make check-free-spares-tie-faults`` writes two copies of ``SPARE_DEF`` with
+``tests/cases/spare_constants.py``, in which functional input pins take
+constants from ``SPARE_FAULT_GROUP``. Each pin is the first input of one of
+the functional cells nearest the group, and clock pins and nets that a spare
+reaches are left alone. In the first copy one pin joins the group's tie-low
+net. In the second the output of every other free cell of the group drives
+one more pin, on a net of its own, while its inputs stay tied. The target
+passes only if ``check-free-spares`` lists the tie-low cell in use and still
+counts the group on the first copy, and fails for distance on the second with
+no cell of the group free. A group whose tie is in use still counts, because
+its other cells can be rewired.
 
 Reports of release 1.4
 ----------------------
@@ -686,7 +702,7 @@ current build, kept outside the project.
        ``registers.irq_reg`` and fed from its D net, in a copy of the 1.3
        database, with ``SPARE_RULE=name`` (``make check-spare-use-faults``)
      - FAIL at every corner on ``spare_g54_dff_2/CLK``, a spare flop left
-       out that a clock reaches. By the inputs rule it passes with 434
+       out that a clock reaches. By the pins rule it passes with 434
        ``cfg_clk`` registers.
    * - ``check-spare-use-faults``
      - the 1.3 database as ``SPARE_USE_DB``, with no spare in use
@@ -700,6 +716,12 @@ current build, kept outside the project.
        ``tests/cases/spares/eco_14.def``, so that no cell of the group is
        free
      - FAIL, a site 9.477 um from the nearest group
+   * - ``check-free-spares``
+     - in a copy of the 1.4 DEF, one functional pin on the tie-low net of
+       ``g01`` and six driven by its other free cells (``make
+       check-free-spares-tie-faults``)
+     - FAIL, a site 37.638 um from the nearest group. By inputs alone, the
+       rule before ``SPARE_RULE=pins``, the copy passes with 799 free cells.
    * - ``eco-changes-14``
      - in copies of ``tests/cases/spares/eco_14.def``, a cell moved by one
        site, given another master, re-oriented, added or removed
