@@ -658,7 +658,8 @@ c-checks: $(R14_SRC)/patched $(ECO_SRC)/patched
 	  test -f $(C_BUILD)/$$file || { echo "c-checks: $(C_BUILD)/$$file is missing, run make c"; exit 1; }; \
 	done
 	$(MAKE) $(C_CHECK_VARS) RTL="$(R14_RTL)" XPROP_ID=51445402 checks check-sram-markers margins \
-	  check-spares check-spares-faults check-free-spares check-free-spares-faults check-clocks-faults
+	  check-spares check-spares-faults check-free-spares check-free-spares-faults check-free-spares-tie-faults \
+  check-clocks-faults
 	$(MAKE) $(C_VIEWS) views check-views check-views-faults check-axi-model
 
 # The 2.0 floorplan check must fail on a copy of the placed DEF with the die of
