@@ -615,6 +615,54 @@ unit-area-14:
 	  --run "make unit-area-14 on the routed 1.4 layout" > doc/unit_area_14.txt
 	@cat doc/unit_area_14.txt
 
+# Bumps on each rail at every offset of the chip's bump grid over a DEF, and the
+# sign-off sources of the worst offset in BUMP_SOURCES when it is named. The 1.4
+# sources sit at offset BUMP_REFERENCE. For 2.0: make bump-offsets
+# BUMP_DEF=build/c/floorplan.def BUMP_OUT=doc/bump_offsets_c.txt BUMP_SOURCES=signoff/bumps_c.toml.txt
+BUMP_DEF ?= $(R14_DEF)
+BUMP_OUT ?= doc/bump_offsets_14.txt
+BUMP_SOURCES ?=
+BUMP_REFERENCE ?= 6.96,30.24
+BUMP_FAULTS := tests/cases/bumps/no_straps.def tests/cases/bumps/unparsed.def
+bump_offsets = python3 scripts/bump_offsets.py --def $(1) --lef $(LEF_DIR)/fakeram7_2048x39.lef \
+  --reference-offset $(BUMP_REFERENCE) --reference-name "1.4 offset"
+
+.PHONY: bump-offsets check-bump-sources-14 check-bump-offsets-faults
+bump-offsets:
+	@$(call need_def,$(BUMP_DEF),bump-offsets)
+	@$(call bump_offsets,$(BUMP_DEF)) $(if $(BUMP_SOURCES),--sources $(BUMP_SOURCES)) \
+	  --run "make bump-offsets BUMP_DEF=$(BUMP_DEF) BUMP_OUT=$(BUMP_OUT)$(if $(BUMP_SOURCES), BUMP_SOURCES=$(BUMP_SOURCES))" \
+	  > $(BUMP_OUT).new; status=$$?; tail -1 $(BUMP_OUT).new; \
+	  if [ $$status -eq 0 ]; then mv $(BUMP_OUT).new $(BUMP_OUT); else rm $(BUMP_OUT).new; fi; exit $$status
+
+# the sources that the script writes at the 1.4 offset must be those of quetzal_dts_14
+check-bump-sources-14:
+	@$(call need_def,$(R14_DEF),check-bump-sources-14)
+	@mkdir -p $(CHECKS)/bumps
+	@sed -n '/^sources\.\(VDD\|VSS\) = \[/,/^\]/p' signoff/quetzal_dts_14.toml > $(CHECKS)/bumps/sources_14.toml
+	@$(call bump_offsets,$(R14_DEF)) --sources-at $(BUMP_REFERENCE) --sources $(CHECKS)/bumps/sources_14.txt \
+	  > $(CHECKS)/bumps/offsets_14.txt || { tail -1 $(CHECKS)/bumps/offsets_14.txt; exit 1; }
+	@if [ -s $(CHECKS)/bumps/sources_14.toml ] && diff $(CHECKS)/bumps/sources_14.toml $(CHECKS)/bumps/sources_14.txt \
+	  > $(CHECKS)/bumps/sources_14.diff; then \
+	  echo "check-bump-sources-14: PASS (offset $(BUMP_REFERENCE) gives the $$(grep -o '\["M9"' $(CHECKS)/bumps/sources_14.txt | wc -l) feed points of signoff/quetzal_dts_14.toml line for line)"; \
+	else \
+	  echo "check-bump-sources-14: FAIL (see $(CHECKS)/bumps/sources_14.diff)"; exit 1; \
+	fi
+
+# bump-offsets must fail on a DEF without M9 supply wires and on one with a line it cannot read
+check-bump-offsets-faults:
+	@mkdir -p $(CHECKS)/bumps
+	@for def in $(BUMP_FAULTS); do \
+	  out=$(CHECKS)/bumps/$$(basename $$def .def).txt; \
+	  python3 scripts/bump_offsets.py --def $$def > $$out; status=$$?; \
+	  if [ $$status -ne 1 ] || [ $$(wc -l < $$out) -ne 1 ] || ! grep -q "^bump-offsets: FAIL (" $$out; then \
+	    echo "check-bump-offsets-faults: FAIL ($$def gave exit $$status, see $$out)"; exit 1; \
+	  fi; \
+	done
+	@reasons=$$(for def in $(BUMP_FAULTS); do sed 's/^bump-offsets: FAIL (//; s/)$$//' $(CHECKS)/bumps/$$(basename $$def .def).txt; done \
+	  | paste -sd, | sed 's/,/, /g'); \
+	  echo "check-bump-offsets-faults: PASS (bump-offsets fails on $(words $(BUMP_FAULTS)) DEFs: $$reasons)"
+
 # The checks beside sign-off on the 1.4 build at both clocks, as on 1.3, against
 # the sign-off runs of quetzal_dts_14 and quetzal_dts_14_1200. The four-state
 # simulation runs on the routed netlist, since the round changes it without a
