@@ -99,7 +99,7 @@ def is_buffer(master):
 
 
 def is_inverter(master):
-    return re.match(r"INV\w*_ASAP7", master) is not None
+    return re.match(r"(CK)?INV\w*_ASAP7", master) is not None
 
 
 def trace(cells, loads, chain):
