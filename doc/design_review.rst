@@ -320,3 +320,55 @@ changes, resets and rebuilds, and against the budgets. Each fix is in
        their own.
      - ``make signoff`` on clean checkouts in runs 034 and 037, which
        rebuilt the 1.4 DEF with the SHA-256 of the development build
+
+The compact outline, an area-recovery derivative (release 2.0)
+==============================================================
+
+A reader with the statement of work and the plan with its release 2.0
+section recomputed the budgets for the smaller die. Each fix is in
+*Quetzal-DTS release 2.0: the compact outline*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 38 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B20-1
+     - Sized at the synthesized mean of a cell, the resampler and the
+       register side fill the south band over 50% before the clock tree and
+       repair, and the plan counted the band's corner twice.
+     - serious
+     - The regions are set from each unit's placed area in the routed 1.4
+       DEF (``make unit-area-14``). The resampler's input side takes the
+       south end of the west strip and the band's west end, its output stage
+       the band at the ``smp_`` pins, and the AXI slave and registers a strip
+       along the south edge. No region is planned over 46.7%.
+     - ``make c-density`` on the placed and routed 2.0 DEF of run 038: 38.1,
+       47.1, 21.6 and 45.5% placed against 36.7, 46.7, 25.1 and 45.6%
+       planned
+   * - B20-2
+     - Bumps come in whole rows and columns, and a slice sees the bump grid
+       at an offset of its own, so an IR estimate by area share says nothing
+       of the worst slice.
+     - serious
+     - ``make bump-offsets`` lists each offset's bumps per rail on a 0.12 um
+       step, for 2.0 and for 1.4, and sign-off takes the sources of the
+       offset with the fewest (22 ``VDD`` bumps, against 30 on the poorer
+       rail of 1.4 at its own worst offset).
+     - ``doc/bump_offsets_c.txt``, ``doc/bump_offsets_14.txt`` and ``ir`` in
+       run 039
+   * - B20-3
+     - A die goal scaled from the 1.0 die with its margin puts the freeze's
+       cells and macros at 66.3% of the smaller core, so a floorplan check
+       set to 65% fails at once.
+     - minor
+     - The locked goal is the 3:1 die with the 1.0 margin whose core the
+       freeze's 35,472 um2 fill to 65%. The 2.0 floorplan check measures the
+       start as at 1.0 (cells after scan and macros over the core) and bounds
+       it at 65%.
+     - ``make c-check-floorplan`` (64.3%) in run 038 and CI, and ``make
+       c-check-floorplan-faults``, which fails it at 66.0%

@@ -195,7 +195,9 @@ and with its other cells driving pins as well the coverage check fails at
 Under this rule the 1.4 layout has 794 free spares and 32 in use, against 799
 and 27 by the older rule of inputs alone: g00's tie-low drives a functional
 pin, and the tie-highs of g00, g01, g54 and g55 hold pin B2 of AOI22 spares in
-use. The worst distance in 1.4, 27.9 um, is unchanged.
+use. The worst distance in 1.4, 27.9 um, is unchanged. ``doc/spare_coverage_14.txt``
+and ``doc/spare_map_14.csv`` stay as release 1.4 generated them, under the
+rule of inputs alone.
 
 Testbench
 =========
