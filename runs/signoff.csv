@@ -107,6 +107,24 @@ quetzal_dts_14_1200,setup_slack_ns,0.031062
 quetzal_dts_14_1200,synth_cells,43492
 quetzal_dts_14_1200,timed_endpoints,49289
 quetzal_dts_14_1200,wire_length_um,402652
+quetzal_dts_c,bench_cycles,13942
+quetzal_dts_c,bench_latency_cycles,28
+quetzal_dts_c,bench_latency_spread_cycles,0
+quetzal_dts_c,bench_samples_per_cycle,3.9961
+quetzal_dts_c,bench_stall_cycles,0
+quetzal_dts_c,cell_area_um2,8612.06
+quetzal_dts_c,core_area_um2,54246.9
+quetzal_dts_c,die_area_um2,56601.7
+quetzal_dts_c,excepted_endpoints,1224
+quetzal_dts_c,exceptions,15
+quetzal_dts_c,hold_slack_ns,0.007371
+quetzal_dts_c,max_delays_ns,1.6389
+quetzal_dts_c,period_ns,0.8889
+quetzal_dts_c,power_mw,81.2565
+quetzal_dts_c,setup_slack_ns,0.055707
+quetzal_dts_c,synth_cells,43550
+quetzal_dts_c,timed_endpoints,49297
+quetzal_dts_c,wire_length_um,430401
 quetzal_dts_eco,bench_cycles,13942
 quetzal_dts_eco,bench_latency_cycles,28
 quetzal_dts_eco,bench_latency_spread_cycles,0
