@@ -360,7 +360,7 @@ section recomputed the budgets for the smaller die. Each fix is in
        offset with the fewest (22 ``VDD`` bumps, against 30 on the poorer
        rail of 1.4 at its own worst offset).
      - ``doc/bump_offsets_c.txt``, ``doc/bump_offsets_14.txt`` and ``ir`` in
-       run 039
+       run 039 (2.35% on ``VSS``, 1.88% on ``VDD``, limit 3%)
    * - B20-3
      - A die goal scaled from the 1.0 die with its margin puts the freeze's
        cells and macros at 66.3% of the smaller core, so a floorplan check

@@ -629,6 +629,15 @@ straps at least as densely.
      - 3 mW each
      - the specification's figure
 
+Release 2.0 keeps the grid's straps and pitches on its narrower die, which
+leaves six ``VDD`` straps and seven ``VSS``, the last ``VDD`` strap at
+x = 116.76 um. Slices side by side see the bump pattern at different offsets,
+so its IR figure is taken at the offset that leaves the fewest bumps on a
+rail, 22 ``VDD`` and 27 ``VSS``, with a bump feeding a strap of its rail
+within 10.8 um of it: 2.35% on ``VSS`` and 1.88% on ``VDD`` (run 039). Every
+offset is listed in ``doc/bump_offsets_c.txt``. A chip that feeds the straps
+from bumps farther away must check its own drop.
+
 The block's limit is its share of the chip's drop. The drop through the
 bumps, the package and the chip's own grid adds to it, so the chip must keep
 that part within what remains of its budget.

@@ -283,7 +283,8 @@ beside sign-off are from ``make c-checks`` on the same build.
    * - static IR drop
      - 3%
      - 1.85% (35 bumps a rail)
-     - 1.61% (run 038); run 039 below
+     - 2.35% (``VSS``, run 039 at the worst bump offset; ``VDD`` 1.88%),
+       1.61% at the 1.4 offset (run 038)
    * - power at TT, workload
      -
      - 81.0 mW
@@ -292,6 +293,48 @@ beside sign-off are from ``make c-checks`` on the same build.
      - no marker beyond a stock block's
      - 142 ``M4.S.2`` in the SRAM abstract
      - 62 ``M4.S.2`` in the SRAM abstract
+
+Slack per mode and corner, sign-off's figures, SS / TT / FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Check and mode
+     - 1.4 (run 033)
+     - 2.0 (run 038)
+   * - setup, function
+     - +84.9 / +208.9 / +247.0 ps
+     - +55.7 / +193.7 / +237.6 ps
+   * - setup, shift
+     - +1280.5 / +1299.5 / +1311.0 ps
+     - +1276.1 / +1294.7 / +1306.3 ps
+   * - hold, function
+     - +25.4 / +16.6 / +9.0 ps
+     - +23.2 / +16.0 / +8.7 ps
+   * - hold, shift
+     - +25.4 / +16.6 / +9.0 ps
+     - +23.2 / +15.9 / +7.4 ps
+
+Clock trees at SS as the flow reports them after routing (insertion, skew),
+1.4 being the tree of 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Clock
+     - 1.4
+     - 2.0
+   * - ``core_clk``
+     - 280.9 ps, 22.4 ps
+     - 269.2 ps, 32.9 ps
+   * - ``cfg_clk``
+     - 265.5 ps, 7.9 ps
+     - 271.2 ps, 6.4 ps
+   * - ``lane_clk0`` to ``lane_clk3``
+     - 140.7 to 167.8 ps, 11.0 to 15.9 ps
+     - 143.7 to 185.0 ps, 11.6 to 13.0 ps
 
 The router left no violation, and global routing no overflow. ``make
 c-checks`` passed every check: clocks, Gray buses, cells, the four-state

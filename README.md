@@ -12,32 +12,81 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 (`core_clk` divided by two). The core clock is 1.125 GHz at the slow corner
 (SS, 0.63 V, 100 C).
 
-The block is **not signed off**. Release 1.4 is commit `4cb0735`: the
-per-lane overflow bits in `STATUS[15:12]` and `ID` 0x51445402, made in the
-metal layers of the routed 1.3 layout by rewiring 27 of its spare cells, and
-signed off at 1.125 GHz and at 1.2 GHz. Release 1.3 is commit `a61d19a`: a
-new layout of the 1.1 RTL on the floorplan of 1.1, optimized with the speed
-grade 1200 constraints, with 59 groups of spare cells for metal-only ECOs.
-Release 1.2 is commit `ca1cacf`, speed grade 1200, release 1.1 with
-`core_clk` at 1.2 GHz as an ECO of threshold swaps on the routed layout of
-1.1. Release 1.1 is commit `5d8c4af`, an ECO on the routed layout of release
-1.0 (commit `a68a781`). Every configuration ends on one row of
-`signoff/pending`, `drc` rule `M4.S.2`, whose reason is a fault of the check
-itself (see Status). `make signoff` on a clean checkout of `4cb0735` (run
-037, 5 hours at 8 threads) rebuilt all five layouts byte for byte and ended
-SIGNOFF OPEN on that row alone in each of the seven configurations, with
-every figure that `runs/signoff.csv` records unchanged. The release run of
-`quetzal_dts_14` (`--release`, run 036, on a build with the same DEF) ends
-SIGNOFF FAIL on that row alone, 29 checks passing.
+The block is **not signed off**: every configuration ends on one row of
+`signoff/pending`, `drc` rule `M4.S.2`, whose markers lie inside the SRAM
+abstract that the check draws (see Status).
+
+| Release | Commit | What changed | Verdict | Run |
+|---|---|---|---|---|
+| 2.0 | `98120b7` | the 1.4 function in the compact outline, a die of 56,602 um2 (17.4% less), with its own floorplan and layout at 1.125 GHz | SIGNOFF OPEN on the drc row alone (run 040); `--release` in run 041 | 038 to 041 |
+| 1.4 | `4cb0735` | per-lane overflow bits in `STATUS[15:12]`, `ID` 0x51445402, from 27 spare cells of 1.3 in the metal layers | OPEN at both clocks; `--release` FAIL on the drc row alone | 037, 036 |
+| 1.3 | `a61d19a` | a new layout of the 1.1 RTL with 59 spare groups, optimized with the 1200 constraints | OPEN at both clocks | 037 |
+| 1.2 | `ca1cacf` | speed grade 1200, threshold swaps on the routed 1.1 layout | OPEN | 037 |
+| 1.1 | `5d8c4af` | ECO on the routed 1.0 layout (lane reset handshake) | OPEN | 037 |
+| 1.0 | `a68a781` | the block at RTL freeze | OPEN | 037 |
+
+Release 2.0's figures come from runs 038 and 039, the whole sign-offs of the
+development build at commit `74fcc63`, whose layout `make c` rebuilt from the
+committed files byte for byte (SHA-256 `9b2f7342…`). `make signoff` on a clean
+checkout of the 2.0 release commit, which rebuilds 1.0 to 1.4 and builds 2.0,
+has not run yet. `make signoff` on a clean checkout of `4cb0735` (run 037, 5
+hours at 8 threads) rebuilt the five layouts of 1.0 to 1.4 byte for byte and
+ended SIGNOFF OPEN on the drc row alone in each of the seven configurations,
+with every figure that `runs/signoff.csv` records unchanged.
+
+![routed block of release 2.0 (run 038), north up, macros in two rows of four columns against the east edge](doc/layout_c.png)
 
 ![routed block of release 1.4 (run 034), north up, macros in two rows of four columns against the east edge](doc/layout_14.png)
 
 ![spare groups of release 1.3 (run 029), each cell drawn 2 um larger, over the macros and the core outline](doc/spares_13.png)
 
-The first picture is the routed layout of 1.4, whose cells and places are
-those of 1.3, the second the 59 spare groups of 1.3. `doc/layout_13.png` is
+The first picture is the routed layout of 2.0, the second that of 1.4, whose
+cells and places are those of 1.3, the third the 59 spare groups of 1.3. `doc/layout_13.png` is
 the layout of 1.3 and `doc/layout.png` that of 1.1, which speed grade 1200
 keeps cell for cell and wire for wire.
+
+## Release 2.0: the compact outline
+
+Release 2.0 is the 1.4 RTL and bench, synthesized natively with the 1.1
+function constraints (the lane overflow registers are ordinary scanned
+`cfg_clk` registers), in a 3:1 die of 137.376 by 412.02 um under the die goal
+of 56,934 um2, with the 1.0 margin of 2.16 um. Its flow is in
+`flow/quetzal_dts_c` and builds in `build/c` (`make c`), and the scripts of
+1.0 to 1.4 are unchanged. The macro array of 1.0 is closed up (11 um columns,
+a 12.7 um row channel, a 7.8 um north strip), every port keeps its edge and
+order of 1.4, and the regions of the resampler, lanes and register side are
+set from the placed unit areas of 1.4 and held through global placement
+(*Quetzal-DTS release 2.0: the compact outline* has the derivation, the
+density by region, the bump offsets and the results).
+
+| Figure | Limit | 1.4 (run 033) | 2.0 (run 038) |
+|---|---|---|---|
+| die area | 56,934 um2 | 68,513 um2 | 56,602 um2 |
+| starting utilization, cells after scan and macros | 65% | 53.0% | 64.3% |
+| setup, function, SS / TT / FF | 0 | +84.9 / +208.9 / +247.0 ps | +55.7 / +193.7 / +237.6 ps |
+| hold, every mode and corner | 0 | +9.0 ps | +7.4 ps |
+| `core_clk` insertion (SS) | 350 ps | 286.2 ps | 274.1 ps |
+| Gray pointer bus, flag | 400 ps | 198.8, 163.7 ps | 196.4, 206.3 ps |
+| latency, spread, samples per cycle, stalls | 40, 1, 3.995, 0 | 28, 0, 3.9961, 0 | the same |
+| SLVT share with spares | 28% | 7.30% | 9.45% |
+| bumps on the poorer rail, worst offset | | 30 | 22 |
+| static IR drop at the worst offset | 3% | 1.85% (own offset) | 2.35% (`VSS`, run 039) |
+| power at TT, workload | | 81.0 mW | 81.3 mW |
+| wire length | | 402,652 um | 430,401 um |
+| DRC | stock block's | 142 `M4.S.2` in the SRAM abstract | 62 `M4.S.2` in the SRAM abstract |
+
+Closed for 2.0: the outline and die goal, the floorplan check and its fault,
+`frozen` on ports and pin order, every timing, latency and throughput target
+at 1.125 GHz in both modes and every corner, the project's checks
+(`make c-checks`: clocks, Gray buses, cells, four-state simulation, scan,
+SRAM markers, margins, spare coverage with its faults, views), and 28 of the
+configuration's checks. Open: the drc row; the flags' crossing, 206.3 ps,
+longer than in 1.3 though inside 400 ps; the bump count's assumed reach of
+10.8 um from bump to strap; the bench's two stimuli outside the
+specification (a lane clock burst and a one-period `rst_n` pulse, which the
+mutants of the overflow register and of `banks[0].bank.rst` need); power at
+TT only and a typical-only SRAM model; and the release run, `make signoff`
+on a clean checkout with all eight configurations, which has not run.
 
 ## Release 1.4: per-lane overflow status, a metal-only ECO
 
@@ -370,6 +419,11 @@ Closed:
   with base layers unchanged included; the project's checks at both clocks
   with the used-spare rule and its fault (`make r14-checks`), and the 1.4
   spare map, change list and free-spare coverage.
+- Release 2.0: the compact outline's floorplan, regions and layout
+  (`make c`), its whole sign-off with every check but `drc` passing, the die
+  goal, `frozen` on ports and pin order, and `ir` at the worst bump offset
+  included, and the project's checks with the free-spare rule of inputs and
+  outputs and its tie-cell fault (`make c-checks`).
 - Timing views that carry the AXI interface from `cfg_clk_out` at its pin,
   within 5 ps of flat timing, and a test top whose master meets setup and
   hold with them and flat (`make check-axi-model`), and the views held to
@@ -377,7 +431,7 @@ Closed:
 
 Open:
 
-- `drc` rule `M4.S.2`, in all seven configurations: all 130 markers stand in
+- `drc` rule `M4.S.2`, in all eight configurations (62 markers on 2.0): all 130 markers of 1.0 stand in
   the kit's `fakeram7_2048x39` abstract, between a 24 nm signal pin and the M4 supply
   stripe in line with it (24 nm apart against 40 nm), which sign-off draws
   from the LEF into its windows. No layout of the macro exists, and none
@@ -481,9 +535,10 @@ Open in release 1.4:
   one core period, below the minimum of four, which alone kills the
   `banks[0].bank.rst` survivor; no reset of legal length shows that mutant.
   The same-cycle clear is swept on lane 1 only.
-- A spare counts as free while its inputs are on its own ties, whatever its
-  output drives. `check-scan` names the four used spare flops and their
-  scan cost (11,933 of 11,937 flops on a chain) but has no limit to fail on.
+- `check-scan` names the four used spare flops and their scan cost (11,933
+  of 11,937 flops on a chain) but has no limit to fail on. The free-spare
+  rule now looks at outputs too (release 2.0), under which 1.4 has 794 free
+  spares, not 799; its committed spare reports keep the older figures.
 - The round's own timing report uses the flow's timer with its default
   joint inputs, and serves as a first look only; `make r14-leaves` and
   sign-off judge the round. The margins session still reads output-port
@@ -507,7 +562,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 configurations, the reset assertions on planted faults, the flow through placement, equivalence, the early sign-off check and the floorplan check (10 minutes) |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, the 2.0 flow through placement with its floorplan check, the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (about 25 minutes) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
@@ -528,7 +583,15 @@ report, a review or a failing test.
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
 | `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
 | `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
-| `make signoff` | the whole sign-off of 1.0 (`build/signoff/full`), the 1.1 ECO round, the whole sign-off of 1.1 (`build/signoff/eco`), the 1200 round and the whole sign-off of speed grade 1200 (`build/signoff/grade1200`), the 1.3 layout and its whole sign-offs at 1.125 GHz (`build/signoff/r13`) and 1.2 GHz (`build/signoff/r13_1200`), about 95 minutes and up to 36 GB |
+| `make signoff` | every release's layout and whole sign-off, in two chains side by side with one sign-off each: 1.0, 1.1, 1200 and 2.0 with `make c-checks` in one, 1.3 and 1.4 at both clocks in the other; one sign-off of 2.0 peaked at 18.5 GB of the machine's memory (run 038) |
+| `make c` | the 2.0 layout in `build/c`: synthesis of the 1.4 RTL with the 1.1 function constraints, the stages of `flow/quetzal_dts_c` and the GDS |
+| `make c-checks` | the project's checks, margins, spare coverage and its faults, views and view checks on the 2.0 build at 1.125 GHz |
+| `make c-check-floorplan`, `make c-check-floorplan-faults` | the 2.0 floorplan check, and the same on a copy with the 1.4 die and on a start of 66%, which it must fail |
+| `make c-density` | placed density of each 2.0 region beside the plan (`C_DENSITY_DEF`) |
+| `make c-pictures`, `make c-spare-map` | `doc/layout_c.png`, `doc/spares_c.png` and `doc/spare_map_c.csv` from the routed 2.0 DEF |
+| `make unit-area-14` | `doc/unit_area_14.txt`, placed area by unit in the routed 1.4 DEF |
+| `make bump-offsets` | bumps per rail at every offset of the bump grid over `BUMP_DEF`, and the sources of the worst offset |
+| `make check-free-spares-tie-faults` | the free-spare coverage on copies of the DEF with a functional pin on a group's tie net, and with every cell of the group in use, which it must fail |
 | `make r13` | the 1.3 layout in `build/r13`: synthesis of the 1.1 RTL with the 1200 constraints, the stages of 1.0 with the spare groups, and the GDS |
 | `make r13-checks` | the project's checks, margins, views and view checks on the 1.3 build at both clocks, the spare checks, and the lane reset cases at both periods |
 | `make check-spares` | every site within 30 um (x plus y) of a spare group's center and every group's mix complete, on `SPARE_DEF` |
