@@ -341,7 +341,8 @@ Scan shift
 ==========
 
 ``scripts/scan_chains.py`` traces each chain in the netlist from
-``scan_in[k]`` through buffers, inverters and the scan data inputs of the
+``scan_in[k]`` through buffers, inverters (the kit's clock inverters among
+them, which repair put on a scan path of 2.0) and the scan data inputs of the
 scan flops to ``scan_out[k]`` behind its output gate. A chain that forks,
 stops or loops fails. The scan flop has only an inverted output, so each
 flop inverts, and the parity of a chain counts its flops and inverters.
@@ -729,6 +730,17 @@ current build, kept outside the project.
    * - ``spare-map-14``
      - a copy of the case LEF without pins, and a DEF without nets
      - FAIL, no LEF pins for the master, no NETS section
+   * - 2.0 ``check-floorplan``
+     - a copy of the placed 2.0 DEF with the die of 1.4, and the placed DEF
+       read with a floorplan log whose cell area gives a start of 66%
+       (``make c-check-floorplan-faults``)
+     - FAIL on the outline (die, goal and 3:1), and FAIL on utilization,
+       66.0% at the start against 65%
+   * - ``bump-offsets``
+     - ``tests/cases/bumps/no_straps.def`` (M9 straps moved to M8) and
+       ``tests/cases/bumps/unparsed.def`` (a line the reader does not know)
+       (``make check-bump-offsets-faults``)
+     - FAIL, no M9 wires of ``VDD``, and FAIL, unparsed special wiring
 
 Missing inputs fail with the name of the file: without ``final.spef`` the
 timing checks stop at their first corner, and without the violations file
