@@ -162,7 +162,9 @@ offset with the fewest bumps on a rail, then the one whose nearest bump is
 farthest from the north-east corner of the array (``doc/bump_offsets_c.txt``,
 ``doc/bump_offsets_14.txt``). A bump lands on a strap of its rail within
 10.8 um of it, half the strap pitch, which assumes that the chip can carry a
-bump that far.
+bump that far. The grid ran on the worst set in run 039, on the routed
+layout rather than before the floorplan was frozen, since the listing came
+after the first layout; the floorplan did not change after it.
 
 .. list-table::
    :header-rows: 1
