@@ -347,7 +347,9 @@ views with their checks.
 
 The configuration ends on one row of ``signoff/pending``: the ``drc``
 markers, 62 ``M4.S.2`` markers, each inside the SRAM abstract beside a pin
-(``make check-sram-markers``).
+(``make check-sram-markers``). Run 040 ends SIGNOFF OPEN on that row alone
+with 29 checks passing, ``record`` included, and the release run 041 SIGNOFF
+FAIL on it alone.
 
 Open
 ====

@@ -64,3 +64,5 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 037,12,signoff,84.9,0.0,9.0,0,142,35690,make signoff on a clean checkout of 4cb0735 as one command (5 h at 8 threads): 1.0 to 1.4 DEFs byte for byte; all seven configurations OPEN on the pending drc row alone; every recorded figure unchanged
 038,12,signoff,55.7,0.0,7.4,0,62,35708,make c (first 2.0 layout) and the whole sign-off of quetzal_dts_c on the 1.4 bump offset clipped to the die: FAIL on drc (62 M4.S.2 in the SRAM abstract) and record (no row yet); 28 passed; make c-checks PASS after the scan tracer took clock inverters
 039,12,signoff,55.7,0.0,7.4,0,62,35708,signoff --record of quetzal_dts_c on the build of 038 with the sources of the worst bump offset (22 VDD and 27 VSS bumps): ir 2.35% (VSS) and 1.88% (VDD); FAIL on drc alone since the pending row came after the run read the list; 28 passed; 18 figures recorded
+040,12,signoff,55.7,0.0,7.4,0,62,35708,signoff of quetzal_dts_c at 98120b7 with the pending drc row: SIGNOFF OPEN on drc alone; 29 passed; record passed; beside run 041 at 7 threads each (33.2 GB peak)
+041,12,release,55.7,0.0,7.4,0,62,35708,signoff --release of quetzal_dts_c at 98120b7: SIGNOFF FAIL on the pending drc row alone; 29 passed

@@ -25,7 +25,9 @@ abstract that the check draws (see Status).
 | 1.1 | `5d8c4af` | ECO on the routed 1.0 layout (lane reset handshake) | OPEN | 037 |
 | 1.0 | `a68a781` | the block at RTL freeze | OPEN | 037 |
 
-Release 2.0's figures come from runs 038 and 039, the whole sign-offs of the
+Release 2.0's figures come from runs 038 to 041 (run 040 SIGNOFF OPEN on the
+drc row alone with 29 checks passing, the release run 041 SIGNOFF FAIL on
+it alone), the whole sign-offs of the
 development build at commit `74fcc63`, whose layout `make c` rebuilt from the
 committed files byte for byte (SHA-256 `9b2f7342…`). `make signoff` on a clean
 checkout of the 2.0 release commit, which rebuilds 1.0 to 1.4 and builds 2.0,
@@ -79,8 +81,8 @@ Closed for 2.0: the outline and die goal, the floorplan check and its fault,
 `frozen` on ports and pin order, every timing, latency and throughput target
 at 1.125 GHz in both modes and every corner, the project's checks
 (`make c-checks`: clocks, Gray buses, cells, four-state simulation, scan,
-SRAM markers, margins, spare coverage with its faults, views), and 28 of the
-configuration's checks. Open: the drc row; the flags' crossing, 206.3 ps,
+SRAM markers, margins, spare coverage with its faults, views), and 29 of the
+configuration's checks (run 040). Open: the drc row; the flags' crossing, 206.3 ps,
 longer than in 1.3 though inside 400 ps; the bump count's assumed reach of
 10.8 um from bump to strap; the bench's two stimuli outside the
 specification (a lane clock burst and a one-period `rst_n` pulse, which the
