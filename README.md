@@ -585,7 +585,7 @@ report, a review or a failing test.
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
 | `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
 | `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
-| `make signoff` | every release's layout and whole sign-off, in two chains side by side with one sign-off each: 1.0, 1.1, 1200 and 2.0 with `make c-checks` in one, 1.3 and 1.4 at both clocks in the other; one sign-off of 2.0 peaked at 18.5 GB of the machine's memory (run 038); the target has not yet run in this form, whose two chains are about 3 hours each |
+| `make signoff` | every release's layout and whole sign-off, in two chains side by side with one sign-off each: 1.0, 1.1, 1200 and 2.0 with `make c-checks` in one, 1.3 and 1.4 at both clocks in the other; one sign-off of 2.0 peaked at 18.5 GB of the machine's memory (run 038) and two side by side at 33.2 GB (runs 040 and 041); the target has not yet run in this form, whose two chains are about 3 hours each |
 | `make c` | the 2.0 layout in `build/c`: synthesis of the 1.4 RTL with the 1.1 function constraints, the stages of `flow/quetzal_dts_c` and the GDS |
 | `make c-checks` | the project's checks, margins, spare coverage and its faults, views and view checks on the 2.0 build at 1.125 GHz |
 | `make c-check-floorplan`, `make c-check-floorplan-faults` | the 2.0 floorplan check, and the same on a copy with the 1.4 die and on a start of 66%, which it must fail |
