@@ -922,15 +922,18 @@ check-axi-model:
 # sign-off at a time: 1.0, the 1.1 ECO on its routed layout, the 1200 round on
 # that of 1.1, and release 2.0 with its checks in one; the 1.3 layout at both
 # clocks and the 1.4 round at both clocks in the other. The sources that both
-# chains read are patched first. One sign-off takes about 40 minutes and up to
-# SIGNOFF_PEAK of memory (run record of the 2.0 sign-off).
+# chains read are patched first, and the layouts whose DEF another chain's
+# [frozen] table starts from are built before the chains: 1.1 (for 1.3) and 1.4
+# (for 2.0). One sign-off takes about 40 minutes and up to 18.5 GB (run 038),
+# and two side by side peaked at 33.2 GB (runs 040 and 041).
 .PHONY: signoff signoff-chain-old signoff-chain-spares
 signoff: $(ECO_SRC)/patched $(G12_SRC)/patched $(R14_SRC)/patched
+	$(MAKE) -j 2 final r13
+	$(MAKE) -j 2 eco r14
 	$(MAKE) -j 2 signoff-chain-old signoff-chain-spares
 
 signoff-chain-old: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
-	$(MAKE) eco
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco
 	$(MAKE) grade1200
 	signoff run signoff/$(DESIGN)_1200.toml -j $(THREADS) --out build/signoff/grade1200
@@ -939,10 +942,8 @@ signoff-chain-old: final
 	$(MAKE) c-checks
 
 signoff-chain-spares:
-	$(MAKE) r13
 	signoff run signoff/$(DESIGN)_13.toml -j $(THREADS) --out build/signoff/r13
 	signoff run signoff/$(DESIGN)_13_1200.toml -j $(THREADS) --out build/signoff/r13_1200
-	$(MAKE) r14
 	signoff run signoff/$(DESIGN)_14.toml -j $(THREADS) --out build/signoff/r14
 	signoff run signoff/$(DESIGN)_14_1200.toml -j $(THREADS) --out build/signoff/r14_1200
 
