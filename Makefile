@@ -918,34 +918,41 @@ check-axi-model:
 	    $(AXI_CHECKS)/$(corner)_model.txt $(AXI_CHECKS)/$(corner)_opensta.txt) > $(AXI_CHECKS)/compare.txt; \
 	  status=$$?; cat $(AXI_CHECKS)/compare.txt; exit $$status
 
-# The whole sign-off of every release, in two chains side by side, each with one
-# sign-off at a time: 1.0, the 1.1 ECO on its routed layout, the 1200 round on
-# that of 1.1, and release 2.0 with its checks in one; the 1.3 layout at both
-# clocks and the 1.4 round at both clocks in the other. The sources that both
-# chains read are patched first, and the layouts whose DEF another chain's
-# [frozen] table starts from are built before the chains: 1.1 (for 1.3) and 1.4
-# (for 2.0). One sign-off takes about 40 minutes and up to 18.5 GB (run 038),
-# and two side by side peaked at 33.2 GB (runs 040 and 041).
-.PHONY: signoff signoff-chain-old signoff-chain-spares
+# The whole sign-off of every release, one sign-off to a chain and two chains
+# side by side. A [frozen] table starts from the layout before, and two layouts
+# start from a sign-off's parasitics (1.1 from 1.0's, 1.2 from 1.1's), so the
+# work runs in two rounds. The first builds 1.0 and signs it off, then builds
+# 1.1 from it; builds 1.3 and 1.4 and signs 1.4 off at 1.125 GHz; and builds
+# 2.0 beside both. The second signs off 1.1, builds 1.2 and signs off 1.2 and
+# 1.3 at 1.125 GHz in one chain, and 2.0, 1.4 and 1.3 at 1.2 GHz and the 2.0
+# checks in the other. The sources that all read are patched first. One
+# sign-off takes about 47 minutes and up to 18.5 GB (run 038), and two side by
+# side peaked at 33.2 GB (runs 040 and 041).
+.PHONY: signoff signoff-first-old signoff-first-spares signoff-chain-old signoff-chain-spares
 signoff: $(ECO_SRC)/patched $(G12_SRC)/patched $(R14_SRC)/patched
-	$(MAKE) -j 2 final r13
-	$(MAKE) -j 2 eco r14
+	$(MAKE) -j 3 signoff-first-old signoff-first-spares c
 	$(MAKE) -j 2 signoff-chain-old signoff-chain-spares
 
-signoff-chain-old: final
+signoff-first-old: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
+	$(MAKE) eco
+
+signoff-first-spares:
+	$(MAKE) r13
+	$(MAKE) r14
+	signoff run signoff/$(DESIGN)_14.toml -j $(THREADS) --out build/signoff/r14
+
+signoff-chain-old:
 	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco
 	$(MAKE) grade1200
 	signoff run signoff/$(DESIGN)_1200.toml -j $(THREADS) --out build/signoff/grade1200
-	$(MAKE) c
-	signoff run signoff/$(DESIGN)_c.toml -j $(THREADS) --out build/signoff/c
-	$(MAKE) c-checks
+	signoff run signoff/$(DESIGN)_13.toml -j $(THREADS) --out build/signoff/r13
 
 signoff-chain-spares:
-	signoff run signoff/$(DESIGN)_13.toml -j $(THREADS) --out build/signoff/r13
-	signoff run signoff/$(DESIGN)_13_1200.toml -j $(THREADS) --out build/signoff/r13_1200
-	signoff run signoff/$(DESIGN)_14.toml -j $(THREADS) --out build/signoff/r14
+	signoff run signoff/$(DESIGN)_c.toml -j $(THREADS) --out build/signoff/c
 	signoff run signoff/$(DESIGN)_14_1200.toml -j $(THREADS) --out build/signoff/r14_1200
+	signoff run signoff/$(DESIGN)_13_1200.toml -j $(THREADS) --out build/signoff/r13_1200
+	$(MAKE) c-checks
 
 # checks beside sign-off, each of which ends in one PASS or FAIL line
 CHECKS ?= $(BUILD)/checks
