@@ -30,4 +30,5 @@ whole. The 2.0 table starts from the 1.4 DEF, which the same ordering
 would have left to chance. After the failed sign-off the 1.3 chain stopped
 and the other went on alone, so the run was stopped and ``make signoff`` now
 builds 1.0 and 1.3 side by side, then 1.1 and 1.4, and only then starts the
-two chains (commit ``e73ea8d``, run 043). Memory in use peaked at 31.9 GB.
+two chains (commit ``e73ea8d``, run 043, which stopped on another
+ordering). Memory in use peaked at 31.9 GB.

@@ -67,3 +67,4 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 040,12,signoff,55.7,0.0,7.4,0,62,35708,signoff of quetzal_dts_c at 98120b7 with the pending drc row: SIGNOFF OPEN on drc alone; 29 passed; record passed; beside run 041 at 7 threads each (33.2 GB peak)
 041,12,release,55.7,0.0,7.4,0,62,35708,signoff --release of quetzal_dts_c at 98120b7: SIGNOFF FAIL on the pending drc row alone; 29 passed
 042,12,signoff,,,,,130,,make signoff on a clean checkout of 98120b7 in two chains: 1.0 1.1 1.3 DEFs byte for byte; 1.0 OPEN on drc; 1.3 FAIL on frozen (no 1.1 DEF yet: the other chain builds it); stopped after 56 min and the target reordered
+043,12,signoff,,,,,,,make signoff on a clean checkout of e73ea8d: stopped after 7 min with exit 2 since the 1.1 round needs the 1.0 sign-off's parasitics; no sign-off ran; the target split into two rounds
