@@ -852,6 +852,9 @@ views_from_sdc = test -f $(VIEWS)/$(DESIGN).v || { echo "$(1): FAIL (no views in
   || { echo "$(1): FAIL (the views in $(VIEWS) were not written from $(VIEW_SDC))"; exit 1; }
 
 .PHONY: check-views check-views-faults check-axi-model
+# named with views on one command line, they wait for it under make -j
+check-views check-views-faults check-axi-model: | $(filter views,$(MAKECMDGOALS))
+
 check-views:
 	@$(call views_from_sdc,check-views)
 	@mkdir -p $(VIEW_CHECKS)
