@@ -68,3 +68,5 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 041,12,release,55.7,0.0,7.4,0,62,35708,signoff --release of quetzal_dts_c at 98120b7: SIGNOFF FAIL on the pending drc row alone; 29 passed
 042,12,signoff,,,,,130,,make signoff on a clean checkout of 98120b7 in two chains: 1.0 1.1 1.3 DEFs byte for byte; 1.0 OPEN on drc; 1.3 FAIL on frozen (no 1.1 DEF yet: the other chain builds it); stopped after 56 min and the target reordered
 043,12,signoff,,,,,,,make signoff on a clean checkout of e73ea8d: stopped after 7 min with exit 2 since the 1.1 round needs the 1.0 sign-off's parasitics; no sign-off ran; the target split into two rounds
+044,12,signoff,55.7,0.0,7.4,0,62,35708,make signoff on a clean checkout of 906707a in two rounds (3 h 23 min at 7 threads a job; 35.7 GB peak): 1.0 to 1.4 DEFs byte for byte and 2.0 to 9b2f7342; all eight configurations OPEN on the pending drc row alone with record passing; exit 2 in c-checks where check-views ran beside views under make -j
+045,12,checks,55.7,0.0,7.4,0,62,35708,make -j 2 c-checks at 4f2718e on the build of 044: every check PASS
