@@ -104,8 +104,8 @@ check line of ``quetzal_dts_c``.
 Each ``drc`` run drew its markers again with sign-off 1.6d, and no rule but
 ``M4.S.2`` failed: 130 markers for 1.0 to 1.2, 142 for 1.3 and 1.4 and 62 for
 2.0. The marker files of 2.0 and of both 1.4 configurations are equal line
-for line to those of the development build's runs (038 for 2.0, 032 and 033
-for 1.4). The ``tool:`` rows therefore stay.
+for line to those that the development build's folder kept (run 038 for
+2.0, and its last sign-offs of 1.4). The ``tool:`` rows therefore stay.
 
 Figures
 =======
