@@ -351,21 +351,19 @@ markers, 62 ``M4.S.2`` markers, each inside the SRAM abstract beside a pin
 with 29 checks passing, ``record`` included, and the release run 041 SIGNOFF
 FAIL on it alone.
 
-``make signoff`` on a clean checkout of ``906707a`` (run 044, 3 hours 23
-minutes at 7 threads a job) built this layout to the same DEF
-(``9b2f7342…``), rebuilt 1.0 to 1.4 byte for byte and ended SIGNOFF OPEN on
-the ``drc`` row alone in all eight configurations, then stopped in its last
-step, where ``check-views`` ran beside ``views`` under ``make -j``. With the
-view checks waiting for the views (``4f2718e``, the release commit),
-``make -j 2 c-checks`` on that build passed every check (run 045). The whole
-command has not run at ``4f2718e``.
+``make signoff`` on a clean checkout of the release commit ``4f2718e`` (run
+046, 3 hours 56 minutes at 7 threads a job, exit 0) built this layout to the
+same DEF (``9b2f7342…``), rebuilt 1.0 to 1.4 byte for byte, ended SIGNOFF
+OPEN on the ``drc`` row alone in all eight configurations and passed every
+check of ``make c-checks``. The earlier run 044 at ``906707a`` gave the same
+sign-offs and stopped in its last step, where ``check-views`` ran beside
+``views`` under ``make -j``; ``4f2718e`` makes the view checks wait for the
+views, and run 045 checked that on run 044's build.
 
 Open
 ====
 
 - The ``drc`` row, so release 2.0 is not signed off.
-- ``make signoff`` as one command at the release commit ``4f2718e``: run 044
-  at ``906707a`` ran every sign-off and stopped in the view checks.
 - The flags' crossing grew from 163.7 to 206.3 ps, longer than in 1.3, though
   well inside 400 ps; the pointer buses did not grow.
 - The bump count assumes a reach of 10.8 um from bump to strap. With a bump

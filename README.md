@@ -18,31 +18,28 @@ abstract that the check draws (see Status).
 
 | Release | Commit | What changed | Verdict | Run |
 |---|---|---|---|---|
-| 2.0 | `4f2718e` | the 1.4 function in the compact outline, a die of 56,602 um2 (17.4% less), with its own floorplan and layout at 1.125 GHz | OPEN on the drc row alone (runs 040, 044); `--release` FAIL on it alone (run 041) | 038 to 045 |
-| 1.4 | `4cb0735` | per-lane overflow bits in `STATUS[15:12]`, `ID` 0x51445402, from 27 spare cells of 1.3 in the metal layers | OPEN at both clocks; `--release` FAIL on the drc row alone | 037, 036, 044 |
-| 1.3 | `a61d19a` | a new layout of the 1.1 RTL with 59 spare groups, optimized with the 1200 constraints | OPEN at both clocks | 037, 044 |
-| 1.2 | `ca1cacf` | speed grade 1200, threshold swaps on the routed 1.1 layout | OPEN | 037, 044 |
-| 1.1 | `5d8c4af` | ECO on the routed 1.0 layout (lane reset handshake) | OPEN | 037, 044 |
-| 1.0 | `a68a781` | the block at RTL freeze | OPEN | 037, 044 |
+| 2.0 | `4f2718e` | the 1.4 function in the compact outline, a die of 56,602 um2 (17.4% less), with its own floorplan and layout at 1.125 GHz | OPEN on the drc row alone (runs 040, 044, 046); `--release` FAIL on it alone (run 041) | 038 to 046 |
+| 1.4 | `4cb0735` | per-lane overflow bits in `STATUS[15:12]`, `ID` 0x51445402, from 27 spare cells of 1.3 in the metal layers | OPEN at both clocks; `--release` FAIL on the drc row alone | 037, 036, 044, 046 |
+| 1.3 | `a61d19a` | a new layout of the 1.1 RTL with 59 spare groups, optimized with the 1200 constraints | OPEN at both clocks | 037, 044, 046 |
+| 1.2 | `ca1cacf` | speed grade 1200, threshold swaps on the routed 1.1 layout | OPEN | 037, 044, 046 |
+| 1.1 | `5d8c4af` | ECO on the routed 1.0 layout (lane reset handshake) | OPEN | 037, 044, 046 |
+| 1.0 | `a68a781` | the block at RTL freeze | OPEN | 037, 044, 046 |
 
 The release commit of 2.0 is `4f2718e`: the layout, RTL, bench and checks of
 `98120b7` (runs 038 to 041), with `make signoff` put in the order that its
 inputs need and the view checks made to wait for the views under `make -j`.
-The commits after it change documents and run records alone. Run 044 is
-`make signoff` on a clean checkout of `906707a`, which differs from the
-release commit in that wait alone (3 hours 23 minutes at 7 threads a job,
-peak 35.7 GB): it rebuilt the layouts of 1.0 to 1.4 byte for byte (the
-SHA-256 of runs 014, 020, 025, 029 and 037), built 2.0 to the DEF of the
-development build (`9b2f7342…`), and ended SIGNOFF OPEN on the drc row alone
-in each of the eight configurations, with `record` passing in each, but it
-stopped with exit 2 in its last step, where `check-views` ran beside `views`
-and found none. `make -j 2 c-checks` at `4f2718e` on that build then passed
-every check (run 045). `make signoff` as a whole has not run at `4f2718e`,
-and runs 042 and 043 are the two earlier tries that found its faults of order.
-Release 2.0's figures come from runs 038 to 041 on the development build at
-`74fcc63`, whose code is that of `98120b7`, and run 044 repeated them. The
-release run of 2.0 (`--release`, run 041) ends SIGNOFF FAIL on the drc row
-alone, since `--release` allows nothing open.
+The commits after it change documents and run records alone. Run 046 is
+`make signoff` on a clean checkout of `4f2718e` (3 hours 56 minutes at 7
+threads a job, peak 38.0 GB, exit 0): it rebuilt the layouts of 1.0 to 1.4
+byte for byte (the SHA-256 of runs 014, 020, 025, 029 and 037), built 2.0 to
+the DEF of the development build (`9b2f7342…`), ended SIGNOFF OPEN on the drc
+row alone in each of the eight configurations, with `record` passing in
+each, and passed every 2.0 check of `make c-checks`. Runs 042 to 045 are the
+earlier tries that found its faults of order. Release 2.0's figures come from
+runs 038 to 041 on the development build at `74fcc63`, whose code is that of
+`98120b7`, and runs 044 and 046 repeated them. The release run of 2.0
+(`--release`, run 041) ends SIGNOFF FAIL on the drc row alone, since
+`--release` allows nothing open.
 
 ![routed block of release 2.0 (run 038), north up, macros in two rows of four columns against the east edge](doc/layout_c.png)
 
@@ -91,13 +88,12 @@ at 1.125 GHz in both modes and every corner, the project's checks
 (`make c-checks`: clocks, Gray buses, cells, four-state simulation, scan,
 SRAM markers, margins, spare coverage with its faults, views), and 29 of the
 configuration's checks (runs 040 and 044), and all eight configurations
-signed off from a clean checkout by `make signoff` (run 044). Open: the drc row; the flags' crossing, 206.3 ps,
+signed off from a clean checkout of the release commit by `make signoff` (run 046). Open: the drc row; the flags' crossing, 206.3 ps,
 longer than in 1.3 though inside 400 ps; the bump count's assumed reach of
 10.8 um from bump to strap; the bench's two stimuli outside the
 specification (a lane clock burst and a one-period `rst_n` pulse, which the
 mutants of the overflow register and of `banks[0].bank.rst` need); power at
-TT only and a typical-only SRAM model; and `make signoff` as one command at
-the release commit, which ran to its last step at `906707a` (run 044).
+TT only and a typical-only SRAM model.
 
 ## Release 1.4: per-lane overflow status, a metal-only ECO
 
@@ -451,8 +447,8 @@ Open:
   again with sign-off 1.6d on the build of run 014, it gave the same markers,
   and the builds of 1.1 and of speed grade 1200 give the same 130. The DRC
   runs on 144 of the die's 720 windows, drawn at random. Run 037 drew the
-  same markers again in all seven configurations, and run 044 (sign-off 1.6d)
-  in all eight. Four more draws on the 1.0 build (seeds 2 to 5)
+  same markers again in all seven configurations, and runs 044 and 046
+  (sign-off 1.6d) in all eight. Four more draws on the 1.0 build (seeds 2 to 5)
   found `M4.S.2` alone, every marker beside an SRAM pin
   (`runs/014-release.rst`). The 1.3 layout gives 142 at both clocks, each
   beside an SRAM pin: 102 at the places that 1.2 marked and 40 in windows
@@ -595,7 +591,7 @@ report, a review or a failing test.
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
 | `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
 | `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
-| `make signoff` | every release's layout and whole sign-off in two rounds, one sign-off at a time in each of two jobs: first 1.0 built, signed off and 1.1 built from its parasitics, beside 1.3 and 1.4 built and 1.4 signed off at 1.125 GHz, with 2.0 building as a third job; then 1.1, the 1200 round, 1.2 and 1.3 at 1.125 GHz in one chain, and 2.0, 1.4 and 1.3 at 1.2 GHz and `make c-checks` in the other; run 044 took 3 hours 23 minutes at 7 threads a job and peaked at 35.7 GB, and stopped in the view checks that `4f2718e` orders |
+| `make signoff` | every release's layout and whole sign-off in two rounds, one sign-off at a time in each of two jobs: first 1.0 built, signed off and 1.1 built from its parasitics, beside 1.3 and 1.4 built and 1.4 signed off at 1.125 GHz, with 2.0 building as a third job; then 1.1, the 1200 round, 1.2 and 1.3 at 1.125 GHz in one chain, and 2.0, 1.4 and 1.3 at 1.2 GHz and `make c-checks` in the other; run 046 at `4f2718e` took 3 hours 56 minutes at 7 threads a job, peaked at 38.0 GB and ended with exit 0 |
 | `make c` | the 2.0 layout in `build/c`: synthesis of the 1.4 RTL with the 1.1 function constraints, the stages of `flow/quetzal_dts_c` and the GDS |
 | `make c-checks` | the project's checks, margins, spare coverage and its faults, views and view checks on the 2.0 build at 1.125 GHz |
 | `make c-check-floorplan`, `make c-check-floorplan-faults` | the 2.0 floorplan check, and the same on a copy with the 1.4 die and on a start of 66%, which it must fail |
