@@ -2,8 +2,10 @@ SYNTH_TOOL := gatesyn
 PNR_TOOL := laypnr
 EQUIV_TOOL := eqcheck
 
-# synthesis: $(call synthesize,OUT_DIR,SDC[,SOURCES]), the sources by default $(RTL)
-synthesize = $(SYNTH_TOOL) --run-record $(1)/record.json tools/synth.tcl $(DESIGN) $(1) $(2) $(THREADS) $(BUFFER_DEPTH) $(or $(3),$(RTL)) \
+# synthesis: $(call synthesize,OUT_DIR,SDC[,SOURCES]), the sources by default $(RTL),
+# by the script of SYNTH_SCRIPT (tools/synth_gated.tcl for release 2.1)
+SYNTH_SCRIPT ?= tools/synth.tcl
+synthesize = $(SYNTH_TOOL) --run-record $(1)/record.json $(SYNTH_SCRIPT) $(DESIGN) $(1) $(2) $(THREADS) $(BUFFER_DEPTH) $(or $(3),$(RTL)) \
   > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
 # layout stage: $(call layout,SCRIPT,LOG)
