@@ -40,7 +40,7 @@ endef
 
 # synthesis
 $(BUILD)/stamps/synth: FORCE
-	$(call content_stamp,$(RTL) $(FLOW_FUNC_SDC) tools/synth.tcl tools/tools.mk,depth=$(BUFFER_DEPTH))
+	$(call content_stamp,$(RTL) $(FLOW_FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk,depth=$(BUFFER_DEPTH))
 
 $(BUILD)/synth/synth.v: $(BUILD)/stamps/synth
 	@mkdir -p $(BUILD)/synth
@@ -163,10 +163,24 @@ KIT_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM)/lef/fakeram7_2048x39.lef
 
-$(BUILD)/final.def: $(BUILD)/routed.odb
-	cp $(BUILD)/routed.odb $(BUILD)/final.odb
-	cp $(BUILD)/routed.v $(BUILD)/final.v
-	cp $(BUILD)/routed.def $@
+# power recovery by sizing on the routed layout, for a release that names it as
+# its last stage
+$(BUILD)/stamps/resize: $(BUILD)/routed.odb FORCE
+	$(call content_stamp,$(BUILD)/routed.def $(SDC) $(FLOW_LIB) $(FLOW)/setup.tcl $(FLOW)/resize.tcl)
+
+$(BUILD)/resized.odb: $(BUILD)/stamps/resize
+	$(call layout,$(FLOW)/resize.tcl,$(BUILD)/logs/resize.log)
+	@grep -E "^(resize:|slack resized)" $(BUILD)/logs/resize.log
+
+.PHONY: resize
+resize: $(BUILD)/resized.odb
+
+FINAL_STAGE ?= routed
+$(BUILD)/final.def: $(BUILD)/$(FINAL_STAGE).odb
+	cp $(BUILD)/$(FINAL_STAGE).odb $(BUILD)/final.odb
+	cp $(BUILD)/$(FINAL_STAGE).v $(BUILD)/final.v
+	$(if $(filter-out routed,$(FINAL_STAGE)),cp $(BUILD)/$(FINAL_STAGE).spef $(BUILD)/final.spef)
+	cp $(BUILD)/$(FINAL_STAGE).def $@
 
 # $(call merge_gds,DEF,GDS,LOG)
 merge_gds = $(PYTHON_EXE) flow/merge_gds.py --def $(1) --top $(DESIGN) --tech $(PLATFORM)/KLayout/asap7.lyt \
@@ -661,6 +675,80 @@ c-checks: $(R14_SRC)/patched $(ECO_SRC)/patched
 	  check-spares check-spares-faults check-free-spares check-free-spares-faults check-free-spares-tie-faults \
   check-clocks-faults
 	$(MAKE) $(C_VIEWS) views check-views check-views-faults check-axi-model
+
+# Release 2.1 is release 2.0 with its power recovered: the 1.4 RTL with the
+# enables of eco/r21/rtl.patch, synthesized with clock gating, in a layout of its
+# own on the 2.0 floorplan. Its scripts are in flow/quetzal_dts_21 and it runs the
+# stage rules above in build/r21, which leaves 1.0 to 2.0 as they are.
+R21_BUILD := build/r21
+R21_SRC := $(R21_BUILD)/src
+R21_FLOW := flow/quetzal_dts_21
+R21_PATCHES := $(wildcard eco/r21/rtl.patch)
+R21_RTL = $(addprefix $(R21_SRC)/,$(RTL))
+R21_VARS = BUILD=$(R21_BUILD) FLOW=$(R21_FLOW) RTL="$(R21_RTL)" FLOW_FUNC_SDC=$(C_SDC) SPARES=$(R21_FLOW)/spares.tcl \
+  SYNTH_SCRIPT=tools/synth_gated.tcl FINAL_STAGE=resized
+
+$(R21_BUILD)/stamps/src: FORCE
+	$(call content_stamp,$(RTL) $(SDC) $(ECO_PATCHES) $(TB_FILES) $(R14_PATCHES) $(R21_PATCHES))
+
+$(R21_SRC)/patched: $(R21_BUILD)/stamps/src $(R14_SRC)/patched
+	rm -rf $(R21_SRC) && mkdir -p $(R21_SRC)
+	cp -r $(R14_SRC)/rtl $(R21_SRC)/
+	for patch in $(R21_PATCHES); do patch -s -p1 -d $(R21_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: r21 r21-src r21-synth r21-floorplan r21-global-place r21-place r21-cts r21-route r21-resize r21-check-floorplan r21-ci-place
+r21-src: $(R21_SRC)/patched
+
+r21-synth r21-floorplan r21-global-place r21-place r21-cts r21-route r21-resize r21-check-floorplan r21-ci-place: r21-%: $(R21_SRC)/patched $(ECO_SRC)/patched
+	$(MAKE) $(R21_VARS) $*
+
+r21: $(R21_SRC)/patched $(ECO_SRC)/patched
+	$(MAKE) $(R21_VARS) final
+
+# Register activity by group on the workload test: the share of clock edges on
+# which each group's clock gate is open and on which its bits change, in the
+# power window and over the whole run, from a gate-level simulation of a netlist
+# with its clock gates (by default the 2.1 synthesis).
+ACTIVITY_NETLIST ?= $(R21_BUILD)/synth.v
+ACTIVITY ?= $(R21_BUILD)/activity
+ACTIVITY_FROM_NS ?= 8700
+ACTIVITY_TO_NS ?= 12200
+ACTIVITY_BENCH = $(addprefix $(R14_SRC)/tb/,dts_ref_pkg.sv dts_logs_pkg.sv lane_source.sv axi_master.sv \
+  fft_standin.sv quetzal_dts_tb.sv)
+ACTIVITY_DOMAINS := --domain cfg_clk=cfg_clock.select \
+  $(foreach lane,0 1 2 3,--domain 'lane_clk$(lane)=lane_clock[$(lane)].select.select')
+activity_table = python3 scripts/register_activity.py table $(ACTIVITY_NETLIST) $(ACTIVITY)/workload.vcd \
+  $(ACTIVITY_DOMAINS)
+
+.PHONY: register-activity
+register-activity: $(R14_SRC)/patched
+	@test -f $(ACTIVITY_NETLIST) || { echo "register-activity: FAIL, $(ACTIVITY_NETLIST) is missing"; exit 1; }
+	@rm -rf $(ACTIVITY) && mkdir -p $(ACTIVITY)
+	python3 scripts/register_activity.py nets $(ACTIVITY_NETLIST) --scope bench.dut -o $(ACTIVITY)/activity_nets.svh
+	@{ python3 scripts/cell_models.py $(ACTIVITY)/cells && \
+	  printf '%s\n' $(abspath $(ACTIVITY_NETLIST) tb/models/fakeram7_2048x39.sv $(ACTIVITY_BENCH) \
+	    tests/cases/activity/activity_top.sv) +incdir+$(abspath $(ACTIVITY)); } > $(ACTIVITY)/files.f
+	@( $(call simulate,$(ACTIVITY)/files.f,activity_top,$(ACTIVITY)/sim.log,+test=workload \
+	  +activity_vcd=$(abspath $(ACTIVITY))/workload.vcd) )
+	@grep -q "^BENCH PASS" $(ACTIVITY)/sim.log || { echo "register-activity: FAIL (the workload test, see $(ACTIVITY)/sim.log)"; exit 1; }
+	$(activity_table) --from-ns $(ACTIVITY_FROM_NS) --to-ns $(ACTIVITY_TO_NS) -o $(ACTIVITY)/window.txt
+	$(activity_table) -o $(ACTIVITY)/whole.txt
+
+# Power of a layout by unit, clock domain and kind, from the per-instance table of
+# a sign-off run, reconciled with that run's report. Sign-off adds power.macro_mw
+# on top of the table, so the same figure is passed here.
+POWER_DEF ?= $(R21_BUILD)/final.def
+POWER_RUN ?= build/signoff/r21
+POWER_LABEL ?= the power item of $(POWER_RUN)
+POWER_MACRO_MW ?= fakeram7_2048x39=3.0
+
+.PHONY: power-breakdown
+power-breakdown:
+	@$(call need_def,$(POWER_DEF),power-breakdown)
+	@test -f $(POWER_RUN)/power/instances.tsv || { echo "power-breakdown: $(POWER_RUN)/power/instances.tsv is missing"; exit 1; }
+	@python3 scripts/power_breakdown.py --def $(POWER_DEF) $(UNIT_LEFS) --table $(POWER_RUN)/power/instances.tsv \
+	  --macro-mw $(POWER_MACRO_MW) --run "$(POWER_LABEL)"
 
 # The 2.0 floorplan check must fail on a copy of the placed DEF with the die of
 # 1.4, on the outline, and on the placed DEF read with a floorplan log whose cell
