@@ -71,3 +71,4 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 044,12,signoff,55.7,0.0,7.4,0,62,35708,make signoff on a clean checkout of 906707a in two rounds (3 h 23 min at 7 threads a job; 35.7 GB peak): 1.0 to 1.4 DEFs byte for byte and 2.0 to 9b2f7342; all eight configurations OPEN on the pending drc row alone with record passing; exit 2 in c-checks where check-views ran beside views under make -j
 045,12,checks,55.7,0.0,7.4,0,62,35708,make -j 2 c-checks at 4f2718e on the build of 044: every check PASS
 046,12,signoff,55.7,0.0,7.4,0,62,35708,make signoff on a clean checkout of the release commit 4f2718e (3 h 56 min at 7 threads a job; 38.0 GB peak; exit 0): 1.0 to 1.4 DEFs byte for byte and 2.0 to 9b2f7342; all eight configurations OPEN on the pending drc row alone with record passing; make c-checks every check PASS
+047,12,power,,,,,,35708,power of the 2.0 layout under the 2.1 window (quetzal_dts_21 -D layout=build/c --only power): 83.956 mW (SRAMs 49.696; clock 5.331; sequential 17.431; combinational 11.497); register activity by group on a fully gated synthesis of the 1.4 RTL (make register-activity)
