@@ -750,6 +750,37 @@ power-breakdown:
 	@python3 scripts/power_breakdown.py --def $(POWER_DEF) $(UNIT_LEFS) --table $(POWER_RUN)/power/instances.tsv \
 	  --macro-mw $(POWER_MACRO_MW) --run "$(POWER_LABEL)"
 
+# The checks beside sign-off on the 2.1 build, against its whole sign-off run, as
+# make c-checks runs them on 2.0, and the scan check's fault on a clock gate.
+R21_CHECK_VARS = CHECK_DB=$(R21_BUILD)/final.odb CHECK_SPEF=$(R21_BUILD)/final.spef CHECK_SYNTH=$(R21_BUILD)/synth.v \
+  CHECK_NETLIST=$(R21_BUILD)/final.v CHECK_DEF=$(R21_BUILD)/final.def CHECKS=$(R21_BUILD)/checks CHECK_SDC=$(C_SDC) \
+  SIGNOFF_RUN=build/signoff/r21 MARGIN_SPEF=build/signoff/r21/parasitics MARGIN_SDC=build/signoff/r21/timing
+R21_VIEWS = VIEW_BUILD=$(R21_BUILD) VIEW_SDC=$(C_SDC) FLOW=$(R21_FLOW)
+
+.PHONY: r21-checks
+r21-checks: $(R21_SRC)/patched $(ECO_SRC)/patched
+	@for file in final.odb final.def final.v final.spef final.gds synth.v; do \
+	  test -f $(R21_BUILD)/$$file || { echo "r21-checks: $(R21_BUILD)/$$file is missing, run make r21"; exit 1; }; \
+	done
+	$(MAKE) $(R21_CHECK_VARS) RTL="$(R21_RTL)" XPROP_ID=51445402 checks check-scan-gate-faults check-sram-markers margins \
+	  check-spares check-spares-faults check-free-spares check-free-spares-faults check-free-spares-tie-faults \
+	  check-clocks-faults
+	$(MAKE) $(R21_VIEWS) views check-views check-views-faults check-axi-model
+
+# the routed 2.1 layout and its spare groups, and its map of spare cells
+R21_PICTURE = DEF=$(R21_BUILD)/final.def WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl
+.PHONY: r21-pictures r21-spare-map
+r21-pictures:
+	@$(call need_def,$(R21_BUILD)/final.def,r21-pictures)
+	IMAGE=doc/layout_21.png HIDDEN="M8 M9 V7 V8" $(R21_PICTURE) > $(R21_BUILD)/logs/picture_final.log 2>&1 \
+	  || { tail -20 $(R21_BUILD)/logs/picture_final.log; exit 1; }
+	IMAGE=doc/spares_21.png HIDDEN="$(foreach n,1 2 3 4 5 6 7 8 9,M$(n)) $(foreach n,0 1 2 3 4 5 6 7 8,V$(n))" MARK="spare_*" \
+	  $(R21_PICTURE) > $(R21_BUILD)/logs/picture_spares.log 2>&1 || { tail -20 $(R21_BUILD)/logs/picture_spares.log; exit 1; }
+
+r21-spare-map:
+	@$(call need_def,$(R21_BUILD)/final.def,r21-spare-map)
+	python3 scripts/spare_report.py use --def $(R21_BUILD)/final.def --lef $(SPARE_LEF) --out doc/spare_map_21.csv
+
 # The 2.0 floorplan check must fail on a copy of the placed DEF with the die of
 # 1.4, on the outline, and on the placed DEF read with a floorplan log whose cell
 # area gives a start of 66%, on utilization.
@@ -1053,7 +1084,7 @@ CHECK_SYNTH ?= $(BUILD)/synth.v
 CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_CORNERS := slow typical fast
 
-.PHONY: checks check-clocks check-gray check-cells check-xprop check-scan check-sram-markers
+.PHONY: checks check-clocks check-gray check-cells check-xprop check-scan check-scan-gate-faults check-sram-markers
 checks: check-clocks check-gray check-cells check-xprop check-scan
 
 # check-gray holds a lane's two crossings and both skews to one core period (ps)
@@ -1175,6 +1206,20 @@ check-scan:
 # stands in for the drc rule that the SRAM abstract breaks, on the last whole sign-off run
 SIGNOFF_RUN ?= build/signoff/full
 CHECK_DEF ?= $(BUILD)/final.def
+# The scan check must fail on a copy of the netlist whose first clock gate takes
+# its test enable from its own enable rather than scan_en.
+check-scan-gate-faults:
+	@rm -rf $(CHECKS)/scan_fault && mkdir -p $(CHECKS)/scan_fault
+	@test -f $(CHECK_NETLIST) || { echo "check-scan-gate-faults: FAIL, $(CHECK_NETLIST) is missing"; exit 1; }
+	@python3 tests/cases/scan_gate_fault.py $(CHECK_NETLIST) $(CHECKS)/scan_fault/netlist.v > $(CHECKS)/scan_fault/fault.txt
+	@python3 scripts/scan_chains.py prepare $(CHECKS)/scan_fault/netlist.v $(CHECKS)/scan_fault > $(CHECKS)/scan_fault/check.txt; \
+	  status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^check-scan: FAIL, 1 of [0-9]* clock gates take their test enable" $(CHECKS)/scan_fault/check.txt; then \
+	    echo "check-scan-gate-faults: PASS (the check fails on $$(sed 's/^scan_gate_fault: //' $(CHECKS)/scan_fault/fault.txt))"; \
+	  else \
+	    echo "check-scan-gate-faults: FAIL (see $(CHECKS)/scan_fault/check.txt)"; exit 1; \
+	  fi
+
 check-sram-markers:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/check_sram_markers.py --violations $(SIGNOFF_RUN)/drc/violations.txt \

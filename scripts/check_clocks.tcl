@@ -10,6 +10,38 @@ set max_leaf_sinks 200
 # Insertion and skew describe the tree, so the OCV derates stay out.
 unset_timing_derate
 
+# True where a clock gate stands on the way from the pin back to its clock's
+# source, through buffers and inverters.
+set gate_of_net {}
+proc behind_gate {pin} {
+  global gate_of_net
+  set net [get_nets -of_objects $pin]
+  set path {}
+  set found 0
+  for {set level 0} {$level < 40} {incr level} {
+    set name [get_full_name $net]
+    if {[dict exists $gate_of_net $name]} {
+      set found [dict get $gate_of_net $name]
+      break
+    }
+    lappend path $name
+    set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $drivers]} break
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      set found 1
+      break
+    }
+    set inputs [get_pins -of_objects $cell -filter "direction == input"]
+    if {[llength $inputs] != 1} break
+    set net [get_nets -of_objects $inputs]
+  }
+  foreach name $path {
+    dict set gate_of_net $name $found
+  }
+  return $found
+}
+
 set failures {}
 set sram_pins [get_pins -of_objects [get_cells -hierarchical * -filter "ref_name == fakeram7_2048x39"] -filter "name == clk"]
 if {[llength $sram_pins] != $sram_count} {
@@ -101,6 +133,24 @@ foreach clock [dict keys $insertion_limits] {
     $clock [llength $pins] $srams $early $late $insertion_limit $skew $skew_limit $leaf_sinks $verdict]
   note "  earliest $early_pin"
   note "  latest $late_pin"
+
+  # registers behind clock gates against the rest of the domain
+  set gated {}
+  set open {}
+  foreach pin $pins {
+    if {[behind_gate $pin]} {
+      lappend gated $pin
+    } else {
+      lappend open $pin
+    }
+  }
+  if {[llength $gated] && [llength $open]} {
+    lassign [arrival_range $gated] gated_early - gated_late -
+    lassign [arrival_range $open] open_early - open_late -
+    set apart [expr {max($gated_late - $open_early, $open_late - $gated_early)}]
+    note [format "  gated %d insertion %.1f to %.1f, ungated %d insertion %.1f to %.1f, skew between them %.1f limit %d" \
+      [llength $gated] $gated_early $gated_late [llength $open] $open_early $open_late $apart $skew_limit]
+  }
 
   foreach {figure value limit} [list insertion $late $insertion_limit skew $skew $skew_limit] {
     if {$value / $limit > $worst_ratio} {

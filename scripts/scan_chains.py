@@ -147,6 +147,26 @@ def trace(cells, loads, chain):
             fail(f"chain {chain} loops")
 
 
+def gate_test_enables(cells, outputs):
+    """Clock gates, and those whose test enable is not scan_en through buffers and inverter pairs."""
+    drivers = {}
+    for name, (master, connections) in cells.items():
+        for pin in outputs.get(master, ()):
+            if pin in connections:
+                drivers[connections[pin]] = name
+    gates = [name for name, (master, _) in cells.items() if master.startswith("ICG")]
+    wrong = []
+    for name in sorted(gates):
+        net = cells[name][1].get("SE")
+        inverted = 0
+        while net in drivers and (is_buffer(cells[drivers[net]][0]) or is_inverter(cells[drivers[net]][0])):
+            inverted += is_inverter(cells[drivers[net]][0])
+            net = cells[drivers[net]][1].get("A")
+        if net != "scan_en" or inverted % 2:
+            wrong.append((name, net if net != "scan_en" else "scan_en inverted"))
+    return len(gates), wrong
+
+
 def pattern(chain, longest):
     walking = [1] + [0] * longest
     alternating = [(index + chain) % 2 for index in range(longest + 1)]
@@ -161,6 +181,11 @@ def prepare(arguments):
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
     chains = [trace(cells, loads, chain) for chain in range(CHAINS)]
+    # every flop behind a clock gate shifts only if scan_en opens that gate
+    gates, wrong = gate_test_enables(cells, outputs)
+    if wrong:
+        fail(f"{len(wrong)} of {gates} clock gates take their test enable from another net than scan_en, "
+             f"{wrong[0][0]} from {wrong[0][1]}")
     scan_flops = sum(1 for master, _ in cells.values() if master.startswith("SDF"))
     # Free spare flops have D and CLK tied and stay off the chains. A spare flop in
     # use is a functional flop on no chain, which scan coverage loses.
@@ -197,6 +222,7 @@ def prepare(arguments):
     if used_flops:
         print(f"scan chains: {len(used_flops)} spare flops in use are functional flops on no chain, "
               f"{', '.join(used_flops)}")
+    print(f"scan chains: {gates} clock gates, each opened by scan_en")
     print(f"scan chains: {CHAINS} traced, {chained} flops, longest {longest}, {cycles} shift cycles")
 
 
