@@ -35,3 +35,13 @@ simulate = timeout 600 $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 -nospecify --
 # the same synthesis with every module kept, for the size by unit: $(call unit_synthesize,OUT_DIR,SDC)
 unit_synthesize = $(SYNTH_TOOL) tools/unit_size.tcl $(DESIGN) $(1) $(2) $(THREADS) $(BUFFER_DEPTH) $(RTL) \
   > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
+# an RTL tree for a proof against another tree from reset: the reference of the
+# one, and the plain gates of the other before optimization, every register kept
+# as written. $(call rtl_reference,OUT,SOURCES) and $(call rtl_gates,OUT,SOURCES)
+rtl_reference = $(SYNTH_TOOL) ref --top $(DESIGN) -G BUFFER_DEPTH=$(BUFFER_DEPTH) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+  --ignore-assertions --findings $(1).findings -o $(1) $(2) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+rtl_gates = $(SYNTH_TOOL) --top $(DESIGN) -G BUFFER_DEPTH=$(BUFFER_DEPTH) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
+  --ignore-assertions --registers keep --block --threads $(THREADS) --dump blast=$(1) --stop-after blast $(2) \
+  > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+EQUIV_RTL_JOB := tools/eqcheck_rtl.yaml
