@@ -42,6 +42,21 @@ unit_synthesize = $(SYNTH_TOOL) tools/unit_size.tcl $(DESIGN) $(1) $(2) $(THREAD
 rtl_reference = $(SYNTH_TOOL) ref --top $(DESIGN) -G BUFFER_DEPTH=$(BUFFER_DEPTH) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
   --ignore-assertions --findings $(1).findings -o $(1) $(2) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
 rtl_gates = $(SYNTH_TOOL) --top $(DESIGN) -G BUFFER_DEPTH=$(BUFFER_DEPTH) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-  --ignore-assertions --registers keep --block --threads $(THREADS) --dump blast=$(1) --stop-after blast $(2) \
+  --ignore-assertions --registers keep --same-polarity --block --threads $(THREADS) --dump blast=$(1) --stop-after blast $(2) \
   > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
 EQUIV_RTL_JOB := tools/eqcheck_rtl.yaml
+
+# the same for one unit, in a frame of its own where the proof needs one:
+# $(call unit_reference,OUT,TOP,SOURCES[,PARAMETERS]) and
+# $(call unit_gates,OUT,TOP,SOURCES[,PARAMETERS[,OPTIONS]]), OPTIONS among keep
+# (power-up values kept), block (read as one block) and the name of a reset input
+unit_reference = $(SYNTH_TOOL) ref --top $(2) $(foreach parameter,$(4),-G $(parameter)) --ignore-assertions \
+  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --findings $(1).findings -o $(1) $(3) > $(1).log 2>&1 \
+  || { tail -20 $(1).log; exit 1; }
+unit_gates = $(SYNTH_TOOL) --top $(2) $(foreach parameter,$(4),-G $(parameter)) --ignore-assertions \
+  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --registers keep $(if $(filter block,$(5)),--block) \
+  $(if $(filter keep,$(5)),--keep-power-up) $(foreach reset,$(filter-out keep block,$(5)),--reset $(reset)) --threads $(THREADS) \
+  --dump blast=$(1) --stop-after blast $(3) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+EQUIV_UNIT_JOB := tools/eqcheck_unit.yaml
+EQUIV_GATES_JOB := tools/eqcheck_gates.yaml
+EQUIV_LANES_HINTS := tools/eqcheck_lanes_hints.lec
