@@ -683,7 +683,7 @@ c-checks: $(R14_SRC)/patched $(ECO_SRC)/patched
 R21_BUILD := build/r21
 R21_SRC := $(R21_BUILD)/src
 R21_FLOW := flow/quetzal_dts_21
-R21_PATCHES := $(wildcard eco/r21/rtl.patch)
+R21_PATCHES := eco/r21/rtl.patch eco/r21/lanes.patch eco/r21/pipes.patch eco/r21/gates.patch
 R21_RTL = $(addprefix $(R21_SRC)/,$(RTL))
 R21_VARS = BUILD=$(R21_BUILD) FLOW=$(R21_FLOW) RTL="$(R21_RTL)" FLOW_FUNC_SDC=$(C_SDC) SPARES=$(R21_FLOW)/spares.tcl \
   SYNTH_SCRIPT=tools/synth_gated.tcl FINAL_STAGE=resized
@@ -705,6 +705,98 @@ r21-synth r21-floorplan r21-global-place r21-place r21-cts r21-route r21-resize 
 
 r21: $(R21_SRC)/patched $(ECO_SRC)/patched
 	$(MAKE) $(R21_VARS) final
+
+# The 2.1 RTL, all its patches applied, proved equal to the 1.4 RTL at the ports
+# from reset, in function. The 2.1 tree is read as plain gates, since the
+# checker takes word-level cells in the golden alone.
+R21_RTL_EQUIV_DIR = $(shell mkdir -p $(R21_BUILD) && realpath $(R21_BUILD))/rtl_equivalence
+
+.PHONY: r21-rtl-equivalence
+r21-rtl-equivalence: $(R21_SRC)/patched
+	rm -rf $(R21_RTL_EQUIV_DIR) && mkdir -p $(R21_RTL_EQUIV_DIR)/in
+	$(call rtl_reference,$(R21_RTL_EQUIV_DIR)/in/golden.v,$(R14_RTL))
+	$(call rtl_gates,$(R21_RTL_EQUIV_DIR)/in/candidate.gates.v,$(R21_RTL))
+	sed -e "s|LIBERTY|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|; s|THREADS|$(THREADS)|" $(EQUIV_RTL_JOB) \
+	  > $(R21_RTL_EQUIV_DIR)/job.yaml
+	$(call equivalence,$(R21_RTL_EQUIV_DIR)) || { tail -20 $(R21_RTL_EQUIV_DIR)/$(EQUIV_LOG); exit 1; }
+	@tail -1 $(R21_RTL_EQUIV_DIR)/$(EQUIV_LOG)
+
+# The 2.1 patches, each proved from reset against the tree before it. The whole
+# block in one check (r21-rtl-equivalence) finds no relation between the
+# registers within its budget once the data enables are in, so those enables are
+# proved unit by unit in frames of their own (tests/cases/r21_proof).
+# eco/r21/rtl.patch: four proofs that chain, since the gather stage takes an old
+# sum only three cycles after its bank's request, the banks agree under that
+# mask, a bank reads its request power only with request_valid, and the
+# crossbars agree under that mask. eco/r21/lanes.patch: lane_read in a frame that
+# keeps the write half's rule, that no word changes while it is the head of a
+# buffer that is not empty, once for each lane. eco/r21/gates.patch: the whole
+# block with and without the register file's gates.
+R21_PROOF = $(shell mkdir -p $(R21_BUILD) && realpath $(R21_BUILD))/proof
+R21_FRAMES := tests/cases/r21_proof
+R21_OLD = $(addprefix $(R14_SRC)/rtl/,$(1))
+R21_NEW = $(addprefix $(R21_SRC)/rtl/,$(1))
+R21_UNGATED = $(R21_PROOF)/ungated/rtl
+
+# $(call r21_unit,NAME,GOLDEN_TOP,GOLDEN_SOURCES,CANDIDATE_TOP,CANDIDATE_SOURCES,GOLDEN_PARAMETERS,
+#   CANDIDATE_PARAMETERS,GATE_OPTIONS,RESET_TICKS[,HINTS])
+define r21_unit
+rm -rf $(R21_PROOF)/$(1) && mkdir -p $(R21_PROOF)/$(1)/in
+$(call unit_reference,$(R21_PROOF)/$(1)/in/golden.v,$(strip $(2)),$(3),$(6))
+$(call unit_gates,$(R21_PROOF)/$(1)/in/candidate.gates.v,$(strip $(4)),$(5),$(7),$(8))
+$(if $(10),mkdir -p $(R21_PROOF)/$(1)/in/hints && cp $(10) $(R21_PROOF)/$(1)/in/hints/)
+sed -e "s|LIBERTY|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|; s|THREADS|$(THREADS)|; s|GOLDEN_TOP|$(strip $(2))|; \
+  s|CANDIDATE_TOP|$(strip $(4))|; s|RESET_TICKS|$(9)|; s|^HINTS$$|$(if $(10),hints: ['in/hints'])|" $(EQUIV_UNIT_JOB) \
+  > $(R21_PROOF)/$(1)/job.yaml
+$(call equivalence,$(R21_PROOF)/$(1)) || { tail -5 $(R21_PROOF)/$(1)/$(EQUIV_LOG); echo "r21-proofs: $(1) FAIL"; exit 1; }
+@echo "r21-proofs: $(1) equal from reset"
+endef
+
+.PHONY: r21-proofs r21-proof-enables r21-proof-lanes r21-proof-pipes r21-proof-gates
+r21-proofs: r21-proof-enables r21-proof-lanes r21-proof-pipes r21-proof-gates
+
+r21-proof-enables: $(R21_SRC)/patched
+	$(call r21_unit,enables_gather,enables_gather,$(call R21_OLD,crossbar.sv spectrum_out.sv) $(R21_FRAMES)/enables_gather.sv,\
+	  enables_gather,$(call R21_OLD,crossbar.sv spectrum_out.sv) $(R21_FRAMES)/enables_gather.sv,MASKED=0,MASKED=1,keep,2)
+	$(call r21_unit,enables_sums,enables_sums,$(call R21_OLD,acc_ram.sv acc_bank.sv) $(R21_FRAMES)/enables_sums.sv,\
+	  enables_sums,$(call R21_NEW,acc_ram.sv acc_bank.sv) $(R21_FRAMES)/enables_sums.sv,,,keep,2)
+	$(call r21_unit,enables_requests,acc_bank,$(call R21_NEW,acc_ram.sv acc_bank.sv),\
+	  enables_requests,$(call R21_NEW,acc_ram.sv acc_bank.sv) $(R21_FRAMES)/enables_requests.sv,,,keep,2)
+	$(call r21_unit,enables_crossbar,enables_crossbar,$(call R21_OLD,crossbar.sv) $(R21_FRAMES)/enables_crossbar.sv,\
+	  enables_crossbar,$(call R21_NEW,crossbar.sv) $(R21_FRAMES)/enables_crossbar.sv,,,keep,2)
+
+R21_LANE_OLD = $(call R21_OLD,sync_cell.sv lane_read.sv) $(R21_FRAMES)/lanes_frame.sv
+R21_LANE_NEW = $(call R21_NEW,sync_cell.sv lane_read.sv) $(R21_FRAMES)/lanes_frame.sv
+r21_lane = $(call r21_unit,lanes_$(1),lane_read_frame,$(R21_LANE_OLD),lane_read_frame,$(R21_LANE_NEW),\
+  BUFFER_DEPTH=$(BUFFER_DEPTH) LANE=$(1),BUFFER_DEPTH=$(BUFFER_DEPTH) LANE=$(1),block rst,1,$(EQUIV_LANES_HINTS))
+
+r21-proof-lanes: $(R21_SRC)/patched
+	$(call r21_lane,0)
+	$(call r21_lane,1)
+	$(call r21_lane,2)
+	$(call r21_lane,3)
+
+r21-proof-pipes: $(R21_SRC)/patched
+	rm -rf $(R21_PROOF)/piped $(R21_PROOF)/pipes && mkdir -p $(R21_PROOF)/piped $(R21_PROOF)/pipes/in
+	cp -r $(R14_SRC)/rtl $(R21_PROOF)/piped/
+	patch -s -p1 -d $(R21_PROOF)/piped < eco/r21/pipes.patch
+	$(call rtl_reference,$(R21_PROOF)/pipes/in/golden.v,$(R14_RTL))
+	$(call rtl_gates,$(R21_PROOF)/pipes/in/candidate.gates.v,$(addprefix $(R21_PROOF)/piped/rtl/,$(notdir $(RTL))))
+	sed -e "s|LIBERTY|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|; s|THREADS|$(THREADS)|" $(EQUIV_GATES_JOB) \
+	  > $(R21_PROOF)/pipes/job.yaml
+	$(call equivalence,$(R21_PROOF)/pipes) || { tail -5 $(R21_PROOF)/pipes/$(EQUIV_LOG); echo "r21-proofs: pipes FAIL"; exit 1; }
+	@echo "r21-proofs: pipes equal from reset"
+
+r21-proof-gates: $(R21_SRC)/patched
+	rm -rf $(R21_PROOF)/ungated $(R21_PROOF)/gates && mkdir -p $(R21_PROOF)/ungated $(R21_PROOF)/gates/in
+	cp -r $(R14_SRC)/rtl $(R21_PROOF)/ungated/
+	for patch in $(filter-out eco/r21/gates.patch,$(R21_PATCHES)); do patch -s -p1 -d $(R21_PROOF)/ungated < $$patch || exit 1; done
+	$(call rtl_reference,$(R21_PROOF)/gates/in/golden.v,$(addprefix $(R21_UNGATED)/,$(notdir $(RTL))))
+	$(call rtl_gates,$(R21_PROOF)/gates/in/candidate.gates.v,$(R21_RTL))
+	sed -e "s|LIBERTY|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|; s|THREADS|$(THREADS)|" $(EQUIV_GATES_JOB) \
+	  > $(R21_PROOF)/gates/job.yaml
+	$(call equivalence,$(R21_PROOF)/gates) || { tail -5 $(R21_PROOF)/gates/$(EQUIV_LOG); echo "r21-proofs: gates FAIL"; exit 1; }
+	@echo "r21-proofs: gates equal from reset"
 
 # Register activity by group on the workload test: the share of clock edges on
 # which each group's clock gate is open and on which its bits change, in the
