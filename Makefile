@@ -683,7 +683,7 @@ c-checks: $(R14_SRC)/patched $(ECO_SRC)/patched
 R21_BUILD := build/r21
 R21_SRC := $(R21_BUILD)/src
 R21_FLOW := flow/quetzal_dts_21
-R21_PATCHES := eco/r21/rtl.patch eco/r21/lanes.patch eco/r21/pipes.patch eco/r21/gates.patch
+R21_PATCHES := eco/r21/rtl.patch eco/r21/lanes.patch eco/r21/gates.patch
 R21_RTL = $(addprefix $(R21_SRC)/,$(RTL))
 R21_VARS = BUILD=$(R21_BUILD) FLOW=$(R21_FLOW) RTL="$(R21_RTL)" FLOW_FUNC_SDC=$(C_SDC) SPARES=$(R21_FLOW)/spares.tcl \
   SYNTH_SCRIPT=tools/synth_gated.tcl FINAL_STAGE=resized
@@ -1132,21 +1132,49 @@ check-axi-model:
 	    $(AXI_CHECKS)/$(corner)_model.txt $(AXI_CHECKS)/$(corner)_opensta.txt) > $(AXI_CHECKS)/compare.txt; \
 	  status=$$?; cat $(AXI_CHECKS)/compare.txt; exit $$status
 
-# The whole sign-off of every release, one sign-off to a chain and two chains
-# side by side. A [frozen] table starts from the layout before, and two layouts
-# start from a sign-off's parasitics (1.1 from 1.0's, 1.2 from 1.1's), so the
-# work runs in two rounds. The first builds 1.0 and signs it off, then builds
-# 1.1 from it; builds 1.3 and 1.4 and signs 1.4 off at 1.125 GHz; and builds
-# 2.0 beside both. The second signs off 1.1, builds 1.2 and signs off 1.2 and
-# 1.3 at 1.125 GHz in one chain, and 2.0, 1.4 and 1.3 at 1.2 GHz and the 2.0
-# checks in the other. The sources that all read are patched first. One
-# sign-off takes about 47 minutes and up to 18.5 GB (run 038), and two side by
-# side peaked at 33.2 GB (runs 040 and 041).
-.PHONY: signoff signoff-first-old signoff-first-spares signoff-chain-old signoff-chain-spares
-signoff: $(ECO_SRC)/patched $(G12_SRC)/patched $(R14_SRC)/patched
+# make signoff rebuilds every release's layout and holds 1.0 to 2.0 to the
+# SHA-256 of their release runs (signoff/releases.sha256): a layout that is byte
+# for byte that of its release keeps that release's recorded verdict. It builds
+# 2.1, signs off 2.0 and 2.1 side by side, and runs the 2.1 checks. 1.1 starts
+# from the parasitics of 1.0's sign-off and 1.2 from those of 1.1's, so those two
+# sign-offs run as well. One sign-off takes about 40 minutes and up to 18.5 GB.
+.PHONY: signoff signoff-old signoff-spares check-release-defs signoff-all
+signoff: $(ECO_SRC)/patched $(G12_SRC)/patched $(R14_SRC)/patched $(R21_SRC)/patched
+	$(MAKE) -j 3 signoff-old signoff-spares r21
+	$(MAKE) check-release-defs
+	$(MAKE) -j 2 signoff-c signoff-r21
+	$(MAKE) r21-checks
+
+signoff-old: final
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
+	$(MAKE) eco
+	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) --out build/signoff/eco
+	$(MAKE) grade1200
+
+signoff-spares:
+	$(MAKE) r13
+	$(MAKE) r14
+	$(MAKE) c
+
+check-release-defs:
+	@sha256sum -c signoff/releases.sha256 || { echo "check-release-defs: FAIL, a release layout differs from its release run"; exit 1; }
+	@echo "check-release-defs: PASS (1.0 to 2.0 byte for byte)"
+
+.PHONY: signoff-c signoff-r21
+signoff-c:
+	signoff run signoff/$(DESIGN)_c.toml -j $(THREADS) --out build/signoff/c
+
+signoff-r21:
+	signoff run signoff/$(DESIGN)_21.toml -j $(THREADS) --out build/signoff/r21
+
+# The whole sign-off of all nine configurations, as release 2.0 ran it, and 2.1.
+signoff-all: $(ECO_SRC)/patched $(G12_SRC)/patched $(R14_SRC)/patched $(R21_SRC)/patched
 	$(MAKE) -j 3 signoff-first-old signoff-first-spares c
 	$(MAKE) -j 2 signoff-chain-old signoff-chain-spares
+	$(MAKE) r21
+	$(MAKE) signoff-r21 r21-checks
 
+.PHONY: signoff-first-old signoff-first-spares signoff-chain-old signoff-chain-spares
 signoff-first-old: final
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out build/signoff/full
 	$(MAKE) eco
@@ -1307,7 +1335,7 @@ check-scan-gate-faults:
 	@python3 scripts/scan_chains.py prepare $(CHECKS)/scan_fault/netlist.v $(CHECKS)/scan_fault > $(CHECKS)/scan_fault/check.txt; \
 	  status=$$?; \
 	  if [ $$status -eq 1 ] && grep -q "^check-scan: FAIL, 1 of [0-9]* clock gates take their test enable" $(CHECKS)/scan_fault/check.txt; then \
-	    echo "check-scan-gate-faults: PASS (the check fails on $$(sed 's/^scan_gate_fault: //' $(CHECKS)/scan_fault/fault.txt))"; \
+	    printf '%s\n' "check-scan-gate-faults: PASS (the check fails on $$(sed 's/^scan_gate_fault: //' $(CHECKS)/scan_fault/fault.txt))"; \
 	  else \
 	    echo "check-scan-gate-faults: FAIL (see $(CHECKS)/scan_fault/check.txt)"; exit 1; \
 	  fi

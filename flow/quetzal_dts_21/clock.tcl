@@ -35,8 +35,25 @@ puts "root [$root getName] at [expr {$root_x / double([$block getDbUnitsPerMicro
 
 # SRAM clocks
 # A pin hung on the tree takes the leaf of the nearest register that no clock
-# gate stands before. The leaf of a gated register is its gate, whose first input
-# may be the enable, and a gated leaf would stop the SRAM with that enable.
+# gate stands before. The leaf of a gated register is its gate, or a buffer
+# behind it, and a gated leaf would stop the SRAM with that gate's enable.
+proc behind_gate {net} {
+  while 1 {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master] && ![string match INV* $master]} {
+      return 0
+    }
+    set net [input_net $driver]
+  }
+}
+
 proc hang_on_open_leaf {iterm clock name master} {
   set block [ord::get_db_block]
   set box [$iterm getBBox]
@@ -52,7 +69,7 @@ proc hang_on_open_leaf {iterm clock name master} {
     if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} continue
     lassign [$inst getLocation] register_x register_y
     set distance [expr {abs($register_x - $x) + abs($register_y - $y)}]
-    if {$best eq "" || $distance < [lindex $best 0]} {
+    if {($best eq "" || $distance < [lindex $best 0]) && ![behind_gate $clock_net]} {
       set best [list $distance $leaf]
     }
   }

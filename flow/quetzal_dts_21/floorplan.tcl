@@ -136,6 +136,37 @@ report_failures grid [check_grid]
 set swapped [replace_scan_flops [get_ports scan_en]]
 puts "scan: $swapped flops replaced"
 
+# clock gates open in shift
+# Synthesis ties the test enable of the gates that it inserts low, so each gate
+# takes scan_en here, as the RTL's own gates do, and a tie cell left with no
+# load goes.
+set scan_enable [[$block findBTerm scan_en] getNet]
+set opened 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} continue
+  if {$net ne "NULL"} {
+    dict set ties [$net getName] $net
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr opened
+}
+set removed 0
+dict for {name net} $ties {
+  set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]
+  if {[llength $loads]} continue
+  foreach iterm [$net getITerms] {
+    odb::dbInst_destroy [$iterm getInst]
+    incr removed
+  }
+  odb::dbNet_destroy $net
+}
+puts "scan: $opened clock gates opened by scan_en, $removed tie cells removed"
+
 # spare cells, fixed ahead of global placement
 if {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) ne ""} {
   source $::env(FLOW_SPARES)

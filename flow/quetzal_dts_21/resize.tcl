@@ -36,12 +36,12 @@ global_route -start_incremental
 # in both modes, on the extracted wires. Thresholds stay, since leakage is small
 # at the typical corner, and the clock tree is left alone. Buffers stay too: the
 # recovery would take out hold buffers that the repair below then puts back.
-repair_timing -recover_power 100 -setup_margin 20 -skip_vt_swap -skip_buffer_removal
+repair_timing -recover_power 100 -setup_margin 12 -skip_vt_swap -skip_buffer_removal
 
 # Hold is mended where sizing took it under the margin that the routed layout is
 # held to. The flow's margin before routing covers wires still to come, so the
 # extracted layout is held to less.
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+repair_timing -hold -hold_margin 4 -max_buffer_percent 1
 
 # Cells that sizing left alone are locked while resized and new ones are
 # legalized, so that no neighbour moves.

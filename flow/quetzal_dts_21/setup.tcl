@@ -85,6 +85,9 @@ set divider_inverter INVx3_ASAP7_75t_SL
 set hold_buffer BUFx2_ASAP7_75t_R
 
 # repair
+# Hold is repaired to 6 ps, 4 ps under the margin of 2.0: each hold buffer costs
+# power on every data edge, and sign-off's hold at FF came out 0.3 ps above the
+# flow's margin on the first 2.1 layout.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 6
 set sram_hold_margin 15
