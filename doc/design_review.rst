@@ -372,3 +372,75 @@ section recomputed the budgets for the smaller die. Each fix is in
        it at 65%.
      - ``make c-check-floorplan`` (64.3%) in run 038 and CI, and ``make
        c-check-floorplan-faults``, which fails it at 66.0%
+
+Power recovery on the compact outline (release 2.1)
+===================================================
+
+A reader with the statement of work, the plan with its release 2.1 section,
+the draft locked limits and the released 2.0 project worked the power
+arithmetic, the workload's timeline and the limits' meaning, and looked at
+scan, synchronizers and port values. Each fix is in *Quetzal-DTS release 2.1:
+power recovery*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 10 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - B21-1
+     - The draft limits fixed the run but not the corner, mode or window, so
+       a configuration could judge power at SS, about 0.79 of TT's logic
+       energy, or over the bring-up alone.
+     - serious
+     - The locked ``[power]`` table sets the workload, the functional mode,
+       TT and the window, and goals hold ``bench_cycles`` to 13,942 and
+       ``workload_ns`` to the window. The 2.1 configuration sets none of
+       these keys.
+     - ``signoff validate`` passes the locked file and refuses a copy of the
+       2.1 configuration with ``corner = "SS"`` ("power.corner is already
+       set ... by an included file"); ``power`` in runs 047 and 052 counts
+       8,700 to 12,200 ns of the run at TT
+   * - B21-2
+     - A figure over the whole run rewards gating that saves nothing in
+       operation: a gate on each SRAM clock would cut about 9 mW from it and
+       nothing once bins flow.
+     - serious
+     - Power is judged in the window where every unit streams, and the goal
+       is 2.0's 83.96 mW there less a tenth of its 34.26 mW outside the
+       SRAMs. No SRAM clock is gated.
+     - ``power`` of 2.0 in the window (run 047) and of 2.1 in the window and
+       over the whole run (run 052)
+   * - B21-3
+     - The registers called idle have no enable, and an enable on the output
+       stage under ``align_valid`` alone breaks the ``spec_`` port.
+     - serious
+     - Run 047's register table tells groups with an enable from those that
+       load on every cycle. The output stage is left alone, since its valid
+       is on 99.9% of the window. The data enables that were made (banks'
+       old sums, crossbar bank power, lane read word) never reach a port
+       while off, and each is proved from reset against the tree before it.
+     - ``make r21-proofs`` (runs 050 and 052) and the bench and mutants on
+       the 2.1 RTL (run 052); the whole-block check ends without an answer
+       (open)
+   * - B21-4
+     - Gating by synthesis would give a first synchronizer stage an enable
+       built from a signal of the other clock.
+     - serious
+     - ``tools/synth_gated.tcl`` excludes the synchronizers, the reset
+       controller, the Gray pointers, the crossing flags and the divider by
+       name. The register file's one enable that reads a ``core_clk`` toggle
+       (``pending``) keeps its clock.
+     - ``crossings`` and ``structure`` on the 2.1 netlist (runs 049, 050 and
+       052)
+   * - B21-5
+     - The plan's register figures and power split were off, and the
+       settings of 1.0 to 2.0 allow only the RTL's gates.
+     - minor
+     - 2.1 has its own synthesis script, chosen by ``SYNTH_SCRIPT``, and
+       ``synth.tcl`` is unchanged, so 2.0 keeps its netlist.
+     - run 047's tables; 2.0 rebuilt byte for byte at the release (open: the
+       release run has not been made)

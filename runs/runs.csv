@@ -72,3 +72,7 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 045,12,checks,55.7,0.0,7.4,0,62,35708,make -j 2 c-checks at 4f2718e on the build of 044: every check PASS
 046,12,signoff,55.7,0.0,7.4,0,62,35708,make signoff on a clean checkout of the release commit 4f2718e (3 h 56 min at 7 threads a job; 38.0 GB peak; exit 0): 1.0 to 1.4 DEFs byte for byte and 2.0 to 9b2f7342; all eight configurations OPEN on the pending drc row alone with record passing; make c-checks every check PASS
 047,12,power,,,,,,35708,power of the 2.0 layout under the 2.1 window (quetzal_dts_21 -D layout=build/c --only power): 83.956 mW (SRAMs 49.696; clock 5.331; sequential 17.431; combinational 11.497); register activity by group on a fully gated synthesis of the 1.4 RTL (make register-activity)
+049,12,signoff,18.5,0.0,10.3,0,56,35708,first 2.1 attempt: synthesis gating (322 gates) and sizing after routing; whole sign-off of quetzal_dts_21: FAIL on drc (56 M4.S.2 in the SRAM abstract), goals (power_mw 82.303) and record; 27 passed
+050,12,signoff,12.6,0.0,7.6,0,62,35708,second 2.1 attempt: register file gates and data enables (old sums, bank power, read word), hold margin 6 ps: power_mw 81.504; FAIL on drc, goals and record; make r21-checks found synthesis gates with test enable tied low (check-scan FAIL)
+051,12,power,18.3,0.0,7.0,0,,35708,third 2.1 attempt: enables on mixer and resampler pipelines (next against present), 44504 cells: power_mw 81.955 (--only power,slack); not kept
+052,12,signoff,18.7,0.0,8.3,0,64,35622,2.1 release layout (run 050 sources with every gate test enable on scan_en): whole sign-off of quetzal_dts_21 with --record: SIGNOFF OPEN on drc (64 M4.S.2 in the SRAM abstract) and goals (power_mw 81.671 against 80.5); 27 passed; make r21-checks all PASS; whole run 78.808 mW

@@ -14,10 +14,13 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 
 The block is **not signed off**: every configuration ends on one row of
 `signoff/pending`, `drc` rule `M4.S.2`, whose markers lie inside the SRAM
-abstract that the check draws (see Status).
+abstract that the check draws (see Status). Release 2.1 has a second open
+row, its power goal: 81.67 mW in the window against 80.5 after three
+attempts.
 
 | Release | Commit | What changed | Verdict | Run |
 |---|---|---|---|---|
+| 2.1 | `37be544` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; 81.67 mW in the window (2.0: 83.96) | OPEN on the drc row and the power goal (run 052) | 047 to 052 |
 | 2.0 | `4f2718e` | the 1.4 function in the compact outline, a die of 56,602 um2 (17.4% less), with its own floorplan and layout at 1.125 GHz | OPEN on the drc row alone (runs 040, 044, 046); `--release` FAIL on it alone (run 041) | 038 to 046 |
 | 1.4 | `4cb0735` | per-lane overflow bits in `STATUS[15:12]`, `ID` 0x51445402, from 27 spare cells of 1.3 in the metal layers | OPEN at both clocks; `--release` FAIL on the drc row alone | 037, 036, 044, 046 |
 | 1.3 | `a61d19a` | a new layout of the 1.1 RTL with 59 spare groups, optimized with the 1200 constraints | OPEN at both clocks | 037, 044, 046 |
@@ -41,16 +44,67 @@ runs 038 to 041 on the development build at `74fcc63`, whose code is that of
 (`--release`, run 041) ends SIGNOFF FAIL on the drc row alone, since
 `--release` allows nothing open.
 
+![routed block of release 2.1 (run 052), north up, macros in two rows of four columns against the east edge](doc/layout_21.png)
+
 ![routed block of release 2.0 (run 038), north up, macros in two rows of four columns against the east edge](doc/layout_c.png)
 
 ![routed block of release 1.4 (run 034), north up, macros in two rows of four columns against the east edge](doc/layout_14.png)
 
 ![spare groups of release 1.3 (run 029), each cell drawn 2 um larger, over the macros and the core outline](doc/spares_13.png)
 
-The first picture is the routed layout of 2.0, the second that of 1.4, whose
+The first picture is the routed layout of 2.1, the second that of 2.0, the third that of 1.4, whose
 cells and places are those of 1.3, the third the 59 spare groups of 1.3. `doc/layout_13.png` is
 the layout of 1.3 and `doc/layout.png` that of 1.1, which speed grade 1200
 keeps cell for cell and wire for wire.
+
+## Release 2.1: power recovery
+
+Release 2.1 is release 2.0 with its power recovered for the chip's lower
+supply budget: the same function, bench (`ID` 0x51445402), outline, floorplan
+and spare groups, with more clock gating and a new layout, judged at 1.125 GHz
+by `signoff/quetzal_dts_21.toml`. Its locked limits add the power goal, at
+most 80.5 mW on the workload in the functional mode at TT from 8,700 to
+12,200 ns, where samples, bins and the read-out all stream. `make r21` builds
+it in `build/r21` from the 1.4 sources with `eco/r21/rtl.patch`,
+`lanes.patch` and `gates.patch`, synthesized by `tools/synth_gated.tcl`,
+through the stages of `flow/quetzal_dts_21`, the last of which sizes cells
+down on the routed database. Its figures come from run 052 on the build of
+`37be544`; the commits after it change documents, run records and the
+`make signoff` targets (*Quetzal-DTS release 2.1: power recovery* has the
+measurement, the plan, the levers and the results).
+
+| Figure | Limit | 2.0 (runs 047, 039) | 2.1 (run 052) |
+|---|---|---|---|
+| power in the window, TT | 80.5 mW | 83.96 mW | **81.67 mW, open** |
+| power over the whole run | | 81.26 mW | 78.81 mW |
+| clock network, sequential, combinational (window) | | 5.33, 17.43, 11.50 mW | 6.13, 14.67, 11.18 mW |
+| gates, register bits behind them | | 48, 3,120 | 464, 5,800 (every test enable on `scan_en`) |
+| setup, function, SS / TT / FF | 0 | +55.7 / +196.5 / +246.9 ps | +18.7 / +156.3 / +219.1 ps |
+| hold, every mode and corner | 0 | +7.4 ps | +8.3 ps |
+| insertion SS, `core_clk` / `cfg_clk` / lanes | 350 / 420 / 350 ps | 274.1 / 278.7 / 192.0 ps | 266.4 / 325.7 / 178.8 ps |
+| skew, `core_clk`, gated against ungated | 80 ps | 43.8 ps | 44.6 ps |
+| Gray pointer bus, flag | 400 ps | 196.4, 206.3 ps | 216.3, 186.5 ps |
+| latency, spread, samples per cycle, stalls | 40, 1, 3.995, 0 | 28, 0, 3.9961, 0 | the same |
+| SLVT share with spares | 28% | 9.45% | 10.07% |
+| static IR drop at the worst offset | 3% | 2.35% | 2.45% |
+| die, `frozen` on ports, pin order, outline | 56,934 um2 | 56,602 um2 | the same, pass |
+| mutants, all and control | 85%, 70% | 30 of 30, 20 of 20 | the same |
+| DRC | stock block's | 62 `M4.S.2` | 64 `M4.S.2` in the SRAM abstract, open |
+
+Closed for 2.1: every timing, latency, throughput, insertion, skew, Gray, IR
+and SLVT target at 1.125 GHz in both modes and every corner, the die goal,
+`frozen`, the bench figures, mutants and coverage on the 2.1 RTL, `equiv` on
+the gated netlist, `crossings` and `structure`, and the project's checks
+(`make r21-checks`: clocks with gated and ungated registers apart, Gray buses,
+cells, four-state simulation, scan through every gate with its fault,
+margins, spare coverage with its faults, SRAM markers, views). Each RTL patch
+is proved from reset against the tree before it (`make r21-proofs`). Open: the
+power goal after three attempts (82.30, 81.50 and 81.96 mW, runs 049 to
+051); the drc row; the whole 2.1 RTL against 1.4 in one check, which ends
+without an answer (`make r21-rtl-equivalence`, exit 2), so the data enables
+rest on unit proofs in frames whose chain is argued in the release document;
+and `make signoff` on a clean checkout and `--release` on `quetzal_dts_21`,
+which have not run.
 
 ## Release 2.0: the compact outline
 
@@ -570,7 +624,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, the 2.0 flow through placement with its floorplan check, the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (about 25 minutes) |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock and design of 2.1, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (about 33 minutes on the last clean clone) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
@@ -591,7 +645,13 @@ report, a review or a failing test.
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
 | `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
 | `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
-| `make signoff` | every release's layout and whole sign-off in two rounds, one sign-off at a time in each of two jobs: first 1.0 built, signed off and 1.1 built from its parasitics, beside 1.3 and 1.4 built and 1.4 signed off at 1.125 GHz, with 2.0 building as a third job; then 1.1, the 1200 round, 1.2 and 1.3 at 1.125 GHz in one chain, and 2.0, 1.4 and 1.3 at 1.2 GHz and `make c-checks` in the other; run 046 at `4f2718e` took 3 hours 56 minutes at 7 threads a job, peaked at 38.0 GB and ended with exit 0 |
+| `make signoff` | every release's layout: 1.0 to 2.0 rebuilt and held byte for byte to `signoff/releases.sha256` (1.0 and 1.1 signed off for the parasitics that 1.1 and 1.2 start from), 2.1 built, 2.0 and 2.1 signed off side by side, and `make r21-checks`; not yet run |
+| `make signoff-all` | the whole sign-off of all nine configurations, as run 046 ran the eight of 2.0 (3 hours 56 minutes at 7 threads a job, 38.0 GB), then 2.1 |
+| `make r21` | the 2.1 layout in `build/r21`: the patched sources, gated synthesis, the stages of `flow/quetzal_dts_21` with sizing after routing, and the GDS |
+| `make r21-checks` | the project's checks, scan gate fault, margins, spare coverage and its faults, views and view checks on the 2.1 build |
+| `make r21-proofs`, `make r21-rtl-equivalence` | each 2.1 patch proved from reset against the tree before it; the whole 2.1 RTL against 1.4 in one check |
+| `make register-activity`, `make power-breakdown` | enable and change shares by register group on the workload; power by unit, domain and kind of a sign-off run |
+| `make r21-pictures`, `make r21-spare-map` | `doc/layout_21.png`, `doc/spares_21.png` and `doc/spare_map_21.csv` |
 | `make c` | the 2.0 layout in `build/c`: synthesis of the 1.4 RTL with the 1.1 function constraints, the stages of `flow/quetzal_dts_c` and the GDS |
 | `make c-checks` | the project's checks, margins, spare coverage and its faults, views and view checks on the 2.0 build at 1.125 GHz |
 | `make c-check-floorplan`, `make c-check-floorplan-faults` | the 2.0 floorplan check, and the same on a copy with the 1.4 die and on a start of 66%, which it must fail |
