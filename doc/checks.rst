@@ -62,10 +62,18 @@ Checks
      - PASS on both, 64,819 samples over 2,400 cycles
    * - ``check-scan``
      - every chain shifts a pattern through unchanged or inverted as
-       traced
+       traced, and every clock gate's test enable is ``scan_en`` through
+       buffers and inverter pairs
      - ``build/quetzal_dts/final.v``
      - capture, shift timing, lockup between trees
-     - PASS, 16 chains, longest 871 flops, 2,680 shift cycles compared
+     - PASS, 16 chains, longest 871 flops, 2,680 shift cycles compared;
+       on 2.1, 464 gates opened by ``scan_en`` (run 052)
+   * - ``check-scan-gate-faults``
+     - ``check-scan`` fails on a copy of the netlist whose first gate takes
+       its own enable as test enable
+     - the netlist of ``check-scan``
+     - other ways of leaving a gate closed in shift
+     - PASS on 2.0 and 2.1 (run 052)
    * - ``check-floorplan``
      - die 152.496 x 449.28 um and core 148.176 x 444.96 um exactly,
        utilization at most 65% (the specification, Floorplan), macro rows
