@@ -400,5 +400,7 @@ Open
   (``make r21-rtl-equivalence``, exit 2). Each patch is proved against the tree
   before it (``make r21-proofs``), the data enables in frames whose chain is
   argued here and not checked by a tool.
-- ``make signoff`` on a clean checkout and ``--release`` on ``quetzal_dts_21``
-  have not run.
+- ``make signoff`` on a clean checkout has not run. ``--release`` on
+  ``quetzal_dts_21`` (run 053) ends SIGNOFF FAIL on the drc row and the power
+  goal alone, since it allows nothing open; 28 checks pass, ``record`` among
+  them.

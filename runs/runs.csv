@@ -76,3 +76,4 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 050,12,signoff,12.6,0.0,7.6,0,62,35708,second 2.1 attempt: register file gates and data enables (old sums, bank power, read word), hold margin 6 ps: power_mw 81.504; FAIL on drc, goals and record; make r21-checks found synthesis gates with test enable tied low (check-scan FAIL)
 051,12,power,18.3,0.0,7.0,0,,35708,third 2.1 attempt: enables on mixer and resampler pipelines (next against present), 44504 cells: power_mw 81.955 (--only power,slack); not kept
 052,12,signoff,18.7,0.0,8.3,0,64,35622,2.1 release layout (run 050 sources with every gate test enable on scan_en): whole sign-off of quetzal_dts_21 with --record: SIGNOFF OPEN on drc (64 M4.S.2 in the SRAM abstract) and goals (power_mw 81.671 against 80.5); 27 passed; make r21-checks all PASS; whole run 78.808 mW
+053,12,release,18.7,0.0,8.3,0,64,35622,signoff --release of quetzal_dts_21 on the build of run 052: SIGNOFF FAIL on the pending drc row and the power goal (81.671 mW) alone, since --release allows nothing open; 28 passed, record passing

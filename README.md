@@ -20,7 +20,7 @@ attempts.
 
 | Release | Commit | What changed | Verdict | Run |
 |---|---|---|---|---|
-| 2.1 | `37be544` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; 81.67 mW in the window (2.0: 83.96) | OPEN on the drc row and the power goal (run 052) | 047 to 052 |
+| 2.1 | `37be544` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; 81.67 mW in the window (2.0: 83.96) | OPEN on the drc row and the power goal (run 052); `--release` FAIL on those two alone (run 053) | 047 to 053 |
 | 2.0 | `4f2718e` | the 1.4 function in the compact outline, a die of 56,602 um2 (17.4% less), with its own floorplan and layout at 1.125 GHz | OPEN on the drc row alone (runs 040, 044, 046); `--release` FAIL on it alone (run 041) | 038 to 046 |
 | 1.4 | `4cb0735` | per-lane overflow bits in `STATUS[15:12]`, `ID` 0x51445402, from 27 spare cells of 1.3 in the metal layers | OPEN at both clocks; `--release` FAIL on the drc row alone | 037, 036, 044, 046 |
 | 1.3 | `a61d19a` | a new layout of the 1.1 RTL with 59 spare groups, optimized with the 1200 constraints | OPEN at both clocks | 037, 044, 046 |
@@ -103,8 +103,10 @@ power goal after three attempts (82.30, 81.50 and 81.96 mW, runs 049 to
 051); the drc row; the whole 2.1 RTL against 1.4 in one check, which ends
 without an answer (`make r21-rtl-equivalence`, exit 2), so the data enables
 rest on unit proofs in frames whose chain is argued in the release document;
-and `make signoff` on a clean checkout and `--release` on `quetzal_dts_21`,
-which have not run.
+and `make signoff` on a clean checkout, which has not run. `--release` on
+`quetzal_dts_21` (run 053, `runs/053-release-excerpt.txt`) ends SIGNOFF FAIL on
+the drc row and the power goal alone, with 28 checks passing and `record`
+among them.
 
 ## Release 2.0: the compact outline
 
