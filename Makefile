@@ -683,18 +683,20 @@ c-checks: $(R14_SRC)/patched $(ECO_SRC)/patched
 R21_BUILD := build/r21
 R21_SRC := $(R21_BUILD)/src
 R21_FLOW := flow/quetzal_dts_21
-R21_PATCHES := eco/r21/rtl.patch eco/r21/lanes.patch eco/r21/gates.patch
+R21_POWER_PATCHES := eco/r21/rtl.patch eco/r21/lanes.patch eco/r21/gates.patch
+R21_PATCHES := $(R21_POWER_PATCHES) eco/r21/queue_err.patch
+R21_BENCH_PATCHES := eco/r21/bench.patch
 R21_RTL = $(addprefix $(R21_SRC)/,$(RTL))
 R21_VARS = BUILD=$(R21_BUILD) FLOW=$(R21_FLOW) RTL="$(R21_RTL)" FLOW_FUNC_SDC=$(C_SDC) SPARES=$(R21_FLOW)/spares.tcl \
   SYNTH_SCRIPT=tools/synth_gated.tcl FINAL_STAGE=resized
 
 $(R21_BUILD)/stamps/src: FORCE
-	$(call content_stamp,$(RTL) $(SDC) $(ECO_PATCHES) $(TB_FILES) $(R14_PATCHES) $(R21_PATCHES))
+	$(call content_stamp,$(RTL) $(SDC) $(ECO_PATCHES) $(TB_FILES) $(R14_PATCHES) $(R21_PATCHES) $(R21_BENCH_PATCHES))
 
 $(R21_SRC)/patched: $(R21_BUILD)/stamps/src $(R14_SRC)/patched
 	rm -rf $(R21_SRC) && mkdir -p $(R21_SRC)
-	cp -r $(R14_SRC)/rtl $(R21_SRC)/
-	for patch in $(R21_PATCHES); do patch -s -p1 -d $(R21_SRC) < $$patch || exit 1; done
+	cp -r $(R14_SRC)/rtl $(R14_SRC)/tb $(R21_SRC)/
+	for patch in $(R21_PATCHES) $(R21_BENCH_PATCHES); do patch -s -p1 -d $(R21_SRC) < $$patch || exit 1; done
 	touch $@
 
 .PHONY: r21 r21-src r21-synth r21-floorplan r21-global-place r21-place r21-cts r21-route r21-resize r21-check-floorplan r21-ci-place
@@ -706,16 +708,19 @@ r21-synth r21-floorplan r21-global-place r21-place r21-cts r21-route r21-resize 
 r21: $(R21_SRC)/patched $(ECO_SRC)/patched
 	$(MAKE) $(R21_VARS) final
 
-# The 2.1 RTL, all its patches applied, proved equal to the 1.4 RTL at the ports
-# from reset, in function. The 2.1 tree is read as plain gates, since the
-# checker takes word-level cells in the golden alone.
+# The 1.4 RTL with the power patches of 2.1 (all but eco/r21/queue_err.patch,
+# which mends a fault of 1.4), proved equal to the 1.4 RTL at the ports from
+# reset, in function. That tree is read as plain gates, since the checker takes
+# word-level cells in the golden alone.
 R21_RTL_EQUIV_DIR = $(shell mkdir -p $(R21_BUILD) && realpath $(R21_BUILD))/rtl_equivalence
 
 .PHONY: r21-rtl-equivalence
 r21-rtl-equivalence: $(R21_SRC)/patched
-	rm -rf $(R21_RTL_EQUIV_DIR) && mkdir -p $(R21_RTL_EQUIV_DIR)/in
+	rm -rf $(R21_RTL_EQUIV_DIR) && mkdir -p $(R21_RTL_EQUIV_DIR)/in $(R21_RTL_EQUIV_DIR)/power
+	cp -r $(R14_SRC)/rtl $(R21_RTL_EQUIV_DIR)/power/
+	for patch in $(R21_POWER_PATCHES); do patch -s -p1 -d $(R21_RTL_EQUIV_DIR)/power < $$patch || exit 1; done
 	$(call rtl_reference,$(R21_RTL_EQUIV_DIR)/in/golden.v,$(R14_RTL))
-	$(call rtl_gates,$(R21_RTL_EQUIV_DIR)/in/candidate.gates.v,$(R21_RTL))
+	$(call rtl_gates,$(R21_RTL_EQUIV_DIR)/in/candidate.gates.v,$(addprefix $(R21_RTL_EQUIV_DIR)/power/rtl/,$(notdir $(RTL))))
 	sed -e "s|LIBERTY|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|; s|THREADS|$(THREADS)|" $(EQUIV_RTL_JOB) \
 	  > $(R21_RTL_EQUIV_DIR)/job.yaml
 	$(call equivalence,$(R21_RTL_EQUIV_DIR)) || { tail -20 $(R21_RTL_EQUIV_DIR)/$(EQUIV_LOG); exit 1; }
@@ -751,6 +756,29 @@ sed -e "s|LIBERTY|$(foreach lib,$(EQUIV_LIBS),'$(lib)',)|; s|,]|]|; s|THREADS|$(
 $(call equivalence,$(R21_PROOF)/$(1)) || { tail -5 $(R21_PROOF)/$(1)/$(EQUIV_LOG); echo "r21-proofs: $(1) FAIL"; exit 1; }
 @echo "r21-proofs: $(1) equal from reset"
 endef
+
+# the bench's queue_errors run passes on the 2.1 RTL and fails on the same RTL
+# without eco/r21/queue_err.patch, whose queue error toggle changed twice within
+# one cfg_clk cycle at two errors in consecutive core cycles
+QUEUE_ERRORS := $(R21_BUILD)/checks/queue_errors
+queue_errors_run = $(call simulate,$(QUEUE_ERRORS)/$(1).f,quetzal_dts_tb,$(QUEUE_ERRORS)/$(1).log,+test=queue_errors); \
+  tail -1 $(QUEUE_ERRORS)/$(1).log
+
+.PHONY: check-queue-errors
+check-queue-errors: $(R21_SRC)/patched
+	@rm -rf $(QUEUE_ERRORS) && mkdir -p $(QUEUE_ERRORS)/unmended
+	@cp -r $(R14_SRC)/rtl $(QUEUE_ERRORS)/unmended/
+	@for patch in $(filter-out eco/r21/queue_err.patch,$(R21_PATCHES)); do \
+	  patch -s -p1 -d $(QUEUE_ERRORS)/unmended < $$patch || exit 1; \
+	done
+	@python3 scripts/bench_list.py eco/r21/design.json > $(QUEUE_ERRORS)/mended.f
+	@python3 scripts/bench_list.py eco/r21/design.json --rtl $(QUEUE_ERRORS)/unmended/rtl > $(QUEUE_ERRORS)/unmended.f
+	@$(call queue_errors_run,mended) | grep -qx "BENCH PASS" \
+	  || { echo "check-queue-errors: FAIL (the run does not pass on the 2.1 RTL, see $(QUEUE_ERRORS)/mended.log)"; exit 1; }
+	@$(call queue_errors_run,unmended) | grep -q "^BENCH FAIL" \
+	  || { echo "check-queue-errors: FAIL (the run does not fail without the mend, see $(QUEUE_ERRORS)/unmended.log)"; exit 1; }
+	@grep -m 2 "^ERROR" $(QUEUE_ERRORS)/unmended.log
+	@echo "check-queue-errors: PASS (the run passes on the 2.1 RTL and fails without the mend)"
 
 .PHONY: r21-proofs r21-proof-enables r21-proof-lanes r21-proof-pipes r21-proof-gates
 r21-proofs: r21-proof-enables r21-proof-lanes r21-proof-pipes r21-proof-gates
@@ -857,6 +885,7 @@ r21-checks: $(R21_SRC)/patched $(ECO_SRC)/patched
 	$(MAKE) $(R21_CHECK_VARS) RTL="$(R21_RTL)" XPROP_ID=51445402 checks check-scan-gate-faults check-sram-markers margins \
 	  check-spares check-spares-faults check-free-spares check-free-spares-faults check-free-spares-tie-faults \
 	  check-clocks-faults
+	$(MAKE) check-queue-errors
 	$(MAKE) $(R21_VIEWS) views check-views check-views-faults check-axi-model
 
 # the routed 2.1 layout and its spare groups, and its map of spare cells

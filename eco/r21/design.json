@@ -61,16 +61,16 @@
   "bench": {
     "top": "quetzal_dts_tb",
     "files": [
-      "build/r14/src/tb/models/INVx1_ASAP7_75t_R.sv",
-      "build/r14/src/tb/models/AO22x1_ASAP7_75t_R.sv",
-      "build/r14/src/tb/models/ICGx1_ASAP7_75t_R.sv",
-      "build/r14/src/tb/models/fakeram7_2048x39.sv",
-      "build/r14/src/tb/dts_ref_pkg.sv",
-      "build/r14/src/tb/dts_logs_pkg.sv",
-      "build/r14/src/tb/lane_source.sv",
-      "build/r14/src/tb/axi_master.sv",
-      "build/r14/src/tb/fft_standin.sv",
-      "build/r14/src/tb/quetzal_dts_tb.sv"
+      "build/r21/src/tb/models/INVx1_ASAP7_75t_R.sv",
+      "build/r21/src/tb/models/AO22x1_ASAP7_75t_R.sv",
+      "build/r21/src/tb/models/ICGx1_ASAP7_75t_R.sv",
+      "build/r21/src/tb/models/fakeram7_2048x39.sv",
+      "build/r21/src/tb/dts_ref_pkg.sv",
+      "build/r21/src/tb/dts_logs_pkg.sv",
+      "build/r21/src/tb/lane_source.sv",
+      "build/r21/src/tb/axi_master.sv",
+      "build/r21/src/tb/fft_standin.sv",
+      "build/r21/src/tb/quetzal_dts_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -88,6 +88,7 @@
       "+test=commits",
       "+test=collisions",
       "+test=queue",
+      "+test=queue_errors",
       "+test=midframe",
       "+test=model",
       "+test=test_mode",

@@ -1,0 +1,86 @@
+--- a/tb/quetzal_dts_tb.sv
++++ b/tb/quetzal_dts_tb.sv
+@@ -2491,6 +2491,72 @@
+     final_checks();
+   endtask
+ 
++  // pops of an empty frame queue
++
++  // With every lane down no frame is pushed, so each bin_first pops an empty queue. The pops
++  // are driven through the scramble feed from core cycle c, where the cfg_clk_out level in the
++  // cycle before c is level.
++  task automatic empty_pops(int pops, bit level);
++    logic [31:0] data;
++    longint first_pop;
++    bit level_seen;
++    string label;
++
++    label = $sformatf("%s at cfg_clk_out %0d", pops == 1 ? "one pop" : $sformatf("%0d pops", pops), level);
++
++    // reset with the lanes down
++    scramble_valid <= 0;
++    scramble_first <= 0;
++    lane_up = 4'h0;
++    @(posedge core_clk);
++    #(0.3 * period_ns);
++    pulse_reset(4.0);
++    cycles(4);
++    poke(ADDR_IRQ_ENABLE, 32'h0000_0800);
++    reg_read(ADDR_STATUS, data);
++    if (data[8+QUEUE_ERR] !== 1'b0) fail($sformatf("QUEUE_ERR set after reset (STATUS %h)", data));
++    cycles(8);
++    if (irq !== 1'b0) fail("irq high after reset with no pop");
++
++    // bin_first from cycle c
++    do @(negedge core_clk); while (cfg_clk_out !== !level);
++    @(posedge core_clk);
++    scramble_data <= rng.next();
++    scramble_valid <= 1;
++    scramble_first <= 1;
++    @(negedge core_clk);
++    level_seen = cfg_clk_out;
++    @(posedge core_clk);
++    first_pop = core_cycle;
++    repeat (pops - 1) @(posedge core_clk);
++    scramble_valid <= 0;
++    scramble_first <= 0;
++    if (level_seen !== level) fail($sformatf("bench: cfg_clk_out %b before the pop at cycle %0d", level_seen, first_pop));
++
++    // sticky bit and irq
++    cycles(24);
++    reg_read(ADDR_STATUS, data);
++    $display("%s from cycle %0d: STATUS %h, irq %b", label, first_pop, data, irq);
++    if (data[8+QUEUE_ERR] !== 1'b1) fail($sformatf("QUEUE_ERR clear after %s from cycle %0d", label, first_pop));
++    if (irq !== 1'b1) fail($sformatf("irq low after %s from cycle %0d", label, first_pop));
++    reg_read(ADDR_SPECTRUM_COUNT, data);
++    if (data !== 32'h0) fail($sformatf("SPECTRUM_COUNT %0d after %s", data, label));
++
++    // Reads and irq samples are checked 80 cycles late against sticky logs that a reset restarts.
++    // The bit is cleared and those checks drained before the next reset, so none meets a new log.
++    expect_sticky_clear();
++    cycles(100);
++  endtask
++
++  task automatic run_queue_errors();
++    scramble = 1;
++    for (int level = 0; level < 2; level++) begin
++      empty_pops(2, level);
++      empty_pops(1, level);
++    end
++    final_checks();
++  endtask
++
+   // the RTL against the Python model's vectors
+   task automatic run_model();
+     doppler_set_t first_set;
+@@ -2748,6 +2814,10 @@
+         watchdog_cycles = 40000;
+         run_queue();
+       end
++      "queue_errors": begin
++        watchdog_cycles = 6000;
++        run_queue_errors();
++      end
+       "midframe": begin
+         watchdog_cycles = 60000;
+         run_midframe();
