@@ -481,6 +481,12 @@ in the cycle of its clear leaves it set. Status events from the core and
 lane domains reach the register as levels or toggles, so none is lost to the
 half-rate clock.
 
+A sticky bit is set at most 10 core cycles after its event in the core (the
+pop or push, the stop, the frame start, the rise of the synchronized
+overflow flag). ``FRAME_COUNT`` and ``SPECTRUM_COUNT`` count at most 8 core
+cycles after the push or the pop, and ``LOCKED`` follows RUN within 8 core
+cycles.
+
 AXI4-Lite behaviour
 ===================
 
@@ -503,9 +509,11 @@ The slave follows AXI4-Lite with these rules:
 * A read of ``COMMIT`` returns 0.
 * ``axi_awprot`` and ``axi_arprot`` are ignored.
 
-The write response comes one ``cfg_clk`` cycle after both the address and
-the data have been accepted, and the read data one cycle after the read
-address. The ready outputs are registered. ``axi_awready`` and
+``axi_bvalid`` rises at the first ``cfg_clk_out`` rising edge after the
+edge that accepts the later of the write address and the write data, and
+``axi_rvalid`` at the first after the edge that accepts the read address.
+The read returns the value that the register holds just before the edge at
+which ``axi_rvalid`` rises. The ready outputs are registered. ``axi_awready`` and
 ``axi_wready`` are low from the acceptance of their channel until the write
 response has been taken, and ``axi_arready`` is low from the acceptance of
 the read address until the read data has been taken.
@@ -528,7 +536,12 @@ Commit while pending
    A write to ``COMMIT`` while ``COMMIT_PENDING`` is set is answered SLVERR
    and changes nothing. This includes a write handled in the cycle in which
    the register side sees the apply, because the bit clears only at the end
-   of that cycle. The earlier committed set stays as it was.
+   of that cycle. The earlier committed set stays as it was. At the ports,
+   a ``COMMIT`` accepted 20 or more core cycles before the ``smp_`` cycle of
+   producing step 4032 of frame F applies at F + 1, and one accepted later
+   at F + 2. A further ``COMMIT`` is answered SLVERR when it is accepted 16
+   or more core cycles before ``smp_first`` of the frame at which the set
+   applies, and OKAY from 14 cycles before it on.
 
 Status bit cleared as it is set again
    A W1C of a sticky bit in the cycle in which its event sets it again
@@ -562,7 +575,9 @@ cycles below count rising edges of ``core_clk`` after ``rst_n`` changes.
        the ninth core edge.
    * - ``cfg_clk_out``
      - completes its high phase and is low from the third core edge on, or
-       earlier, with exactly one rising edge after ``rst_n`` falls
+       earlier, with exactly one rising edge after ``rst_n`` falls, or none
+       when ``rst_n`` falls again before the third core edge after it rose,
+       while the divider is still held
      - first rising edge on the fifth core edge, then runs with whole
        phases
    * - ``irq``
@@ -582,6 +597,10 @@ cycles below count rising edges of ``core_clk`` after ``rst_n`` changes.
      - reset values
      - reset values, ``COMMIT_PENDING`` clear, active Doppler set all zero,
        frame queue empty, bins ignored up to the first ``bin_first``
+
+The core takes inputs from core edge 3. A status event of the core after
+its release and before that of the ``cfg_clk`` domain is kept, and sets its
+bit at the first ``cfg_clk`` edge after the domain's release.
 
 A lane reset of lane N alone leaves the AXI port, ``cfg_clk_out``, ``irq``
 and the registers as they are. ``LOCKED`` falls and ``LANE_UP`` follows the

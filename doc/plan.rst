@@ -120,7 +120,8 @@ flops per bit) and ``reset_sync`` (two flops, asynchronous assertion,
 synchronous release). Each module is in a file of its name.
 
 The buffer depth D (parameter ``BUFFER_DEPTH``) is the sizing parameter. It
-is 8 by default and legal from 6 to 12. Each step of D moves about 700 cells,
+is 12 by default and in the delivered block, and legal from 6 to 12. Each
+step of D moves about 700 cells,
 and D is set after the first synthesis to bring the cell count nearest
 50,000. The estimates above add up to 49,800 at D = 8.
 
@@ -169,7 +170,8 @@ lane is out of lock. The rising edges of ``cfg_clk`` coincide with rising
 edges of ``core_clk``. The two are timed together, so a signal between them
 is a plain timed path, but a one-cycle core pulse would be missed by
 ``cfg_clk``. Each event from the core to the ``cfg_clk`` domain is therefore
-a level or a toggle.
+a level or a toggle, and a toggle changes at most once between two
+``cfg_clk`` edges, since two changes there would cancel.
 
 There are two modes. In functional mode ``test_mode`` and ``scan_en`` are 0.
 In shift mode both are 1 and ``core_clk`` runs at 200 MHz (5 ns). A
@@ -318,8 +320,8 @@ Tolerated skew
 
 Lane skew is the time between the earliest and the latest marker capture
 edge at the lane input registers, so it includes the phases of the lane
-clocks. The tolerated skew is S = D - 5 lane periods, 3 lane periods
-(12 core cycles) at D = 8.
+clocks. The tolerated skew is S = D - 5 lane periods, 7 lane periods
+(28 core cycles) at the delivered D = 12.
 
 A start needs the latest lane's marker word and the word after it. That
 word is captured one lane period after the marker, written one lane period
@@ -545,6 +547,10 @@ The 64 steps between the closing point and the end of the frame leave time
 for the NCO, which processes sample s well before the resampler's first
 output of F + 1 uses it.
 
+At the ports, a ``COMMIT`` accepted 20 or more core cycles before the
+``smp_`` cycle of producing step 4032 of frame F (the frame's 4,033rd output
+cycle) applies at F + 1, and one accepted later applies at F + 2.
+
 The active set, the offset of the frame, ``apply_toggle`` and
 ``ramp_limit_toggle`` change two cycles after the cycle of the frame's first
 producing step. ``apply_toggle`` tells the register side that the set has
@@ -607,8 +613,10 @@ same cycle. A ``bin_first`` whose pop finds the queue empty sets
 ``QUEUE_ERR``, and that spectrum is not accumulated (its bins up to the next
 ``bin_first`` are ignored). This holds even if a record is pushed in the
 cycle of the pop, and that record stays in the queue. A push into a full
-queue without a pop sets ``QUEUE_ERR`` and the record is lost. Each error
-sends one event to ``QUEUE_ERR``.
+queue without a pop sets ``QUEUE_ERR`` and the record is lost. An error
+sends one event to ``QUEUE_ERR``, and errors in consecutive core cycles (two
+pops that find the queue empty) send one event between them, so every error
+sets the bit.
 
 A ``bin_first`` inside a spectrum breaks the FFT's contract (*Quetzal-DTS
 integration notes*, FFT). It pops a record and starts a new spectrum, and
@@ -774,8 +782,10 @@ reset, so the hold is synchronized on assertion as well as on release. The
 divider therefore stops on a core edge after a whole high phase, and
 ``cfg_clk`` and ``cfg_clk_out`` stay low during reset with no runt pulse.
 The two-flop delay leaves exactly one full-width ``cfg_clk`` rising edge
-while the ``cfg_clk`` reset is asserted, and that edge clears the
-``cfg_clk`` domain before its clock stops.
+while the ``cfg_clk`` reset is asserted, or none when ``rst_n`` falls again
+before the third core edge after it rose, while the divider is still held.
+The one edge clears the ``cfg_clk`` domain before its clock stops. Without
+it the domain is still in reset from the earlier ``rst_n``.
 
 Counting core edges from the change of ``rst_n``, the domains respond as
 follows.
@@ -831,6 +841,14 @@ acknowledge has been seen. ``lane_read`` is released at that point and
 ``lane_write`` two ``lane_clkN`` edges later. Both halves of the buffer are
 thus in reset together for each source, and no pointer of one half survives
 a reset of the other.
+
+The stream stops at most 8 core cycles after ``laneN_up`` falls at the pin,
+and at most 10 after the acceptance of a write that sets ``LANE_RESET[N]``.
+The steps already taken then drain as Stops describes. After ``laneN_up``
+rises, the lane writes every word captured 1,035 or more core cycles later
+(1,024 for the settle time and 11 for the synchronizer, the request and the
+write half's release). After ``rst_n`` rises, it writes every word captured
+1,037 or more core cycles later.
 
 Reset of one domain alone
 -------------------------
