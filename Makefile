@@ -757,9 +757,10 @@ $(call equivalence,$(R21_PROOF)/$(1)) || { tail -5 $(R21_PROOF)/$(1)/$(EQUIV_LOG
 @echo "r21-proofs: $(1) equal from reset"
 endef
 
-# the bench's queue_errors run passes on the 2.1 RTL and fails on the same RTL
-# without eco/r21/queue_err.patch, whose queue error toggle changed twice within
-# one cfg_clk cycle at two errors in consecutive core cycles
+# the 2.1 bench's queue_errors run, which its queue run begins with, passes on
+# the 2.1 RTL and fails on the same RTL without eco/r21/queue_err.patch, whose
+# queue error toggle changed twice within one cfg_clk cycle at two errors in
+# consecutive core cycles
 QUEUE_ERRORS := $(R21_BUILD)/checks/queue_errors
 queue_errors_run = $(call simulate,$(QUEUE_ERRORS)/$(1).f,quetzal_dts_tb,$(QUEUE_ERRORS)/$(1).log,+test=queue_errors); \
   tail -1 $(QUEUE_ERRORS)/$(1).log

@@ -1,6 +1,6 @@
 --- a/tb/quetzal_dts_tb.sv
 +++ b/tb/quetzal_dts_tb.sv
-@@ -2491,6 +2491,72 @@
+@@ -2491,6 +2491,77 @@
      final_checks();
    endtask
  
@@ -61,20 +61,28 @@
 +    cycles(100);
 +  endtask
 +
-+  task automatic run_queue_errors();
++  task automatic queue_error_pairs();
 +    scramble = 1;
 +    for (int level = 0; level < 2; level++) begin
 +      empty_pops(2, level);
 +      empty_pops(1, level);
 +    end
++    scramble = 0;
++  endtask
++
++  task automatic run_queue_errors();
++    queue_error_pairs();
 +    final_checks();
 +  endtask
 +
    // the RTL against the Python model's vectors
    task automatic run_model();
      doppler_set_t first_set;
-@@ -2748,6 +2814,10 @@
+@@ -2746,8 +2817,13 @@
+       end
+       "queue": begin
          watchdog_cycles = 40000;
++        queue_error_pairs();
          run_queue();
        end
 +      "queue_errors": begin

@@ -88,7 +88,6 @@
       "+test=commits",
       "+test=collisions",
       "+test=queue",
-      "+test=queue_errors",
       "+test=midframe",
       "+test=model",
       "+test=test_mode",
