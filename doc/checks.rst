@@ -67,13 +67,19 @@ Checks
      - ``build/quetzal_dts/final.v``
      - capture, shift timing, lockup between trees
      - PASS, 16 chains, longest 871 flops, 2,680 shift cycles compared;
-       on 2.1, 464 gates opened by ``scan_en`` (run 052)
+       on 2.1, 464 gates opened by ``scan_en`` (run 055)
    * - ``check-scan-gate-faults``
      - ``check-scan`` fails on a copy of the netlist whose first gate takes
        its own enable as test enable
      - the netlist of ``check-scan``
      - other ways of leaving a gate closed in shift
-     - PASS on 2.0 and 2.1 (run 052)
+     - PASS on 2.0 and 2.1 (run 055)
+   * - ``check-queue-errors``
+     - the 2.1 testbench's queue error case passes on the 2.1 RTL and ends
+       ``BENCH FAIL`` on the same RTL without ``eco/r21/queue_err.patch``
+     - ``build/r21/src``
+     - other status events, the netlists
+     - PASS (run 055)
    * - ``check-floorplan``
      - die 152.496 x 449.28 um and core 148.176 x 444.96 um exactly,
        utilization at most 65% (the specification, Floorplan), macro rows

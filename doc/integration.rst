@@ -16,7 +16,8 @@ run up the west edge with lane 0 lowest, the samples and the bins face the
 FFT on the east edge (the bins and ``core_clk`` in the channel between the
 two SRAM rows), the spectrum faces the packetizer on the north edge above the
 SRAM array, and control faces south. Signal pins are on M4 (west and east)
-and M5 (north and south). The table is taken from the routed block.
+and M5 (north and south). The table is taken from the routed layout of
+release 2.1, the delivered block.
 
 .. include:: pin_map.rst
 
@@ -203,7 +204,7 @@ and its last drives ``scan_out`` through a gate that ``scan_en`` opens, so
 ``scan_out`` is 0 in functional mode. The ASAP7 scan flop has only an
 inverted output, so a chain with an odd number of inversions shifts out the
 complement of what was shifted in. The table is taken from the routed
-netlist by the project's scan shift check.
+netlist of release 2.1 by the project's scan shift check.
 
 .. include:: scan_chains.rst
 
@@ -605,15 +606,20 @@ fails on each for that pin. On the views of release 1.0 (run 014)::
 Supply
 ======
 
-The supply pins are ``VDD`` and ``VSS``, seven M9 straps each, 1.6 um wide
-on a 21.6 um pitch, the two nets 3.6 um apart. The grid below them
-has straps on M8, M7, M6 and M5 and followpin rails on M1 and M2, and M5 straps
+The supply pins are ``VDD`` and ``VSS``, M9 straps 1.6 um wide on a
+21.6 um pitch, the two nets 3.6 um apart: six ``VDD`` straps and seven
+``VSS``, the last ``VDD`` strap at x = 116.76 um. The grid below them has
+straps on M8, M7, M6 and M5 and followpin rails on M1 and M2, and M5 straps
 cross the SRAMs' M4 supply pins.
 
 The static IR figure assumes C4 bumps on a 43.2 um grid, ``VDD`` and ``VSS``
 in a checkerboard, each bump feeding the M9 strap under it over 12 um. The
 chip must place its bumps on that pattern over the block, or feed the M9
-straps at least as densely.
+straps at least as densely. Slices side by side see the pattern at different
+offsets, so the figure is taken at the offset that leaves the fewest bumps on
+a rail, 22 ``VDD`` and 27 ``VSS``, with a bump feeding a strap of its rail
+within 10.8 um of it. Every offset is listed in ``doc/bump_offsets_c.txt``.
+A chip that feeds the straps from bumps farther away must check its own drop.
 
 .. list-table::
    :header-rows: 1
@@ -623,20 +629,11 @@ straps at least as densely.
      - Value
      - Limit
    * - static drop, bump to cell, worst rail
-     - 1.62% (11.3 mV), sign-off run 014
+     - 2.61% (18.3 mV, ``VSS``), sign-off run 055
      - 3% (the specification, Targets)
    * - SRAM power counted in it
      - 3 mW each
      - the specification's figure
-
-Release 2.0 keeps the grid's straps and pitches on its narrower die, which
-leaves six ``VDD`` straps and seven ``VSS``, the last ``VDD`` strap at
-x = 116.76 um. Slices side by side see the bump pattern at different offsets,
-so its IR figure is taken at the offset that leaves the fewest bumps on a
-rail, 22 ``VDD`` and 27 ``VSS``, with a bump feeding a strap of its rail
-within 10.8 um of it: 2.35% on ``VSS`` and 1.88% on ``VDD`` (run 039). Every
-offset is listed in ``doc/bump_offsets_c.txt``. A chip that feeds the straps
-from bumps farther away must check its own drop.
 
 The block's limit is its share of the chip's drop. The drop through the
 bumps, the package and the chip's own grid adds to it, so the chip must keep

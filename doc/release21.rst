@@ -3,8 +3,9 @@ Quetzal-DTS release 2.1: power recovery
 =================================================
 
 Release 2.1 is release 2.0 with its power recovered for the chip's lower
-supply budget. The function, testbench, outline and floorplan are those of
-2.0, and ``ID`` reads 0x51445402. The netlist has more clock gating and the
+supply budget. The function, outline and floorplan are those of 2.0, with one
+fault mended (a pair of queue errors in consecutive core cycles could leave
+``QUEUE_ERR`` clear), and ``ID`` reads 0x51445402. The netlist has more clock gating and the
 layout is new. The block is judged at 1.125 GHz by its own configuration,
 ``quetzal_dts_21``, whose locked limits add the power goal: at most 80.5 mW
 on the workload in the functional mode at TT, counted from 8,700 to
@@ -29,7 +30,8 @@ Sources
        regions, a clock stage that hangs SRAM and port clocks beside ungated
        leaves, and ``resize.tcl``, the sizing stage on the routed database
    * - ``eco/r21/``
-     - the 2.1 design file and the RTL patches on the 1.4 sources
+     - the 2.1 design file, the RTL patches on the 1.4 sources and the
+       testbench patch on the 1.4 testbench
    * - ``tests/cases/r21_proof/``
      - the frames in which the data enables are proved unit by unit
    * - ``signoff/quetzal_dts_21.toml``
@@ -43,10 +45,15 @@ Sources
 ``make r21`` copies the 1.4 sources, applies the 2.1 patches into
 ``build/r21/src``, synthesizes them with ``tools/synth_gated.tcl`` and the 1.1
 function constraints into ``build/r21/synth.v`` (``files.synth``), and runs
-the stages in ``build/r21``, the last of which is ``resize``. The patches are
-``eco/r21/rtl.patch``, ``eco/r21/lanes.patch`` and ``eco/r21/gates.patch``;
-``eco/r21/pipes.patch``, the third attempt's, is kept with its proof and is not
-applied.
+the stages in ``build/r21``, the last of which is ``resize``. The power
+patches are ``eco/r21/rtl.patch``, ``eco/r21/lanes.patch`` and
+``eco/r21/gates.patch``; ``eco/r21/pipes.patch``, the third attempt's, is kept
+with its proof and is not applied. ``eco/r21/queue_err.patch`` mends the frame
+queue's error toggle, which now changes once for a run of errors in
+consecutive core cycles, so that it changes at most once between two
+``cfg_clk`` edges. ``eco/r21/bench.patch`` adds the case that shows the fault
+to the start of the queue run (*Quetzal-DTS verification plan*, Release 2.1
+testbench).
 
 Where the power is
 ==================
@@ -253,10 +260,12 @@ against the 10 ps of 2.0.
 Results
 =======
 
-Run 052 signs off the 2.1 layout: SIGNOFF OPEN with 27 checks passed and two
-rows open, the ``drc`` 'tool:' row (64 ``M4.S.2`` markers inside the SRAM
-abstract, each beside an SRAM pin) and the power goal. Run 047 is 2.0 in the
-window and run 039 over the whole run.
+Run 055 signs off the delivered 2.1 layout, with the mend: SIGNOFF OPEN with
+27 checks passed and two rows open, the ``drc`` 'tool:' row (66 ``M4.S.2``
+markers inside the SRAM abstract, each beside an SRAM pin) and the power
+goal. Run 047 is 2.0 in the window and run 039 over the whole run. Run 052,
+the layout of the power patches before the mend, read 81.671 mW in the
+window.
 
 .. list-table::
    :header-rows: 1
@@ -269,64 +278,64 @@ window and run 039 over the whole run.
      - 2.1, whole run
    * - ``power_mw``
      - 83.956
-     - 81.671
+     - 81.847
      - 81.257
-     - 78.808
+     - 78.974
    * - internal, switching, leakage
      - 45.44, 13.40, 1.11
-     - 43.66, 12.90, 1.11
+     - 43.72, 13.01, 1.12
      - 44.32, 11.82, 1.11
-     - 42.37, 11.33, 1.11
+     - 42.41, 11.45, 1.12
    * - clock network
      - 5.331
-     - 6.127
+     - 6.080
      - 5.327
-     - 6.035
+     - 5.990
    * - sequential
      - 17.431
-     - 14.670
+     - 14.705
      - 16.600
-     - 13.712
+     - 13.736
    * - combinational
      - 11.497
-     - 11.180
+     - 11.361
      - 9.806
-     - 9.540
+     - 9.722
    * - SRAMs, 3 mW each added
      - 49.696
-     - 49.694
+     - 49.702
      - 49.524
-     - 49.521
+     - 49.526
    * - resampler output stage, input side
      - 9.27, 5.58
-     - 9.02, 4.52
+     - 9.00, 4.57
      - 8.66, 5.28
-     - 8.43, 4.23
+     - 8.42, 4.28
    * - accumulator
      - 6.40
-     - 5.33
+     - 5.45
      - 5.20
-     - 4.02
+     - 4.14
    * - NCO and mixer
      - 5.16
-     - 5.05
+     - 5.03
      - 4.82
-     - 4.70
+     - 4.69
    * - lanes and deskew
      - 2.02
-     - 1.71
+     - 1.78
      - 1.96
-     - 1.67
+     - 1.74
    * - register file
      - 0.300
-     - 0.019
+     - 0.021
      - 0.300
-     - 0.020
+     - 0.022
    * - ``core_clk``, ``cfg_clk``, each lane clock (domain)
      - 82.20, 0.44, 0.25 to 0.30
-     - 80.24, 0.10, 0.23 to 0.27
+     - 80.36, 0.12, 0.26 to 0.30
      - 79.64, 0.44, 0.24 to 0.30
-     - 77.52, 0.10, 0.23 to 0.27
+     - 77.63, 0.12, 0.25 to 0.30
 
 ``doc/power_21_window.txt`` and ``doc/power_21_whole.txt`` hold the tables by
 unit, domain and kind (``make power-breakdown``).
@@ -341,36 +350,36 @@ unit, domain and kind (``make power-breakdown``).
    * - gates, register bits behind them
      - 48, 3,120
      - 464, 5,800
-   * - clock buffers, core_clk tree wire at the clock stage
-     - 554, 22,039 um
-     - 684, 25,552 um
+   * - clock buffers in the final DEF, core_clk tree wire at the clock stage
+     - 553, 22,039 um
+     - 602, 25,121 um
    * - insertion SS: ``core_clk``, ``cfg_clk``, lanes (350, 420, 350 ps)
      - 274.1, 278.7, 192.0 ps
-     - 266.4, 325.7, 178.8 ps
+     - 320.3, 297.5, 187.0 ps
    * - skew, ``core_clk`` (80 ps); gated against ungated
      - 43.8 ps
-     - 44.6 ps; 44.6 ps
+     - 53.5 ps; 53.5 ps
    * - setup, function, SS / TT / FF
      - +55.7 / +196.5 / +246.9 ps
-     - +18.7 / +156.3 / +219.1 ps
+     - +17.8 / +176.6 / +252.3 ps
    * - hold, function FF; shift FF
      - +8.7; +7.4 ps
-     - +8.7; +8.3 ps
+     - +8.7; +8.7 ps
    * - Gray pointer bus, flag (400 ps)
      - 196.4, 206.3 ps
-     - 216.3, 186.5 ps
+     - 186.9, 161.0 ps
    * - static IR drop, worst bump offset (3%)
      - 2.35%
-     - 2.45%
+     - 2.61%
    * - synthesized cells; placed cells; cell area
      - 43,550; 52,521; 8,612 um2
-     - 42,783; 51,654; 8,527 um2
+     - 42,913; 53,832; 8,693 um2
    * - SLVT share with spares (28%)
      - 9.45%
-     - 10.07%
+     - 10.14%
    * - hold buffers, setup buffers
      - 2,962, 3,947
-     - 3,882, 2,950
+     - 5,498, 3,386
    * - latency, spread, samples per cycle, stalls
      - 28, 0, 3.9961, 0
      - the same
@@ -378,29 +387,30 @@ unit, domain and kind (``make power-breakdown``).
      - 56,602 um2
      - the same (``frozen`` on ports, pin order and outline)
 
-The plan expected 3.45 mW and 2.1 recovered 2.29 mW in the window. Clock
-gating and the data enables did what was measured for them: sequential power
-fell by 2.76 mW and the register file's by 0.28 mW. The clock network rose by
-0.80 mW against the 0.2 mW that the plan hoped to save: 416 more gates, most
-sized up by repair, and 130 more buffers, with more of the tree above the
-gates. The combinational power fell only 0.32 mW, since the enable
-multiplexers that went were partly replaced by gate enables and more hold
-buffers (920 more, from the skew between gated and ungated registers). The
-third attempt's pipeline enables saved 0.64 mW of flops but cost more in
-compare logic and gates (run 051).
+The plan expected 3.45 mW and the delivered 2.1 layout recovers 2.11 mW in
+the window. Clock gating and the data enables did what was measured for them:
+sequential power fell by 2.73 mW and the register file's by 0.28 mW. The
+clock network rose by 0.75 mW against the 0.2 mW that the plan hoped to
+save: 416 more gates, most sized up by repair, and 49 more buffers, with more
+of the tree above the gates. The combinational power fell only 0.14 mW, since
+the enable multiplexers that went were partly replaced by gate enables and
+more hold buffers (2,536 more, 123 of them in chains to the SRAM inputs and
+the rest not traced). The third attempt's
+pipeline enables saved 0.64 mW of flops but cost more in compare logic and
+gates (run 051).
 
 Open
 ====
 
-- The power goal: 81.67 mW against 80.5 after three attempts (runs 049 to 051),
+- The power goal: 81.85 mW against 80.5 after three attempts (runs 049 to 051),
   in ``signoff/pending``.
 - The ``drc`` 'tool:' row, as for 1.0 to 2.0; ``make check-sram-markers`` stands
   in and passes.
-- The whole 2.1 RTL against 1.4 in one check ends without an answer
-  (``make r21-rtl-equivalence``, exit 2). Each patch is proved against the tree
-  before it (``make r21-proofs``), the data enables in frames whose chain is
-  argued here and not checked by a tool.
-- ``make signoff`` on a clean checkout has not run. ``--release`` on
-  ``quetzal_dts_21`` (run 053) ends SIGNOFF FAIL on the drc row and the power
-  goal alone, since it allows nothing open; 28 checks pass, ``record`` among
-  them.
+- The 1.4 RTL with the power patches against 1.4 in one check ends without an
+  answer (``make r21-rtl-equivalence``, exit 2). Each power patch is proved
+  against the tree before it (``make r21-proofs``), the data enables in frames
+  whose chain is argued here and not checked by a tool. The mend changes the
+  function and is shown by the testbench alone.
+- ``--release`` on ``quetzal_dts_21`` ran once, on the layout before the mend
+  (run 053), and ended SIGNOFF FAIL on the drc row and the power goal alone,
+  since it allows nothing open; 28 checks passed, ``record`` among them.

@@ -1022,6 +1022,49 @@ The times depend on the machine's load. The new checks have not yet run on
 the synthesized or final netlists of 1.4, since ``gatesim`` needs the 1.4
 layout.
 
+Release 2.1 testbench
+=====================
+
+Release 2.1 mends the loss of a pair of queue errors. Two pops in
+consecutive core cycles that both find the frame queue empty inverted the
+queue error toggle twice between two ``cfg_clk`` edges, so in one of the two
+phases of ``cfg_clk`` the register side saw no change and ``QUEUE_ERR``
+stayed clear. ``make r21-src`` writes the 2.1 testbench to
+``build/r21/src/tb/`` from that of 1.4 and ``eco/r21/bench.patch``, and the
+2.1 design file names that copy. Sign-off takes at most twelve runs, so the
+new case begins the queue run, and the plusargs stay as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Stimulus and checks
+   * - queue
+     - First, with every ``laneN_up`` low after a reset of 4 core periods and
+       ``IRQ_ENABLE`` at 0x800, ``bin_valid`` and ``bin_first`` high in core
+       cycles c and c + 1 and low after. After 24 cycles ``STATUS`` bit 11
+       and ``irq`` must be set, and ``SPECTRUM_COUNT`` must read 0. This is
+       repeated with ``cfg_clk_out`` low and high before c, and each time a
+       single pop is the control case. The run then goes on as in 1.4.
+   * - queue_errors
+     - The first part of queue alone, for ``make check-queue-errors``.
+
+``make check-queue-errors`` runs queue_errors on the 2.1 RTL, where it must
+pass, and on the same RTL without ``eco/r21/queue_err.patch``, where it must
+fail. Without the mend the pair in the phase where ``cfg_clk_out`` rises at
+edge c leaves ``STATUS`` at 0::
+
+   ERROR cycle 70: QUEUE_ERR clear after 2 pops at cfg_clk_out 0 from cycle 37
+   ERROR cycle 70: irq low after 2 pops at cfg_clk_out 0 from cycle 37
+
+Known weakness of the testbench: the sticky logs restart at every falling
+edge of ``rst_n``, while ``STATUS`` reads and ``irq`` samples are compared
+80 cycles after they are taken. A sticky bit that is set and enabled within
+80 cycles before a reset therefore gives false errors against the new log.
+The new case clears bit 11 and waits 100 cycles before each reset to stay
+clear of it, and the shared checks are unchanged.
+
 Reference model
 ===============
 

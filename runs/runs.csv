@@ -77,3 +77,5 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 051,12,power,18.3,0.0,7.0,0,,35708,third 2.1 attempt: enables on mixer and resampler pipelines (next against present), 44504 cells: power_mw 81.955 (--only power,slack); not kept
 052,12,signoff,18.7,0.0,8.3,0,64,35622,2.1 release layout (run 050 sources with every gate test enable on scan_en): whole sign-off of quetzal_dts_21 with --record: SIGNOFF OPEN on drc (64 M4.S.2 in the SRAM abstract) and goals (power_mw 81.671 against 80.5); 27 passed; make r21-checks all PASS; whole run 78.808 mW
 053,12,release,18.7,0.0,8.3,0,64,35622,signoff --release of quetzal_dts_21 on the build of run 052: SIGNOFF FAIL on the pending drc row and the power goal (81.671 mW) alone, since --release allows nothing open; 28 passed, record passing
+054,12,signoff,15.8,0.0,8.7,0,66,35790,2.1 with the queue error mend (eco/r21/queue_err.patch) and its bench case: whole sign-off of quetzal_dts_21 FAIL on ir (VSS 3.22% at a clock leaf and an SRAM clock buffer at the end of the channel rows against bank 4); open drc and goals (power_mw 81.837); the clock stage then moved SRAM clock buffers to the channel middle
+055,12,signoff,17.8,0.0,8.7,0,66,35789,2.1 release layout with the mend (build of c117e80; the same DEF at 7 threads): SIGNOFF OPEN on drc (66 M4.S.2 in the SRAM abstract) and goals (power_mw 81.847); 27 passed; IR 2.61%; make r21-checks all PASS; whole run 78.974 mW

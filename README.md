@@ -14,13 +14,15 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 
 The block is **not signed off**: every configuration ends on one row of
 `signoff/pending`, `drc` rule `M4.S.2`, whose markers lie inside the SRAM
-abstract that the check draws (see Status). Release 2.1 has a second open
-row, its power goal: 81.67 mW in the window against 80.5 after three
-attempts.
+abstract that the check draws (see Status). Release 2.1, the delivered
+block, has a second open row, its power goal: 81.85 mW in the window against
+80.5. Release 2.1 also mends a fault that releases 1.0 to 2.0 carry: two
+queue errors in consecutive core cycles could leave `STATUS.QUEUE_ERR` clear
+in one of the two phases of `cfg_clk`.
 
 | Release | Commit | What changed | Verdict | Run |
 |---|---|---|---|---|
-| 2.1 | `37be544` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; 81.67 mW in the window (2.0: 83.96) | OPEN on the drc row and the power goal (run 052); `--release` FAIL on those two alone (run 053) | 047 to 053 |
+| 2.1 | `2a15462` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; the queue error pair mended; 81.85 mW in the window (2.0: 83.96) | OPEN on the drc row and the power goal (run 055) | 047 to 056 |
 | 2.0 | `4f2718e` | the 1.4 function in the compact outline, a die of 56,602 um2 (17.4% less), with its own floorplan and layout at 1.125 GHz | OPEN on the drc row alone (runs 040, 044, 046); `--release` FAIL on it alone (run 041) | 038 to 046 |
 | 1.4 | `4cb0735` | per-lane overflow bits in `STATUS[15:12]`, `ID` 0x51445402, from 27 spare cells of 1.3 in the metal layers | OPEN at both clocks; `--release` FAIL on the drc row alone | 037, 036, 044, 046 |
 | 1.3 | `a61d19a` | a new layout of the 1.1 RTL with 59 spare groups, optimized with the 1200 constraints | OPEN at both clocks | 037, 044, 046 |
@@ -44,7 +46,7 @@ runs 038 to 041 on the development build at `74fcc63`, whose code is that of
 (`--release`, run 041) ends SIGNOFF FAIL on the drc row alone, since
 `--release` allows nothing open.
 
-![routed block of release 2.1 (run 052), north up, macros in two rows of four columns against the east edge](doc/layout_21.png)
+![routed block of release 2.1 (run 055), north up, macros in two rows of four columns against the east edge](doc/layout_21.png)
 
 ![routed block of release 2.0 (run 038), north up, macros in two rows of four columns against the east edge](doc/layout_c.png)
 
@@ -60,36 +62,46 @@ keeps cell for cell and wire for wire.
 ## Release 2.1: power recovery
 
 Release 2.1 is release 2.0 with its power recovered for the chip's lower
-supply budget: the same function, bench (`ID` 0x51445402), outline, floorplan
+supply budget, and the delivered block: the same function, outline, floorplan
 and spare groups, with more clock gating and a new layout, judged at 1.125 GHz
 by `signoff/quetzal_dts_21.toml`. Its locked limits add the power goal, at
 most 80.5 mW on the workload in the functional mode at TT from 8,700 to
 12,200 ns, where samples, bins and the read-out all stream. `make r21` builds
-it in `build/r21` from the 1.4 sources with `eco/r21/rtl.patch`,
-`lanes.patch` and `gates.patch`, synthesized by `tools/synth_gated.tcl`,
-through the stages of `flow/quetzal_dts_21`, the last of which sizes cells
-down on the routed database. Its figures come from run 052 on the build of
-`37be544`; the commits after it change documents, run records and the
-`make signoff` targets (*Quetzal-DTS release 2.1: power recovery* has the
-measurement, the plan, the levers and the results).
+it in `build/r21` from the 1.4 sources with the power patches
+`eco/r21/rtl.patch`, `lanes.patch` and `gates.patch` and the mend
+`eco/r21/queue_err.patch`, synthesized by `tools/synth_gated.tcl`, through the
+stages of `flow/quetzal_dts_21`, the last of which sizes cells down on the
+routed database. The mend makes the frame queue's error toggle change once
+for a run of errors in consecutive core cycles, so that two empty pops in a
+row no longer cancel between two `cfg_clk` edges; its test begins the queue
+run of the 2.1 bench (`eco/r21/bench.patch`), and `make check-queue-errors`
+shows that test failing without the mend. `ID` stays 0x51445402. The figures
+come from run 055 on the build of `c117e80`, whose layout inputs are those of
+the release commit `2a15462`; the commits after it change documents and run
+records (*Quetzal-DTS release 2.1: power recovery* has the measurement, the
+plan, the levers and the results).
 
-| Figure | Limit | 2.0 (runs 047, 039) | 2.1 (run 052) |
+| Figure | Limit | 2.0 (runs 047, 039) | 2.1 (run 055) |
 |---|---|---|---|
-| power in the window, TT | 80.5 mW | 83.96 mW | **81.67 mW, open** |
-| power over the whole run | | 81.26 mW | 78.81 mW |
-| clock network, sequential, combinational (window) | | 5.33, 17.43, 11.50 mW | 6.13, 14.67, 11.18 mW |
+| power in the window, TT | 80.5 mW | 83.96 mW | **81.85 mW, open** |
+| power over the whole run | | 81.26 mW | 78.97 mW |
+| clock network, sequential, combinational (window) | | 5.33, 17.43, 11.50 mW | 6.08, 14.71, 11.36 mW |
 | gates, register bits behind them | | 48, 3,120 | 464, 5,800 (every test enable on `scan_en`) |
-| setup, function, SS / TT / FF | 0 | +55.7 / +196.5 / +246.9 ps | +18.7 / +156.3 / +219.1 ps |
-| hold, every mode and corner | 0 | +7.4 ps | +8.3 ps |
-| insertion SS, `core_clk` / `cfg_clk` / lanes | 350 / 420 / 350 ps | 274.1 / 278.7 / 192.0 ps | 266.4 / 325.7 / 178.8 ps |
-| skew, `core_clk`, gated against ungated | 80 ps | 43.8 ps | 44.6 ps |
-| Gray pointer bus, flag | 400 ps | 196.4, 206.3 ps | 216.3, 186.5 ps |
+| setup, function, SS / TT / FF | 0 | +55.7 / +196.5 / +246.9 ps | +17.8 / +176.6 / +252.3 ps |
+| hold, every mode and corner | 0 | +7.4 ps | +8.7 ps |
+| insertion SS, `core_clk` / `cfg_clk` / lanes | 350 / 420 / 350 ps | 274.1 / 278.7 / 192.0 ps | 320.3 / 297.5 / 187.0 ps |
+| skew, `core_clk`, gated against ungated | 80 ps | 43.8 ps | 53.5 ps |
+| Gray pointer bus, flag; spread between bits; a lane's crossing sum | 400 ps; 150 ps; 888.9 ps | 196.4, 206.3 ps | 186.9, 161.0 ps; 29.7 ps; 443.7 ps (lane 1, SS) |
 | latency, spread, samples per cycle, stalls | 40, 1, 3.995, 0 | 28, 0, 3.9961, 0 | the same |
-| SLVT share with spares | 28% | 9.45% | 10.07% |
-| static IR drop at the worst offset | 3% | 2.35% | 2.45% |
+| SLVT share with spares | 28% | 9.45% | 10.14% |
+| static IR drop at the worst offset | 3% | 2.35% | 2.61% (`VSS`) |
 | die, `frozen` on ports, pin order, outline | 56,934 um2 | 56,602 um2 | the same, pass |
 | mutants, all and control | 85%, 70% | 30 of 30, 20 of 20 | the same |
-| DRC | stock block's | 62 `M4.S.2` | 64 `M4.S.2` in the SRAM abstract, open |
+| DRC | stock block's | 62 `M4.S.2` | 66 `M4.S.2` in the SRAM abstract, open |
+
+Every Gray bus and flag of the delivered layout is in `doc/gray_buses.rst`
+(`make gray-table`), and the pin and scan chain tables of the integration
+notes are those of this layout (`make integration-tables`).
 
 Closed for 2.1: every timing, latency, throughput, insertion, skew, Gray, IR
 and SLVT target at 1.125 GHz in both modes and every corner, the die goal,
@@ -97,16 +109,24 @@ and SLVT target at 1.125 GHz in both modes and every corner, the die goal,
 the gated netlist, `crossings` and `structure`, and the project's checks
 (`make r21-checks`: clocks with gated and ungated registers apart, Gray buses,
 cells, four-state simulation, scan through every gate with its fault,
-margins, spare coverage with its faults, SRAM markers, views). Each RTL patch
-is proved from reset against the tree before it (`make r21-proofs`). Open: the
-power goal after three attempts (82.30, 81.50 and 81.96 mW, runs 049 to
-051); the drc row; the whole 2.1 RTL against 1.4 in one check, which ends
-without an answer (`make r21-rtl-equivalence`, exit 2), so the data enables
-rest on unit proofs in frames whose chain is argued in the release document;
-and `make signoff` on a clean checkout, which has not run. `--release` on
-`quetzal_dts_21` (run 053, `runs/053-release-excerpt.txt`) ends SIGNOFF FAIL on
-the drc row and the power goal alone, with 28 checks passing and `record`
-among them.
+margins, spare coverage with its faults, SRAM markers, the queue error case
+with its fault, views). Each power patch is proved from reset against the
+tree before it (`make r21-proofs`). Open: the power goal, 81.85 mW against
+80.5 after three attempts (82.30, 81.50 and 81.96 mW, runs 049 to 051; run
+052, the layout before the mend, read 81.67); the drc row; and the 1.4 RTL
+with the power patches against 1.4 in one check, which ends without an answer
+(`make r21-rtl-equivalence`, exit 2), so the data enables rest on unit proofs
+in frames whose chain is argued in the release document. `--release` on
+`quetzal_dts_21` ran once, on the layout before the mend (run 053): SIGNOFF
+FAIL on the drc row and the power goal alone, with 28 checks passing and
+`record` among them.
+
+Known weaknesses: the SRAM clocks of banks 0 to 3 hang on one net of the
+tree and come latest in `core_clk` (320 ps of 350 at SS), and the static
+drop's worst spot is a clock leaf buffer at the end of the short rows in the
+channel between the SRAM columns, which one M5 strap pair feeds.
+Releases 1.0 to 2.0 keep the queue error fault, since their layouts are
+frozen at their release runs.
 
 ## Release 2.0: the compact outline
 
@@ -287,10 +307,10 @@ described in `runs/`: `runs/020-release-1.1.rst` is the record,
 | Insertion delay, core_clk / lane clocks | at most 350 ps | 276.9 / 180.8 ps worst (SS) | `make check-clocks` |
 | Insertion delay, cfg_clk | at most 420 ps | 286.3 ps (SS) | `make check-clocks` |
 | Clock skew in each domain | at most 80 ps | 49.1 ps worst (core_clk, SS) | `make check-clocks` |
-| Gray pointer bus, launch to first synchronizer flop | at most 400 ps (constrained to 350) | 239.0 ps worst (SS) | `make check-gray`, every bus in `doc/gray_buses.rst` |
-| Overflow and reset acknowledge flags, same delay | at most 400 ps (constrained to 400) | 225.8 ps worst (lane 1 acknowledge, SS) | `make check-gray`, `doc/gray_buses.rst` |
-| Gray pointer bus, between its bits | at most 150 ps | 29.4 ps worst | `make check-gray`, `doc/gray_buses.rst` |
-| A lane's two crossings with both skews | below one core period (888.9 ps) | 459.9 ps worst (lane 0, SS) | `make check-gray`, `doc/gray_buses.rst` |
+| Gray pointer bus, launch to first synchronizer flop | at most 400 ps (constrained to 350) | 239.0 ps worst (SS) | `make check-gray` on the 1.1 build (run 020) |
+| Overflow and reset acknowledge flags, same delay | at most 400 ps (constrained to 400) | 225.8 ps worst (lane 1 acknowledge, SS) | `make check-gray` on the 1.1 build (run 020) |
+| Gray pointer bus, between its bits | at most 150 ps | 29.4 ps worst | `make check-gray` on the 1.1 build (run 020) |
+| A lane's two crossings with both skews | below one core period (888.9 ps) | 459.9 ps worst (lane 0, SS) | `make check-gray` on the 1.1 build (run 020) |
 | Port skew at port registers | sign-off's bound | 27.3 ps | sign-off `clocks` |
 | AXI outputs, hold for a master's clock tree | 60 ps past `cfg_clk_out` (1.1 constraint; the specification asks 0) | met, +5.4 ps worst (FF) | sign-off `slack`, `make axi-output-hold` |
 | Test top's AXI master | setup and hold met, flat and with the views | +25.6 ps worst (hold, fast) | `make check-axi-model` |
@@ -333,7 +353,7 @@ else (`make grade1200-before`).
 | Insertion delay, core_clk / lane clocks | at most 350 ps | 276.9 / 180.8 ps worst (SS) | `make check-clocks` |
 | Insertion delay, cfg_clk | at most 420 ps | 286.3 ps (SS) | `make check-clocks` |
 | Clock skew in each domain | at most 80 ps | 49.1 ps worst (core_clk, SS) | `make check-clocks` |
-| Gray pointer bus, launch to first synchronizer flop | at most 400 ps (constrained to 330) | 239.0 ps worst (SS) | `make check-gray`, `doc/gray_buses.rst` |
+| Gray pointer bus, launch to first synchronizer flop | at most 400 ps (constrained to 330) | 239.0 ps worst (SS) | `make check-gray` |
 | Overflow and reset acknowledge flags | at most 400 ps | 225.8 ps worst (lane 1 acknowledge, SS) | `make check-gray` |
 | Gray pointer bus, between its bits | at most 150 ps | 29.4 ps worst | `make check-gray` |
 | A lane's two crossings with both skews | below one core period (833.3 ps) | 459.9 ps worst (lane 0, SS) | `make check-gray` at 833.33 ps |
@@ -610,6 +630,18 @@ Open in release 1.4:
   reference pin's late clock arrival (run 031); not traced further.
 - Power at TT alone and the typical-only SRAM model, as in 1.3.
 
+Open in release 2.1:
+
+- The power goal and the drc row (see Release 2.1), and the undecided proof
+  of the power patches against 1.4 in one check.
+- The testbench's sticky logs restart at every falling edge of `rst_n`, while
+  `STATUS` reads and `irq` samples are compared 80 cycles after they are
+  taken, so a sticky bit set and enabled within 80 cycles before a reset gives
+  false errors. The 2.1 queue error case clears its bit and waits 100 cycles
+  before each reset; the shared checks are unchanged.
+- The simulator exits 0 on `BENCH FAIL`, so the project's own runs judge a run
+  by its last line.
+
 ## RTL freeze
 
 The RTL is frozen at commit `bdab04c`, with `BUFFER_DEPTH` 12. Synthesis gives
@@ -626,7 +658,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock and design of 2.1, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (25 minutes on a clean clone of `c78c112`) |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock, design and bench of 2.1, the queue error case with its fault, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (25 minutes on a clean clone of `c78c112`) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
@@ -650,8 +682,9 @@ report, a review or a failing test.
 | `make signoff` | every release's layout: 1.0 to 2.0 rebuilt and held byte for byte to `signoff/releases.sha256` (1.0 and 1.1 signed off for the parasitics that 1.1 and 1.2 start from), 2.1 built, 2.0 and 2.1 signed off side by side, and `make r21-checks`; not yet run |
 | `make signoff-all` | the whole sign-off of all nine configurations, as run 046 ran the eight of 2.0 (3 hours 56 minutes at 7 threads a job, 38.0 GB), then 2.1 |
 | `make r21` | the 2.1 layout in `build/r21`: the patched sources, gated synthesis, the stages of `flow/quetzal_dts_21` with sizing after routing, and the GDS |
-| `make r21-checks` | the project's checks, scan gate fault, margins, spare coverage and its faults, views and view checks on the 2.1 build |
-| `make r21-proofs`, `make r21-rtl-equivalence` | each 2.1 patch proved from reset against the tree before it; the whole 2.1 RTL against 1.4 in one check |
+| `make r21-checks` | the project's checks, scan gate fault, margins, spare coverage and its faults, the queue error case, views and view checks on the 2.1 build |
+| `make check-queue-errors` | the 2.1 bench's queue error case on the 2.1 RTL, which it must pass, and on the same RTL without `eco/r21/queue_err.patch`, which it must fail |
+| `make r21-proofs`, `make r21-rtl-equivalence` | each 2.1 patch proved from reset against the tree before it; the 1.4 RTL with the power patches against 1.4 in one check |
 | `make register-activity`, `make power-breakdown` | enable and change shares by register group on the workload; power by unit, domain and kind of a sign-off run |
 | `make r21-pictures`, `make r21-spare-map` | `doc/layout_21.png`, `doc/spares_21.png` and `doc/spare_map_21.csv` |
 | `make c` | the 2.0 layout in `build/c`: synthesis of the 1.4 RTL with the 1.1 function constraints, the stages of `flow/quetzal_dts_c` and the GDS |
@@ -675,8 +708,8 @@ report, a review or a failing test.
 | `make pictures` | floorplan and placement pictures |
 | `make margins` | the worst path of each clock and port group, on the last sign-off run's extraction and constraints |
 | `make unit-size` | `doc/unit_size.rst`, cells and registers by unit |
-| `make gray-table RUN=...` | `doc/gray_buses.rst`, every Gray bus and flag at SS and FF, from the last `check-gray`, and with `GRAY_G12_RUN=...` the section of speed grade 1200 |
-| `make integration-tables` | `doc/pin_map.rst` and `doc/scan_chains.rst`, from the routed build |
+| `make gray-table RUN=...` | `doc/gray_buses.rst`, every Gray bus and flag at SS and FF, from the last `check-gray` (`CHECKS=build/r21/checks` for the delivered layout), and with `GRAY_G12_RUN=...` the section of speed grade 1200 |
+| `make integration-tables` | `doc/pin_map.rst` and `doc/scan_chains.rst`, from the routed build (`BUILD=build/r21 CHECKS=build/r21/checks` for the delivered layout) |
 | `make doc/layout.png` | the picture of the routed layout |
 
 `build/` is where every result goes; nothing in it is committed. Stages rerun
