@@ -113,7 +113,7 @@ margins, spare coverage with its faults, SRAM markers, the queue error case
 with its fault, views). Each power patch is proved from reset against the
 tree before it (`make r21-proofs`). Open: the power goal, 81.85 mW against
 80.5 after three attempts (82.30, 81.50 and 81.96 mW, runs 049 to 051; run
-052, the layout before the mend, read 81.67); the drc row; and the 1.4 RTL
+052, the layout before the mend, which builds at `37be544`, read 81.67); the drc row; and the 1.4 RTL
 with the power patches against 1.4 in one check, which ends without an answer
 (`make r21-rtl-equivalence`, exit 2), so the data enables rest on unit proofs
 in frames whose chain is argued in the release document. `--release` on
