@@ -22,7 +22,7 @@ in one of the two phases of `cfg_clk`.
 
 | Release | Commit | What changed | Verdict | Run |
 |---|---|---|---|---|
-| 2.1 | `2a15462` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; the queue error pair mended; 81.85 mW in the window (2.0: 83.96) | OPEN on the drc row and the power goal (run 055) | 047 to 056 |
+| 2.1 | `77314ec` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; the queue error pair mended; 81.85 mW in the window (2.0: 83.96) | OPEN on the drc row and the power goal (runs 055, 056) | 047 to 056 |
 | 2.0 | `4f2718e` | the 1.4 function in the compact outline, a die of 56,602 um2 (17.4% less), with its own floorplan and layout at 1.125 GHz | OPEN on the drc row alone (runs 040, 044, 046); `--release` FAIL on it alone (run 041) | 038 to 046 |
 | 1.4 | `4cb0735` | per-lane overflow bits in `STATUS[15:12]`, `ID` 0x51445402, from 27 spare cells of 1.3 in the metal layers | OPEN at both clocks; `--release` FAIL on the drc row alone | 037, 036, 044, 046 |
 | 1.3 | `a61d19a` | a new layout of the 1.1 RTL with 59 spare groups, optimized with the 1200 constraints | OPEN at both clocks | 037, 044, 046 |
@@ -77,8 +77,8 @@ row no longer cancel between two `cfg_clk` edges; its test begins the queue
 run of the 2.1 bench (`eco/r21/bench.patch`), and `make check-queue-errors`
 shows that test failing without the mend. `ID` stays 0x51445402. The figures
 come from run 055 on the build of `c117e80`, whose layout inputs are those of
-the release commit `2a15462`; the commits after it change documents and run
-records (*Quetzal-DTS release 2.1: power recovery* has the measurement, the
+`2a15462`; the commits after it change documents and run records, and the
+release commit `77314ec` holds run 055's recorded figures (*Quetzal-DTS release 2.1: power recovery* has the measurement, the
 plan, the levers and the results).
 
 | Figure | Limit | 2.0 (runs 047, 039) | 2.1 (run 055) |
@@ -119,7 +119,13 @@ with the power patches against 1.4 in one check, which ends without an answer
 in frames whose chain is argued in the release document. `--release` on
 `quetzal_dts_21` ran once, on the layout before the mend (run 053): SIGNOFF
 FAIL on the drc row and the power goal alone, with 28 checks passing and
-`record` among them.
+`record` among them. Run 056 is `make signoff` on a clean clone of
+`2a15462` (1 hour 55 minutes at 5 threads): it rebuilt 1.0 to 2.0 byte for
+byte, so each keeps its release verdict, and built 2.1 to the DEF of run 055.
+The 2.1 sign-off there failed on `record` alone, since that checkout still
+held run 052's recorded figures, and `make` stopped; `make signoff-r21
+r21-checks` then ran in the same folder at `77314ec`: SIGNOFF OPEN on the drc
+row and the power goal with 28 checks passing, and every 2.1 check passing.
 
 Known weaknesses: the SRAM clocks of banks 0 to 3 hang on one net of the
 tree and come latest in `core_clk` (320 ps of 350 at SS), and the static
@@ -679,7 +685,7 @@ report, a review or a failing test.
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
 | `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
 | `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
-| `make signoff` | every release's layout: 1.0 to 2.0 rebuilt and held byte for byte to `signoff/releases.sha256` (1.0 and 1.1 signed off for the parasitics that 1.1 and 1.2 start from), 2.1 built, 2.0 and 2.1 signed off side by side, and `make r21-checks`; not yet run |
+| `make signoff` | every release's layout: 1.0 to 2.0 rebuilt and held byte for byte to `signoff/releases.sha256` (1.0 and 1.1 signed off for the parasitics that 1.1 and 1.2 start from), 2.1 built, 2.0 and 2.1 signed off side by side, and `make r21-checks`; run 056 on a clean clone of `2a15462` (1 hour 55 minutes at 5 threads), with its 2.1 sign-off and checks finished at `77314ec` |
 | `make signoff-all` | the whole sign-off of all nine configurations, as run 046 ran the eight of 2.0 (3 hours 56 minutes at 7 threads a job, 38.0 GB), then 2.1 |
 | `make r21` | the 2.1 layout in `build/r21`: the patched sources, gated synthesis, the stages of `flow/quetzal_dts_21` with sizing after routing, and the GDS |
 | `make r21-checks` | the project's checks, scan gate fault, margins, spare coverage and its faults, the queue error case, views and view checks on the 2.1 build |
