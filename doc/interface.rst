@@ -539,9 +539,9 @@ Commit while pending
    of that cycle. The earlier committed set stays as it was. At the ports,
    a ``COMMIT`` accepted 20 or more core cycles before the ``smp_`` cycle of
    producing step 4032 of frame F applies at F + 1, and one accepted later
-   at F + 2. A further ``COMMIT`` is answered SLVERR when it is accepted 16
+   at F + 2. A further ``COMMIT`` is answered SLVERR when it is accepted 14
    or more core cycles before ``smp_first`` of the frame at which the set
-   applies, and OKAY from 14 cycles before it on.
+   applies, and OKAY from 13 cycles before it on.
 
 Status bit cleared as it is set again
    A W1C of a sticky bit in the cycle in which its event sets it again
