@@ -757,29 +757,36 @@ $(call equivalence,$(R21_PROOF)/$(1)) || { tail -5 $(R21_PROOF)/$(1)/$(EQUIV_LOG
 @echo "r21-proofs: $(1) equal from reset"
 endef
 
-# the 2.1 bench's queue_errors run, which its queue run begins with, passes on
-# the 2.1 RTL and fails on the same RTL without eco/r21/queue_err.patch, whose
-# queue error toggle changed twice within one cfg_clk cycle at two errors in
-# consecutive core cycles
+# The 2.1 bench's queue_errors run (two errors in consecutive core cycles) and
+# queue_error_clear run (a W1C of QUEUE_ERR inside a run of errors), which its
+# queue run begins with, pass on the 2.1 RTL. The first fails on the same RTL
+# without eco/r21/queue_err.patch, whose toggle changed in every cycle of a run,
+# and the second with the earlier mend tests/cases/queue_err_pair.patch in its
+# place, whose toggle changed once for a whole run.
 QUEUE_ERRORS := $(R21_BUILD)/checks/queue_errors
-queue_errors_run = $(call simulate,$(QUEUE_ERRORS)/$(1).f,quetzal_dts_tb,$(QUEUE_ERRORS)/$(1).log,+test=queue_errors); \
-  tail -1 $(QUEUE_ERRORS)/$(1).log
+queue_errors_tree = mkdir -p $(QUEUE_ERRORS)/$(1) && cp -r $(R14_SRC)/rtl $(QUEUE_ERRORS)/$(1)/ && \
+  for patch in $(2); do patch -s -p1 -d $(QUEUE_ERRORS)/$(1) < $$patch || exit 1; done && \
+  python3 scripts/bench_list.py eco/r21/design.json --rtl $(QUEUE_ERRORS)/$(1)/rtl > $(QUEUE_ERRORS)/$(1).f
+queue_errors_run = $(call simulate,$(QUEUE_ERRORS)/$(1).f,quetzal_dts_tb,$(QUEUE_ERRORS)/$(1).$(2).log,+test=$(2)); \
+  tail -1 $(QUEUE_ERRORS)/$(1).$(2).log
 
 .PHONY: check-queue-errors
 check-queue-errors: $(R21_SRC)/patched
-	@rm -rf $(QUEUE_ERRORS) && mkdir -p $(QUEUE_ERRORS)/unmended
-	@cp -r $(R14_SRC)/rtl $(QUEUE_ERRORS)/unmended/
-	@for patch in $(filter-out eco/r21/queue_err.patch,$(R21_PATCHES)); do \
-	  patch -s -p1 -d $(QUEUE_ERRORS)/unmended < $$patch || exit 1; \
-	done
+	@rm -rf $(QUEUE_ERRORS) && mkdir -p $(QUEUE_ERRORS)
 	@python3 scripts/bench_list.py eco/r21/design.json > $(QUEUE_ERRORS)/mended.f
-	@python3 scripts/bench_list.py eco/r21/design.json --rtl $(QUEUE_ERRORS)/unmended/rtl > $(QUEUE_ERRORS)/unmended.f
-	@$(call queue_errors_run,mended) | grep -qx "BENCH PASS" \
-	  || { echo "check-queue-errors: FAIL (the run does not pass on the 2.1 RTL, see $(QUEUE_ERRORS)/mended.log)"; exit 1; }
-	@$(call queue_errors_run,unmended) | grep -q "^BENCH FAIL" \
-	  || { echo "check-queue-errors: FAIL (the run does not fail without the mend, see $(QUEUE_ERRORS)/unmended.log)"; exit 1; }
-	@grep -m 2 "^ERROR" $(QUEUE_ERRORS)/unmended.log
-	@echo "check-queue-errors: PASS (the run passes on the 2.1 RTL and fails without the mend)"
+	@$(call queue_errors_tree,unmended,$(R21_POWER_PATCHES))
+	@$(call queue_errors_tree,pair,$(R21_POWER_PATCHES) tests/cases/queue_err_pair.patch)
+	@for run in queue_errors queue_error_clear; do \
+	  $(call queue_errors_run,mended,$$run) | grep -qx "BENCH PASS" \
+	    || { echo "check-queue-errors: FAIL ($$run does not pass on the 2.1 RTL, see $(QUEUE_ERRORS)/mended.$$run.log)"; exit 1; }; \
+	done
+	@$(call queue_errors_run,unmended,queue_errors) | grep -q "^BENCH FAIL" \
+	  || { echo "check-queue-errors: FAIL (queue_errors does not fail without the mend, see $(QUEUE_ERRORS)/unmended.queue_errors.log)"; exit 1; }
+	@grep -m 1 "^ERROR" $(QUEUE_ERRORS)/unmended.queue_errors.log
+	@$(call queue_errors_run,pair,queue_error_clear) | grep -q "^BENCH FAIL" \
+	  || { echo "check-queue-errors: FAIL (queue_error_clear does not fail with the earlier mend, see $(QUEUE_ERRORS)/pair.queue_error_clear.log)"; exit 1; }
+	@grep -m 1 "^ERROR" $(QUEUE_ERRORS)/pair.queue_error_clear.log
+	@echo "check-queue-errors: PASS (both runs pass on the 2.1 RTL; queue_errors fails without the mend and queue_error_clear with the earlier mend)"
 
 .PHONY: r21-proofs r21-proof-enables r21-proof-lanes r21-proof-pipes r21-proof-gates
 r21-proofs: r21-proof-enables r21-proof-lanes r21-proof-pipes r21-proof-gates

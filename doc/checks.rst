@@ -75,11 +75,14 @@ Checks
      - other ways of leaving a gate closed in shift
      - PASS on 2.0 and 2.1 (run 055)
    * - ``check-queue-errors``
-     - the 2.1 testbench's queue error case passes on the 2.1 RTL and ends
-       ``BENCH FAIL`` on the same RTL without ``eco/r21/queue_err.patch``
+     - the 2.1 testbench's queue error pairs and clears inside a run of
+       errors pass on the 2.1 RTL; the pairs end ``BENCH FAIL`` on the same
+       RTL without ``eco/r21/queue_err.patch``, and the clears with the
+       earlier mend ``tests/cases/queue_err_pair.patch`` in its place
      - ``build/r21/src``
-     - other status events, the netlists
-     - PASS (run 055)
+     - other status events, the netlists (sign-off's ``gatesim`` runs the
+       queue run on them)
+     - PASS (run 057)
    * - ``check-floorplan``
      - die 152.496 x 449.28 um and core 148.176 x 444.96 um exactly,
        utilization at most 65% (the specification, Floorplan), macro rows

@@ -613,10 +613,11 @@ same cycle. A ``bin_first`` whose pop finds the queue empty sets
 ``QUEUE_ERR``, and that spectrum is not accumulated (its bins up to the next
 ``bin_first`` are ignored). This holds even if a record is pushed in the
 cycle of the pop, and that record stays in the queue. A push into a full
-queue without a pop sets ``QUEUE_ERR`` and the record is lost. An error
-sends one event to ``QUEUE_ERR``, and errors in consecutive core cycles (two
-pops that find the queue empty) send one event between them, so every error
-sets the bit.
+queue without a pop sets ``QUEUE_ERR`` and the record is lost. Every error
+sets the bit, including each error of a run in consecutive core cycles that
+follows a clear of the bit. The frame queue sends errors to ``QUEUE_ERR`` as
+events at most every other core cycle, so that none is lost to the half-rate
+clock, and an error in the cycle after an event goes with the next one.
 
 A ``bin_first`` inside a spectrum breaks the FFT's contract (*Quetzal-DTS
 integration notes*, FFT). It pops a record and starts a new spectrum, and

@@ -1025,14 +1025,17 @@ layout.
 Release 2.1 testbench
 =====================
 
-Release 2.1 mends the loss of a pair of queue errors. Two pops in
-consecutive core cycles that both find the frame queue empty inverted the
-queue error toggle twice between two ``cfg_clk`` edges, so in one of the two
-phases of ``cfg_clk`` the register side saw no change and ``QUEUE_ERR``
-stayed clear. ``make r21-src`` writes the 2.1 testbench to
+Release 2.1 mends the loss of queue errors between the core and the
+register side. In 1.0 to 2.0 each error inverts the queue error toggle, so
+two pops in consecutive core cycles that find the frame queue empty invert
+it twice between two ``cfg_clk`` edges, and in one of the two phases of
+``cfg_clk`` the register side sees no change. In 2.1 the toggle changes at
+most every other core cycle, and an error in the cycle after a change goes
+with the next one, so an error that follows a clear of ``QUEUE_ERR`` sets
+it again even inside a run. ``make r21-src`` writes the 2.1 testbench to
 ``build/r21/src/tb/`` from that of 1.4 and ``eco/r21/bench.patch``, and the
 2.1 design file names that copy. Sign-off takes at most twelve runs, so the
-new case begins the queue run, and the plusargs stay as they are.
+new cases begin the queue run, and the plusargs stay as they are.
 
 .. list-table::
    :header-rows: 1
@@ -1046,24 +1049,45 @@ new case begins the queue run, and the plusargs stay as they are.
        cycles c and c + 1 and low after. After 24 cycles ``STATUS`` bit 11
        and ``irq`` must be set, and ``SPECTRUM_COUNT`` must read 0. This is
        repeated with ``cfg_clk_out`` low and high before c, and each time a
-       single pop is the control case. The run then goes on as in 1.4.
+       single pop is the control case. Then, after the same reset, 64 pops
+       in consecutive core cycles from c with a W1C of ``QUEUE_ERR``
+       (0x800 to ``STATUS``, ``axi_wstrb`` 0x2) accepted at cycle k, 12 to
+       24 cycles after c. A read of ``STATUS`` from k + 20, inside the run,
+       must find bit 11 set, and so must a read 24 cycles after the run,
+       with ``irq`` high. This is repeated with ``cfg_clk_out`` low and high
+       before c and at two places of the clear (k - c of 13, 14, 21 and 22).
+       The run then goes on as in 1.4.
    * - queue_errors
-     - The first part of queue alone, for ``make check-queue-errors``.
+     - The pairs of the queue run alone, for ``make check-queue-errors``.
+   * - queue_error_clear
+     - The clears inside runs of the queue run alone, for the same check.
 
-``make check-queue-errors`` runs queue_errors on the 2.1 RTL, where it must
-pass, and on the same RTL without ``eco/r21/queue_err.patch``, where it must
-fail. Without the mend the pair in the phase where ``cfg_clk_out`` rises at
-edge c leaves ``STATUS`` at 0::
+``make check-queue-errors`` runs both on the 2.1 RTL, where they must pass.
+It runs queue_errors on the same RTL without ``eco/r21/queue_err.patch``,
+where the pair in the phase where ``cfg_clk_out`` rises at edge c leaves
+``STATUS`` at 0, and queue_error_clear with the earlier mend of the pair
+(``tests/cases/queue_err_pair.patch``, one toggle for a whole run of errors)
+in place of the mend, where the errors after the clear are lost. Both must
+fail::
 
    ERROR cycle 70: QUEUE_ERR clear after 2 pops at cfg_clk_out 0 from cycle 37
-   ERROR cycle 70: irq low after 2 pops at cfg_clk_out 0 from cycle 37
+   ERROR cycle 100: QUEUE_ERR clear at cycle 74 after a W1C at cycle 50 inside 64 pops at cfg_clk_out 0 from cycle 37
 
-Known weakness of the testbench: the sticky logs restart at every falling
-edge of ``rst_n``, while ``STATUS`` reads and ``irq`` samples are compared
-80 cycles after they are taken. A sticky bit that is set and enabled within
-80 cycles before a reset therefore gives false errors against the new log.
-The new case clears bit 11 and waits 100 cycles before each reset to stay
-clear of it, and the shared checks are unchanged.
+Known weaknesses of the testbench:
+
+* The sticky logs restart at every falling edge of ``rst_n``, while
+  ``STATUS`` reads and ``irq`` samples are compared 80 cycles after they
+  are taken. A sticky bit that is set and enabled within 80 cycles before a
+  reset therefore gives false errors against the new log. The queue error
+  cases clear bit 11 and wait 100 cycles before each reset to stay clear of
+  it, and the shared checks are unchanged.
+* A sticky log holds 64 set events, so a run of more than 64 errors loses
+  its first events before the late checks reach them (100 pops gave false
+  ``irq`` errors on the mended RTL). The runs with a clear are 64 pops long.
+* The bench stops after 21 errors, so on a failing RTL only the first run
+  of a case shows. The clear cycle k is taken from the bench's own sticky
+  log, which the read checks also use.
+* Only seed 1 at the delivered core period was run.
 
 Reference model
 ===============
