@@ -687,8 +687,6 @@ R21_POWER_PATCHES := eco/r21/rtl.patch eco/r21/lanes.patch eco/r21/gates.patch
 R21_PATCHES := $(R21_POWER_PATCHES) eco/r21/queue_err.patch
 R21_BENCH_PATCHES := eco/r21/bench.patch
 R21_RTL = $(addprefix $(R21_SRC)/,$(RTL))
-R21_VARS = BUILD=$(R21_BUILD) FLOW=$(R21_FLOW) RTL="$(R21_RTL)" FLOW_FUNC_SDC=$(C_SDC) SPARES=$(R21_FLOW)/spares.tcl \
-  SYNTH_SCRIPT=tools/synth_gated.tcl FINAL_STAGE=resized
 
 $(R21_BUILD)/stamps/src: FORCE
 	$(call content_stamp,$(RTL) $(SDC) $(ECO_PATCHES) $(TB_FILES) $(R14_PATCHES) $(R21_PATCHES) $(R21_BENCH_PATCHES))
@@ -699,14 +697,79 @@ $(R21_SRC)/patched: $(R21_BUILD)/stamps/src $(R14_SRC)/patched
 	for patch in $(R21_PATCHES) $(R21_BENCH_PATCHES); do patch -s -p1 -d $(R21_SRC) < $$patch || exit 1; done
 	touch $@
 
-.PHONY: r21 r21-src r21-synth r21-floorplan r21-global-place r21-place r21-cts r21-route r21-resize r21-check-floorplan r21-ci-place
+# The base layers of 2.1: the 1.4 RTL with the power patches alone, synthesized
+# with clock gating and laid out in build/r21_base by the stages of
+# flow/quetzal_dts_21, the last of which sizes cells down on the routed database.
+# The queue error mend is made on it in the metal layers (r21-eco below).
+R21_BASE := build/r21_base
+R21_BASE_SRC := $(R21_BASE)/src
+R21_BASE_RTL = $(addprefix $(R21_BASE_SRC)/,$(RTL))
+R21_VARS = BUILD=$(R21_BASE) FLOW=$(R21_FLOW) RTL="$(R21_BASE_RTL)" FLOW_FUNC_SDC=$(C_SDC) SPARES=$(R21_FLOW)/spares.tcl \
+  SYNTH_SCRIPT=tools/synth_gated.tcl FINAL_STAGE=resized
+
+$(R21_BASE)/stamps/src: FORCE
+	$(call content_stamp,$(RTL) $(SDC) $(ECO_PATCHES) $(R14_PATCHES) $(R21_POWER_PATCHES))
+
+$(R21_BASE_SRC)/patched: $(R21_BASE)/stamps/src $(R14_SRC)/patched
+	rm -rf $(R21_BASE_SRC) && mkdir -p $(R21_BASE_SRC)
+	cp -r $(R14_SRC)/rtl $(R21_BASE_SRC)/
+	for patch in $(R21_POWER_PATCHES); do patch -s -p1 -d $(R21_BASE_SRC) < $$patch || exit 1; done
+	touch $@
+
+.PHONY: r21 r21-src r21-base r21-eco r21-synth r21-floorplan r21-global-place r21-place r21-cts r21-route r21-resize r21-check-floorplan r21-ci-place
 r21-src: $(R21_SRC)/patched
 
-r21-synth r21-floorplan r21-global-place r21-place r21-cts r21-route r21-resize r21-check-floorplan r21-ci-place: r21-%: $(R21_SRC)/patched $(ECO_SRC)/patched
+r21-synth r21-floorplan r21-global-place r21-place r21-cts r21-route r21-resize r21-check-floorplan r21-ci-place: r21-%: $(R21_BASE_SRC)/patched $(ECO_SRC)/patched
 	$(MAKE) $(R21_VARS) $*
 
-r21: $(R21_SRC)/patched $(ECO_SRC)/patched
+r21-base: $(R21_BASE_SRC)/patched $(ECO_SRC)/patched
 	$(MAKE) $(R21_VARS) final
+
+# The delivered 2.1 layout: the queue error mend of eco/r21/queue_err.patch made
+# in the metal layers of the base, whose spare cells the round of
+# flow/quetzal_dts_21/spare_eco.tcl connects as eco/r21/assignment.csv lists. It
+# starts only from the base layout of run 052. synth.v, the netlist that sign-off
+# reads beside the layout, is the synthesis of the whole 2.1 RTL.
+R21_ASSIGN := eco/r21/assignment.csv
+R21_SDC := $(C_SDC) constraints/func_scan.sdc constraints/shift.sdc
+
+$(R21_BUILD)/stamps/synth: FORCE
+	$(call content_stamp,$(R21_RTL) $(C_SDC) tools/synth_gated.tcl tools/tools.mk,depth=$(BUFFER_DEPTH))
+
+$(R21_BUILD)/synth/synth.v: $(R21_BUILD)/stamps/synth $(R21_SRC)/patched $(ECO_SRC)/patched
+	@mkdir -p $(R21_BUILD)/synth
+	$(call synthesize,$(R21_BUILD)/synth,$(C_SDC),$(R21_RTL))
+	@python3 flow/cell_count.py $(R21_BUILD)/synth/cells.rpt > $(R21_BUILD)/synth/count.txt; \
+	  status=$$?; cat $(R21_BUILD)/synth/count.txt; exit $$status
+
+$(R21_BUILD)/synth.v: $(R21_BUILD)/synth/synth.v
+	cp $< $@
+
+$(R21_BUILD)/stamps/eco: FORCE
+	@test -f $(R21_BASE)/final.odb || { echo "r21: $(R21_BASE)/final.odb is missing, run make r21-base"; exit 1; }
+	@sha256sum --quiet -c eco/r21/start.sha256 \
+	  || { echo "r21: $(R21_BASE)/final.def is not the base layout of release 2.1 (eco/r21/start.sha256)"; exit 1; }
+	$(call content_stamp,$(R21_BASE)/final.def $(R21_ASSIGN) $(R21_SDC) $(FLOW_LIB) $(R21_FLOW)/setup.tcl \
+	  $(R21_FLOW)/spare_eco.tcl)
+
+$(R21_BUILD)/eco.def: $(R21_BUILD)/stamps/eco $(ECO_SRC)/patched
+	@mkdir -p $(R21_BUILD)/logs
+	BUILD_DIR=$(R21_BUILD) FLOW_FUNC_SDC=$(C_SDC) ECO_START=$(R21_BASE)/final.odb ECO_ASSIGN=$(R21_ASSIGN) \
+	  ECO_OUT=$(R21_BUILD) $(call layout,$(R21_FLOW)/spare_eco.tcl,$(R21_BUILD)/logs/eco.log)
+	@grep -E "^(slack eco|spare_eco:)" $(R21_BUILD)/logs/eco.log
+
+$(R21_BUILD)/final.def: $(R21_BUILD)/eco.def
+	cp $(R21_BUILD)/eco.odb $(R21_BUILD)/final.odb
+	cp $(R21_BUILD)/eco.v $(R21_BUILD)/final.v
+	cp $(R21_BUILD)/eco.spef $(R21_BUILD)/final.spef
+	cp $(R21_BUILD)/eco.def $@
+
+$(R21_BUILD)/final.gds: $(R21_BUILD)/final.def flow/merge_gds.py
+	@$(call merge_gds,$<,$@,$(R21_BUILD)/logs/gds.log)
+
+r21-eco: $(R21_BUILD)/final.gds
+r21: r21-base
+	$(MAKE) r21-eco $(R21_BUILD)/synth.v
 
 # The 1.4 RTL with the power patches of 2.1 (all but eco/r21/queue_err.patch,
 # which mends a fault of 1.4), proved equal to the 1.4 RTL at the ports from

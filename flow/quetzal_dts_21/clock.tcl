@@ -82,16 +82,6 @@ proc hang_on_open_leaf {iterm clock name master} {
   [$buffer findITerm Y] connect $net
   $iterm disconnect
   $iterm connect $net
-  # The buffer goes to the middle of the channel beside the pin, where the M5
-  # straps feed the channel's short rows. At the rows' end against the macro it
-  # drew its current along the thin rails and raised the static drop there.
-  set macro_box [[$iterm getInst] getBBox]
-  set half_channel [expr {round($::macro_channel / 2 * [$block getDbUnitsPerMicron])}]
-  if {$x - [$macro_box xMin] < [$macro_box xMax] - $x} {
-    set x [expr {[$macro_box xMin] - $half_channel}]
-  } else {
-    set x [expr {[$macro_box xMax] + $half_channel}]
-  }
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   puts "clock: [[$iterm getInst] getName] [[$iterm getMTerm] getName] beside leaf [$leaf getName]"
