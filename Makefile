@@ -968,10 +968,24 @@ r21-pictures:
 	  || { tail -20 $(R21_BUILD)/logs/picture_final.log; exit 1; }
 	IMAGE=doc/spares_21.png HIDDEN="$(foreach n,1 2 3 4 5 6 7 8 9,M$(n)) $(foreach n,0 1 2 3 4 5 6 7 8,V$(n))" MARK="spare_*" \
 	  $(R21_PICTURE) > $(R21_BUILD)/logs/picture_spares.log 2>&1 || { tail -20 $(R21_BUILD)/logs/picture_spares.log; exit 1; }
+	IMAGE=doc/eco_21.png AREA="30 50 80 90" HIDDEN="M8 M9 V7 V8" WIRES_OF=$(R21_BUILD)/reports/rerouted.txt NO_CELLS=1 \
+	  MARK="$(R21_USED)" $(R21_PICTURE) > $(R21_BUILD)/logs/picture_eco.log 2>&1 \
+	  || { tail -20 $(R21_BUILD)/logs/picture_eco.log; exit 1; }
 
+# the spare map of the delivered layout, and the pins whose net the round changed
+# against the base, which fails unless every component kept its place,
+# orientation and master
+R21_USED = $(shell awk -F, '$$1 ~ /^spare_/ { print $$1 }' $(R21_ASSIGN) | sort -u)
+.PHONY: r21-eco-changes
 r21-spare-map:
 	@$(call need_def,$(R21_BUILD)/final.def,r21-spare-map)
 	python3 scripts/spare_report.py use --def $(R21_BUILD)/final.def --lef $(SPARE_LEF) --out doc/spare_map_21.csv
+
+r21-eco-changes:
+	@$(call need_def,$(R21_BASE)/final.def,r21-eco-changes)
+	@$(call need_def,$(R21_BUILD)/final.def,r21-eco-changes)
+	python3 scripts/spare_report.py changes --before $(R21_BASE)/final.def --after $(R21_BUILD)/final.def \
+	  --out doc/eco_changes_21.csv
 
 # The 2.0 floorplan check must fail on a copy of the placed DEF with the die of
 # 1.4, on the outline, and on the placed DEF read with a floorplan log whose cell

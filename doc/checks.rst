@@ -67,13 +67,14 @@ Checks
      - ``build/quetzal_dts/final.v``
      - capture, shift timing, lockup between trees
      - PASS, 16 chains, longest 871 flops, 2,680 shift cycles compared;
-       on 2.1, 464 gates opened by ``scan_en`` (run 055)
+       on 2.1, 464 gates opened by ``scan_en`` and the two spare flops
+       of the queue error mend on no chain (run 057)
    * - ``check-scan-gate-faults``
      - ``check-scan`` fails on a copy of the netlist whose first gate takes
        its own enable as test enable
      - the netlist of ``check-scan``
      - other ways of leaving a gate closed in shift
-     - PASS on 2.0 and 2.1 (run 055)
+     - PASS on 2.0 and 2.1 (run 057)
    * - ``check-queue-errors``
      - the 2.1 testbench's queue error pairs and clears inside a run of
        errors pass on the 2.1 RTL; the pairs end ``BENCH FAIL`` on the same

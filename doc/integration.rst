@@ -275,6 +275,14 @@ function from that of 1.0 to 1.3. ``doc/spare_map_14.csv`` marks each spare
 cell free or names the nets on its pins, and ``doc/eco_changes_14.csv``
 lists every pin that the round connected anew.
 
+Release 2.1, the delivered block, has the outline, pins and pin order of
+2.0. Its views are written from ``build/r21`` with the 1.1 function
+constraints (``make r21-checks``). Its base layers come from the power
+patches alone, and the queue error mend is made in their metal layers, so
+the netlist and SPEF hold two spare flops and six spare gates of group
+``g17`` in use; ``doc/spare_map_21.csv`` and ``doc/eco_changes_21.csv`` list
+them.
+
 Timing model
 ------------
 
@@ -629,7 +637,7 @@ A chip that feeds the straps from bumps farther away must check its own drop.
      - Value
      - Limit
    * - static drop, bump to cell, worst rail
-     - 2.61% (18.3 mV, ``VSS``), sign-off run 055
+     - 2.45% (17.1 mV, ``VSS``), sign-off run 057
      - 3% (the specification, Targets)
    * - SRAM power counted in it
      - 3 mW each

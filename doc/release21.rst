@@ -4,9 +4,9 @@ Quetzal-DTS release 2.1: power recovery
 
 Release 2.1 is release 2.0 with its power recovered for the chip's lower
 supply budget. The function, outline and floorplan are those of 2.0, with one
-fault mended (a pair of queue errors in consecutive core cycles could leave
-``QUEUE_ERR`` clear), and ``ID`` reads 0x51445402. The netlist has more clock gating and the
-layout is new. The block is judged at 1.125 GHz by its own configuration,
+fault mended (queue errors in consecutive core cycles could leave
+``QUEUE_ERR`` clear), and ``ID`` reads 0x51445402. The netlist has more clock
+gating and the layout is new, with the mend made in its metal layers. The block is judged at 1.125 GHz by its own configuration,
 ``quetzal_dts_21``, whose locked limits add the power goal: at most 80.5 mW
 on the workload in the functional mode at TT, counted from 8,700 to
 12,200 ns (core cycles 9,787 to 13,725), where samples, bins and the spectrum
@@ -28,10 +28,12 @@ Sources
    * - ``flow/quetzal_dts_21/``
      - the block's own flow folder: the 2.0 floorplan, grid, spares and
        regions, a clock stage that hangs SRAM and port clocks beside ungated
-       leaves, and ``resize.tcl``, the sizing stage on the routed database
+       leaves, ``resize.tcl``, the sizing stage on the routed database, and
+       ``spare_eco.tcl``, the metal round on the spare cells
    * - ``eco/r21/``
-     - the 2.1 design file, the RTL patches on the 1.4 sources and the
-       testbench patch on the 1.4 testbench
+     - the 2.1 design file, the RTL patches on the 1.4 sources, the
+       testbench patch on the 1.4 testbench, and the round's assignment and
+       start checksum
    * - ``tests/cases/r21_proof/``
      - the frames in which the data enables are proved unit by unit
    * - ``signoff/quetzal_dts_21.toml``
@@ -42,18 +44,26 @@ Sources
    * - ``scripts/register_activity.py``
      - enable and change shares by register group from a gate-level run
 
-``make r21`` copies the 1.4 sources, applies the 2.1 patches into
-``build/r21/src``, synthesizes them with ``tools/synth_gated.tcl`` and the 1.1
-function constraints into ``build/r21/synth.v`` (``files.synth``), and runs
-the stages in ``build/r21``, the last of which is ``resize``. The power
-patches are ``eco/r21/rtl.patch``, ``eco/r21/lanes.patch`` and
-``eco/r21/gates.patch``; ``eco/r21/pipes.patch``, the third attempt's, is kept
-with its proof and is not applied. ``eco/r21/queue_err.patch`` mends the frame
-queue's error toggle, which now changes once for a run of errors in
-consecutive core cycles, so that it changes at most once between two
-``cfg_clk`` edges. ``eco/r21/bench.patch`` adds the case that shows the fault
-to the start of the queue run (*Quetzal-DTS verification plan*, Release 2.1
-testbench).
+The base layers come from the power patches alone. ``make r21-base`` copies
+the 1.4 sources, applies ``eco/r21/rtl.patch``, ``eco/r21/lanes.patch`` and
+``eco/r21/gates.patch`` into ``build/r21_base/src``, synthesizes them with
+``tools/synth_gated.tcl`` and the 1.1 function constraints, and runs the
+stages in ``build/r21_base``, the last of which is ``resize``. Its DEF is that
+of run 052 byte for byte (``eco/r21/start.sha256``). ``eco/r21/pipes.patch``,
+the third attempt's, is kept with its proof and is not applied.
+
+``eco/r21/queue_err.patch`` mends the frame queue's error toggle, which now
+changes at most every other core cycle, so at most once between two
+``cfg_clk`` edges. An error in the cycle after a change is held for one cycle
+and goes with the next change, so no error is lost, also after a clear of
+``QUEUE_ERR`` inside a run of errors. ``make r21`` makes the mend on the base
+layout in the metal layers: ``flow/quetzal_dts_21/spare_eco.tcl`` connects the
+pins that ``eco/r21/assignment.csv`` lists, in ``build/r21``, and adds,
+removes, moves and resizes no cell. The netlist that sign-off reads beside the
+layout (``files.synth``) is the synthesis of the whole 2.1 RTL, and sign-off's
+``equiv`` proves the round's netlist equal to that RTL. ``eco/r21/bench.patch``
+adds the cases that show the fault to the start of the queue run
+(*Quetzal-DTS verification plan*, Release 2.1 testbench).
 
 Where the power is
 ==================
@@ -257,15 +267,70 @@ legalizes the resized cells with every other cell locked, and routes again
 the nets of the cells that changed. Before routing, hold is repaired to 6 ps
 against the 10 ps of 2.0.
 
+Queue error mend in the metal layers
+====================================
+
+The toggle, ``accumulate.records.queue_err_toggle``, sits at (53.1, 66.2) um.
+Its next state is an ``AO33`` of the core's out-of-reset level, the error
+and its inverse, and the toggle's two outputs. The round feeds that ``AO33``
+with the send in place of the error and adds the held and sent registers in
+spare group ``g17`` at (51.2, 76.7) um, 11 um away, both on the toggle's own
+clock leaf. ``doc/spare_map_21.csv`` lists each spare cell's use and
+``doc/eco_changes_21.csv`` every pin that changed net (``make r21-spare-map
+r21-eco-changes``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Cell
+     - Output
+     - Function
+   * - ``spare_g17_dff_1``
+     - ``eco21_held_n``
+     - held error, inverted
+   * - ``spare_g17_dff_2``
+     - ``eco21_sent_n``
+     - sent in the cycle before, inverted
+   * - ``spare_g17_inv_2``
+     - ``eco21_reset``
+     - core reset, from the out-of-reset net
+   * - ``spare_g17_nand2_1``
+     - ``eco21_want``
+     - error or held error
+   * - ``spare_g17_oai22_1``
+     - ``eco21_send_n``
+     - no send: nothing wanted, or sent in the cycle before
+   * - ``_72346_`` (inverter of the toggle's logic)
+     - ``_41952_``
+     - send, into the ``AO33``; ``eco21_send_n`` is its other input
+   * - ``spare_g17_nor2_1``
+     - ``eco21_sent_next``
+     - send and out of reset
+   * - ``spare_g17_xnor2_1``
+     - ``eco21_wait_n``
+     - no error waiting for the cycle after a send
+   * - ``spare_g17_aoi22_1``
+     - ``eco21_held_next``
+     - an error waits and out of reset
+
+The round rewired 29 pins, of which 8 spare cells and 2 cells of the toggle's
+logic, and routed 14 nets again with no router violation and no antenna
+fault. The toggle's setup path from the queue count, now through the spare
+gates, has +24.3 ps at SS in the round's own timing, the held and sent
+registers +41.8 and +119.4 ps, and hold at those three is +39.4 ps and more.
+The two flops draw 1.3 uW each at TT on their clock pins. The spare flops are
+on no scan chain (``make check-scan``: 11,941 of 11,943 flops on a chain).
+
 Results
 =======
 
-Run 055 signs off the delivered 2.1 layout, with the mend: SIGNOFF OPEN with
-27 checks passed and two rows open, the ``drc`` 'tool:' row (66 ``M4.S.2``
-markers inside the SRAM abstract, each beside an SRAM pin) and the power
-goal. Run 047 is 2.0 in the window and run 039 over the whole run. Run 052,
-the layout of the power patches before the mend, read 81.671 mW in the
-window.
+Run 057 signs off the delivered 2.1 layout, the base layout of run 052 with
+the mend: SIGNOFF OPEN with 27 checks passed and two rows open, the ``drc``
+'tool:' row (64 ``M4.S.2`` markers inside the SRAM abstract, each beside an
+SRAM pin) and the power goal. Run 047 is 2.0 in the window and run 039 over
+the whole run. Run 052, the base layout before the mend, read 81.671 mW in the
+window, 0.003 mW less than the delivered layout.
 
 .. list-table::
    :header-rows: 1
@@ -278,64 +343,64 @@ window.
      - 2.1, whole run
    * - ``power_mw``
      - 83.956
-     - 81.847
+     - 81.674
      - 81.257
-     - 78.974
+     - 78.812
    * - internal, switching, leakage
      - 45.44, 13.40, 1.11
-     - 43.72, 13.01, 1.12
+     - 43.67, 12.90, 1.11
      - 44.32, 11.82, 1.11
-     - 42.41, 11.45, 1.12
+     - 42.37, 11.33, 1.11
    * - clock network
      - 5.331
-     - 6.080
+     - 6.128
      - 5.327
-     - 5.990
+     - 6.036
    * - sequential
      - 17.431
-     - 14.705
+     - 14.672
      - 16.600
-     - 13.736
+     - 13.715
    * - combinational
      - 11.497
-     - 11.361
+     - 11.180
      - 9.806
-     - 9.722
+     - 9.540
    * - SRAMs, 3 mW each added
      - 49.696
-     - 49.702
+     - 49.694
      - 49.524
-     - 49.526
+     - 49.521
    * - resampler output stage, input side
      - 9.27, 5.58
-     - 9.00, 4.57
+     - 9.02, 4.52
      - 8.66, 5.28
-     - 8.42, 4.28
+     - 8.43, 4.23
    * - accumulator
      - 6.40
-     - 5.45
+     - 5.33
      - 5.20
-     - 4.14
+     - 4.02
    * - NCO and mixer
      - 5.16
-     - 5.03
+     - 5.05
      - 4.82
-     - 4.69
+     - 4.70
    * - lanes and deskew
      - 2.02
-     - 1.78
+     - 1.71
      - 1.96
-     - 1.74
+     - 1.67
    * - register file
      - 0.300
-     - 0.021
+     - 0.019
      - 0.300
-     - 0.022
+     - 0.020
    * - ``core_clk``, ``cfg_clk``, each lane clock (domain)
      - 82.20, 0.44, 0.25 to 0.30
-     - 80.36, 0.12, 0.26 to 0.30
+     - 80.24, 0.10, 0.24 to 0.28
      - 79.64, 0.44, 0.24 to 0.30
-     - 77.63, 0.12, 0.25 to 0.30
+     - 77.53, 0.10, 0.24 to 0.28
 
 ``doc/power_21_window.txt`` and ``doc/power_21_whole.txt`` hold the tables by
 unit, domain and kind (``make power-breakdown``).
@@ -350,36 +415,33 @@ unit, domain and kind (``make power-breakdown``).
    * - gates, register bits behind them
      - 48, 3,120
      - 464, 5,800
-   * - clock buffers in the final DEF, core_clk tree wire at the clock stage
-     - 553, 22,039 um
-     - 602, 25,121 um
    * - insertion SS: ``core_clk``, ``cfg_clk``, lanes (350, 420, 350 ps)
      - 274.1, 278.7, 192.0 ps
-     - 320.3, 297.5, 187.0 ps
+     - 266.6, 325.7, 178.6 ps
    * - skew, ``core_clk`` (80 ps); gated against ungated
      - 43.8 ps
-     - 53.5 ps; 53.5 ps
+     - 44.6 ps; 44.6 ps
    * - setup, function, SS / TT / FF
      - +55.7 / +196.5 / +246.9 ps
-     - +17.8 / +176.6 / +252.3 ps
+     - +18.7 / +156.4 / +219.2 ps
    * - hold, function FF; shift FF
      - +8.7; +7.4 ps
-     - +8.7; +8.7 ps
+     - +8.7; +8.3 ps
    * - Gray pointer bus, flag (400 ps)
      - 196.4, 206.3 ps
-     - 186.9, 161.0 ps
+     - 216.3, 186.4 ps
    * - static IR drop, worst bump offset (3%)
      - 2.35%
-     - 2.61%
+     - 2.45%
    * - synthesized cells; placed cells; cell area
      - 43,550; 52,521; 8,612 um2
-     - 42,913; 53,832; 8,693 um2
+     - 43,016; 51,654; 8,527 um2
    * - SLVT share with spares (28%)
      - 9.45%
-     - 10.14%
+     - 10.07%
    * - hold buffers, setup buffers
      - 2,962, 3,947
-     - 5,498, 3,386
+     - 3,882, 3,096
    * - latency, spread, samples per cycle, stalls
      - 28, 0, 3.9961, 0
      - the same
@@ -387,30 +449,41 @@ unit, domain and kind (``make power-breakdown``).
      - 56,602 um2
      - the same (``frozen`` on ports, pin order and outline)
 
-The plan expected 3.45 mW and the delivered 2.1 layout recovers 2.11 mW in
+The synthesized cells are those of the whole 2.1 RTL, which sign-off reads;
+the base layout was synthesized from the power patches alone (42,913 cells).
+The plan expected 3.45 mW and the delivered 2.1 layout recovers 2.28 mW in
 the window. Clock gating and the data enables did what was measured for them:
-sequential power fell by 2.73 mW and the register file's by 0.28 mW. The
-clock network rose by 0.75 mW against the 0.2 mW that the plan hoped to
-save: 416 more gates, most sized up by repair, and 49 more buffers, with more
-of the tree above the gates. The combinational power fell only 0.14 mW, since
-the enable multiplexers that went were partly replaced by gate enables and
-more hold buffers (2,536 more, 123 of them in chains to the SRAM inputs and
-the rest not traced). The third attempt's
-pipeline enables saved 0.64 mW of flops but cost more in compare logic and
-gates (run 051).
+sequential power fell by 2.76 mW and the register file's by 0.28 mW. The
+clock network rose by 0.80 mW against the 0.2 mW that the plan hoped to
+save: 416 more gates, most sized up by repair, with more of the tree above
+the gates. The combinational power fell only 0.32 mW, since the enable
+multiplexers that went were partly replaced by gate enables and more hold
+buffers (920 more). The third attempt's pipeline enables saved 0.64 mW of
+flops but cost more in compare logic and gates (run 051).
+
+A new layout of the mended RTL from synthesis (runs 054 and 055, with the
+earlier mend of the pair alone, which builds at ``77314ec``) read 81.847 mW,
+with 1,616 more hold buffers than the base, so the mend is made on the base
+in the metal layers instead.
 
 Open
 ====
 
-- The power goal: 81.85 mW against 80.5 after three attempts (runs 049 to 051),
-  in ``signoff/pending``.
+- The power goal: 81.674 mW against 80.5 after three attempts (runs 049 to
+  051), in ``signoff/pending``. The delivered layout reads 0.003 mW more than
+  the base layout of run 052 (81.671 mW), the cost of the mend's two flops
+  and their clock wires.
 - The ``drc`` 'tool:' row, as for 1.0 to 2.0; ``make check-sram-markers`` stands
   in and passes.
 - The 1.4 RTL with the power patches against 1.4 in one check ends without an
   answer (``make r21-rtl-equivalence``, exit 2). Each power patch is proved
   against the tree before it (``make r21-proofs``), the data enables in frames
   whose chain is argued here and not checked by a tool. The mend changes the
-  function and is shown by the testbench alone.
-- ``--release`` on ``quetzal_dts_21`` ran once, on the layout before the mend
-  (run 053), and ended SIGNOFF FAIL on the drc row and the power goal alone,
-  since it allows nothing open; 28 checks passed, ``record`` among them.
+  function and is shown by the testbench, and sign-off's ``equiv`` proves the
+  round's netlist equal to the mended RTL.
+- The two spare flops of the mend are on no scan chain, so the held and sent
+  registers are not shifted in test.
+- ``--release`` on ``quetzal_dts_21`` ran once, on the base layout before the
+  mend (run 053), and ended SIGNOFF FAIL on the drc row and the power goal
+  alone, since it allows nothing open; 28 checks passed, ``record`` among
+  them. It has not run on the delivered layout.
