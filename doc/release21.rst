@@ -483,7 +483,6 @@ Open
   round's netlist equal to the mended RTL.
 - The two spare flops of the mend are on no scan chain, so the held and sent
   registers are not shifted in test.
-- ``--release`` on ``quetzal_dts_21`` ran once, on the base layout before the
-  mend (run 053), and ended SIGNOFF FAIL on the drc row and the power goal
-  alone, since it allows nothing open; 28 checks passed, ``record`` among
-  them. It has not run on the delivered layout.
+- ``--release`` on ``quetzal_dts_21`` on the delivered layout (run 058)
+  ends SIGNOFF FAIL on the drc row and the power goal alone, since it allows
+  nothing open; 28 checks passed, ``record`` among them.

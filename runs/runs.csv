@@ -81,3 +81,5 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 055,12,signoff,17.8,0.0,8.7,0,66,35789,2.1 release layout with the mend (build of c117e80; the same DEF at 7 threads): SIGNOFF OPEN on drc (66 M4.S.2 in the SRAM abstract) and goals (power_mw 81.847); 27 passed; IR 2.61%; make r21-checks all PASS; whole run 78.974 mW
 056,12,release,17.8,0.0,8.7,0,66,35789,make signoff THREADS=5 on a clean clone of 2a15462 (1 h 55 min): 1.0 to 2.0 byte for byte (check-release-defs PASS); 1.0 1.1 2.0 OPEN on drc alone; 2.1 DEF equal to run 055 and FAIL on record alone (that checkout held run 052's recorded figures); then make signoff-r21 r21-checks at 77314ec: 2.1 OPEN on drc and goals with 28 passed; r21-checks all PASS
 057,12,signoff,18.7,0.0,8.3,0,64,35623,2.1 delivered layout: the base layout of run 052 rebuilt byte for byte and the new queue error mend made on spare group g17 in the metal layers (29 pins, 14 nets rerouted): whole sign-off of quetzal_dts_21 with --record SIGNOFF OPEN on drc (64 M4.S.2 in the SRAM abstract) and goals (power_mw 81.674; run 052 81.671); 27 passed; make r21-checks all PASS; whole run 78.812 mW
+058,12,release,18.7,0.0,8.3,0,64,35623,signoff --release of quetzal_dts_21 on the build of run 057: SIGNOFF FAIL on the pending drc row and the power goal (81.674 mW) alone, since --release allows nothing open; 28 passed, record passing
+059,12,release,18.7,0.0,8.3,0,64,35623,make signoff THREADS=5 on a clean clone of 54ce82e (2 h 03 min, exit 0): 1.0 to 2.0 byte for byte; 2.1 base DEF equal to run 052 and round DEF equal to run 057; 1.0 1.1 2.0 OPEN on drc alone; 2.1 OPEN on drc and goals with 28 passed and record passing; r21-checks all PASS

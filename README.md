@@ -15,14 +15,14 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 The block is **not signed off**: every configuration ends on one row of
 `signoff/pending`, `drc` rule `M4.S.2`, whose markers lie inside the SRAM
 abstract that the check draws (see Status). Release 2.1, the delivered
-block, has a second open row, its power goal: 81.85 mW in the window against
-80.5. Release 2.1 also mends a fault that releases 1.0 to 2.0 carry: two
-queue errors in consecutive core cycles could leave `STATUS.QUEUE_ERR` clear
-in one of the two phases of `cfg_clk`.
+block, has a second open row, its power goal: 81.674 mW in the window against
+80.5. Release 2.1 also mends a fault that releases 1.0 to 2.0 carry: queue
+errors in consecutive core cycles could leave `STATUS.QUEUE_ERR` clear, in
+one of the two phases of `cfg_clk` or after a clear inside a run of errors.
 
 | Release | Commit | What changed | Verdict | Run |
 |---|---|---|---|---|
-| 2.1 | `77314ec` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; the queue error pair mended; 81.85 mW in the window (2.0: 83.96) | OPEN on the drc row and the power goal (runs 055, 056) | 047 to 056 |
+| 2.1 | `54ce82e` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; queue errors mended in the metal layers; 81.674 mW in the window (2.0: 83.96) | OPEN on the drc row and the power goal (runs 057, 059); `--release` FAIL on them alone (run 058) | 047 to 059 |
 | 2.0 | `4f2718e` | the 1.4 function in the compact outline, a die of 56,602 um2 (17.4% less), with its own floorplan and layout at 1.125 GHz | OPEN on the drc row alone (runs 040, 044, 046); `--release` FAIL on it alone (run 041) | 038 to 046 |
 | 1.4 | `4cb0735` | per-lane overflow bits in `STATUS[15:12]`, `ID` 0x51445402, from 27 spare cells of 1.3 in the metal layers | OPEN at both clocks; `--release` FAIL on the drc row alone | 037, 036, 044, 046 |
 | 1.3 | `a61d19a` | a new layout of the 1.1 RTL with 59 spare groups, optimized with the 1200 constraints | OPEN at both clocks | 037, 044, 046 |
@@ -46,7 +46,7 @@ runs 038 to 041 on the development build at `74fcc63`, whose code is that of
 (`--release`, run 041) ends SIGNOFF FAIL on the drc row alone, since
 `--release` allows nothing open.
 
-![routed block of release 2.1 (run 055), north up, macros in two rows of four columns against the east edge](doc/layout_21.png)
+![routed block of release 2.1 (run 057), north up, macros in two rows of four columns against the east edge](doc/layout_21.png)
 
 ![routed block of release 2.0 (run 038), north up, macros in two rows of four columns against the east edge](doc/layout_c.png)
 
@@ -55,7 +55,9 @@ runs 038 to 041 on the development build at `74fcc63`, whose code is that of
 ![spare groups of release 1.3 (run 029), each cell drawn 2 um larger, over the macros and the core outline](doc/spares_13.png)
 
 The first picture is the routed layout of 2.1, the second that of 2.0, the third that of 1.4, whose
-cells and places are those of 1.3, the third the 59 spare groups of 1.3. `doc/layout_13.png` is
+cells and places are those of 1.3, the fourth the 59 spare groups of 1.3.
+`doc/eco_21.png` shows the spare cells that the 2.1 mend uses and the wires
+that its round routed. `doc/layout_13.png` is
 the layout of 1.3 and `doc/layout.png` that of 1.1, which speed grade 1200
 keeps cell for cell and wire for wire.
 
@@ -66,73 +68,89 @@ supply budget, and the delivered block: the same function, outline, floorplan
 and spare groups, with more clock gating and a new layout, judged at 1.125 GHz
 by `signoff/quetzal_dts_21.toml`. Its locked limits add the power goal, at
 most 80.5 mW on the workload in the functional mode at TT from 8,700 to
-12,200 ns, where samples, bins and the read-out all stream. `make r21` builds
-it in `build/r21` from the 1.4 sources with the power patches
-`eco/r21/rtl.patch`, `lanes.patch` and `gates.patch` and the mend
-`eco/r21/queue_err.patch`, synthesized by `tools/synth_gated.tcl`, through the
-stages of `flow/quetzal_dts_21`, the last of which sizes cells down on the
-routed database. The mend makes the frame queue's error toggle change once
-for a run of errors in consecutive core cycles, so that two empty pops in a
-row no longer cancel between two `cfg_clk` edges; its test begins the queue
-run of the 2.1 bench (`eco/r21/bench.patch`), and `make check-queue-errors`
-shows that test failing without the mend. `ID` stays 0x51445402. The figures
-come from run 055 on the build of `c117e80`, whose layout inputs are those of
-`2a15462`; the commits after it change documents and run records, and the
-release commit `77314ec` holds run 055's recorded figures (*Quetzal-DTS release 2.1: power recovery* has the measurement, the
-plan, the levers and the results).
+12,200 ns, where samples, bins and the read-out all stream. `make r21-base`
+builds the base layers in `build/r21_base` from the 1.4 sources with the
+power patches `eco/r21/rtl.patch`, `lanes.patch` and `gates.patch`,
+synthesized by `tools/synth_gated.tcl`, through the stages of
+`flow/quetzal_dts_21`, the last of which sizes cells down on the routed
+database; its DEF is that of run 052. `make r21` then makes the queue error
+mend of `eco/r21/queue_err.patch` in the metal layers of that database: the
+round of `flow/quetzal_dts_21/spare_eco.tcl` connects two flops and six gates
+of spare group `g17` as `eco/r21/assignment.csv` lists, in `build/r21`, and
+adds, moves or resizes no cell. The mend changes the frame queue's error
+toggle at most every other core cycle, and an error in the cycle after a
+change goes with the next one, so no error is lost to the half-rate clock,
+also after a clear of `QUEUE_ERR` inside a run of errors. Its tests begin the
+queue run of the 2.1 bench (`eco/r21/bench.patch`), and `make
+check-queue-errors` shows them failing without the mend and with the earlier
+mend of the pair. `ID` stays 0x51445402. The figures come from run 057 on the
+build of `d805a91`; the commits after it change documents, run records and
+the targets that draw the pictures and spare tables
+(*Quetzal-DTS release 2.1: power recovery* has the measurement, the plan, the
+levers, the mend's cells and the results).
 
-| Figure | Limit | 2.0 (runs 047, 039) | 2.1 (run 055) |
+| Figure | Limit | 2.0 (runs 047, 039) | 2.1 (run 057) |
 |---|---|---|---|
-| power in the window, TT | 80.5 mW | 83.96 mW | **81.85 mW, open** |
-| power over the whole run | | 81.26 mW | 78.97 mW |
-| clock network, sequential, combinational (window) | | 5.33, 17.43, 11.50 mW | 6.08, 14.71, 11.36 mW |
+| power in the window, TT | 80.5 mW | 83.96 mW | **81.674 mW, open** |
+| power over the whole run | | 81.26 mW | 78.81 mW |
+| clock network, sequential, combinational (window) | | 5.33, 17.43, 11.50 mW | 6.13, 14.67, 11.18 mW |
 | gates, register bits behind them | | 48, 3,120 | 464, 5,800 (every test enable on `scan_en`) |
-| setup, function, SS / TT / FF | 0 | +55.7 / +196.5 / +246.9 ps | +17.8 / +176.6 / +252.3 ps |
-| hold, every mode and corner | 0 | +7.4 ps | +8.7 ps |
-| insertion SS, `core_clk` / `cfg_clk` / lanes | 350 / 420 / 350 ps | 274.1 / 278.7 / 192.0 ps | 320.3 / 297.5 / 187.0 ps |
-| skew, `core_clk`, gated against ungated | 80 ps | 43.8 ps | 53.5 ps |
-| Gray pointer bus, flag; spread between bits; a lane's crossing sum | 400 ps; 150 ps; 888.9 ps | 196.4, 206.3 ps | 186.9, 161.0 ps; 29.7 ps; 443.7 ps (lane 1, SS) |
+| setup, function, SS / TT / FF | 0 | +55.7 / +196.5 / +246.9 ps | +18.7 / +156.4 / +219.2 ps |
+| hold, every mode and corner | 0 | +7.4 ps | +8.3 ps |
+| insertion SS, `core_clk` / `cfg_clk` / lanes | 350 / 420 / 350 ps | 274.1 / 278.7 / 192.0 ps | 266.6 / 325.7 / 178.6 ps |
+| skew, `core_clk`, gated against ungated | 80 ps | 43.8 ps | 44.6 ps |
+| Gray pointer bus, flag; spread between bits; a lane's crossing sum | 400 ps; 150 ps; 888.9 ps | 196.4, 206.3 ps | 216.3, 186.4 ps; 27.1 ps; 426.3 ps (lane 1, SS) |
 | latency, spread, samples per cycle, stalls | 40, 1, 3.995, 0 | 28, 0, 3.9961, 0 | the same |
-| SLVT share with spares | 28% | 9.45% | 10.14% |
-| static IR drop at the worst offset | 3% | 2.35% | 2.61% (`VSS`) |
+| SLVT share with spares | 28% | 9.45% | 10.07% |
+| static IR drop at the worst offset | 3% | 2.35% | 2.45% (`VSS`) |
 | die, `frozen` on ports, pin order, outline | 56,934 um2 | 56,602 um2 | the same, pass |
 | mutants, all and control | 85%, 70% | 30 of 30, 20 of 20 | the same |
-| DRC | stock block's | 62 `M4.S.2` | 66 `M4.S.2` in the SRAM abstract, open |
+| DRC | stock block's | 62 `M4.S.2` | 64 `M4.S.2` in the SRAM abstract, open |
+
+The delivered layout reads 0.003 mW more in the window than the base layout
+of run 052 (81.671 mW), the best routed database: the mend's two spare flops
+are clocked on every core cycle (1.3 uW each) on wires from the toggle's
+clock leaf. No layout with the mend was made at or below 81.671 mW. A new
+layout of the RTL with the earlier mend (run 055, 81.847 mW) builds at
+`77314ec`, with its clock stage's rule for SRAM clock buffers in the
+channel's middle; that earlier mend stays in the tree as
+`tests/cases/queue_err_pair.patch`, the fault of `make check-queue-errors`.
 
 Every Gray bus and flag of the delivered layout is in `doc/gray_buses.rst`
 (`make gray-table`), and the pin and scan chain tables of the integration
-notes are those of this layout (`make integration-tables`).
+notes are those of this layout (`make integration-tables`). The spare map
+(`doc/spare_map_21.csv`) and the pins that the round changed
+(`doc/eco_changes_21.csv`) come from `make r21-spare-map r21-eco-changes`.
 
 Closed for 2.1: every timing, latency, throughput, insertion, skew, Gray, IR
 and SLVT target at 1.125 GHz in both modes and every corner, the die goal,
-`frozen`, the bench figures, mutants and coverage on the 2.1 RTL, `equiv` on
-the gated netlist, `crossings` and `structure`, and the project's checks
-(`make r21-checks`: clocks with gated and ungated registers apart, Gray buses,
-cells, four-state simulation, scan through every gate with its fault,
-margins, spare coverage with its faults, SRAM markers, the queue error case
-with its fault, views). Each power patch is proved from reset against the
-tree before it (`make r21-proofs`). Open: the power goal, 81.85 mW against
-80.5 after three attempts (82.30, 81.50 and 81.96 mW, runs 049 to 051; run
-052, the layout before the mend, which builds at `37be544`, read 81.67); the drc row; and the 1.4 RTL
-with the power patches against 1.4 in one check, which ends without an answer
-(`make r21-rtl-equivalence`, exit 2), so the data enables rest on unit proofs
-in frames whose chain is argued in the release document. `--release` on
-`quetzal_dts_21` ran once, on the layout before the mend (run 053): SIGNOFF
-FAIL on the drc row and the power goal alone, with 28 checks passing and
-`record` among them. Run 056 is `make signoff` on a clean clone of
-`2a15462` (1 hour 55 minutes at 5 threads): it rebuilt 1.0 to 2.0 byte for
-byte, so each keeps its release verdict, and built 2.1 to the DEF of run 055.
-The 2.1 sign-off there failed on `record` alone, since that checkout still
-held run 052's recorded figures, and `make` stopped; `make signoff-r21
-r21-checks` then ran in the same folder at `77314ec`: SIGNOFF OPEN on the drc
-row and the power goal with 28 checks passing, and every 2.1 check passing.
+`frozen`, the bench figures, mutants and coverage on the 2.1 RTL, `equiv` of
+the round's netlist with the mended RTL, `crossings` and `structure`, and the
+project's checks (`make r21-checks`: clocks with gated and ungated registers
+apart, Gray buses, cells, four-state simulation, scan through every gate with
+its fault, margins, spare coverage with its faults, SRAM markers, the queue
+error cases with their faults, views). Each power patch is proved from reset
+against the tree before it (`make r21-proofs`). Open: the power goal, 81.674
+mW against 80.5 after three attempts (82.30, 81.50 and 81.96 mW, runs 049 to
+051); the drc row; and the 1.4 RTL with the power patches against 1.4 in one
+check, which ends without an answer (`make r21-rtl-equivalence`, exit 2), so
+the data enables rest on unit proofs in frames whose chain is argued in the
+release document. `--release` on the delivered layout (run 058) ends SIGNOFF
+FAIL on the drc row and the power goal alone, since it allows nothing open,
+with 28 checks passing and `record` among them. The release commit of 2.1
+is `54ce82e`, which holds run 057's recorded figures. Run 059 is `make
+signoff` on a clean clone of `54ce82e` (2 hours 3 minutes at 5 threads, exit
+0): it rebuilt 1.0 to 2.0 byte for byte, so each keeps its release verdict,
+built the 2.1 base to run 052's DEF and the round to run 057's, signed off
+1.0, 1.1 and 2.0 open on the drc row alone and 2.1 open on the drc row and
+the power goal with `record` passing, and passed every 2.1 check.
 
-Known weaknesses: the SRAM clocks of banks 0 to 3 hang on one net of the
-tree and come latest in `core_clk` (320 ps of 350 at SS), and the static
-drop's worst spot is a clock leaf buffer at the end of the short rows in the
-channel between the SRAM columns, which one M5 strap pair feeds.
-Releases 1.0 to 2.0 keep the queue error fault, since their layouts are
-frozen at their release runs.
+Known weaknesses: the two spare flops of the mend are on no scan chain
+(11,941 of 11,943 flops are). The margins session reads 0.7 ps of shift hold
+at `cfg_clk_out` (run 052: 7.0 ps), on a path that the round did not touch,
+whose reference arrival moved with the two new sinks; sign-off's shift hold
+is +8.3 ps. Releases 1.0 to 2.0 keep the queue error fault, since their
+layouts are frozen at their release runs.
 
 ## Release 2.0: the compact outline
 
@@ -639,12 +657,18 @@ Open in release 1.4:
 Open in release 2.1:
 
 - The power goal and the drc row (see Release 2.1), and the undecided proof
-  of the power patches against 1.4 in one check.
+  of the power patches against 1.4 in one check. The delivered layout reads
+  0.003 mW more than the base layout of run 052.
+- The two spare flops of the queue error mend are on no scan chain.
 - The testbench's sticky logs restart at every falling edge of `rst_n`, while
   `STATUS` reads and `irq` samples are compared 80 cycles after they are
   taken, so a sticky bit set and enabled within 80 cycles before a reset gives
-  false errors. The 2.1 queue error case clears its bit and waits 100 cycles
+  false errors. The 2.1 queue error cases clear their bit and wait 100 cycles
   before each reset; the shared checks are unchanged.
+- A sticky log holds 64 set events, so the runs of queue errors with a clear
+  are 64 pops long; 100 pops gave false `irq` errors on the mended RTL. The
+  bench stops after 21 errors, so a failing RTL shows only its first run, and
+  the queue error cases ran with seed 1 alone.
 - The simulator exits 0 on `BENCH FAIL`, so the project's own runs judge a run
   by its last line.
 
@@ -664,7 +688,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock, design and bench of 2.1, the queue error case with its fault, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (19 minutes on a clean clone of `77314ec` with an empty HOME) |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock, design and bench of 2.1, the queue error cases with their faults, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (19 minutes on a clean clone of `77314ec` with an empty HOME) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
@@ -685,14 +709,16 @@ report, a review or a failing test.
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
 | `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
 | `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
-| `make signoff` | every release's layout: 1.0 to 2.0 rebuilt and held byte for byte to `signoff/releases.sha256` (1.0 and 1.1 signed off for the parasitics that 1.1 and 1.2 start from), 2.1 built, 2.0 and 2.1 signed off side by side, and `make r21-checks`; run 056 on a clean clone of `2a15462` (1 hour 55 minutes at 5 threads), with its 2.1 sign-off and checks finished at `77314ec` |
+| `make signoff` | every release's layout: 1.0 to 2.0 rebuilt and held byte for byte to `signoff/releases.sha256` (1.0 and 1.1 signed off for the parasitics that 1.1 and 1.2 start from), the 2.1 base and its round built, 2.0 and 2.1 signed off side by side, and `make r21-checks`; run 059 on a clean clone of `54ce82e` (2 hours 3 minutes at 5 threads, exit 0) |
 | `make signoff-all` | the whole sign-off of all nine configurations, as run 046 ran the eight of 2.0 (3 hours 56 minutes at 7 threads a job, 38.0 GB), then 2.1 |
-| `make r21` | the 2.1 layout in `build/r21`: the patched sources, gated synthesis, the stages of `flow/quetzal_dts_21` with sizing after routing, and the GDS |
+| `make r21-base` | the 2.1 base layers in `build/r21_base`: the 1.4 sources with the power patches, gated synthesis, the stages of `flow/quetzal_dts_21` with sizing after routing, and the GDS (the DEF of run 052) |
+| `make r21` | `make r21-base`, then the 2.1 layout in `build/r21`: the queue error mend in the metal layers of the base (`eco/r21/assignment.csv`), the GDS, and the synthesis of the whole 2.1 RTL for sign-off |
+| `make r21-eco-changes` | `doc/eco_changes_21.csv`, the pins whose net the round changed against the base |
 | `make r21-checks` | the project's checks, scan gate fault, margins, spare coverage and its faults, the queue error case, views and view checks on the 2.1 build |
-| `make check-queue-errors` | the 2.1 bench's queue error case on the 2.1 RTL, which it must pass, and on the same RTL without `eco/r21/queue_err.patch`, which it must fail |
+| `make check-queue-errors` | the 2.1 bench's queue error pairs and clears inside a run on the 2.1 RTL, which must pass; the pairs without `eco/r21/queue_err.patch` and the clears with `tests/cases/queue_err_pair.patch` in its place, which must fail |
 | `make r21-proofs`, `make r21-rtl-equivalence` | each 2.1 patch proved from reset against the tree before it; the 1.4 RTL with the power patches against 1.4 in one check |
 | `make register-activity`, `make power-breakdown` | enable and change shares by register group on the workload; power by unit, domain and kind of a sign-off run |
-| `make r21-pictures`, `make r21-spare-map` | `doc/layout_21.png`, `doc/spares_21.png` and `doc/spare_map_21.csv` |
+| `make r21-pictures`, `make r21-spare-map` | `doc/layout_21.png`, `doc/spares_21.png`, `doc/eco_21.png` and `doc/spare_map_21.csv` |
 | `make c` | the 2.0 layout in `build/c`: synthesis of the 1.4 RTL with the 1.1 function constraints, the stages of `flow/quetzal_dts_c` and the GDS |
 | `make c-checks` | the project's checks, margins, spare coverage and its faults, views and view checks on the 2.0 build at 1.125 GHz |
 | `make c-check-floorplan`, `make c-check-floorplan-faults` | the 2.0 floorplan check, and the same on a copy with the 1.4 die and on a start of 66%, which it must fail |
