@@ -461,11 +461,6 @@ multiplexers that went were partly replaced by gate enables and more hold
 buffers (920 more). The third attempt's pipeline enables saved 0.64 mW of
 flops but cost more in compare logic and gates (run 051).
 
-A new layout of the mended RTL from synthesis (runs 054 and 055, with the
-earlier mend of the pair alone, which builds at ``77314ec``) read 81.847 mW,
-with 1,616 more hold buffers than the base, so the mend is made on the base
-in the metal layers instead.
-
 Open
 ====
 
