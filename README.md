@@ -688,7 +688,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock, design and bench of 2.1, the queue error cases with their faults, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (19 minutes on a clean clone of `77314ec` with an empty HOME) |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock, design and bench of 2.1, the queue error cases with their faults, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (19 minutes on a clean clone of `3e66602` with an empty HOME) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
