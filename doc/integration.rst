@@ -209,7 +209,10 @@ netlist of release 2.1 by the project's scan shift check.
 .. include:: scan_chains.rst
 
 The chains hold every flop but those of the reset synchronizers, which have
-asynchronous resets and no scan twin in the kit.
+asynchronous resets and no scan twin in the kit, and the spare flops, which
+are plain cells. Two spare flops are in use, the held and sent registers of
+the frame queue's error event, so 11,941 of the 11,943 functional flops
+outside the reset synchronizers are on a chain (``make check-scan``).
 
 Views
 =====
