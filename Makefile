@@ -851,6 +851,45 @@ check-queue-errors: $(R21_SRC)/patched
 	@grep -m 1 "^ERROR" $(QUEUE_ERRORS)/pair.queue_error_clear.log
 	@echo "check-queue-errors: PASS (both runs pass on the 2.1 RTL; queue_errors fails without the mend and queue_error_clear with the earlier mend)"
 
+# The twelve bench runs of the 2.1 configuration on more seeds than sign-off's
+# one: every seed draws new lane phases, skews and data. Each run takes one
+# thread, so make -j N runs N at once. The queue run of the first seed on the
+# RTL without the queue mend must fail.
+BENCH_SEEDS ?= $(shell seq 2 33)
+SEED_RUNS := $(R21_BUILD)/checks/seeds
+SEED_TESTS = $(eval SEED_TESTS := $$(shell python3 scripts/bench_list.py eco/r21/design.json --runs))$(SEED_TESTS)
+SEED_LOGS = $(foreach seed,$(BENCH_SEEDS),$(foreach test,$(SEED_TESTS),$(SEED_RUNS)/$(test).$(seed).log))
+seed_of = $(lastword $(subst ., ,$(1)))
+test_of = $(firstword $(subst ., ,$(1)))
+
+$(SEED_RUNS)/mended.f: $(R21_SRC)/patched
+	@mkdir -p $(SEED_RUNS)
+	@python3 scripts/bench_list.py eco/r21/design.json > $@
+
+$(SEED_RUNS)/unmended.f: $(R21_SRC)/patched
+	@mkdir -p $(SEED_RUNS)/unmended && rm -rf $(SEED_RUNS)/unmended/rtl && cp -r $(R14_SRC)/rtl $(SEED_RUNS)/unmended/
+	@for patch in $(R21_POWER_PATCHES); do patch -s -p1 -d $(SEED_RUNS)/unmended < $$patch || exit 1; done
+	@python3 scripts/bench_list.py eco/r21/design.json --rtl $(SEED_RUNS)/unmended/rtl > $@
+
+$(SEED_RUNS)/%.log: THREADS = 1
+$(SEED_RUNS)/%.log: $(SEED_RUNS)/mended.f FORCE
+	@$(call simulate,$<,quetzal_dts_tb,$@,+test=$(call test_of,$*) +seed=$(call seed_of,$*))
+
+$(SEED_RUNS)/unmended/queue.log: THREADS = 1
+$(SEED_RUNS)/unmended/queue.log: $(SEED_RUNS)/unmended.f FORCE
+	@$(call simulate,$<,quetzal_dts_tb,$@,+test=queue +seed=$(firstword $(BENCH_SEEDS)))
+
+.PHONY: bench-seeds
+bench-seeds: $(SEED_LOGS) $(SEED_RUNS)/unmended/queue.log
+	@failed=0; for log in $(SEED_LOGS); do \
+	  last=$$(tail -n 1 $$log); \
+	  [ "$$last" = "BENCH PASS" ] || { echo "bench-seeds: $$log ends '$$last'"; failed=$$((failed + 1)); }; \
+	done; \
+	last=$$(tail -n 1 $(SEED_RUNS)/unmended/queue.log); \
+	case "$$last" in "BENCH FAIL"*) ;; *) echo "bench-seeds: the queue run without the mend ends '$$last'"; failed=$$((failed + 1));; esac; \
+	[ $$failed -eq 0 ] || { echo "bench-seeds: FAIL ($$failed failed among $(words $(SEED_LOGS)) runs and the fault run)"; exit 1; }; \
+	echo "bench-seeds: PASS ($(words $(SEED_LOGS)) runs, $(words $(SEED_TESTS)) tests on seeds $(BENCH_SEEDS), all BENCH PASS; the queue run of seed $(firstword $(BENCH_SEEDS)) without the mend: $$last)"
+
 .PHONY: r21-proofs r21-proof-enables r21-proof-lanes r21-proof-pipes r21-proof-gates
 r21-proofs: r21-proof-enables r21-proof-lanes r21-proof-pipes r21-proof-gates
 
@@ -957,6 +996,7 @@ r21-checks: $(R21_SRC)/patched $(ECO_SRC)/patched
 	  check-spares check-spares-faults check-free-spares check-free-spares-faults check-free-spares-tie-faults \
 	  check-clocks-faults
 	$(MAKE) check-queue-errors
+	$(MAKE) -j $(THREADS) bench-seeds
 	$(MAKE) $(R21_VIEWS) views check-views check-views-faults check-axi-model
 
 # the routed 2.1 layout and its spare groups, and its map of spare cells

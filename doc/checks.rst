@@ -84,6 +84,14 @@ Checks
      - other status events, the netlists (sign-off's ``gatesim`` runs the
        queue run on them)
      - PASS (run 057)
+   * - ``bench-seeds``
+     - the twelve runs of the 2.1 testbench end ``BENCH PASS`` on seeds 2
+       to 33; the queue run of seed 2 ends ``BENCH FAIL`` on the 2.1 RTL
+       without ``eco/r21/queue_err.patch``
+     - ``build/r21/src``
+     - other core periods, the netlists, seeds beyond those run
+     - PASS, 384 runs; failed on seeds 14, 17, 20, 23 and 31 (the commits
+       run) with the bench before its commits mend
    * - ``check-floorplan``
      - die 152.496 x 449.28 um and core 148.176 x 444.96 um exactly,
        utilization at most 65% (the specification, Floorplan), macro rows

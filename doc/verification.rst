@@ -1073,6 +1073,47 @@ fail::
    ERROR cycle 70: QUEUE_ERR clear after 2 pops at cfg_clk_out 0 from cycle 37
    ERROR cycle 100: QUEUE_ERR clear at cycle 74 after a W1C at cycle 50 inside 64 pops at cfg_clk_out 0 from cycle 37
 
+The 2.1 testbench also mends a fault of the bench's own in the commits
+run. When a commit lands so near a frame's closing point that the design
+may take it for the next frame or the one after, the bench follows both
+outcomes with two copies of its stream model until the outputs tell them
+apart. Where the set was applied at the frame start while both copies were
+still followed, the start was logged from the copy that had not applied it,
+so the applied frame went unrecorded. The commit 24 steps before the
+closing point then read ``applied at frame +0``, and the run failed with
+``commits around the closing point applied out of order``, although the
+outputs had matched the applied copy. When the two copies resolve, the
+bench now logs the applied frame of the copy that remains, if that copy
+applied the set after the fork and this step does not log it anyway.
+
+``make bench-seeds`` runs the twelve bench runs of the 2.1 design file on
+seeds 2 to 33 (``BENCH_SEEDS``), one thread each, and fails unless every log
+ends ``BENCH PASS``. Each seed draws new lane clock phases, lane skews and
+data. It also runs the queue run of the first seed on the 2.1 RTL without
+``eco/r21/queue_err.patch``, which must end ``BENCH FAIL``. CI runs it with
+``make -j 8``.
+
+.. list-table:: Multi-seed runs of the 2.1 bench on the 2.1 RTL
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Bench
+     - Seeds
+     - Result
+   * - before the commits mend
+     - 2 to 65
+     - 758 of 768 pass; the commits run fails on seeds 14, 17, 20, 23,
+       31, 34, 51, 54, 57 and 58 (``commits around the closing point
+       applied out of order``)
+   * - with the commits mend
+     - 2 to 65
+     - 768 of 768 pass; the queue run of seed 2 without the queue mend
+       ends ``BENCH FAIL: stopped after 22 errors``
+   * - with the commits mend
+     - 66 to 200
+     - 1,620 of 1,620 pass (the same target with ``SEED_RUNS`` outside the
+       build folder)
+
 Known weaknesses of the testbench:
 
 * The sticky logs restart at every falling edge of ``rst_n``, while
@@ -1087,7 +1128,10 @@ Known weaknesses of the testbench:
 * The bench stops after 21 errors, so on a failing RTL only the first run
   of a case shows. The clear cycle k is taken from the bench's own sticky
   log, which the read checks also use.
-* Only seed 1 at the delivered core period was run.
+* Sign-off runs seed 1 alone. ``make bench-seeds`` runs seeds 2 to 33 at
+  the delivered core period and no other period.
+* The benches of 1.0 to 2.0 keep the commits fault, which seed 1 does not
+  reach, since those releases are frozen at their release runs.
 
 Reference model
 ===============

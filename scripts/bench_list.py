@@ -9,9 +9,17 @@ def main():
     parser = argparse.ArgumentParser(description="file list of a design file's bench and RTL")
     parser.add_argument("design")
     parser.add_argument("--rtl", help="folder that replaces the folder of every RTL file")
+    parser.add_argument("--runs", action="store_true", help="print the names of the bench runs instead")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
+    if args.runs:
+        names = [arg[len("+test="):] for arg in design["bench"]["plusargs"] if arg.startswith("+test=")]
+        if not names:
+            print("bench_list: no +test= run in the bench's plusargs", file=sys.stderr)
+            return 1
+        print(" ".join(names))
+        return 0
     files = list(design["bench"]["files"])
     for name in design["files"]:
         files.append(str(Path(args.rtl) / Path(name).name) if args.rtl else name)

@@ -1,6 +1,16 @@
 --- a/tb/quetzal_dts_tb.sv
 +++ b/tb/quetzal_dts_tb.sv
-@@ -2491,6 +2491,177 @@
+@@ -785,6 +785,9 @@
+                    matched[0].pending ? "waits" : "applied");
+           if (pending_log.changes[pending_log.changes.size()-1].hi == OPEN) void'(pending_log.changes.pop_back());
+           if (!matched[0].pending) pending_log.change(fork_cycle - DECISION_WINDOW, now + 16, 0);
++          // a set applied at a frame start while both frames were followed was not logged then
++          if (!matched[0].pending && !matched[0].out_applied && matched[0].clear_cycle >= fork_cycle)
++            applied_frames.push_back(int'(matched[0].frame));
+         end
+         candidates = matched;
+         model = candidates[0];
+@@ -2491,6 +2494,177 @@
      final_checks();
    endtask
  
@@ -178,7 +188,7 @@
    // the RTL against the Python model's vectors
    task automatic run_model();
      doppler_set_t first_set;
-@@ -2746,8 +2917,18 @@
+@@ -2746,8 +2920,18 @@
        end
        "queue": begin
          watchdog_cycles = 40000;
