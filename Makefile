@@ -758,11 +758,36 @@ $(R21_BUILD)/eco.def: $(R21_BUILD)/stamps/eco $(ECO_SRC)/patched
 	  ECO_OUT=$(R21_BUILD) $(call layout,$(R21_FLOW)/spare_eco.tcl,$(R21_BUILD)/logs/eco.log)
 	@grep -E "^(slack eco|spare_eco:)" $(R21_BUILD)/logs/eco.log
 
-$(R21_BUILD)/final.def: $(R21_BUILD)/eco.def
-	cp $(R21_BUILD)/eco.odb $(R21_BUILD)/final.odb
-	cp $(R21_BUILD)/eco.v $(R21_BUILD)/final.v
-	cp $(R21_BUILD)/eco.spef $(R21_BUILD)/final.spef
-	cp $(R21_BUILD)/eco.def $@
+# Power rounds on the mended database. The threshold round swaps the clock
+# buffers from SLVT to LVT and data cells and clock gates to a higher
+# threshold where the setup and hold floors hold; no cell moves and no wire
+# changes. The hold trim then takes out the hold buffers that the slower data
+# cells left with slack to spare, off the chains to a port, and routes the nets
+# that lost one (flow/quetzal_dts_21/vt_swap.tcl and hold_trim.tcl).
+R21_VT_VARS = VT_SETUP_FLOOR=10 VT_HOLD_FLOOR=8 VT_GATE_FLOOR=20 VT_TREE_HOLD=6 VT_CLASSES="data clock"
+R21_TRIM_VARS = TRIM_SETUP_FLOOR=10 TRIM_HOLD_FLOOR=8 TRIM_MARGIN=4 TRIM_PORT_MARGIN=20
+
+$(R21_BUILD)/stamps/vt: FORCE
+	$(call content_stamp,$(R21_BUILD)/eco.def $(R21_SDC) $(FLOW_LIB) $(R21_FLOW)/setup.tcl $(R21_FLOW)/vt_swap.tcl,$(R21_VT_VARS))
+
+$(R21_BUILD)/vt.def: $(R21_BUILD)/stamps/vt $(R21_BUILD)/eco.def
+	BUILD_DIR=$(R21_BUILD) FLOW_FUNC_SDC=$(C_SDC) VT_START=$(R21_BUILD)/eco.odb VT_OUT=$(R21_BUILD) $(R21_VT_VARS) \
+	  $(call layout,$(R21_FLOW)/vt_swap.tcl,$(R21_BUILD)/logs/vt.log)
+	@grep "^vt_swap:" $(R21_BUILD)/logs/vt.log
+
+$(R21_BUILD)/stamps/trim: FORCE
+	$(call content_stamp,$(R21_BUILD)/vt.def $(R21_SDC) $(FLOW_LIB) $(R21_FLOW)/setup.tcl $(R21_FLOW)/hold_trim.tcl,$(R21_TRIM_VARS))
+
+$(R21_BUILD)/trim.def: $(R21_BUILD)/stamps/trim $(R21_BUILD)/vt.def
+	BUILD_DIR=$(R21_BUILD) FLOW_FUNC_SDC=$(C_SDC) TRIM_START=$(R21_BUILD)/vt.odb TRIM_OUT=$(R21_BUILD) $(R21_TRIM_VARS) \
+	  $(call layout,$(R21_FLOW)/hold_trim.tcl,$(R21_BUILD)/logs/trim.log)
+	@grep "^hold_trim:" $(R21_BUILD)/logs/trim.log
+
+$(R21_BUILD)/final.def: $(R21_BUILD)/trim.def
+	cp $(R21_BUILD)/trim.odb $(R21_BUILD)/final.odb
+	cp $(R21_BUILD)/trim.v $(R21_BUILD)/final.v
+	cp $(R21_BUILD)/trim.spef $(R21_BUILD)/final.spef
+	cp $(R21_BUILD)/trim.def $@
 
 $(R21_BUILD)/final.gds: $(R21_BUILD)/final.def flow/merge_gds.py
 	@$(call merge_gds,$<,$@,$(R21_BUILD)/logs/gds.log)
