@@ -1048,8 +1048,8 @@ r21-spare-map:
 
 r21-eco-changes:
 	@$(call need_def,$(R21_BASE)/final.def,r21-eco-changes)
-	@$(call need_def,$(R21_BUILD)/final.def,r21-eco-changes)
-	python3 scripts/spare_report.py changes --before $(R21_BASE)/final.def --after $(R21_BUILD)/final.def \
+	@$(call need_def,$(R21_BUILD)/eco.def,r21-eco-changes)
+	python3 scripts/spare_report.py changes --before $(R21_BASE)/final.def --after $(R21_BUILD)/eco.def \
 	  --out doc/eco_changes_21.csv
 
 # The 2.0 floorplan check must fail on a copy of the placed DEF with the die of
