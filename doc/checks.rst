@@ -68,13 +68,13 @@ Checks
      - capture, shift timing, lockup between trees
      - PASS, 16 chains, longest 871 flops, 2,680 shift cycles compared;
        on 2.1, 464 gates opened by ``scan_en`` and the two spare flops
-       of the queue error mend on no chain (run 057)
+       of the queue error mend on no chain (run 060)
    * - ``check-scan-gate-faults``
      - ``check-scan`` fails on a copy of the netlist whose first gate takes
        its own enable as test enable
      - the netlist of ``check-scan``
      - other ways of leaving a gate closed in shift
-     - PASS on 2.0 and 2.1 (run 057)
+     - PASS on 2.0 and 2.1 (run 060)
    * - ``check-queue-errors``
      - the 2.1 testbench's queue error pairs and clears inside a run of
        errors pass on the 2.1 RTL; the pairs end ``BENCH FAIL`` on the same
@@ -639,6 +639,13 @@ shift mode, which the session reads at +2.1 ps of hold at the fast corner.
 The session ends in ``margins: PASS`` or ``FAIL`` and fails on a negative
 slack on any path that it times, so that such a path is held and not only
 read. A group with no path is listed and does not fail.
+
+On the delivered 2.1 layout (run 060) the session FAILS at -4.7 ps of shift
+hold at ``cfg_clk_out``, where sign-off reads +15.9 ps. The session runs on
+the router's timer, which takes the constraints' reference register at its
+late clock arrival against the early arrival at the port; sign-off's timer
+takes the early arrival at both. The failure is listed, and the check is left
+as it is.
 
 Failing inputs
 ==============

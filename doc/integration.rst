@@ -640,7 +640,7 @@ A chip that feeds the straps from bumps farther away must check its own drop.
      - Value
      - Limit
    * - static drop, bump to cell, worst rail
-     - 2.45% (17.1 mV, ``VSS``), sign-off run 057
+     - 2.37% (16.6 mV, ``VSS``), sign-off run 060
      - 3% (the specification, Targets)
    * - SRAM power counted in it
      - 3 mW each

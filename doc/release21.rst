@@ -6,7 +6,8 @@ Release 2.1 is release 2.0 with its power recovered for the chip's lower
 supply budget. The function, outline and floorplan are those of 2.0, with one
 fault mended (queue errors in consecutive core cycles could leave
 ``QUEUE_ERR`` clear), and ``ID`` reads 0x51445402. The netlist has more clock
-gating and the layout is new, with the mend made in its metal layers. The block is judged at 1.125 GHz by its own configuration,
+gating and the layout is new, with the mend made in its metal layers and two
+power rounds after it, one on thresholds and one on hold buffers. The block is judged at 1.125 GHz by its own configuration,
 ``quetzal_dts_21``, whose locked limits add the power goal: at most 80.5 mW
 on the workload in the functional mode at TT, counted from 8,700 to
 12,200 ns (core cycles 9,787 to 13,725), where samples, bins and the spectrum
@@ -28,8 +29,9 @@ Sources
    * - ``flow/quetzal_dts_21/``
      - the block's own flow folder: the 2.0 floorplan, grid, spares and
        regions, a clock stage that hangs SRAM and port clocks beside ungated
-       leaves, ``resize.tcl``, the sizing stage on the routed database, and
-       ``spare_eco.tcl``, the metal round on the spare cells
+       leaves, ``resize.tcl``, the sizing stage on the routed database,
+       ``spare_eco.tcl``, the metal round on the spare cells, and the power
+       rounds ``vt_swap.tcl`` and ``hold_trim.tcl``
    * - ``eco/r21/``
      - the 2.1 design file, the RTL patches on the 1.4 sources, the
        testbench patch on the 1.4 testbench, and the round's assignment and
@@ -322,15 +324,110 @@ registers +41.8 and +119.4 ps, and hold at those three is +39.4 ps and more.
 The two flops draw 1.3 uW each at TT on their clock pins. The spare flops are
 on no scan chain (``make check-scan``: 11,941 of 11,943 flops on a chain).
 
+Threshold round and hold trim
+=============================
+
+The base layout's sizing stage left thresholds alone, on the ground that
+leakage is small at TT. The kit's TT tables also charge more energy inside a
+cell on each transition at a lower threshold: 10 to 35% more for SLVT than
+RVT, and less between LVT and RVT. Two rounds on the mended database take
+that back, after the metal round and before the GDS (``make r21``).
+
+``flow/quetzal_dts_21/vt_swap.tcl`` swaps masters for the twin of the same
+size at a higher threshold, so no cell moves and no wire changes. First all
+683 clock buffers go from SLVT to LVT at once, so that every branch slows
+alike; RVT would take the ``core_clk`` insertion near its limit, and a trial
+with the leaf buffers at RVT failed setup by 26.6 ps at sign-off. Hold may
+drop by up to 6 ps under its floor there (``VT_TREE_HOLD``). Then each data
+cell and clock gate, most setup slack first, goes to RVT (an SLVT cell to
+LVT where RVT fails) if the worst setup slack at SS stays at or above 10 ps in
+both modes, no hold slack at FF drops under what the tree left, and a clock
+gate's enable keeps 20 ps of setup, since the router's timer reads those
+checks more kindly than sign-off's. The cells that feed a clock mux's data
+input (the ``cfg_clk`` divider and its inverter) and the spare cells stay.
+
+``flow/quetzal_dts_21/hold_trim.tcl`` then takes out the hold buffers that
+the slower data cells left with slack to spare. A buffer's loads move to its
+input net, and the move stays if every floor holds and each load keeps 12 ps
+of hold slack (28 ps on a chain from an input port), on wires estimated from
+placement. Buffers on a chain to an output stay, since a trial that took them
+out missed the AXI outputs' hold by up to 27.8 ps at sign-off. The nets that
+lost a buffer are routed again, and the fill is placed anew.
+
+.. list-table:: The rounds, from ``build/r21/logs/vt.log`` and ``trim.log``
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Step
+     - Result
+   * - clock buffers, SLVT to LVT
+     - 683
+   * - data cells and clock gates to a higher threshold
+     - 8,056 of 12,138 tried: 4,811 LVT to RVT, 2,706 SLVT to RVT, 539
+       SLVT to LVT
+   * - hold buffers taken out
+     - 2,195 of 3,583 (1,823 of them on chains from an input); 174 on
+       chains to an output and 125 on port or clock nets left
+   * - nets routed again, router violations
+     - 1,212, 0
+
+.. list-table:: Trials on the mended database, sign-off ``power`` and ``slack``
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Layout
+     - Power, window
+     - Setup SS
+     - Hold
+   * - mended database (run 057)
+     - 81.674 mW
+     - +18.7 ps
+     - +8.3 ps
+   * - data cells only, setup floor 10 ps
+     - 81.236 mW
+     -
+     -
+   * - data cells and clock gates
+     - 81.114 mW
+     -
+     -
+   * - the same with the tree at LVT after them
+     - 80.682 mW
+     - +4.9 ps
+     - +6.3 ps
+   * - tree first, then data cells and gates
+     - 80.691 mW
+     - +9.9 ps
+     - +5.8 ps
+   * - the same with the leaf buffers at RVT
+     -
+     - -26.6 ps
+     - +0.5 ps
+   * - tree first, hold trim of every hold buffer
+     - 80.212 mW
+     - +5.3 ps
+     - -27.8 ps (AXI outputs)
+   * - tree first, hold trim off every port chain
+     - 80.541 mW
+     - +2.8 ps
+     - +5.8 ps
+   * - tree first, hold trim off output chains (router on 6 threads)
+     - 80.273 mW
+     - +5.5 ps
+     - +5.8 ps
+
 Results
 =======
 
-Run 057 signs off the delivered 2.1 layout, the base layout of run 052 with
-the mend: SIGNOFF OPEN with 27 checks passed and two rows open, the ``drc``
-'tool:' row (64 ``M4.S.2`` markers inside the SRAM abstract, each beside an
-SRAM pin) and the power goal. Run 047 is 2.0 in the window and run 039 over
-the whole run. Run 052, the base layout before the mend, read 81.671 mW in the
-window, 0.003 mW less than the delivered layout.
+Run 061 signs off the delivered 2.1 layout, the base layout of run 052 with
+the mend and the two power rounds: SIGNOFF OPEN with 28 checks passed and one
+row open, the ``drc`` 'tool:' row (62 ``M4.S.2`` markers inside the SRAM
+abstract, each beside an SRAM pin). The power goal passes at 80.273 mW. Run
+060, the same layout before the goal's pending row was taken out, ended
+SIGNOFF FAIL on ``goals`` alone, since that row held nothing open. Run 047 is
+2.0 in the window and run 039 over the whole run. The mended database before
+the power rounds read 81.674 mW in the window (run 057), and the base layout
+81.671 mW (run 052).
 
 .. list-table::
    :header-rows: 1
@@ -343,64 +440,64 @@ window, 0.003 mW less than the delivered layout.
      - 2.1, whole run
    * - ``power_mw``
      - 83.956
-     - 81.674
+     - 80.273
      - 81.257
-     - 78.812
+     - 77.512
    * - internal, switching, leakage
      - 45.44, 13.40, 1.11
-     - 43.67, 12.90, 1.11
+     - 42.52, 12.70, 1.06
      - 44.32, 11.82, 1.11
-     - 42.37, 11.33, 1.11
+     - 41.31, 11.15, 1.06
    * - clock network
      - 5.331
-     - 6.128
+     - 5.579
      - 5.327
-     - 6.036
+     - 5.492
    * - sequential
      - 17.431
-     - 14.672
+     - 14.511
      - 16.600
-     - 13.715
+     - 13.569
    * - combinational
      - 11.497
-     - 11.180
+     - 10.491
      - 9.806
-     - 9.540
+     - 8.931
    * - SRAMs, 3 mW each added
      - 49.696
-     - 49.694
+     - 49.692
      - 49.524
-     - 49.521
+     - 49.520
    * - resampler output stage, input side
      - 9.27, 5.58
-     - 9.02, 4.52
+     - 8.88, 4.47
      - 8.66, 5.28
-     - 8.43, 4.23
+     - 8.31, 4.18
    * - accumulator
      - 6.40
-     - 5.33
+     - 4.79
      - 5.20
-     - 4.02
+     - 3.56
    * - NCO and mixer
      - 5.16
-     - 5.05
+     - 4.98
      - 4.82
-     - 4.70
+     - 4.63
    * - lanes and deskew
      - 2.02
-     - 1.71
-     - 1.96
      - 1.67
+     - 1.96
+     - 1.63
    * - register file
      - 0.300
-     - 0.019
+     - 0.018
      - 0.300
-     - 0.020
+     - 0.019
    * - ``core_clk``, ``cfg_clk``, each lane clock (domain)
      - 82.20, 0.44, 0.25 to 0.30
-     - 80.24, 0.10, 0.24 to 0.28
+     - 78.93, 0.09, 0.24 to 0.27
      - 79.64, 0.44, 0.24 to 0.30
-     - 77.53, 0.10, 0.24 to 0.28
+     - 76.31, 0.09, 0.23 to 0.26
 
 ``doc/power_21_window.txt`` and ``doc/power_21_whole.txt`` hold the tables by
 unit, domain and kind (``make power-breakdown``).
@@ -417,31 +514,31 @@ unit, domain and kind (``make power-breakdown``).
      - 464, 5,800
    * - insertion SS: ``core_clk``, ``cfg_clk``, lanes (350, 420, 350 ps)
      - 274.1, 278.7, 192.0 ps
-     - 266.6, 325.7, 178.6 ps
+     - 317.3, 366.6, 219.7 ps
    * - skew, ``core_clk`` (80 ps); gated against ungated
      - 43.8 ps
-     - 44.6 ps; 44.6 ps
+     - 51.6 ps; 49.0 ps
    * - setup, function, SS / TT / FF
      - +55.7 / +196.5 / +246.9 ps
-     - +18.7 / +156.4 / +219.2 ps
+     - +5.5 / +152.4 / +216.5 ps
    * - hold, function FF; shift FF
      - +8.7; +7.4 ps
-     - +8.7; +8.3 ps
+     - +5.8; +5.8 ps
    * - Gray pointer bus, flag (400 ps)
      - 196.4, 206.3 ps
-     - 216.3, 186.4 ps
+     - 185.4, 169.0 ps
    * - static IR drop, worst bump offset (3%)
      - 2.35%
-     - 2.45%
+     - 2.37%
    * - synthesized cells; placed cells; cell area
      - 43,550; 52,521; 8,612 um2
-     - 43,016; 51,654; 8,527 um2
+     - 43,016; 49,459; 8,358 um2
    * - SLVT share with spares (28%)
      - 9.45%
-     - 10.07%
+     - 2.57%
    * - hold buffers, setup buffers
      - 2,962, 3,947
-     - 3,882, 3,096
+     - 1,687, 3,096
    * - latency, spread, samples per cycle, stalls
      - 28, 0, 3.9961, 0
      - the same
@@ -451,8 +548,8 @@ unit, domain and kind (``make power-breakdown``).
 
 The synthesized cells are those of the whole 2.1 RTL, which sign-off reads;
 the base layout was synthesized from the power patches alone (42,913 cells).
-The plan expected 3.45 mW and the delivered 2.1 layout recovers 2.28 mW in
-the window. Clock gating and the data enables did what was measured for them:
+The plan expected 3.45 mW; the base layout recovered 2.29 mW in the window,
+and the two power rounds 1.40 mW more, 3.68 mW in all. Clock gating and the data enables did what was measured for them:
 sequential power fell by 2.76 mW and the register file's by 0.28 mW. The
 clock network rose by 0.80 mW against the 0.2 mW that the plan hoped to
 save: 416 more gates, most sized up by repair, with more of the tree above
@@ -464,10 +561,11 @@ flops but cost more in compare logic and gates (run 051).
 Open
 ====
 
-- The power goal: 81.674 mW against 80.5 after three attempts (runs 049 to
-  051), in ``signoff/pending``. The delivered layout reads 0.003 mW more than
-  the base layout of run 052 (81.671 mW), the cost of the mend's two flops
-  and their clock wires.
+- The project's margins session fails at -4.7 ps of shift hold at
+  ``cfg_clk_out``: the router's timer takes the reference register's late
+  clock arrival, where sign-off's timer reads +15.9 ps (run 060).
+- Setup at SS is +5.5 ps and hold +5.8 ps, less than before the power rounds
+  (+18.7 and +8.3 ps), since the rounds spend the slack above their floors.
 - The ``drc`` 'tool:' row, as for 1.0 to 2.0; ``make check-sram-markers`` stands
   in and passes.
 - The 1.4 RTL with the power patches against 1.4 in one check ends without an
@@ -478,6 +576,6 @@ Open
   round's netlist equal to the mended RTL.
 - The two spare flops of the mend are on no scan chain, so the held and sent
   registers are not shifted in test.
-- ``--release`` on ``quetzal_dts_21`` on the delivered layout (run 058)
-  ends SIGNOFF FAIL on the drc row and the power goal alone, since it allows
-  nothing open; 28 checks passed, ``record`` among them.
+- ``--release`` and ``make signoff`` on a clean clone were not run on the
+  layout with the power rounds; run 058 (``--release``) and run 059 (``make
+  signoff``) are those of the mended database before them.

@@ -112,19 +112,19 @@ quetzal_dts_21,bench_latency_cycles,28
 quetzal_dts_21,bench_latency_spread_cycles,0
 quetzal_dts_21,bench_samples_per_cycle,3.9961
 quetzal_dts_21,bench_stall_cycles,0
-quetzal_dts_21,cell_area_um2,8527.08
+quetzal_dts_21,cell_area_um2,8357.78
 quetzal_dts_21,core_area_um2,54246.9
 quetzal_dts_21,die_area_um2,56601.7
 quetzal_dts_21,excepted_endpoints,1256
 quetzal_dts_21,exceptions,15
-quetzal_dts_21,hold_slack_ns,0.008262
+quetzal_dts_21,hold_slack_ns,0.005812
 quetzal_dts_21,max_delays_ns,1.6389
 quetzal_dts_21,period_ns,0.8889
-quetzal_dts_21,power_mw,81.6745
-quetzal_dts_21,setup_slack_ns,0.018688
+quetzal_dts_21,power_mw,80.273
+quetzal_dts_21,setup_slack_ns,0.005469
 quetzal_dts_21,synth_cells,43016
 quetzal_dts_21,timed_endpoints,50145
-quetzal_dts_21,wire_length_um,393362
+quetzal_dts_21,wire_length_um,391616
 quetzal_dts_c,bench_cycles,13942
 quetzal_dts_c,bench_latency_cycles,28
 quetzal_dts_c,bench_latency_spread_cycles,0

@@ -15,14 +15,15 @@ eight banks and accumulates 16,384 channels of 39-bit sums in eight
 The block is **not signed off**: every configuration ends on one row of
 `signoff/pending`, `drc` rule `M4.S.2`, whose markers lie inside the SRAM
 abstract that the check draws (see Status). Release 2.1, the delivered
-block, has a second open row, its power goal: 81.674 mW in the window against
-80.5. Release 2.1 also mends a fault that releases 1.0 to 2.0 carry: queue
+block, meets its power goal (80.273 mW in the window against 80.5) and every
+other target, and is open on that row alone. Release 2.1 also mends a fault
+that releases 1.0 to 2.0 carry: queue
 errors in consecutive core cycles could leave `STATUS.QUEUE_ERR` clear, in
 one of the two phases of `cfg_clk` or after a clear inside a run of errors.
 
 | Release | Commit | What changed | Verdict | Run |
 |---|---|---|---|---|
-| 2.1 | `54ce82e` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; queue errors mended in the metal layers; 81.674 mW in the window (2.0: 83.96) | OPEN on the drc row and the power goal (runs 057, 059); `--release` FAIL on them alone (run 058) | 047 to 059 |
+| 2.1 | see below | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; queue errors mended in the metal layers; higher thresholds and fewer hold buffers after that; 80.273 mW in the window (2.0: 83.96) | OPEN on the drc row alone (run 061) | 047 to 061 |
 | 2.0 | `4f2718e` | the 1.4 function in the compact outline, a die of 56,602 um2 (17.4% less), with its own floorplan and layout at 1.125 GHz | OPEN on the drc row alone (runs 040, 044, 046); `--release` FAIL on it alone (run 041) | 038 to 046 |
 | 1.4 | `4cb0735` | per-lane overflow bits in `STATUS[15:12]`, `ID` 0x51445402, from 27 spare cells of 1.3 in the metal layers | OPEN at both clocks; `--release` FAIL on the drc row alone | 037, 036, 044, 046 |
 | 1.3 | `a61d19a` | a new layout of the 1.1 RTL with 59 spare groups, optimized with the 1200 constraints | OPEN at both clocks | 037, 044, 046 |
@@ -83,74 +84,85 @@ change goes with the next one, so no error is lost to the half-rate clock,
 also after a clear of `QUEUE_ERR` inside a run of errors. Its tests begin the
 queue run of the 2.1 bench (`eco/r21/bench.patch`), and `make
 check-queue-errors` shows them failing without the mend and with the earlier
-mend of the pair. `ID` stays 0x51445402. The figures come from run 057 on the
-build of `d805a91`; the commits after it change documents, run records and
-the targets that draw the pictures and spare tables
-(*Quetzal-DTS release 2.1: power recovery* has the measurement, the plan, the
-levers, the mend's cells and the results).
+mend of the pair. `ID` stays 0x51445402.
 
-| Figure | Limit | 2.0 (runs 047, 039) | 2.1 (run 057) |
+Two power rounds follow the mend on the same database. `vt_swap.tcl` swaps
+the 683 clock buffers from SLVT to LVT at once, then 8,056 data cells and
+clock gates, one by one, to the twin of the same size at a higher threshold
+where setup at SS keeps 10 ps and no hold slack at FF drops: at TT a cell
+spends 10 to 35% more energy inside at SLVT than at RVT, which the base
+layout's sizing left alone. No cell moves and no wire changes. `hold_trim.tcl`
+then takes out 2,195 of the 3,882 hold buffers, those that the slower data
+cells left with slack to spare and that sit on no chain to an output, and
+routes the 1,212 nets that lost one. The figures come from runs 060 and 061
+on the build of `49d6f6f`, whose DEF is `7725682b…`; the commits after it
+change documents, run records and the target of the round's pin list
+(*Quetzal-DTS release 2.1: power recovery* has the measurement, the plan, the
+levers, the mend's cells, the rounds' trials and the results).
+
+| Figure | Limit | 2.0 (runs 047, 039) | 2.1 (runs 060, 061) |
 |---|---|---|---|
-| power in the window, TT | 80.5 mW | 83.96 mW | **81.674 mW, open** |
-| power over the whole run | | 81.26 mW | 78.81 mW |
-| clock network, sequential, combinational (window) | | 5.33, 17.43, 11.50 mW | 6.13, 14.67, 11.18 mW |
+| power in the window, TT | 80.5 mW | 83.96 mW | **80.273 mW** |
+| power over the whole run | | 81.26 mW | 77.51 mW |
+| clock network, sequential, combinational (window) | | 5.33, 17.43, 11.50 mW | 5.58, 14.51, 10.49 mW |
 | gates, register bits behind them | | 48, 3,120 | 464, 5,800 (every test enable on `scan_en`) |
-| setup, function, SS / TT / FF | 0 | +55.7 / +196.5 / +246.9 ps | +18.7 / +156.4 / +219.2 ps |
-| hold, every mode and corner | 0 | +7.4 ps | +8.3 ps |
-| insertion SS, `core_clk` / `cfg_clk` / lanes | 350 / 420 / 350 ps | 274.1 / 278.7 / 192.0 ps | 266.6 / 325.7 / 178.6 ps |
-| skew, `core_clk`, gated against ungated | 80 ps | 43.8 ps | 44.6 ps |
-| Gray pointer bus, flag; spread between bits; a lane's crossing sum | 400 ps; 150 ps; 888.9 ps | 196.4, 206.3 ps | 216.3, 186.4 ps; 27.1 ps; 426.3 ps (lane 1, SS) |
+| setup, function, SS / TT / FF | 0 | +55.7 / +196.5 / +246.9 ps | +5.5 / +152.4 / +216.5 ps |
+| hold, every mode and corner | 0 | +7.4 ps | +5.8 ps (FF, both modes) |
+| insertion SS, `core_clk` / `cfg_clk` / lanes | 350 / 420 / 350 ps | 274.1 / 278.7 / 192.0 ps | 317.3 / 366.6 / 219.7 ps |
+| skew, `core_clk`, gated against ungated | 80 ps | 43.8 ps | 51.6 ps, 49.0 ps |
+| Gray pointer bus, flag; spread between bits; a lane's crossing sum | 400 ps; 150 ps; 888.9 ps | 196.4, 206.3 ps | 185.4, 169.0 ps; 32.6 ps; 402.7 ps (lane 0, SS) |
 | latency, spread, samples per cycle, stalls | 40, 1, 3.995, 0 | 28, 0, 3.9961, 0 | the same |
-| SLVT share with spares | 28% | 9.45% | 10.07% |
-| static IR drop at the worst offset | 3% | 2.35% | 2.45% (`VSS`) |
+| SLVT share with spares | 28% | 9.45% | 2.57% |
+| static IR drop at the worst offset | 3% | 2.35% | 2.37% (`VSS`) |
 | die, `frozen` on ports, pin order, outline | 56,934 um2 | 56,602 um2 | the same, pass |
 | mutants, all and control | 85%, 70% | 30 of 30, 20 of 20 | the same |
-| DRC | stock block's | 62 `M4.S.2` | 64 `M4.S.2` in the SRAM abstract, open |
+| DRC | stock block's | 62 `M4.S.2` | 62 `M4.S.2` in the SRAM abstract, open |
 
-The delivered layout reads 0.003 mW more in the window than the base layout
-of run 052 (81.671 mW), the best routed database: the mend's two spare flops
-are clocked on every core cycle (1.3 uW each) on wires from the toggle's
-clock leaf. No layout with the mend was made at or below 81.671 mW. A new
-layout of the RTL with the earlier mend (run 055, 81.847 mW) builds at
-`77314ec`, with its clock stage's rule for SRAM clock buffers in the
-channel's middle; that earlier mend stays in the tree as
-`tests/cases/queue_err_pair.patch`, the fault of `make check-queue-errors`.
+Before the power rounds the mended database read 81.674 mW (run 057), and
+the base layout 81.671 mW (run 052). Setup at SS came down from +18.7 ps to
++5.5 ps and hold from +8.3 ps to +5.8 ps: the rounds spend the slack that the
+floors leave, and the `core_clk` insertion rose from 266.6 ps to 317.3 ps
+with the tree at LVT. The trials that led to the rounds' settings are in the
+release document; a trim of every hold buffer read 80.212 mW and missed the
+AXI outputs' hold by 27.8 ps.
 
 Every Gray bus and flag of the delivered layout is in `doc/gray_buses.rst`
 (`make gray-table`), and the pin and scan chain tables of the integration
 notes are those of this layout (`make integration-tables`). The spare map
-(`doc/spare_map_21.csv`) and the pins that the round changed
+(`doc/spare_map_21.csv`) and the pins that the metal round changed
 (`doc/eco_changes_21.csv`) come from `make r21-spare-map r21-eco-changes`.
 
-Closed for 2.1: every timing, latency, throughput, insertion, skew, Gray, IR
-and SLVT target at 1.125 GHz in both modes and every corner, the die goal,
-`frozen`, the bench figures, mutants and coverage on the 2.1 RTL, `equiv` of
-the round's netlist with the mended RTL, `crossings` and `structure`, and the
-project's checks (`make r21-checks`: clocks with gated and ungated registers
-apart, Gray buses, cells, four-state simulation, scan through every gate with
-its fault, margins, spare coverage with its faults, SRAM markers, the queue
-error cases with their faults, views). Each power patch is proved from reset
-against the tree before it (`make r21-proofs`). Open: the power goal, 81.674
-mW against 80.5 after three attempts (82.30, 81.50 and 81.96 mW, runs 049 to
-051); the drc row; and the 1.4 RTL with the power patches against 1.4 in one
-check, which ends without an answer (`make r21-rtl-equivalence`, exit 2), so
-the data enables rest on unit proofs in frames whose chain is argued in the
-release document. `--release` on the delivered layout (run 058) ends SIGNOFF
-FAIL on the drc row and the power goal alone, since it allows nothing open,
-with 28 checks passing and `record` among them. The release commit of 2.1
-is `54ce82e`, which holds run 057's recorded figures. Run 059 is `make
-signoff` on a clean clone of `54ce82e` (2 hours 3 minutes at 5 threads, exit
-0): it rebuilt 1.0 to 2.0 byte for byte, so each keeps its release verdict,
-built the 2.1 base to run 052's DEF and the round to run 057's, signed off
-1.0, 1.1 and 2.0 open on the drc row alone and 2.1 open on the drc row and
-the power goal with `record` passing, and passed every 2.1 check.
+Closed for 2.1: the power goal and every timing, latency, throughput,
+insertion, skew, Gray, IR and SLVT target at 1.125 GHz in both modes and
+every corner, the die goal, `frozen`, the bench figures, mutants and coverage
+on the 2.1 RTL, `equiv` of the delivered netlist with the mended RTL,
+`crossings` and `structure`, and the project's checks but one (`make
+r21-checks`: clocks with gated and ungated registers apart, Gray buses,
+cells, four-state simulation, scan through every gate with its fault, spare
+coverage with its faults, SRAM markers, the queue error cases with their
+faults, the bench on 32 more seeds, views). Each power patch is proved from
+reset against the tree before it (`make r21-proofs`). Open: the drc row; the
+project's margins session, which FAILS at -4.7 ps of shift hold at
+`cfg_clk_out` (below); and the 1.4 RTL with the power patches against 1.4 in
+one check, which ends without an answer (`make r21-rtl-equivalence`, exit 2),
+so the data enables rest on unit proofs in frames whose chain is argued in
+the release document. Run 060 ended SIGNOFF FAIL on `goals` alone, since the
+power goal's pending row no longer had anything to hold open; run 061, with
+the row taken out, is the release run (`--record`). Not run for this layout:
+`--release`, which would fail on the drc row, and `make signoff` on a clean
+clone, which run 059 last did for the mended database.
 
-Known weaknesses: the two spare flops of the mend are on no scan chain
-(11,941 of 11,943 flops are). The margins session reads 0.7 ps of shift hold
-at `cfg_clk_out` (run 052: 7.0 ps), on a path that the round did not touch,
-whose reference arrival moved with the two new sinks; sign-off's shift hold
-is +8.3 ps. Releases 1.0 to 2.0 keep the queue error fault, since their
-layouts are frozen at their release runs.
+Known weaknesses: the margins session, which times on the router's timer,
+reads -4.7 ps of shift hold at `cfg_clk_out` and fails. That timer takes the
+late clock arrival at the constraints' reference register
+(`lanes[1].reader.reload`) against the early arrival at the port, where
+sign-off's timer takes the early arrival at both and reads +15.9 ps (run
+060); with the tree at LVT the late and early arrivals lie further apart.
+In shift the port carries `core_clk`. Setup at SS is +5.5 ps, on the SRAM
+read path into `buffer_data`, whose SRAM model is typical only. The two
+spare flops of the mend are on no scan chain (11,941 of 11,943 flops are).
+Releases 1.0 to 2.0 keep the queue error fault, since their layouts are
+frozen at their release runs.
 
 ## Release 2.0: the compact outline
 
@@ -531,6 +543,11 @@ Closed:
   goal, `frozen` on ports and pin order, and `ir` at the worst bump offset
   included, and the project's checks with the free-spare rule of inputs and
   outputs and its tie-cell fault (`make c-checks`).
+- Release 2.1: the power goal at 80.273 mW in the window (80.5), with the
+  queue error mend in the metal layers and the threshold round and hold trim
+  after it (`make r21`), its whole sign-off with every check but `drc`
+  passing, and the project's checks but the margins session
+  (`make r21-checks`).
 - Timing views that carry the AXI interface from `cfg_clk_out` at its pin,
   within 5 ps of flat timing, and a test top whose master meets setup and
   hold with them and flat (`make check-axi-model`), and the views held to
@@ -545,6 +562,7 @@ Open:
   touches the block's wires. It stands in `signoff/pending` as a fault of
   the check (`tool:`), and `make check-sram-markers` stands in for it. Tried
   again with sign-off 1.6d on the build of run 014, it gave the same markers,
+  and again on the mended 2.1 database of run 057 (the same 64),
   and the builds of 1.1 and of speed grade 1200 give the same 130. The DRC
   runs on 144 of the die's 720 windows, drawn at random. Run 037 drew the
   same markers again in all seven configurations, and runs 044 and 046
@@ -656,9 +674,15 @@ Open in release 1.4:
 
 Open in release 2.1:
 
-- The power goal and the drc row (see Release 2.1), and the undecided proof
-  of the power patches against 1.4 in one check. The delivered layout reads
-  0.003 mW more than the base layout of run 052.
+- The drc row (see Release 2.1), and the undecided proof of the power
+  patches against 1.4 in one check.
+- The project's margins session FAILS at -4.7 ps of shift hold at
+  `cfg_clk_out` on the router's timer, which takes the reference register's
+  late clock arrival; sign-off reads +15.9 ps there (run 060).
+- Setup at SS is +5.5 ps and hold +5.8 ps after the power rounds, which spend
+  the slack above their floors; before them, +18.7 ps and +8.3 ps.
+- `--release` and `make signoff` on a clean clone were not run on the layout
+  with the power rounds.
 - The two spare flops of the queue error mend are on no scan chain.
 - The testbench's sticky logs restart at every falling edge of `rst_n`, while
   `STATUS` reads and `irq` samples are compared 80 cycles after they are
@@ -667,8 +691,12 @@ Open in release 2.1:
   before each reset; the shared checks are unchanged.
 - A sticky log holds 64 set events, so the runs of queue errors with a clear
   are 64 pops long; 100 pops gave false `irq` errors on the mended RTL. The
-  bench stops after 21 errors, so a failing RTL shows only its first run, and
-  the queue error cases ran with seed 1 alone.
+  bench stops after 21 errors, so a failing RTL shows only its first run.
+- Sign-off runs the bench on seed 1 alone; `make bench-seeds` runs seeds 2 to
+  33 (CI), and seeds 2 to 200 passed once. Before its commits mend, the 2.1
+  bench failed the commits run on seeds 14, 17, 20, 23 and 31 among 2 to 33
+  (a commit applied while two stream copies were followed went unlogged). The
+  benches of 1.0 to 2.0 keep that fault, which seed 1 does not reach.
 - The simulator exits 0 on `BENCH FAIL`, so the project's own runs judge a run
   by its last line.
 
@@ -688,7 +716,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock, design and bench of 2.1, the queue error cases with their faults, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (19 minutes on a clean clone of `3e66602` with an empty HOME) |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock, design and bench of 2.1, the queue error cases with their faults, the 2.1 bench on 32 more seeds, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (19 minutes on a clean clone of `3e66602` with an empty HOME) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
@@ -712,9 +740,10 @@ report, a review or a failing test.
 | `make signoff` | every release's layout: 1.0 to 2.0 rebuilt and held byte for byte to `signoff/releases.sha256` (1.0 and 1.1 signed off for the parasitics that 1.1 and 1.2 start from), the 2.1 base and its round built, 2.0 and 2.1 signed off side by side, and `make r21-checks`; run 059 on a clean clone of `54ce82e` (2 hours 3 minutes at 5 threads, exit 0) |
 | `make signoff-all` | the whole sign-off of all nine configurations, as run 046 ran the eight of 2.0 (3 hours 56 minutes at 7 threads a job, 38.0 GB), then 2.1 |
 | `make r21-base` | the 2.1 base layers in `build/r21_base`: the 1.4 sources with the power patches, gated synthesis, the stages of `flow/quetzal_dts_21` with sizing after routing, and the GDS (the DEF of run 052) |
-| `make r21` | `make r21-base`, then the 2.1 layout in `build/r21`: the queue error mend in the metal layers of the base (`eco/r21/assignment.csv`), the GDS, and the synthesis of the whole 2.1 RTL for sign-off |
+| `make r21` | `make r21-base`, then the 2.1 layout in `build/r21`: the queue error mend in the metal layers of the base (`eco/r21/assignment.csv`), the threshold round and the hold trim, the GDS, and the synthesis of the whole 2.1 RTL for sign-off |
 | `make r21-eco-changes` | `doc/eco_changes_21.csv`, the pins whose net the round changed against the base |
-| `make r21-checks` | the project's checks, scan gate fault, margins, spare coverage and its faults, the queue error case, views and view checks on the 2.1 build |
+| `make r21-checks` | the project's checks, scan gate fault, margins, spare coverage and its faults, the queue error case, the bench on more seeds, views and view checks on the 2.1 build |
+| `make bench-seeds` | the twelve runs of the 2.1 bench on seeds 2 to 33 (`BENCH_SEEDS`), one thread a run (`make -j N`), and the queue run without the queue mend, which must fail |
 | `make check-queue-errors` | the 2.1 bench's queue error pairs and clears inside a run on the 2.1 RTL, which must pass; the pairs without `eco/r21/queue_err.patch` and the clears with `tests/cases/queue_err_pair.patch` in its place, which must fail |
 | `make r21-proofs`, `make r21-rtl-equivalence` | each 2.1 patch proved from reset against the tree before it; the 1.4 RTL with the power patches against 1.4 in one check |
 | `make register-activity`, `make power-breakdown` | enable and change shares by register group on the workload; power by unit, domain and kind of a sign-off run |
