@@ -1006,7 +1006,9 @@ power-breakdown:
 	  --macro-mw $(POWER_MACRO_MW) --run "$(POWER_LABEL)"
 
 # The checks beside sign-off on the 2.1 build, against its whole sign-off run, as
-# make c-checks runs them on 2.0, and the scan check's fault on a clock gate.
+# make c-checks runs them on 2.0, and the scan check's fault on a clock gate. The
+# margins session comes last: on the delivered layout it fails at cfg_clk_out in
+# shift, a listed miss, and the checks before it still run.
 R21_CHECK_VARS = CHECK_DB=$(R21_BUILD)/final.odb CHECK_SPEF=$(R21_BUILD)/final.spef CHECK_SYNTH=$(R21_BUILD)/synth.v \
   CHECK_NETLIST=$(R21_BUILD)/final.v CHECK_DEF=$(R21_BUILD)/final.def CHECKS=$(R21_BUILD)/checks CHECK_SDC=$(C_SDC) \
   SIGNOFF_RUN=build/signoff/r21 MARGIN_SPEF=build/signoff/r21/parasitics MARGIN_SDC=build/signoff/r21/timing
@@ -1017,12 +1019,13 @@ r21-checks: $(R21_SRC)/patched $(ECO_SRC)/patched
 	@for file in final.odb final.def final.v final.spef final.gds synth.v; do \
 	  test -f $(R21_BUILD)/$$file || { echo "r21-checks: $(R21_BUILD)/$$file is missing, run make r21"; exit 1; }; \
 	done
-	$(MAKE) $(R21_CHECK_VARS) RTL="$(R21_RTL)" XPROP_ID=51445402 checks check-scan-gate-faults check-sram-markers margins \
+	$(MAKE) $(R21_CHECK_VARS) RTL="$(R21_RTL)" XPROP_ID=51445402 checks check-scan-gate-faults check-sram-markers \
 	  check-spares check-spares-faults check-free-spares check-free-spares-faults check-free-spares-tie-faults \
 	  check-clocks-faults
 	$(MAKE) check-queue-errors
 	$(MAKE) -j $(THREADS) bench-seeds
 	$(MAKE) $(R21_VIEWS) views check-views check-views-faults check-axi-model
+	$(MAKE) $(R21_CHECK_VARS) margins
 
 # the routed 2.1 layout and its spare groups, and its map of spare cells
 R21_PICTURE = DEF=$(R21_BUILD)/final.def WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/lib/picture.tcl

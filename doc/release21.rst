@@ -576,6 +576,8 @@ Open
   round's netlist equal to the mended RTL.
 - The two spare flops of the mend are on no scan chain, so the held and sent
   registers are not shifted in test.
-- ``--release`` and ``make signoff`` on a clean clone were not run on the
-  layout with the power rounds; run 058 (``--release``) and run 059 (``make
-  signoff``) are those of the mended database before them.
+- ``--release`` on the delivered layout (run 062) ends SIGNOFF FAIL on the
+  drc row alone, since it allows nothing open; 29 checks passed, the power
+  goal and ``record`` among them. ``make signoff`` on a clean clone was not
+  run on this layout; run 059 is that of the mended database before the
+  power rounds.

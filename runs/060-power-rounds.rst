@@ -201,5 +201,5 @@ The whole-run power on the 2.0 configuration's window
 (``signoff run signoff/quetzal_dts_c.toml -D layout=build/r21 --only power``)
 reads 77.512 mW (run 057: 78.812).
 
-Not run here: ``--release`` on this layout, which would fail on the pending
-drc row, and ``make signoff`` on a clean checkout.
+Run 062 is ``--release`` on this layout. Not run: ``make signoff`` on a clean
+checkout.

@@ -85,3 +85,4 @@ run,depth,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 059,12,release,18.7,0.0,8.3,0,64,35623,make signoff THREADS=5 on a clean clone of 54ce82e (2 h 03 min, exit 0): 1.0 to 2.0 byte for byte; 2.1 base DEF equal to run 052 and round DEF equal to run 057; 1.0 1.1 2.0 OPEN on drc alone; 2.1 OPEN on drc and goals with 28 passed and record passing; r21-checks all PASS
 060,12,signoff,5.5,0.0,5.8,0,62,35454,2.1 power rounds on the mended database of run 057 (threshold round: 683 clock buffers SLVT to LVT and 8056 data cells and clock gates to a higher threshold; hold trim: 2195 of 3882 hold buffers out and 1212 nets routed again; DEF 7725682b): whole sign-off of quetzal_dts_21 with --record SIGNOFF FAIL on goals alone (power_mw 80.273 under the goal of 80.5 and the pending power row holding nothing open) and OPEN on drc (62 M4.S.2 in the SRAM abstract); 27 passed; make r21-checks all PASS but margins (-4.7 ps of shift hold at cfg_clk_out on the router's timer; sign-off +15.9 ps); whole run 77.512 mW
 061,12,signoff,5.5,0.0,5.8,0,62,35454,the build of run 060 with the power row taken out of signoff/pending: whole sign-off of quetzal_dts_21 with --record SIGNOFF OPEN on drc alone (62 M4.S.2 in the SRAM abstract); 28 passed; goals pass with power_mw 80.273
+062,12,release,5.5,0.0,5.8,0,62,35454,signoff --release of quetzal_dts_21 on the build of runs 060 and 061 at 074120d: SIGNOFF FAIL on the pending drc row alone (62 M4.S.2 in the SRAM abstract), since --release allows nothing open; 29 passed, goals (power_mw 80.273) and record among them

@@ -23,7 +23,7 @@ one of the two phases of `cfg_clk` or after a clear inside a run of errors.
 
 | Release | Commit | What changed | Verdict | Run |
 |---|---|---|---|---|
-| 2.1 | see below | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; queue errors mended in the metal layers; higher thresholds and fewer hold buffers after that; 80.273 mW in the window (2.0: 83.96) | OPEN on the drc row alone (run 061) | 047 to 061 |
+| 2.1 | `074120d` | 2.0 with its power recovered: clock gating by synthesis and on the register file, enables on the banks' old sums, the crossbar's bank power and the lane read word, sizing after routing; queue errors mended in the metal layers; higher thresholds and fewer hold buffers after that; 80.273 mW in the window (2.0: 83.96) | OPEN on the drc row alone (run 061); `--release` FAIL on it alone (run 062) | 047 to 062 |
 | 2.0 | `4f2718e` | the 1.4 function in the compact outline, a die of 56,602 um2 (17.4% less), with its own floorplan and layout at 1.125 GHz | OPEN on the drc row alone (runs 040, 044, 046); `--release` FAIL on it alone (run 041) | 038 to 046 |
 | 1.4 | `4cb0735` | per-lane overflow bits in `STATUS[15:12]`, `ID` 0x51445402, from 27 spare cells of 1.3 in the metal layers | OPEN at both clocks; `--release` FAIL on the drc row alone | 037, 036, 044, 046 |
 | 1.3 | `a61d19a` | a new layout of the 1.1 RTL with 59 spare groups, optimized with the 1200 constraints | OPEN at both clocks | 037, 044, 046 |
@@ -148,9 +148,12 @@ one check, which ends without an answer (`make r21-rtl-equivalence`, exit 2),
 so the data enables rest on unit proofs in frames whose chain is argued in
 the release document. Run 060 ended SIGNOFF FAIL on `goals` alone, since the
 power goal's pending row no longer had anything to hold open; run 061, with
-the row taken out, is the release run (`--record`). Not run for this layout:
-`--release`, which would fail on the drc row, and `make signoff` on a clean
-clone, which run 059 last did for the mended database.
+the row taken out, is the release run (`--record`). The release commit of 2.1
+is `074120d`, which holds run 061's recorded figures. Run 062 is
+`--release` at that commit: SIGNOFF FAIL on the drc row alone, since it
+allows nothing open, with 29 checks passing, the power goal and `record`
+among them. Not run for this layout: `make signoff` on a clean clone, which
+run 059 last did for the mended database before the power rounds.
 
 Known weaknesses: the margins session, which times on the router's timer,
 reads -4.7 ps of shift hold at `cfg_clk_out` and fails. That timer takes the
@@ -681,8 +684,8 @@ Open in release 2.1:
   late clock arrival; sign-off reads +15.9 ps there (run 060).
 - Setup at SS is +5.5 ps and hold +5.8 ps after the power rounds, which spend
   the slack above their floors; before them, +18.7 ps and +8.3 ps.
-- `--release` and `make signoff` on a clean clone were not run on the layout
-  with the power rounds.
+- `make signoff` on a clean clone was not run on the layout with the power
+  rounds; `--release` on it fails on the drc row alone (run 062).
 - The two spare flops of the queue error mend are on no scan chain.
 - The testbench's sticky logs restart at every falling edge of `rst_n`, while
   `STATUS` reads and `irq` samples are compared 80 cycles after they are
@@ -716,7 +719,7 @@ report, a review or a failing test.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock, design and bench of 2.1, the queue error cases with their faults, the 2.1 bench on 32 more seeds, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (19 minutes on a clean clone of `3e66602` with an empty HOME) |
+| `.ci/run` (or `make ci`) | the test command: model tests, sign-off lock, design, bench, coverage and mutants of 1.0, lock, design, bench and mutants of 1.1, lock, design and bench of speed grade 1200, lock and design of both 1.3 and both 1.4 configurations and of 2.0, lock, design and bench of 2.1, the queue error cases with their faults, the 2.1 bench on 32 more seeds, the 2.1 flow through placement with its floorplan check (in place of 2.0's, whose floorplan scripts 2.1 runs as copies), the reset assertions on planted faults, the 1.0 flow through placement, equivalence, the early sign-off check and the floorplan check (18 minutes on a clean clone of `074120d` with an empty HOME, 23 steps) |
 | `make synth` | synthesis at `BUFFER_DEPTH` 12 |
 | `make place` | floorplan, grid, scan flops, global placement, scan stitching, repair and detailed placement |
 | `make equivalence` | the placed netlist proved equal to the RTL |
@@ -737,12 +740,12 @@ report, a review or a failing test.
 | `make check-views-faults` | `check-views` on copies of the LEF and a Liberty with a pin removed, which it must fail |
 | `make check-axi-model` | a master on `cfg_clk_out` timed with the Liberty views and flat, at SS and FF, which must meet setup and hold with the views within 5 ps of flat |
 | `make axi-output-hold` | the hold and setup slack of each AXI output at SS and FF on sign-off's extraction (`MARGIN_SPEF`), for the layout and SDC of `VIEW_BUILD` and `VIEW_SDC` |
-| `make signoff` | every release's layout: 1.0 to 2.0 rebuilt and held byte for byte to `signoff/releases.sha256` (1.0 and 1.1 signed off for the parasitics that 1.1 and 1.2 start from), the 2.1 base and its round built, 2.0 and 2.1 signed off side by side, and `make r21-checks`; run 059 on a clean clone of `54ce82e` (2 hours 3 minutes at 5 threads, exit 0) |
+| `make signoff` | every release's layout: 1.0 to 2.0 rebuilt and held byte for byte to `signoff/releases.sha256` (1.0 and 1.1 signed off for the parasitics that 1.1 and 1.2 start from), the 2.1 base, its metal round and power rounds built, 2.0 and 2.1 signed off side by side, and `make r21-checks`, whose margins session now fails last (exit 2, the listed miss); run 059 on a clean clone of `54ce82e`, before the power rounds (2 hours 3 minutes at 5 threads, exit 0) |
 | `make signoff-all` | the whole sign-off of all nine configurations, as run 046 ran the eight of 2.0 (3 hours 56 minutes at 7 threads a job, 38.0 GB), then 2.1 |
 | `make r21-base` | the 2.1 base layers in `build/r21_base`: the 1.4 sources with the power patches, gated synthesis, the stages of `flow/quetzal_dts_21` with sizing after routing, and the GDS (the DEF of run 052) |
 | `make r21` | `make r21-base`, then the 2.1 layout in `build/r21`: the queue error mend in the metal layers of the base (`eco/r21/assignment.csv`), the threshold round and the hold trim, the GDS, and the synthesis of the whole 2.1 RTL for sign-off |
 | `make r21-eco-changes` | `doc/eco_changes_21.csv`, the pins whose net the round changed against the base |
-| `make r21-checks` | the project's checks, scan gate fault, margins, spare coverage and its faults, the queue error case, the bench on more seeds, views and view checks on the 2.1 build |
+| `make r21-checks` | the project's checks, scan gate fault, spare coverage and its faults, the queue error case, the bench on more seeds, views and view checks on the 2.1 build, and the margins session last |
 | `make bench-seeds` | the twelve runs of the 2.1 bench on seeds 2 to 33 (`BENCH_SEEDS`), one thread a run (`make -j N`), and the queue run without the queue mend, which must fail |
 | `make check-queue-errors` | the 2.1 bench's queue error pairs and clears inside a run on the 2.1 RTL, which must pass; the pairs without `eco/r21/queue_err.patch` and the clears with `tests/cases/queue_err_pair.patch` in its place, which must fail |
 | `make r21-proofs`, `make r21-rtl-equivalence` | each 2.1 patch proved from reset against the tree before it; the 1.4 RTL with the power patches against 1.4 in one check |
