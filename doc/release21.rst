@@ -155,9 +155,11 @@ saving is estimated from the measured per-flop figures.
      - setup slack of 20 ps and more at SS on most paths
      - 0.3 mW
 
-Threshold swaps are no lever, since leakage is 1.1 mW in all at TT. A gate on
-an SRAM clock saves nothing in the window, where every bank is used on every
-cycle.
+The plan left threshold swaps out, since leakage is 1.1 mW in all at TT. A
+lower threshold also costs energy inside a cell on each transition, which the
+plan missed; the threshold round after the mend takes that back (Threshold
+round and hold trim). A gate on an SRAM clock saves nothing in the window,
+where every bank is used on every cycle.
 
 Clock gating
 ============

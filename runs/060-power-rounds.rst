@@ -1,6 +1,6 @@
-=====================================================================
+======================================================================
 Runs 060 and 061: threshold swaps and hold trim on the mended database
-=====================================================================
+======================================================================
 
 The mended 2.1 database of run 057 read 81.674 mW in the window against the
 goal of 80.5. Its sizing stage had left thresholds alone, on the ground that

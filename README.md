@@ -16,7 +16,8 @@ The block is **not signed off**: every configuration ends on one row of
 `signoff/pending`, `drc` rule `M4.S.2`, whose markers lie inside the SRAM
 abstract that the check draws (see Status). Release 2.1, the delivered
 block, meets its power goal (80.273 mW in the window against 80.5) and every
-other target, and is open on that row alone. Release 2.1 also mends a fault
+other target, and is open on that row alone; one of the project's own checks,
+the margins session, fails at one port (see Release 2.1). Release 2.1 also mends a fault
 that releases 1.0 to 2.0 carry: queue
 errors in consecutive core cycles could leave `STATUS.QUEUE_ERR` clear, in
 one of the two phases of `cfg_clk` or after a clear inside a run of errors.
