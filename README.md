@@ -16,11 +16,11 @@ The block is **not signed off**: every configuration ends on one row of
 `signoff/pending`, `drc` rule `M4.S.2`, whose markers lie inside the SRAM
 abstract that the check draws (see Status). Release 2.1, the delivered
 block, meets its power goal (80.273 mW in the window against 80.5) and every
-other target, and is open on that row alone; one of the project's own checks,
-the margins session, fails at one port (see Release 2.1). Release 2.1 also mends a fault
-that releases 1.0 to 2.0 carry: queue
-errors in consecutive core cycles could leave `STATUS.QUEUE_ERR` clear, in
-one of the two phases of `cfg_clk` or after a clear inside a run of errors.
+other target, and is open on that row alone; one of the project's own
+checks, the margins session, fails at one port (see Release 2.1). Release
+2.1 also mends a fault that releases 1.0 to 2.0 carry: queue errors in
+consecutive core cycles could leave `STATUS.QUEUE_ERR` clear, in one of the
+two phases of `cfg_clk` or after a clear inside a run of errors.
 
 | Release | Commit | What changed | Verdict | Run |
 |---|---|---|---|---|
@@ -97,8 +97,8 @@ then takes out 2,195 of the 3,882 hold buffers, those that the slower data
 cells left with slack to spare and that sit on no chain to an output, and
 routes the 1,212 nets that lost one. The figures come from runs 060 and 061
 on the build of `49d6f6f`, whose DEF is `7725682b…`; the commits after it
-change documents, run records and the target of the round's pin list
-(*Quetzal-DTS release 2.1: power recovery* has the measurement, the plan, the
+change documents, run records, the target of the round's pin list and the
+order of `make r21-checks` (*Quetzal-DTS release 2.1: power recovery* has the measurement, the plan, the
 levers, the mend's cells, the rounds' trials and the results).
 
 | Figure | Limit | 2.0 (runs 047, 039) | 2.1 (runs 060, 061) |
